@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan of Abha-SDM was reviewed against the requirements before any design
+work, by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second pass over the plan added the
+cases SR-1 to SR-4. Each row gives the failing case, its severity, the fix in
+the specification, and the testbench run (doc/verification.rst) or layout run
+that covers it. The bank mapping, the 9-cycle write-back, the cycle counts, the
+half-cycle bank read, the one-cycle crossbar hops, the two-cycle multiplier,
+the port budgets, the switch completion time, the static IR drop, the die size,
+the pin counts and the scan chain lengths were checked and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Real samples make range bins 256 to 511 mirror bins 1 to 255. Sixteen disjoint 32-bin gates over all 512 bins give segment 15-g the conjugate of segment g, so only eight distinct strains per core come out.
+     - serious
+     - Segment g is gated on bins 16g to 16g+15 and zero-padded to 32 points, in place on address bits 0 and 5 to 8, with the first stage's second operand forced to zero.
+     - Bench run segment12: a shift in segment 12 alone must show a strain in segment 12 and none in segment 3.
+   * - DR-2
+     - With only 512 + FFT + correlator <= 2I, 6 lanes leave the correlator no spare cycle, and one idle cycle per segment drops about the ninth sweep.
+     - moderate
+     - Three rules: FFT <= I, correlator <= I, 512 + FFT + correlator <= 2I. At 5 to 7 lanes the correlator hands over without an idle cycle.
+     - Bench run workload: at least 12 sweeps at the specified interval with no drop, and the correlator's busy cycles per sweep printed against 32 x 64 x (ceil(15 / CORR_LANES) + 1).
+   * - DR-3
+     - A core reset alone with TREADY low and part of a sweep in the output buffer cleared it and dropped TVALID without a handshake, or sent a 17-word packet. A host reset alone after nine words gave a 7-word packet.
+     - serious
+     - The buffer commits whole sweeps at their last word, drops a sweep that does not fit, is cleared only by rst_host_n, and a core reset discards only uncommitted words. After a host reset the core side discards words until the next sweep.
+     - Bench runs core_reset and host_reset, each in mid-packet with TREADY low.
+   * - DR-4
+     - During a core reset the ring node still queued a read of a core register, and the reset cleared the queue, so the read never answered and a write was lost silently.
+     - moderate
+     - The core reset is synchronized into clk_ring, and the node answers NOT_READY while it is active and queues nothing.
+     - Bench run core_reset: a ring read and write during the core reset and in the first ring cycle after it.
+   * - DR-5
+     - A core reset in slow mode returned the switch to fast while samples still came on clk_kslow, so the next sweep was captured with no timing relation.
+     - moderate
+     - CTRL.run resets to 0, and the ingest ignores the sample bus until software has set clk_sel and then run.
+     - Bench run core_reset: a reset in slow mode mid-sweep, a sweep offered in the first cycle after it, ignored until run is set.
+   * - DR-6
+     - At 4 lanes, sweeps offered every 8,192 cycles drop one in three, and the throughput figure reads about 12,288 and hides the specified 10,240.
+     - moderate
+     - The testbench offers sweeps at the interval that the built lane count is specified for, and fails on any dropped sweep.
+     - Bench run workload, with its dropped-sweep count.
+   * - DR-7
+     - A ring write to a table word in the cycle that the engine reads it put a read and a write on one SRAM address, and a long reload mixed old and new tables.
+     - moderate
+     - Table writes are done only while CTRL.run is 0 and the engine is idle, and refused otherwise.
+     - Bench run tables: a table write while run is 1 is refused and results are unchanged.
+   * - DR-8
+     - The switch's enable flops stay on the k-clocks in shift mode, so a shift SDC with only clk_scan leaves them unclocked. A chain hopping from a ring flop to a core flop sees about 3 ns of capture skew against a 0.3 ns path and fails hold.
+     - moderate
+     - The switch's flops are left out of scan, and both k-clocks are defined in shift mode. Chains are ordered by clock tree, with a lockup latch at each crossing.
+     - The scan shift simulation through every chain on the routed netlist, and shift-mode hold in sign-off.
+   * - DR-9
+     - With the clock pins mid-way along the east edge, a bank in the south-west corner is 3.3 to 3.7 mm away, and a clkbuf_16 tree reaches 3.8 to 4.3 ns, over the 3.5 ns insertion limit.
+     - serious
+     - Sinks stay within about 3.0 mm of the clock pins. The bank groups hug a 600 um middle band, SRAMs have their clock pins at the nearer corners, the west corners hold no sink, and a stage budget of 3.1 ns is set.
+     - The insertion and skew script on the routed layout in both functional modes, counted to every flop and SRAM clock pin.
+   * - DR-10
+     - A bank group drawn 1,450 x 920 um left 24 to 27 um beside two macros and a channel, while the corner bank had pins facing the die edge on two sides.
+     - moderate
+     - Each group has 60 um channels on every side, about 1,550 x 1,010 um.
+     - The floorplan check in CI (keep-outs and channel widths) and global-route overflow on the first placement.
+   * - DR-11
+     - No CI time budget was set, and a flat 38,000-cell placement approaches the 20-minute aim.
+     - moderate
+     - CI runs the bench and mutants beside the flow, which stops at global placement, or at non-timing-driven global placement if CI is over 20 minutes.
+     - CI's own run time, recorded in runs/.
+   * - SR-1
+     - A sweep cut short by a laser switch (run cleared after 300 samples, or an early smp_sweep) kept its half busy for ever, because a half was freed only after the correlator had read all 512 samples, so every later sweep was dropped.
+     - serious
+     - Clearing run or an early smp_sweep aborts the capture, frees its half and counts it, and an early smp_sweep starts the new sweep at sample 0. A write that changes clk_sel is refused while run is 1.
+     - Bench run abort.
+   * - SR-2
+     - Run only stops the ingest, so a table written right after run was cleared changed under a sweep that still needed about 13,000 cycles of processing.
+     - serious
+     - Table writes also need STATUS.idle, which is 1 only when both halves are free and the transform engine, correlator and combiner are idle.
+     - Bench run tables: a write after run is cleared but before idle is refused.
+   * - SR-3
+     - Halving in all fourteen transform stages left a grating's local spectrum peak at about 8 LSB, so rounding distorted the interpolated strain.
+     - moderate
+     - Only the nine range stages halve. The inverse stages keep full scale and saturate to 16 bits.
+     - The model's own tests, and bench run rect_edge, whose edge case drives the inverse transforms into saturation.
+   * - SR-4
+     - An asynchronous core reset that fell just before a clk_core edge changed the combiner's write and commit strobes inside the setup window of the output buffer's write pointers, which the core reset does not clear.
+     - serious
+     - The core reset asserts synchronously: a four-flop chain on clk_core samples rst_core_n, the buffer stops taking words at the second stage, and the core logic is reset from the fourth. The switch walks to fast through its own synchronizers, so clk_core keeps running.
+     - Bench runs core_reset and min_resets (committed sweeps survive a core reset at every phase), and the crossing check in sign-off.
