@@ -73,6 +73,7 @@ module sdm_bfly (
   end
 
   // Stage 4: sum and difference forward, x and y passed inverse
+  // The twiddle register is copied in each butterfly, beside its multipliers
   assign x_real = 17'(signed'(x3[15:0]));
   assign x_imag = 17'(signed'(x3[31:16]));
   assign y_real = 17'(signed'(y3[15:0]));

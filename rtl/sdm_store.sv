@@ -178,6 +178,7 @@ module sdm_store (
     end
 
     // Port 0: sample or butterfly result write
+    // Banks 2 apart hold equal write registers, kept apart so that each sits beside its macro
     assign sample_hit = sample_write & (fill_half == HALF);
     assign result_hit = transform_write & (transform_half == HALF);
     assign sample_core_high = sample_parity ^ SIDE;
