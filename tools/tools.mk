@@ -1,0 +1,9 @@
+# Tool commands
+
+THREADS ?= 8
+
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+SIM = poppy sim
+EQUIV = eqcheck --config
