@@ -1,0 +1,117 @@
+# Abha-SDM build
+
+include tools/tools.mk
+
+DESIGN = abha_sdm
+RTL_LIST ?= rtl/files.f
+SDC_FILE ?= constraints/$(DESIGN)_flow.sdc
+SDC_SOURCES = $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.tcl))
+
+SYNTH_DIR = build/synth
+FLOW_DIR = build/flow
+KIT_DIR = $(FLOW_DIR)/kit
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+CELL_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SLOW = ss_100C_1v60
+
+# Cells that synthesis and repair must not use. Flops with an enable have a
+# slow scan twin, and the scan flops are placed only by scan insertion.
+DONT_USE_CELLS = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* \
+  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+
+RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null | grep -v '^[-+]')
+SRAM_VIEWS = $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef $(foreach corner,$(CORNERS),$(KIT_DIR)/$(sram)__$(corner).lib))
+FLOW_SCRIPTS = flow/config.tcl flow/setup.tcl
+
+export DESIGN_TOP = $(DESIGN)
+export RTL_LIST SDC_FILE SYNTH_DIR THREADS DONT_USE_CELLS
+export SLOW_LIB_FILES = $(CELL_DIR)/lib/sky130_fd_sc_hd__$(SLOW).lib $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram)__$(SLOW).lib)
+export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export MACRO_LEFS = $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)
+export NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+export PNR_DIR = $(FLOW_DIR)
+export VIEWS_DIR = $(KIT_DIR)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad clean-flow FORCE
+
+all: place
+
+comma = ,
+space = $(subst ,, )
+
+# Write a stamp of its inputs' content, replaced only when the content changes
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1) $(1).new; then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+endef
+
+# SRAM views for the flow
+$(KIT_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,scripts/sram_views.py $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef $(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib),$(CORNERS))
+
+$(KIT_DIR)/views.done: $(KIT_DIR)/inputs.sha
+	python3 scripts/sram_views.py $(SRAM_DIR) $(KIT_DIR) $(subst $(space),$(comma),$(CORNERS)) $(SRAMS)
+	touch $@
+
+# Synthesis
+$(SYNTH_DIR)/inputs.sha: FORCE $(KIT_DIR)/views.done
+	$(call stamp,$@,$(RTL_LIST) $(RTL_FILES) $(SDC_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk $(SRAM_VIEWS),$(DONT_USE_CELLS) $(SLOW))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^synth:|FLOW-040' $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+# Floorplan, pins, power grid and scan swap
+$(FLOW_DIR)/1_floorplan.sha: FORCE $(SYNTH_DIR)/$(DESIGN).v
+	$(call stamp,$@,$(NETLIST) $(SDC_SOURCES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(SRAM_VIEWS),$(CORNERS))
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sha
+	$(PNR) -log $(FLOW_DIR)/1_floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 $(FLOW_DIR)/1_floorplan.log; exit 1; }
+	@grep -E '^(floorplan|pins|scan):' $(FLOW_DIR)/1_floorplan.log
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+
+# Global placement, scan stitching and legalization
+$(FLOW_DIR)/2_place.sha: FORCE $(FLOW_DIR)/1_floorplan.odb
+	$(call stamp,$@,$(FLOW_DIR)/1_floorplan.sha $(SDC_SOURCES) $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl,$(PLACE_TIMING) $(PLACE_REPAIR))
+
+$(FLOW_DIR)/2_place.odb: $(FLOW_DIR)/2_place.sha
+	$(PNR) -log $(FLOW_DIR)/2_place.log flow/place.tcl > /dev/null || { tail -20 $(FLOW_DIR)/2_place.log; exit 1; }
+	@grep -E '^(place|scan):|^worst slack|^tns|^Design area' $(FLOW_DIR)/2_place.log
+
+place: $(FLOW_DIR)/2_place.odb
+
+# Layout picture of the placed design
+$(FLOW_DIR)/2_place.png: $(FLOW_DIR)/2_place.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/2_place.def PICTURE_PNG=$@ \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+picture: $(FLOW_DIR)/2_place.png
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/2_place.odb
+	CHECK_DB=$(FLOW_DIR)/2_place.odb $(PNR) -log $(FLOW_DIR)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; \
+	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# Spoil a copy of the placed design and see the check fail on it
+check-floorplan-bad: $(FLOW_DIR)/2_place.odb
+	BAD_DB=$(FLOW_DIR)/bad.odb $(PNR) -log $(FLOW_DIR)/bad.log tests/cases/floorplan_bad.tcl > /dev/null || { tail -20 $(FLOW_DIR)/bad.log; exit 1; }
+	@if CHECK_DB=$(FLOW_DIR)/bad.odb $(PNR) -log $(FLOW_DIR)/check_floorplan_bad.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check-floorplan-bad: the check passed a spoiled floorplan"; exit 1; fi
+	@grep -E '^check:.*FAIL' $(FLOW_DIR)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the check failed on the spoiled floorplan, as it must"
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+FORCE:

@@ -1,0 +1,70 @@
+# Flow settings by stage
+
+# Design and kit
+set design abha_sdm
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/flow/kit"}]
+set macro_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set corners {
+  slow ss_100C_1v60
+  typical tt_025C_1v80
+  fast ff_n40C_1v95
+}
+set site unithd
+set power_net VDD
+set ground_net VSS
+set macro_power vccd1
+set macro_ground vssd1
+
+# Synthesis results and constraints
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/$design.v"}]
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/$design.sdc"}]
+set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/flow"}]
+
+# Floorplan
+# The outline is frozen at RTL freeze; doc/floorplan.rst derives it.
+set die_width 2040.0
+set die_height 3270.0
+set target_utilization 0.46
+set core_margin 5.44
+set channel 60.0
+set band_height 600.0
+set macro_halo 4.0
+set macro_grid_pitch 6.9
+set macro_top_offset 0.8
+set mouth_depth 60.0
+set mouth_density 30.0
+
+# Pins
+set east_pin_layer met3
+set east_pin_pitch 4.08
+set south_pin_layer met2
+set south_pin_pitch 4.6
+set pin_depth 2.0
+
+# Power grid
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met5_pitch 27.2
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+set grid_layer met5
+
+# Placement
+set place_density 0.55
+set place_timing_driven [expr {[info exists ::env(PLACE_TIMING)] ? $::env(PLACE_TIMING) : 1}]
+set place_repair [expr {[info exists ::env(PLACE_REPAIR)] ? $::env(PLACE_REPAIR) : 1}]
+
+# Scan
+set scan_chains 8
+set scan_lockup sky130_fd_sc_hd__dlxtn_1
+set scan_gate sky130_fd_sc_hd__and2_1
+set scan_band 50.0

@@ -1,0 +1,189 @@
+# Floorplan
+
+set stage floorplan
+source flow/setup.tcl
+set dbu [$block getDbUnitsPerMicron]
+
+# Derive the outline that the target utilization asks for
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set needed [expr {($cell_area + $macro_area) / $target_utilization}]
+set width [expr {sqrt($needed / 1.6)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, %.0f%% asks for %.0f x %.0f um" \
+  $cell_area $macro_area [expr {100 * $target_utilization}] $width [expr {1.6 * $width}]]
+puts [format "floorplan: frozen outline %.0f x %.0f um gives %.1f%%" $die_width $die_height \
+  [expr {100 * ($cell_area + $macro_area) / ($die_width * $die_height)}]]
+
+# Make the die, rows and tracks
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place the pins
+source flow/pins.tcl
+
+# Find the clock source point between the k-clock pins
+set source_x 0.0
+set source_y 0.0
+foreach name {clk_kfast clk_kslow} {
+  set box [[$block findBTerm $name] getBBox]
+  set source_x [expr {$source_x + ([$box xMin] + [$box xMax]) / (4.0 * $dbu)}]
+  set source_y [expr {$source_y + ([$box yMin] + [$box yMax]) / (4.0 * $dbu)}]
+}
+
+# Sort the macros into banks, reference and twiddle by name
+set banks [dict create]
+set reference ""
+set twiddle ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {u_store.*bank\D*(\d+)} $name -> index]} {
+    dict set banks $index $inst
+  } elseif {[string match *u_twiddle* $name] || [string match *u_fft* $name]} {
+    set twiddle $inst
+  } elseif {[string match *u_ref* $name] || [string match *u_corr* $name]} {
+    set reference $inst
+  } else {
+    error "floorplan: macro $name belongs to no region"
+  }
+}
+if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7} || $reference eq "" || $twiddle eq ""} {
+  error "floorplan: expected banks 0 to 7, a reference and a twiddle SRAM, found banks {[dict keys $banks]}"
+}
+
+# Snap a macro so that its top edge lies just above a grid line
+proc snap_top {top direction} {
+  global macro_grid_pitch macro_top_offset
+  set steps [expr {($top - $macro_top_offset) / $macro_grid_pitch}]
+  set steps [expr {$direction eq "down" ? floor($steps) : ceil($steps)}]
+  return [expr {$steps * $macro_grid_pitch + $macro_top_offset}]
+}
+
+# Lay out the two bank groups about the middle band
+set bank_master [[dict get $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set west_x [expr {$core_margin + ceil($channel / $site_width) * $site_width}]
+set east_x [expr {$west_x + ceil(($bank_width + $channel) / $site_width) * $site_width}]
+set band_low [expr {$die_height / 2.0 - $band_height / 2.0}]
+set band_high [expr {$die_height / 2.0 + $band_height / 2.0}]
+set south_inner [expr {[snap_top [expr {$band_low - $channel}] down] - $bank_height}]
+set south_outer [expr {[snap_top [expr {$south_inner - $channel}] down] - $bank_height}]
+set north_inner [expr {[snap_top [expr {$band_high + $channel + $bank_height}] up] - $bank_height}]
+set north_outer [expr {[snap_top [expr {$north_inner + $bank_height + $channel + $bank_height}] up] - $bank_height}]
+set slots [dict create \
+  0 [list $west_x $south_inner] 1 [list $east_x $south_inner] \
+  4 [list $west_x $south_outer] 5 [list $east_x $south_outer] \
+  2 [list $west_x $north_inner] 3 [list $east_x $north_inner] \
+  6 [list $west_x $north_outer] 7 [list $east_x $north_outer]]
+
+# Put the reference SRAM at the west end of the band, the twiddle SRAM east of it
+set reference_height [expr {[[$reference getMaster] getHeight] / double($dbu)}]
+set twiddle_width [expr {[[$twiddle getMaster] getWidth] / double($dbu)}]
+set twiddle_height [expr {[[$twiddle getMaster] getHeight] / double($dbu)}]
+set reference_y [expr {[snap_top [expr {$die_height / 2.0 + $reference_height / 2.0}] down] - $reference_height}]
+set twiddle_x [expr {$east_x + floor(($bank_width - $twiddle_width) / $site_width) * $site_width}]
+set twiddle_y [expr {[snap_top [expr {$die_height / 2.0 + $twiddle_height / 2.0}] down] - $twiddle_height}]
+
+# Place each macro in the orientation that brings its clock pins nearest the source
+set placements [list]
+dict for {index inst} $banks {
+  lappend placements $inst [dict get $slots $index]
+}
+lappend placements $reference [list $west_x $reference_y]
+lappend placements $twiddle [list $twiddle_x $twiddle_y]
+foreach {inst location} $placements {
+  lassign $location x y
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set clocks {}
+  set reads {}
+  foreach mterm [$master getMTerms] {
+    set box [$mterm getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]]
+    if {[string match clk* [$mterm getName]]} {
+      lappend clocks $point
+    } elseif {[string match dout1* [$mterm getName]]} {
+      lappend reads $point
+    }
+  }
+  set best ""
+  foreach orient {R0 MX MY R180} {
+    set reach 0.0
+    foreach point $clocks {
+      lassign $point px py
+      if {$orient in {MY R180}} {
+        set px [expr {$width - $px}]
+      }
+      if {$orient in {MX R180}} {
+        set py [expr {$height - $py}]
+      }
+      set reach [expr {max($reach, abs($x + $px - $source_x) + abs($y + $py - $source_y))}]
+    }
+    set read_y [lindex [lindex $reads 0] 1]
+    if {$orient in {MX R180}} {
+      set read_y [expr {$height - $read_y}]
+    }
+    set cost [expr {round($reach) + abs($y + $read_y - $die_height / 2.0) / 1e4}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $orient
+      set best_cost $cost
+      set best_reach $reach
+    }
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $best -exact
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s at (%.2f, %.2f) %s, clock pins within %.0f um of the source" \
+    [$inst getName] $x $y $best $best_reach]
+}
+
+# Cut the rows around the macros and place the taps
+tapcell -tapcell_master $tap_master -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Keep the placer out of the macro halos and off the channel mouths
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] / double($dbu)}]
+  set y1 [expr {[$box yMin] / double($dbu)}]
+  set x2 [expr {[$box xMax] / double($dbu)}]
+  set y2 [expr {[$box yMax] / double($dbu)}]
+  foreach corner [list [list $x1 $y1 -1 -1] [list $x2 $y1 1 -1] [list $x1 $y2 -1 1] [list $x2 $y2 1 1]] {
+    lassign $corner cx cy sx sy
+    set mx [expr {$cx + $sx * $mouth_depth}]
+    set my [expr {$cy + $sy * $mouth_depth}]
+    set region [list [expr {max(0.0, min($cx, $mx))}] [expr {max(0.0, min($cy, $my))}] \
+      [expr {min($die_width, max($cx, $mx))}] [expr {min($die_height, max($cy, $my))}]]
+    create_blockage -region $region -soft
+  }
+}
+
+# Build the power grid
+source flow/pdn.tcl
+
+# Swap the registers for scan flops
+source flow/scan.tcl
+scan_swap
+
+# Save the floorplan
+write_db $pnr_dir/1_floorplan.odb
+write_def $pnr_dir/1_floorplan.def

@@ -1,0 +1,56 @@
+# Spoiled floorplan for the floorplan check
+
+source flow/config.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+  read_lef $views/$master.lef
+}
+read_db $pnr_dir/2_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Narrow a channel and leave the 6.9 um grid
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {u_store.*bank\D*3\D} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - 40 * $dbu}]
+    puts "bad: moved [$inst getName] 40 um south"
+  }
+}
+
+# Turn a bank so that a clock pin lands in the far corner
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {u_store.*bank\D*4\D} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    puts "bad: turned [$inst getName] to R0"
+  }
+}
+
+# Swap the first and last pins of the east stretch
+set first [lindex [[$block findBTerm "m_axis_tdata\[63\]"] getBPins] 0]
+set last [lindex [[$block findBTerm "smp_data\[0\]"] getBPins] 0]
+set first_box [lindex [$first getBoxes] 0]
+set last_box [lindex [$last getBoxes] 0]
+set dy [expr {[$first_box yMin] - [$last_box yMin]}]
+foreach {pin shift} [list $first [expr {-$dy}] $last $dy] {
+  set box [lindex [$pin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set rect [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
+  odb::dbBox_destroy $box
+  odb::dbBox_create $pin $layer {*}$rect
+}
+puts "bad: swapped m_axis_tdata\[63\] and smp_data\[0\]"
+
+# Break the third scan chain after its input
+set net [[$block findBTerm "scan_in\[2\]"] getNet]
+foreach iterm [$net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SCD"} {
+    $iterm disconnect
+    puts "bad: cut scan_in\[2\] from [[$iterm getInst] getName]"
+  }
+}
+
+write_db $::env(BAD_DB)
