@@ -1,0 +1,15 @@
+// Clock NAND gate wrapper
+
+module sdm_clknand (
+  input  logic a,
+  input  logic b,
+  output logic y
+);
+
+  sky130_fd_sc_hd__nand2_4 u_cell (
+    .A (a),
+    .B (b),
+    .Y (y)
+  );
+
+endmodule
