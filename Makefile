@@ -3,6 +3,7 @@
 include tools/tools.mk
 
 DESIGN = abha_sdm
+PYTHON_EXE ?= python3
 RTL_LIST ?= rtl/files.f
 SDC_FILE ?= constraints/$(DESIGN)_flow.sdc
 SDC_SOURCES = $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.tcl))
@@ -92,9 +93,9 @@ $(FLOW_DIR)/2_place.odb: $(FLOW_DIR)/2_place.sha
 place: $(FLOW_DIR)/2_place.odb
 
 # Layout picture of the placed design
-$(FLOW_DIR)/2_place.png: $(FLOW_DIR)/2_place.odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/2_place.def PICTURE_PNG=$@ \
-	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+$(FLOW_DIR)/2_place.png: $(FLOW_DIR)/2_place.odb scripts/picture.py
+	$(PYTHON_EXE) scripts/picture.py $(FLOW_DIR)/2_place.def $@ > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/picture.log
 
 picture: $(FLOW_DIR)/2_place.png
 

@@ -68,3 +68,8 @@ set scan_chains 8
 set scan_lockup sky130_fd_sc_hd__dlxtn_1
 set scan_gate sky130_fd_sc_hd__and2_1
 set scan_band 50.0
+
+# Global route
+# These adjustments belong to the global-route stage alone. The placer reads
+# them too, and on a flat block it then inflates cells and overfills the rest.
+set route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}

@@ -44,12 +44,13 @@ foreach {pin shift} [list $first [expr {-$dy}] $last $dy] {
 }
 puts "bad: swapped m_axis_tdata\[63\] and smp_data\[0\]"
 
-# Break the third scan chain after its input
-set net [[$block findBTerm "scan_in\[2\]"] getNet]
-foreach iterm [$net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    $iterm disconnect
-    puts "bad: cut scan_in\[2\] from [[$iterm getInst] getName]"
+# Break a scan chain at the first scan flop found
+foreach inst [$block getInsts] {
+  set input [$inst findITerm SCD]
+  if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+    $input disconnect
+    puts "bad: cut the chain at [$inst getName]"
+    break
   }
 }
 

@@ -1,0 +1,237 @@
+Abha-SDM floorplan
+==================
+
+Abha-SDM is laid out as one flat block on sky130hd. The die is a rectangle
+taller than it is wide, with all wide buses and the functional clocks in one
+stretch in the middle of the east edge. A middle band across the die holds the
+twiddle and reference SRAMs and the logic that talks to the pins. The eight
+bank SRAMs sit in two groups of four that hug the band from the south and the
+north, and the butterflies and crossbars of each group lie east of it. The
+flow that builds this floorplan is in ``flow/``, and ``make check-floorplan``
+holds a placed design to the figures on this page.
+
+Outline
+-------
+
+The outline is sized from the first synthesis of the full RTL at 46%
+utilization with the macros counted, and is then frozen. You can see the
+figures that the floorplan stage derives at the top of its log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells after synthesis (29,416 cells, 7,409 registers)
+     - 315,700 um2
+   * - Nine sky130_sram_2kbyte_1rw1r_32x512_8 (683.10 x 416.54 um)
+     - 2,560,846 um2
+   * - One sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.50 um)
+     - 190,713 um2
+   * - Total at 46% utilization
+     - 6,667,954 um2
+   * - Width and height at 1.6:1
+     - 2,041 x 3,266 um
+   * - Frozen die
+     - 2,040 x 3,270 um (1.603:1, 46.0% of the die)
+   * - Core
+     - die less 5.44 um (two rows) on every side
+
+The core margin keeps the met1 rails off the die edge, so that the only supply
+pins are the met5 straps. Scan flops, taps and the buffers of design repair
+bring the placed design to about 48% of the core.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - Contents
+   * - South end
+     - y 0 to 371
+     - u_ring beside the ring pins, the scan ports
+   * - South bank group
+     - y 371 to 1,335, x 5 to 1,552
+     - Banks 4 and 5 (outer row), banks 0 and 1 (inner row)
+   * - Middle band
+     - y 1,335 to 1,935
+     - Reference SRAM at the west end beside the correlator, twiddle SRAM
+       between the butterflies, ingest and u_host at the east pin stretch,
+       the FFT sequencer, u_regs
+   * - North bank group
+     - y 1,935 to 2,899, x 5 to 1,552
+     - Banks 2 and 3 (inner row), banks 6 and 7 (outer row)
+   * - East of each group
+     - x 1,552 to 2,035
+     - That group's butterfly and crossbar multiplexers
+   * - North end and west corners
+     - y 2,899 to 3,270, west of the groups
+     - Power grid and taps, no clk_core sink
+
+Each bank group is two columns and two rows of 683.1 x 416.5 um macros with a
+channel of at least 60 um on every side, 3 x 60 + 2 x 683.1 = 1,546 um wide and
+3 x 60 + 2 x 416.5 = 1,013 um tall. The inner rows stand 64 um from the band and
+the rows 66 um apart, because each SRAM's top edge is moved down (south group)
+or up (north group) to lie 0.8 um above a multiple of 6.9 um, which keeps the
+met4 pins of a macro column on the routing grid. The reference SRAM sits at
+x 66 in the band and the twiddle SRAM ends flush with the east bank column, so
+264 um of band are left between them for the correlator.
+
+Every macro is placed by the flow from a query of the netlist. Instances under
+u_store whose name carries a bank number are banks, the 256-word instance is
+the twiddle SRAM, and the other instance under u_corr is the reference SRAM. A
+macro whose name fits none of these stops the floorplan stage.
+
+Macro orientation
+-----------------
+
+Each macro has two clock pins at opposite corners (clk0 on the port 0 side near
+the bottom, clk1 on the top edge near the port 1 side). For each macro the
+floorplan stage reads both pin positions from the LEF, tries R0, MX, MY and
+R180, and takes the orientation whose farther clock pin is nearest (Manhattan)
+to the point between the clk_kfast and clk_kslow pins. This gives MY in the
+south group and R180 in the north group, so the port 0 address pins and clk0
+face east toward the butterflies, dout1 faces the band side of its row, and no
+clock pin lands in a far corner.
+
+.. list-table:: Farther clock pin from the k-clock pins
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Distance (um)
+   * - Banks 0, 1
+     - MY
+     - 2,290, 1,547
+   * - Banks 4, 5
+     - MY
+     - 2,773, 2,030
+   * - Banks 2, 3
+     - R180
+     - 2,330, 1,587
+   * - Banks 6, 7
+     - R180
+     - 2,813, 2,070
+   * - Reference
+     - R0
+     - 2,120
+   * - Twiddle
+     - R0
+     - 1,180
+
+Every SRAM clock pin lies within 3.0 mm of the clock pins, which is the reach
+that the 3.5 ns insertion budget of the specification allows.
+
+Halos and blockages
+-------------------
+
+Rows are cut 4 um around every macro, so no cell is placed in the halo. A soft
+placement blockage of 60 x 60 um covers each corner of each macro, where the
+channels meet and open into the band and the east region. The global placer
+keeps logic out of these mouths, and the legalizer may still use them.
+
+Pins
+----
+
+The east pins are placed on met3 at a pitch of 4.08 um (six tracks). The 130
+pins make a stretch of 526 um centered on the east edge at y = 1,635, so the
+whole stretch faces the middle band. The order from north to south is that of
+the interface's pin order: the stream first, then clk_host and rst_host_n, the
+k-clocks and rst_core_n, smp_sweep and smp_valid, and the sample bus last. The
+39 ring and scan pins are placed on met2 at 4.6 um (ten tracks), 175 um centered
+on the south edge, west to east in the interface's order.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width and pitch
+   * - met1
+     - Rails along the rows
+     - 0.48 um, every row
+   * - met4
+     - Vertical straps, cut around the macros
+     - 1.6 um at 27.14 um
+   * - met5
+     - Horizontal straps over everything, block pins at both ends
+     - 1.6 um at 27.2 um
+
+Each SRAM has vccd1 and vssd1 on met4 strips along its left and right edges.
+The met5 straps cross every macro and are joined to those strips by vias, so
+each SRAM supply pin reaches the grid, and no signal uses met5. The taps
+(sky130_fd_sc_hd__tapvpwrvgnd_1) are placed 14 um apart in every row.
+
+An estimate by hand gives the static drop. An SRAM at 8 mW draws 4.4 mA at
+1.8 V, shared by the 15 met5 straps of each net that cross it, about 0.3 mA a
+strap. A strap of 2,030 um at 0.0178 ohm/um fed at both ends has 9 ohm from its
+middle, which gives 2.7 mV (0.15%) for the farthest macro. The logic adds a
+load spread along the straps, and the drop stays well under the 3% limit for
+any plausible logic power. The sign-off run's IR check on the routed design is
+the figure that counts, and it has not been run yet.
+
+Scan
+----
+
+After the floorplan every register is swapped for its scan twin, except the
+registers of the clock switch in u_clk, which are clocked straight from
+clk_kfast and clk_kslow. After the first global placement the scan flops are
+grouped by the root of their clock tree (clk_core, clk_host, clk_ring behind
+their test multiplexers), ordered in bands of 50 um snaking west to east and
+back, and cut into eight chains of equal length. A
+sky130_fd_sc_hd__dlxtn_1 lockup latch, clocked by the launching tree, is
+placed wherever a chain passes from one tree to the next, and no chain ends on
+the first stage of a synchronizer. The end of chain n drives the scan_out gate
+of the netlist in place of its tie.
+
+Stage times
+-----------
+
+These times were measured with ``make`` on 8 threads from an empty build
+folder, on the full RTL with the flow constraints (fast mode, scan enable
+free).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Time
+     - Result
+   * - synth
+     - 7 s
+     - 29,416 cells
+   * - floorplan
+     - 2 s
+     - 10 macros, 169 pins, 7,395 scan flops
+   * - place (timing-driven, with design repair)
+     - 17 s
+     - 38,903 cells, worst setup slack -0.11 ns before timing repair
+   * - check-floorplan
+     - 2 s
+     - 0 failures
+   * - picture
+     - 3 s
+     -
+
+The whole flow to placement takes under 30 s, so CI can run it with timing on.
+
+Check
+-----
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
+database. It checks the outline and aspect ratio, utilization within 3 points
+of 46%, channels of at least 60 um between macros and to the core edge, the
+6.9 um grid of the SRAM top edges, empty halos, the mouth blockages, each
+macro's orientation and clock reach, the side and order of every pin against
+the pin order of the interface, pin and grid layers, every SRAM supply pin, and
+the eight chains from scan_in to scan_out. ``make check-floorplan-bad`` spoils
+a copy of the placed design with ``tests/cases/floorplan_bad.tcl`` (a bank moved
+into a channel, a bank turned to R0, two pins swapped, a chain cut) and must see
+the check fail. It fails on the channels, the 6.9 um grid, the halos, the
+orientation, the east pin order and the chains.
