@@ -41,7 +41,7 @@ module abha_sdm #(
   logic         host_core_rst_n;
   logic         ring_rst_n;
   logic         ring_core_rst_n;
-  logic         link_rst_n;
+  logic         ring_active;
   logic         core_reset_ring;
   logic         clk_active;
   logic         switching;
@@ -155,7 +155,7 @@ module abha_sdm #(
     .host_core_rst_n (host_core_rst_n),
     .ring_rst_n      (ring_rst_n),
     .ring_core_rst_n (ring_core_rst_n),
-    .link_rst_n      (link_rst_n),
+    .ring_active     (ring_active),
     .core_reset_ring (core_reset_ring),
     .clk_active      (clk_active),
     .switching       (switching)
@@ -353,7 +353,7 @@ module abha_sdm #(
   sdm_regs u_regs (
     .clk                  (core_clock),
     .rst_n                (core_rst_n),
-    .link_rst_n           (link_rst_n),
+    .ring_active          (ring_active),
     .scan_en              (scan_en),
     .request_valid        (request_valid),
     .request_write        (request_write),

@@ -20,7 +20,7 @@ module sdm_clk (
   output logic host_core_rst_n,
   output logic ring_rst_n,
   output logic ring_core_rst_n,
-  output logic link_rst_n,
+  output logic ring_active,
   output logic core_reset_ring,
   output logic clk_active,
   output logic switching
@@ -106,7 +106,7 @@ module sdm_clk (
   );
 
   assign ring_core_rst_n = ring_ready_core | scan_mode;
-  assign link_rst_n = (core_ready & ring_ready_core) | scan_mode;
+  assign ring_active = ring_ready_core;
 
   // Synchronize the host and ring resets in their own domains
   sdm_reset_sync u_host_reset (

@@ -3,7 +3,7 @@
 module sdm_regs (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         link_rst_n,
+  input  logic         ring_active,
   input  logic         scan_en,
   input  logic         request_valid,
   input  logic         request_write,
@@ -110,18 +110,23 @@ module sdm_regs (
     end
   end
 
-  assign execute_word = (state == STATE_EXECUTE) & word_write & ~word_last;
-  assign execute_end = (state == STATE_EXECUTE) & word_write & word_last;
-  assign execute_read = (state == STATE_EXECUTE) & ~word_write;
+  assign execute_word = (state == STATE_EXECUTE) & ring_active & word_write & ~word_last;
+  assign execute_end = (state == STATE_EXECUTE) & ring_active & word_write & word_last;
+  assign execute_read = (state == STATE_EXECUTE) & ring_active & ~word_write;
   assign table_read = execute_read & (is_twiddle | is_reference);
 
-  // Take one queued word at a time. Each word takes effect on the edge after
-  // the one that takes it, so a ring reset that clears this state in between
-  // stops it.
+  // Take one queued word at a time and drop the frame when the ring reset
+  // arrives. A word takes effect on the edge after the one that takes it,
+  // because a ring reset can reach the queue's pointer one edge before it
+  // reaches ring_active, and such a word may not be real.
   assign request_ready = state == STATE_IDLE;
 
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      frame_status <= STATUS_OK;
+      response_valid <= 1'b0;
+    end else if (~ring_active) begin
       state <= STATE_IDLE;
       frame_status <= STATUS_OK;
       response_valid <= 1'b0;
