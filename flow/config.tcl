@@ -36,7 +36,8 @@ set macro_halo 4.0
 set macro_grid_pitch 6.9
 set macro_top_offset 0.8
 set mouth_depth 60.0
-set mouth_density 30.0
+set crossbar_fanout 40
+set switch_size 60.0
 
 # Pins
 set east_pin_layer met3
@@ -69,7 +70,22 @@ set scan_lockup sky130_fd_sc_hd__dlxtn_1
 set scan_gate sky130_fd_sc_hd__and2_1
 set scan_band 50.0
 
+# Clock trees
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew 0.3
+set clock_max_slew 0.5
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.1
+
 # Global route
 # These adjustments belong to the global-route stage alone. The placer reads
 # them too, and on a flat block it then inflates cells and overfills the rest.
 set route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+
+# Antennas, fill and extraction
+set antenna_diode sky130_fd_sc_hd__diode_2
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set extraction_rules $platform/rcx_patterns.rules

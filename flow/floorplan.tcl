@@ -177,12 +177,116 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep the global placer out of the channels between two SRAMs
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set channels 0
+foreach inst $macros {
+  lassign [lmap value [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]] {expr {$value / double($dbu)}}] x1 y1 x2 y2
+  foreach other $macros {
+    set box [$other getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] ox1 oy1 ox2 oy2
+    set low_y [expr {max($y1, $oy1)}]
+    set high_y [expr {min($y2, $oy2)}]
+    set low_x [expr {max($x1, $ox1)}]
+    set high_x [expr {min($x2, $ox2)}]
+    if {$ox1 > $x2 && $ox1 - $x2 <= 2 * $channel && $high_y > $low_y} {
+      create_blockage -region [list [expr {$x2 + $macro_halo}] $low_y [expr {$ox1 - $macro_halo}] $high_y] -soft
+      incr channels
+    } elseif {$oy1 > $y2 && $oy1 - $y2 <= 2 * $channel && $high_x > $low_x} {
+      create_blockage -region [list $low_x [expr {$y2 + $macro_halo}] $high_x [expr {$oy1 - $macro_halo}]] -soft
+      incr channels
+    }
+  }
+}
+puts "floorplan: soft blockages over $channels channels between SRAMs"
+
 # Build the power grid
 source flow/pdn.tcl
 
 # Swap the registers for scan flops
 source flow/scan.tcl
 scan_swap
+
+# Tell the bank group of a cell from its name, or -1
+proc bank_group {name} {
+  if {[regexp {^u_fft\.g_butterfly\\?\[(\d)\\?\]} $name -> index]} {
+    return $index
+  }
+  if {[regexp {^u_store\.g_bank\\?\[(\d)\\?\]} $name -> index]} {
+    return [expr {$index / 2 % 2}]
+  }
+  return -1
+}
+
+# Give each crossbar gate of the store the group that all its neighbours belong to
+set groups [dict create]
+foreach inst [$block getInsts] {
+  set group [bank_group [$inst getName]]
+  if {$group >= 0} {
+    dict set groups $inst $group
+  }
+}
+set crossbar [lmap inst [$block getInsts] {
+  expr {[string match {u_store._*} [$inst getName]] && [$inst findITerm CLK] eq "NULL" ? $inst : [continue]}
+}]
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $crossbar {
+    if {[dict exists $groups $inst]} {
+      continue
+    }
+    set seen {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $crossbar_fanout} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[dict exists $groups $neighbour]} {
+          lappend seen [dict get $groups $neighbour]
+        }
+      }
+    }
+    if {[llength [lsort -unique $seen]] == 1} {
+      dict set groups $inst [lindex $seen 0]
+    }
+  }
+}
+
+# Guide each butterfly and its crossbar east of its bank group
+set group_east [expr {$east_x + $bank_width + $channel}]
+set group_boxes [dict create \
+  0 [list $group_east $south_outer [expr {$die_width - $core_margin}] $band_low] \
+  1 [list $group_east $band_high [expr {$die_width - $core_margin}] [expr {$north_outer + $bank_height}]]]
+dict for {group box} $group_boxes {
+  set region [odb::dbRegion_create $block "bank_group_$group"]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set members 0
+  set gates 0
+  dict for {inst member_group} $groups {
+    if {$member_group == $group && ![string match u_store.g_bank* [$inst getName]]} {
+      $region addInst $inst
+      incr members
+      incr gates [string match u_store.* [$inst getName]]
+    }
+  }
+  puts [format "floorplan: region bank_group_%d (%.0f, %.0f) to (%.0f, %.0f) holds %d cells, %d of them crossbar gates" \
+    $group {*}$box $members $gates]
+}
+
+# Hold the clock switch and the core and host test multiplexers beside the k-clock pins
+set clock_box [list [expr {$die_width - $core_margin - $switch_size}] [expr {$source_y - $switch_size / 2.0}] \
+  [expr {$die_width - $core_margin}] [expr {$source_y + $switch_size / 2.0}]]
+set region [odb::dbRegion_create $block clock_switch]
+odb::dbBox_create $region {*}[lmap value $clock_box {expr {round($value * $dbu)}}]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clk\.(u_switch|u_core_mux|u_host_mux)\.} [$inst getName]]} {
+    $region addInst $inst
+    incr members
+  }
+}
+puts [format "floorplan: region clock_switch (%.0f, %.0f) to (%.0f, %.0f) holds %d cells" {*}$clock_box $members]
 
 # Save the floorplan
 write_db $pnr_dir/1_floorplan.odb
