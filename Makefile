@@ -39,7 +39,7 @@ export PNR_DIR = $(FLOW_DIR)
 export VIEWS_DIR = $(KIT_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route final gds picture check-floorplan check-floorplan-bad clean-flow FORCE
 
 all: place
 
@@ -91,6 +91,53 @@ $(FLOW_DIR)/2_place.odb: $(FLOW_DIR)/2_place.sha
 	@grep -E '^(place|scan):|^worst slack|^tns|^Design area' $(FLOW_DIR)/2_place.log
 
 place: $(FLOW_DIR)/2_place.odb
+
+# Clock trees and timing repair at both corners
+$(FLOW_DIR)/3_cts.sha: FORCE $(FLOW_DIR)/2_place.odb
+	$(call stamp,$@,$(FLOW_DIR)/2_place.sha $(SDC_SOURCES) $(FLOW_SCRIPTS) flow/cts.tcl,)
+
+$(FLOW_DIR)/3_cts.odb: $(FLOW_DIR)/3_cts.sha
+	$(PNR) -log $(FLOW_DIR)/3_cts.log flow/cts.tcl > /dev/null || { tail -20 $(FLOW_DIR)/3_cts.log; exit 1; }
+	@grep -E '^(cts):|^worst slack|^tns|^Design area' $(FLOW_DIR)/3_cts.log
+
+cts: $(FLOW_DIR)/3_cts.odb
+
+# Global route, timing repair on its wires, and antenna repair
+$(FLOW_DIR)/4_groute.sha: FORCE $(FLOW_DIR)/3_cts.odb
+	$(call stamp,$@,$(FLOW_DIR)/3_cts.sha $(SDC_SOURCES) $(FLOW_SCRIPTS) flow/groute.tcl,)
+
+$(FLOW_DIR)/4_groute.odb: $(FLOW_DIR)/4_groute.sha
+	$(PNR) -log $(FLOW_DIR)/4_groute.log flow/groute.tcl > /dev/null || { tail -20 $(FLOW_DIR)/4_groute.log; exit 1; }
+	@grep -E '^(groute):|^worst slack|^tns|^Design area|overflow' $(FLOW_DIR)/4_groute.log
+
+groute: $(FLOW_DIR)/4_groute.odb
+
+# Detailed route
+$(FLOW_DIR)/5_route.sha: FORCE $(FLOW_DIR)/4_groute.odb
+	$(call stamp,$@,$(FLOW_DIR)/4_groute.sha $(FLOW_SCRIPTS) flow/route.tcl,)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha
+	$(PNR) -log $(FLOW_DIR)/5_route.log flow/route.tcl > /dev/null || { tail -20 $(FLOW_DIR)/5_route.log; exit 1; }
+	@grep -E '^(route):' $(FLOW_DIR)/5_route.log
+
+route: $(FLOW_DIR)/5_route.odb
+
+# Fill, final database, DEF and netlist
+$(FLOW_DIR)/6_final.sha: FORCE $(FLOW_DIR)/5_route.odb
+	$(call stamp,$@,$(FLOW_DIR)/5_route.sha $(SDC_SOURCES) $(FLOW_SCRIPTS) flow/finish.tcl,)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sha
+	$(PNR) -log $(FLOW_DIR)/6_final.log flow/finish.tcl > /dev/null || { tail -20 $(FLOW_DIR)/6_final.log; exit 1; }
+	@grep -E '^worst slack|^tns|^Design area' $(FLOW_DIR)/6_final.log
+
+final: $(FLOW_DIR)/6_final.odb
+
+# GDS with the cell and SRAM layouts merged
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(FLOW_DIR)/6_final.def $@ > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
+	@cat $(FLOW_DIR)/6_gds.log
+
+gds: $(FLOW_DIR)/6_final.gds
 
 # Layout picture of the placed design
 $(FLOW_DIR)/2_place.png: $(FLOW_DIR)/2_place.odb scripts/picture.py

@@ -35,3 +35,13 @@ if {$stage ne "floorplan"} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+
+# Read the constraints again behind a built tree, so that the port budgets
+# count from the mean clock arrival
+if {$stage ni {floorplan place cts}} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+}

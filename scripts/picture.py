@@ -12,7 +12,8 @@ definition, picture = sys.argv[1], sys.argv[2]
 # Read the placed DEF over the technology, cell and SRAM LEFs, without the grid
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
-lefdef.lef_files = [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ["MACRO_LEFS"].split()
+# The reader finds relative LEF paths from the DEF's folder, so give it absolute ones
+lefdef.lef_files = [os.path.abspath(path) for path in [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ["MACRO_LEFS"].split()]
 lefdef.read_lef_with_def = False
 lefdef.produce_special_routing = False
 lefdef.macro_resolution_mode = 1
