@@ -1,0 +1,262 @@
+Netlist simulations
+===================
+
+The sign-off command does not trace scan chains or simulate the clock switch,
+so three simulations of the project's own cover them: a scan shift through
+every chain, a four-state reset, and a switch from fast to slow and back under
+a streaming workload. Each is a make target that prints its progress, ends in
+a PASS or FAIL line and exits non-zero on failure. The simulator, its options
+and the cell models it reads are named in ``tools/sim.mk``.
+
+Every run writes a new netlist from the layout database named by ``SIM_DB``,
+so a simulation always sees the layout that you point it at. The netlist is
+simulated with the PDK's functional cell models, in which flops and latches
+switch 1 ns after their clock and gates have no delay, and with the SRAM models
+in ``tb/models``, which give read data 3 ns after the falling clock edge. The
+unit delay keeps a register behind a clock gate from taking the new value of
+a register on the ungated clock, because gates in the clock path add no time.
+
+Running them
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Testbench
+     - Design
+     - Run time
+   * - ``make scan-sim``
+     - ``tb/netlist/sdm_scan_tb.sv``
+     - netlist of ``SIM_DB``
+     - 4 s
+   * - ``make reset-sim``
+     - ``tb/netlist/sdm_reset_tb.sv``
+     - RTL, then the netlist of ``SIM_DB``
+     - 2 s
+   * - ``make switch-sim``
+     - ``tb/netlist/sdm_switch_tb.sv``
+     - netlist of ``SIM_DB``
+     - 15 s
+
+.. list-table:: Make variables
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``SIM_DB``
+     - ``build/flow/2_place.odb``
+     - Layout database to simulate. Set it to the routed database once there is one.
+   * - ``SIM_CASE``
+     - ``tests/cases/stream``
+     - Test case of the switch simulation
+   * - ``SIM_SWEEPS``
+     - 6
+     - Sweeps that the switch simulation streams
+   * - ``SIM_SEED``
+     - 1
+     - Seed of the clock phases and of TREADY in the switch simulation
+
+Logs and the traced chains are written to ``build/sim``.
+
+Scan shift
+----------
+
+``scripts/sim_trace.py`` traces each chain in the netlist from
+``scan_in[n]`` through the SCD and Q pins of the scan flops, the D and Q pins
+of the lockup latches and any buffers or inverters between them, to the scan
+output gate that drives ``scan_out[n]``. It fails if a chain forks, loops or
+ends elsewhere, if a chain passes from one clock tree to another without a
+lockup latch, or if a scan flop lies in no chain. It writes the lengths for
+the testbench.
+
+The testbench starts with every register unknown and ``scan_mode`` and
+``scan_en`` at 1. It shifts a different pseudo-random sequence into each chain
+on clk_scan at 25 MHz, for the longest chain plus 1,024 cycles. Each bit at
+``scan_out[n]`` must equal the bit sent exactly one chain length earlier, and
+the first known bit at ``scan_out[n]`` must come after exactly the traced
+length, which confirms the length from the simulation alone. The shift is then
+repeated with all three resets asserted, which ``scan_mode`` must hold off.
+Last, with ``scan_mode`` at 0, ``scan_out`` must read 0 while ``scan_in``
+toggles.
+
+The placed database gave these chains, and every one shifted without an error
+(8,197 bits compared in each pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Clock trees in shift order
+     - Lockup latch
+   * - 0
+     - 924
+     - 340 ring, 584 core
+     - after flop 340, open while the ring tree is low
+   * - 1, 3, 4, 6
+     - 924 each
+     - core
+     -
+   * - 2, 5
+     - 925 each
+     - core
+     -
+   * - 7
+     - 925
+     - 827 core, 98 host
+     - after flop 827, open while the core tree is low
+
+All 7,395 scan flops are in the chains. The trees are named by the test
+multiplexers in u_clk that drive them. The lockup latches add no shift cycle,
+so each chain's length in clk_scan cycles equals its flop count.
+
+Four-state reset
+----------------
+
+The testbench starts with every register, every SRAM word and the three reset
+inputs unknown, and the clocks running. At 10 ns it asserts rst_core_n,
+rst_host_n and rst_ring_n together and releases each after its minimum length
+from the specification's Resets section (400 ns, 213.4 ns and 400 ns). It
+then reads the ID register over the ring until the core answers OK, toggles
+m_axis_tready on every clk_host cycle, and watches the outputs for 4 us after
+the releases (about 300 clk_host and 80 clk_ring cycles).
+
+Each control output must be known from the release of its own domain's reset
+until the end. m_axis_tvalid and scan_out must stay 0, because no sweep is
+offered and scan_mode is 0, and ring_out_frame must be 0 during the ring reset.
+m_axis_tdata is reported but not judged, because the stream's data may be
+unknown while TVALID is 0.
+
+.. list-table:: Time each output was unknown
+   :header-rows: 1
+
+   * - Output
+     - Judged from
+     - RTL
+     - Placed netlist
+   * - m_axis_tvalid, m_axis_tlast
+     - 223.4 ns
+     - 0 to 10 ns
+     - 0 to 12 ns
+   * - ring_out_frame, ring_out_data
+     - 410 ns
+     - 0 to 10 ns
+     - 0 to 12 ns
+   * - scan_out
+     - 10 ns
+     - never
+     - never
+   * - m_axis_tdata (reported only)
+     -
+     - throughout
+     - throughout
+
+Every control output became known as soon as the resets were asserted (2 ns
+later in the netlist, where the reset reaches each output through two flops of
+1 ns each) and none went unknown again. The first ID read, sent right after the releases, was answered
+NOT_READY at 1,007 ns because the ring still saw the core reset through its
+synchronizer, and the second was answered OK with 0xAB5D0100.
+
+Clock switch
+------------
+
+The testbench resets the block with the minimum reset lengths, loads the
+TWIDDLE, REFERENCE and MATRIX tables of the case over the ring, sets run, and
+offers sweeps on the k-clock of the active mode. Sweeps 0 and 1 are captured
+in fast mode, 2 and 3 in slow mode and 4 and 5 in fast mode again, one every
+8,192 clk_kslow periods plus 5%, so that no sweep is dropped while the core
+changes clock. Each switch is made as software makes it, after the capture of
+the sweep before it and while that sweep is still being transformed and
+correlated: a CTRL write that clears run, a CTRL write of the new clk_sel,
+reads of STATUS until clk_active equals clk_sel and switching is 0, and a CTRL
+write that sets run. TREADY is high on about 80% of clk_host cycles.
+
+The testbench probes three internal nets, which the tracer finds in each
+netlist: clk_core at the output of the clk_core test multiplexer in u_clk,
+CTRL.clk_sel at the output of its register in u_regs, and the enables of the
+two legs of the switch. It fails if any of these holds:
+
+- a high or low phase of clk_core after the reset release is shorter than 5.0 ns,
+- a rising edge of clk_core does not fall on a rising edge of the leg whose
+  enable is set,
+- a switch takes more than 8 clk_kslow periods, counted from the change of
+  the CTRL.clk_sel register, which is the CTRL write taking effect in the
+  core, to the first rising edge of clk_core after the new leg's enable has
+  risen,
+- an output word differs from the case's expected words in value, order or
+  TLAST, or a word is missing or extra,
+- SWEEPS_DONE is not the number of sweeps, or SWEEPS_DROPPED, SWEEPS_ABORTED
+  or HOST_DROPPED is not 0.
+
+On the placed database, with seeds 1 to 5, every run passed. All 96 words
+matched the model in each run.
+
+.. list-table:: Switch simulation on the placed database
+   :header-rows: 1
+
+   * - Figure
+     - Seed 1
+     - Seeds 1 to 5
+     - Limit
+   * - Switch to slow, clk_kslow periods
+     - 4.63
+     - 3.87 to 4.63
+     - 8
+   * - Switch to fast, clk_kslow periods
+     - 3.92
+     - 3.85 to 4.34
+     - 8
+   * - Shortest clk_core high and low phase from clk_kfast
+     - 5.556 ns
+     - 5.556 ns
+     - 5.0 ns
+   * - Shortest clk_core high and low phase from clk_kslow
+     - 8.334 ns
+     - 8.334 ns
+     - 5.0 ns
+   * - Longest clk_core low phase, during a switch
+     - 50.3 ns
+     - 37.8 to 50.3 ns
+     -
+   * - clk_core pulses measured
+     - 84,823
+     -
+     -
+
+Note that the cells have no delay in this simulation, so a pulse keeps the
+width of its source phase unless the switch cuts it or adds a glitch. A pulse
+that unequal rise and fall delays narrow is not seen here. Each run times one
+switch in each direction at the phase relation that its seed gives, so the
+figures are samples, not a bound over all phases.
+
+Spoiled inputs
+--------------
+
+Each simulation was seen to fail on a spoiled input. The targets below build
+the spoiled input with ``scripts/sim_spoil.py``, run the simulation, and pass
+only if it fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Spoiled input
+     - What the simulation reported
+   * - ``make scan-sim-bad``
+     - The last flop of chain 3 with its SCE pin tied to 0 in a copy of the netlist
+     - Mismatches at ``scan_out[3]`` from cycle 928, and the first known bit after 86 shifts instead of 924
+   * - ``make reset-sim-bad``
+     - A copy of the RTL in which the host reset no longer clears m_axis_tlast
+     - m_axis_tlast unknown for the whole run
+   * - ``make switch-sim-bad``
+     - The fast leg's enable flop clocked on the rising edge of clk_kfast in a copy of the netlist
+     - A clk_core high phase of 1.0 ns on the switch to slow, and a rising edge of clk_core without one of clk_kfast on the switch back
+
+Not yet run
+-----------
+
+These simulations have run on the placed database only. The routed database,
+with its clock tree, is to be simulated by setting ``SIM_DB`` to it. No
+simulation here uses timing from the layout.

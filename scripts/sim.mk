@@ -1,0 +1,85 @@
+# Netlist simulations
+
+include tools/sim.mk
+
+SIM_DIR = build/sim
+SIM_DB ?= $(FLOW_DIR)/2_place.odb
+SIM_NETLIST = $(SIM_DIR)/netlist.v
+SIM_CASE ?= tests/cases/stream
+SIM_SWEEPS ?= 6
+SIM_MEMORIES = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad switch-sim switch-sim-bad
+
+# Run one simulation, show its progress lines, and pass only on exit 0 with a PASS line.
+# Arguments: name, top, file list, include folders, defines, plusargs.
+define sim_check
+	@echo "$(1): $(2) on $(3)"
+	@( $(call sim_run,$(2),$(3),$(4),$(5),$(6)); echo $$? > $(SIM_DIR)/$(1).status ) 2>&1 \
+	  | tee $(SIM_DIR)/$(1).log | grep --line-buffered -E '^[a-z]+-sim: '
+	@if [ "$$(cat $(SIM_DIR)/$(1).status)" = 0 ] && grep -q -E '^[a-z]+-sim: PASS' $(SIM_DIR)/$(1).log; then \
+	  echo "$(1): PASS, log in $(SIM_DIR)/$(1).log"; else echo "$(1): FAIL, log in $(SIM_DIR)/$(1).log"; exit 1; fi
+endef
+
+# Run a simulation that must fail on a spoiled input
+define sim_check_fails
+	@echo "$(1): $(2) on $(3), which must fail"
+	@( $(call sim_run,$(2),$(3),$(4),$(5),$(6)); echo $$? > $(SIM_DIR)/$(1).status ) 2>&1 \
+	  | tee $(SIM_DIR)/$(1).log | grep --line-buffered -E '^[a-z]+-sim: '
+	@if [ "$$(cat $(SIM_DIR)/$(1).status)" != 0 ] && grep -q -E '^[a-z]+-sim: FAIL' $(SIM_DIR)/$(1).log; then \
+	  echo "$(1): PASS, the simulation failed on the spoiled input"; \
+	  else echo "$(1): FAIL, the simulation did not fail on the spoiled input"; exit 1; fi
+endef
+
+# Write the netlist of the layout database, every time, so that it follows SIM_DB
+$(SIM_NETLIST): FORCE
+	@mkdir -p $(SIM_DIR)
+	@test -f $(SIM_DB) || { echo "sim-netlist: FAIL no database $(SIM_DB)"; exit 1; }
+	SIM_DB=$(SIM_DB) SIM_NETLIST=$@ $(PNR) -log $(SIM_DIR)/netlist.log scripts/sim_netlist.tcl > /dev/null \
+	  || { tail -20 $(SIM_DIR)/netlist.log; exit 1; }
+	@tail -1 $(SIM_DIR)/netlist.log
+
+$(SIM_NETLIST): THREADS = 4
+
+# Trace the chains and find the clock nets that the harnesses probe
+$(SIM_DIR)/scan_chains.svh: $(SIM_NETLIST) scripts/sim_trace.py
+	python3 scripts/sim_trace.py $(SIM_NETLIST) --lengths $@ --report $(SIM_DIR)/scan_chains.txt \
+	  --probes $(SIM_DIR)/probes.svh
+
+# Scan shift through every chain
+scan-sim: $(SIM_DIR)/scan_chains.svh
+	@printf '%s\n' tb/netlist/sdm_scan_tb.sv $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/scan.f
+	$(call sim_check,scan-sim,sdm_scan_tb,$(SIM_DIR)/scan.f,$(SIM_DIR))
+
+# Tie one flop's shift enable low and see the scan simulation fail
+scan-sim-bad: $(SIM_DIR)/scan_chains.svh
+	python3 scripts/sim_spoil.py scan $(SIM_NETLIST) $(SIM_DIR)/scan_chains.txt $(SIM_DIR)/scan_bad.v
+	@printf '%s\n' tb/netlist/sdm_scan_tb.sv $(SIM_DIR)/scan_bad.v $(SIM_MEMORIES) > $(SIM_DIR)/scan_bad.f
+	$(call sim_check_fails,scan-sim-bad,sdm_scan_tb,$(SIM_DIR)/scan_bad.f,$(SIM_DIR))
+
+# Four-state reset of the RTL and of the netlist
+reset-sim: $(SIM_NETLIST)
+	@printf '%s\n' tb/netlist/sdm_reset_tb.sv $(RTL_FILES) $(SIM_MEMORIES) > $(SIM_DIR)/reset_rtl.f
+	$(call sim_check,reset-sim-rtl,sdm_reset_tb,$(SIM_DIR)/reset_rtl.f)
+	@printf '%s\n' tb/netlist/sdm_reset_tb.sv $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/reset_netlist.f
+	$(call sim_check,reset-sim-netlist,sdm_reset_tb,$(SIM_DIR)/reset_netlist.f)
+
+# Drop the reset of m_axis_tlast from a copy of the RTL and see the reset simulation fail
+reset-sim-bad:
+	@mkdir -p $(SIM_DIR)
+	python3 scripts/sim_spoil.py reset $(RTL_LIST) $(SIM_DIR)/reset_bad
+	@printf '%s\n' tb/netlist/sdm_reset_tb.sv $$(cat $(SIM_DIR)/reset_bad/files.f) $(SIM_MEMORIES) > $(SIM_DIR)/reset_bad.f
+	$(call sim_check_fails,reset-sim-bad,sdm_reset_tb,$(SIM_DIR)/reset_bad.f)
+
+# Switch fast, slow, fast under the stream case
+SWITCH_PLUSARGS = +case=$(SIM_CASE) +sweeps=$(SIM_SWEEPS)
+
+switch-sim: $(SIM_DIR)/scan_chains.svh
+	@printf '%s\n' tb/netlist/sdm_switch_tb.sv $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/switch.f
+	$(call sim_check,switch-sim,sdm_switch_tb,$(SIM_DIR)/switch.f,$(SIM_DIR),NETLIST_PROBES,$(SWITCH_PLUSARGS))
+
+# Clock the fast leg's enable on the wrong edge and see the switch simulation fail
+switch-sim-bad: $(SIM_DIR)/scan_chains.svh
+	python3 scripts/sim_spoil.py switch $(SIM_NETLIST) $(SIM_DIR)/switch_bad.v
+	@printf '%s\n' tb/netlist/sdm_switch_tb.sv $(SIM_DIR)/switch_bad.v $(SIM_MEMORIES) > $(SIM_DIR)/switch_bad.f
+	$(call sim_check_fails,switch-sim-bad,sdm_switch_tb,$(SIM_DIR)/switch_bad.f,$(SIM_DIR),NETLIST_PROBES,$(SWITCH_PLUSARGS))
