@@ -47,7 +47,7 @@ Running them
      - Use
    * - ``SIM_DB``
      - ``build/flow/2_place.odb``
-     - Layout database to simulate. Set it to the routed database once there is one.
+     - Layout database to simulate, such as ``build/flow/6_final.odb`` for the finished layout
    * - ``SIM_CASE``
      - ``tests/cases/stream``
      - Test case of the switch simulation
@@ -65,7 +65,8 @@ Scan shift
 
 ``scripts/sim_trace.py`` traces each chain in the netlist from
 ``scan_in[n]`` through the SCD and Q pins of the scan flops, the D and Q pins
-of the lockup latches and any buffers or inverters between them, to the scan
+of the lockup latches and any buffers or inverters between them (antenna
+diodes aside), to the scan
 output gate that drives ``scan_out[n]``. It fails if a chain forks, loops or
 ends elsewhere, if a chain passes from one clock tree to another without a
 lockup latch, or if a scan flop lies in no chain. It writes the lengths for
@@ -81,8 +82,9 @@ repeated with all three resets asserted, which ``scan_mode`` must hold off.
 Last, with ``scan_mode`` at 0, ``scan_out`` must read 0 while ``scan_in``
 toggles.
 
-The placed database gave these chains, and every one shifted without an error
-(8,197 bits compared in each pass).
+The placed database and the finished database (after the clock tree, routing
+and antenna repair) gave the same chains, and every one shifted without an
+error (8,197 bits compared in each pass).
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +192,9 @@ two legs of the switch. It fails if any of these holds:
 - SWEEPS_DONE is not the number of sweeps, or SWEEPS_DROPPED, SWEEPS_ABORTED
   or HOST_DROPPED is not 0.
 
-On the placed database, with seeds 1 to 5, every run passed. All 96 words
-matched the model in each run.
+On the placed database, with seeds 1 to 5, every run passed, and all 96 words
+matched the model in each run. The finished database gave the same figures
+with seed 1, as expected where the cells have no delay.
 
 .. list-table:: Switch simulation on the placed database
    :header-rows: 1
@@ -254,9 +257,11 @@ only if it fails.
      - The fast leg's enable flop clocked on the rising edge of clk_kfast in a copy of the netlist
      - A clk_core high phase of 1.0 ns on the switch to slow, and a rising edge of clk_core without one of clk_kfast on the switch back
 
-Not yet run
------------
+Limits
+------
 
-These simulations have run on the placed database only. The routed database,
-with its clock tree, is to be simulated by setting ``SIM_DB`` to it. No
-simulation here uses timing from the layout.
+No simulation here uses timing from the layout, so the clock tree and the
+wires add no delay, and hold or pulse-width effects of the layout are not seen
+here. On the finished database the scan, reset and switch simulations (seed 1)
+passed with the figures above, and each spoiled input failed as on the placed
+database. Seeds 2 to 5 were run on the placed database only.

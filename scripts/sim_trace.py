@@ -5,7 +5,7 @@ import re
 import sys
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO", "dout0", "dout1"}
-BUFFER_CELL = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_\d+$")
+BUFFER_CELL = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_\d+$")
 INVERTER_CELL = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 SCAN_FLOP_CELL = re.compile(r"^sky130_fd_sc_hd__s(e?df\w+)_\d+$")
 LATCH_CELL = re.compile(r"^sky130_fd_sc_hd__dl(x|rt)\w*_\d+$")
@@ -93,6 +93,8 @@ class Netlist:
             seen.add(current)
             for cell, pin in self.sinks.get(current, []):
                 master = self.master(cell)
+                if pin == "DIODE":
+                    continue
                 if pin == "A" and BUFFER_CELL.match(master):
                     pending.append((self.output(cell), inverted))
                 elif pin == "A" and INVERTER_CELL.match(master):
