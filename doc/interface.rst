@@ -298,10 +298,11 @@ A write request's words are executed in order, and each word that is refused or
 has a bad address is skipped while the others are done. The response then
 carries the status of the first word that was not done, else BAD_FRAME for
 leftover bytes, else OK. A frame that starts while the node is sending its own
-response is not forwarded and is lost. A frame whose header arrives while rst_core_n, or the
+response, or in the idle cycle right after it, is not forwarded and is lost.
+A frame whose header arrives while rst_core_n, or the
 core's reset that follows from it, is active is answered with NOT_READY after
 its last byte, without queuing anything, and so is a request during which the
-core's reset became active. While rst_ring_n is active, ring_out_frame is 0 and
+core's reset became active before its response started. While rst_ring_n is active, ring_out_frame is 0 and
 every frame is ignored.
 
 Registers
@@ -399,7 +400,8 @@ block ignores the sample bus from the write that clears run until the write
 that sets it.
 
 Writes to read-only registers and to unused addresses inside 0x0000 to 0x03FF
-are answered with BAD_ADDRESS, as are reads and writes above 0x03FF.
+are answered with BAD_ADDRESS, as are reads and writes above 0x03FF. A read of
+an unused address inside 0x0000 to 0x03FF returns OK and 0.
 
 Requests that meet
 ------------------
