@@ -39,7 +39,7 @@ export PNR_DIR = $(FLOW_DIR)
 export VIEWS_DIR = $(KIT_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route final gds picture check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route final gds eco picture check-floorplan check-floorplan-bad check-layout check-clock check-clock-bad timing clean-flow FORCE
 
 all: place
 
@@ -139,6 +139,20 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/stream_gds.py
 
 gds: $(FLOW_DIR)/6_final.gds
 
+# Scripted change on the routed design for the last violations
+$(FLOW_DIR)/7_eco.sha: FORCE $(FLOW_DIR)/6_final.odb
+	$(call stamp,$@,$(FLOW_DIR)/6_final.sha $(SDC_SOURCES) constraints/$(DESIGN)_shift.sdc $(FLOW_SCRIPTS) flow/eco.tcl,)
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.sha
+	$(PNR) -log $(FLOW_DIR)/7_eco.log flow/eco.tcl > /dev/null || { tail -20 $(FLOW_DIR)/7_eco.log; exit 1; }
+	@grep -E '^(eco):|^worst slack|^tns|^Design area' $(FLOW_DIR)/7_eco.log
+
+$(FLOW_DIR)/7_eco.gds: $(FLOW_DIR)/7_eco.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(FLOW_DIR)/7_eco.def $@ > $(FLOW_DIR)/7_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/7_gds.log; exit 1; }
+	@cat $(FLOW_DIR)/7_gds.log
+
+eco: $(FLOW_DIR)/7_eco.gds
+
 # Layout picture of the placed design
 $(FLOW_DIR)/2_place.png: $(FLOW_DIR)/2_place.odb scripts/picture.py
 	$(PYTHON_EXE) scripts/picture.py $(FLOW_DIR)/2_place.def $@ > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
@@ -150,6 +164,33 @@ picture: $(FLOW_DIR)/2_place.png
 check-floorplan: $(FLOW_DIR)/2_place.odb
 	CHECK_DB=$(FLOW_DIR)/2_place.odb $(PNR) -log $(FLOW_DIR)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; \
 	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# Hold the routed layout to the floorplan, scan and layer targets
+check-layout: $(FLOW_DIR)/7_eco.odb
+	CHECK_DB=$(FLOW_DIR)/7_eco.odb $(PNR) -log $(FLOW_DIR)/check_layout.log scripts/check_floorplan.tcl > /dev/null; \
+	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_layout.log; exit $$status
+
+# Insertion delay and skew of clk_core in both functional modes, at ss on extracted wires
+check-clock: $(FLOW_DIR)/7_eco.odb
+	@status=0; for mode in fast slow; do \
+	  CHECK_MODE=$$mode CHECK_DB=$(FLOW_DIR)/7_eco.odb $(PNR) -log $(FLOW_DIR)/check_clock_$$mode.log scripts/check_clock.tcl > /dev/null || status=1; \
+	  grep -E '^check:' $(FLOW_DIR)/check_clock_$$mode.log; done; exit $$status
+
+# Delay one SRAM clock pin in a copy of the routed design and see the check fail on it
+check-clock-bad: $(FLOW_DIR)/7_eco.odb
+	BAD_DB=$(FLOW_DIR)/clock_bad.odb $(PNR) -log $(FLOW_DIR)/clock_bad.log tests/cases/clock_bad.tcl > /dev/null || { tail -20 $(FLOW_DIR)/clock_bad.log; exit 1; }
+	@grep -E '^bad:' $(FLOW_DIR)/clock_bad.log
+	@if CHECK_MODE=fast CHECK_DB=$(FLOW_DIR)/clock_bad.odb $(PNR) -log $(FLOW_DIR)/check_clock_bad.log scripts/check_clock.tcl > /dev/null; then \
+	  echo "check-clock-bad: the check passed a spoiled tree"; exit 1; fi
+	@grep -E '^check:.*FAIL' $(FLOW_DIR)/check_clock_bad.log
+	@echo "check-clock-bad: the check failed on the spoiled tree, as it must"
+
+# Timing of each mode at the slow and fast corners on extracted wires
+timing: $(FLOW_DIR)/7_eco.odb
+	@for mode in fast slow shift; do for corner in slow fast; do \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(FLOW_DIR)/7_eco.odb $(PNR) -log $(FLOW_DIR)/timing_$${mode}_$$corner.log scripts/report_timing.tcl > /dev/null \
+	    || { tail -5 $(FLOW_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
+	  grep -E '^timing:.*wns' $(FLOW_DIR)/timing_$${mode}_$$corner.log; done; done
 
 # Spoil a copy of the placed design and see the check fail on it
 check-floorplan-bad: $(FLOW_DIR)/2_place.odb

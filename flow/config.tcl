@@ -79,6 +79,7 @@ set clock_max_slew 0.5
 # Timing repair
 set setup_margin 0.05
 set hold_margin 0.1
+set eco_hold_margin 0.05
 
 # Global route
 # These adjustments belong to the global-route stage alone. The placer reads
@@ -88,4 +89,5 @@ set route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 # Antennas, fill and extraction
 set antenna_diode sky130_fd_sc_hd__diode_2
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-set extraction_rules $platform/rcx_patterns.rules
+# The kit's slow-corner rules, which give about 11% more capacitance than nominal
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

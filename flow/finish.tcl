@@ -10,7 +10,7 @@ global_connect
 check_placement
 
 # Time the extracted wires at every corner
-extract_parasitics -ext_model_file $extraction_rules
+extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

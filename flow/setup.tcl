@@ -1,6 +1,9 @@
 # Design setup
 
 source flow/config.tcl
+if {[info exists stage_sdc]} {
+  set sdc_file $stage_sdc
+}
 set_thread_count $::env(THREADS)
 
 # Read the technology, cells and SRAMs

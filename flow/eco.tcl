@@ -1,0 +1,82 @@
+# Engineering change on the routed design
+
+# Repair against the shift mode's constraints, where every tree runs on
+# clk_scan and paths between the trees see their full difference in latency
+set stage eco
+set previous 6_final
+set stage_sdc constraints/abha_sdm_shift.sdc
+source flow/setup.tcl
+
+# Time the routed wires
+remove_fillers
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+# Note each cell's place, so that only new and moved cells lose their wires
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+# Repair slew, then pad the hold paths, with setup held in all modes by the slack left
+set start [clock seconds]
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $eco_hold_margin
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
+# Free the wires of every net on a new or moved cell
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco: repair touched [dict size $changed] nets in [expr {[clock seconds] - $start}] s"
+
+# Route the touched nets and repair antennas on them
+set start [clock seconds]
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+detailed_route -output_drc $pnr_dir/7_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+set markers 0
+if {[file exists $pnr_dir/7_eco_drc.rpt]} {
+  set report [open $pnr_dir/7_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+puts "eco: detailed route took [expr {[clock seconds] - $start}] s, $markers violations left"
+
+# Fill again and join the supplies
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Report the result
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+
+# Write the changed database, DEF and netlist
+write_db $pnr_dir/7_eco.odb
+write_def $pnr_dir/7_eco.def
+write_verilog $pnr_dir/7_eco.v
