@@ -341,13 +341,15 @@ proc scan_gate_port {inst} {
   return ""
 }
 
-# Find the scan sinks of a net, through the buffers that repair added
+# Find the scan sinks of a net, through the buffers and inverter pairs that
+# repair added, and count a sink reached through an odd number of inverters
 proc scan_sinks {net} {
   global scan_lockup scan_gate
   set sinks {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   while {[llength $nets] > 0 && [llength $nets] < 1000} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -356,15 +358,20 @@ proc scan_sinks {net} {
       set inst [$iterm getInst]
       set kind [[$inst getMaster] getName]
       if {$pin eq "SCD"} {
-        lappend sinks [list flop $inst]
+        lappend sinks [list flop $inst $inverted]
       } elseif {$pin eq "D" && $kind eq $scan_lockup} {
-        lappend sinks [list latch $inst]
+        lappend sinks [list latch $inst $inverted]
       } elseif {$pin eq "B" && $kind eq $scan_gate && [scan_gate_port $inst] ne ""} {
-        lappend sinks [list gate $inst]
-      } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*)_\d+$} $kind]} {
+        lappend sinks [list gate $inst $inverted]
+      } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} $kind]} {
         set out [[$inst findITerm X] getNet]
         if {$out ne "NULL"} {
-          lappend nets $out
+          lappend nets [list $out $inverted]
+        }
+      } elseif {$pin eq "A" && [regexp {__(inv|clkinv|bufinv)_\d+$} $kind]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend nets [list $out [expr {!$inverted}]]
         }
       }
     }
@@ -388,8 +395,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       incr forks [expr {[llength $sinks] > 1}]
       break
     }
-    lassign [lindex $sinks 0] kind inst
+    lassign [lindex $sinks 0] kind inst inverted
     set net "NULL"
+    if {$inverted} {
+      incr forks
+      break
+    }
     if {$kind eq "flop"} {
       incr length
       dict set chained [$inst getName] $chain
@@ -420,6 +431,92 @@ result [expr {[llength $lengths] == $scan_chains && [llength $unchained] == 0 &&
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 result [expr {$longest - $shortest <= 2}] chain_balance "chains of $shortest to $longest flops"
+
+# Region guides hold all their members
+set regions [lsort [lmap region [$block getRegions] {$region getName}]]
+result [expr {$regions eq {bank_group_0 bank_group_1 clock_switch}}] regions "regions {$regions}"
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set members [$region getRegionInsts]
+  set outside 0
+  foreach inst $members {
+    set cell [$inst getBBox]
+    if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+      incr outside
+    }
+  }
+  result [expr {[llength $members] > 0 && $outside == 0}] region_[$region getName] \
+    [format "%d cells, %d outside (%.0f, %.0f) to (%.0f, %.0f)" [llength $members] $outside {*}[microns $box]]
+}
+
+# Channels between SRAMs hold little logic
+set channel_limit 10.0
+set worst_density 0.0
+set channels 0
+foreach blockage [$block getBlockages] {
+  lassign [microns [$blockage getBBox]] x1 y1 x2 y2
+  if {![$blockage isSoft] || (($x2 - $x1) <= 2 * $channel && ($y2 - $y1) <= 2 * $channel)} {
+    continue
+  }
+  incr channels
+  set area 0.0
+  foreach inst $cells {
+    lassign [microns [$inst getBBox]] cx1 cy1 cx2 cy2
+    if {$cx1 >= $x1 && $cx2 <= $x2 && $cy1 >= $y1 && $cy2 <= $y2} {
+      set area [expr {$area + ($cx2 - $cx1) * ($cy2 - $cy1)}]
+    }
+  }
+  set worst_density [expr {max($worst_density, 100.0 * $area / (($x2 - $x1) * ($y2 - $y1)))}]
+}
+result [expr {$channels >= 8 && $worst_density <= $channel_limit}] channel_logic \
+  [format "%d channels between SRAMs, densest %.1f%% of cells, limit %.0f%%" $channels $worst_density $channel_limit]
+
+# Wire layers, once the design is routed
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set signal_lengths [dict create]
+set trunk_lengths [dict create]
+set routed 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed
+
+  # A clock net that feeds clock buffers alone is part of a trunk
+  set trunk [expr {[$net getSigType] eq "CLOCK"}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 0
+    }
+  }
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set length [expr {max([$shape getDX], [$shape getDY]) / $dbu}]
+    dict incr signal_lengths [[$shape getTechLayer] getName] [expr {round($length)}]
+    if {$trunk} {
+      dict incr trunk_lengths [[$shape getTechLayer] getName] [expr {round($length)}]
+    }
+  }
+}
+if {$routed > 0} {
+  result [expr {![dict exists $signal_lengths $grid_layer]}] routed_layers "signal wire by layer in um: $signal_lengths"
+  set total [tcl::mathop::+ 0 {*}[dict values $trunk_lengths]]
+  set upper 0
+  foreach layer {met3 met4} {
+    if {[dict exists $trunk_lengths $layer]} {
+      incr upper [dict get $trunk_lengths $layer]
+    }
+  }
+  result [expr {$total > 0 && $upper >= 0.9 * $total}] clock_trunk_layers \
+    [format "%.1f%% of %d um of clock trunk on met3 and met4, at least 90%%" [expr {$total > 0 ? 100.0 * $upper / $total : 0.0}] $total]
+} else {
+  puts "check: placed design, wire layers not checked"
+}
 
 puts "check: $failures failures"
 if {$failures > 0} {

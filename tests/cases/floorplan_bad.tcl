@@ -54,4 +54,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move 400 cells of the south butterfly's region into the channel between its bank columns
+set region [$block findRegion bank_group_0]
+set moved 0
+foreach inst [$region getRegionInsts] {
+  if {$moved >= 400} {
+    break
+  }
+  $inst setLocation [expr {round((760 + ($moved % 8) * 5) * $dbu)}] [expr {round((400 + ($moved / 8) * 7) * $dbu)}]
+  incr moved
+}
+puts "bad: moved $moved cells of bank_group_0 into the channel between banks 4 and 5"
+
 write_db $::env(BAD_DB)

@@ -1,0 +1,106 @@
+# clk_core insertion and skew check
+
+source flow/config.tcl
+set insertion_limit 3.5
+set skew_limit 0.6
+set failures 0
+
+# Report one result and count the failures
+proc result {ok name detail} {
+  global failures
+  if {$ok} {
+    puts "check: PASS $name: $detail"
+  } else {
+    puts "check: FAIL $name: $detail"
+    incr failures
+  }
+}
+
+# Read the slow corner alone, as the limits are set there
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+  read_lef $views/$master.lef
+}
+set slow [dict get $corners slow]
+read_liberty $cells/lib/sky130_fd_sc_hd__$slow.lib
+foreach master $macro_masters {
+  read_liberty $views/${master}__$slow.lib
+}
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+puts "check: read $::env(CHECK_DB) at $slow"
+
+# Insist on a routed design, since only its wires give the tree's delay
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" || [$net getWire] ne "NULL"} {
+    incr routed [expr {[$net getWire] ne "NULL"}]
+  }
+}
+result [expr {$routed > 0}] routed "$routed nets with routed wires"
+if {$routed == 0} {
+  puts "check: $failures failures"
+  exit 1
+}
+
+# Extract the wires with the slow corner's rules
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+extract_parasitics -ext_model_file $rules -for_timing
+puts "check: extracted with [file tail $rules]"
+
+# Collect the clock pins of the SRAMs
+set macros 0
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[string match clk* [$mterm getName]]} {
+        lappend sram_pins [get_pins "[$inst getName]/[$mterm getName]"]
+      }
+    }
+  }
+}
+
+# Time the mode behind the built tree
+set mode $::env(CHECK_MODE)
+set ::clock_tree_built 1
+read_sdc constraints/${design}_$mode.sdc
+set_propagated_clock [all_clocks]
+set flops [all_registers -clock clk_core -edge_triggered -clock_pins]
+set pins [concat $flops $sram_pins]
+puts "check: $mode mode, [llength $flops] flop and [llength $sram_pins] SRAM clock pins of clk_core"
+
+# Take the late rising arrival at every pin, counted from the k-clock port
+set latest -1e9
+set earliest 1e9
+set missing {}
+foreach pin $pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival < 0.0 || $arrival > 1e6} {
+    lappend missing [get_full_name $pin]
+    continue
+  }
+  if {$arrival > $latest} {
+    set latest $arrival
+    set latest_pin [get_full_name $pin]
+  }
+  if {$arrival < $earliest} {
+    set earliest $arrival
+    set earliest_pin [get_full_name $pin]
+  }
+}
+result [expr {[llength $flops] > 0 && $macros > 0 && [llength $sram_pins] == 2 * $macros && [llength $missing] == 0}] ${mode}_sinks \
+  "[llength $pins] sinks timed, [llength $missing] without an arrival {[lrange $missing 0 3]}"
+if {[llength $missing] == 0 && $latest >= 0} {
+  result [expr {$latest <= $insertion_limit}] ${mode}_insertion \
+    [format "latest %.3f ns at %s, limit %.1f ns" $latest $latest_pin $insertion_limit]
+  result [expr {$latest - $earliest <= $skew_limit}] ${mode}_skew \
+    [format "%.3f ns, from %.3f ns at %s to %.3f ns, limit %.1f ns" [expr {$latest - $earliest}] $earliest $earliest_pin $latest $skew_limit]
+}
+
+puts "check: $failures failures"
+if {$failures > 0} {
+  exit 1
+}
