@@ -71,6 +71,31 @@ Regions
      - y 2,899 to 3,270, west of the groups
      - Power grid and taps, no clk_core sink
 
+The butterflies and crossbars are held east of their groups by region guides,
+which the floorplan stage builds from the netlist. The cells of
+``u_fft.g_butterfly[0]`` go to the south guide and those of
+``u_fft.g_butterfly[1]`` to the north one. A gate of the store that is not a
+register belongs to the crossbar of a group when every cell that it shares a net
+with (nets of 40 pins or more aside) lies in that group's banks or butterfly,
+and the rule is applied four times so that it reaches through the multiplexer
+trees. The correlator's read multiplexer sees all eight banks, so it stays free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Members
+   * - bank_group_0
+     - x 1,552 to 2,035, y 371 to 1,335
+     - Butterfly 0 and the crossbar gates of banks 0, 1, 4 and 5 (about 5,040 cells)
+   * - bank_group_1
+     - x 1,552 to 2,035, y 1,935 to 2,899
+     - Butterfly 1 and the crossbar gates of banks 2, 3, 6 and 7 (about 5,020 cells)
+   * - clock_switch
+     - 60 x 60 um at the east edge, centered between the k-clock pins
+     - The clock switch and the core and host test multiplexers
+
 Each bank group is two columns and two rows of 683.1 x 416.5 um macros with a
 channel of at least 60 um on every side, 3 x 60 + 2 x 683.1 = 1,546 um wide and
 3 x 60 + 2 x 416.5 = 1,013 um tall. The inner rows stand 64 um from the band and
@@ -129,9 +154,11 @@ Halos and blockages
 -------------------
 
 Rows are cut 4 um around every macro, so no cell is placed in the halo. A soft
-placement blockage of 60 x 60 um covers each corner of each macro, where the
-channels meet and open into the band and the east region. The global placer
-keeps logic out of these mouths, and the legalizer may still use them.
+placement blockage covers every channel between two SRAMs, and another of
+60 x 60 um each corner of each macro, where the channels open into the band and
+the east region. The global placer keeps logic out of these areas, and the
+legalizer may still use them, so the read and write registers of each bank can
+sit at its pins. On the routed layout the densest channel holds 3% of cells.
 
 Pins
 ----
@@ -190,12 +217,68 @@ placed wherever a chain passes from one tree to the next, and no chain ends on
 the first stage of a synchronizer. The end of chain n drives the scan_out gate
 of the netlist in place of its tie.
 
+Clock trees
+-----------
+
+The tree builder starts at the clock sources and traces through the switch,
+the test multiplexers and the clock gates, so clk_core, clk_host and clk_ring
+each get one tree with every flop, clock gate and SRAM clock pin as a sink. The
+nets of the k-clock ports are left unbuffered, because a buffer there adds to
+every clk_core latency, while the switch and its flops sit within 60 um of the
+port. The tree is built with clkbuf_4 to clkbuf_16, a skew limit of 0.3 ns
+and a slew aim of 0.5 ns, and clock nets are routed on met3 and met4 (98% of
+the trunk wire). clk_scan reaches the three test multiplexers as a buffered
+signal net, and in shift mode it drives the same three trees.
+
+After the tree the constraints are read again with ``clock_tree_built`` set,
+so that the port budgets count from the mean clock arrival, and setup and hold
+are repaired at the slow and fast corners with a hold margin of 0.1 ns.
+
+.. list-table:: clk_core at ss_100C_1v60 on extracted wires (``make check-clock``)
+   :header-rows: 1
+
+   * - Mode
+     - Insertion, latest sink
+     - Skew
+   * - fast
+     - 4.29 ns (limit 3.5)
+     - 0.44 ns (limit 0.6)
+   * - slow
+     - 4.29 ns (limit 3.5)
+     - 0.44 ns (limit 0.6)
+
+The insertion delay is over the specification's limit. About 1.0 ns passes
+before the tree's root (port, two NAND gates and the mux2 test multiplexer,
+which alone takes 0.5 ns into the wire to the root buffer), and the tree adds
+five or six stages of about 0.5 ns, two of them behind a clock gate. The stage
+budget of the specification assumes a NAND test multiplexer, a hand-placed
+trunk and one stage behind each gate. The records in ``runs/`` give the trials.
+
+Routing and finish
+------------------
+
+Global routing runs with capacity cut by 0.6, 0.45, 0.2 and 0.15 on met1 to
+met4. These adjustments are set in the global-route stage alone, because the
+placer reads them too. Timing is repaired again on the global routes, and
+antennas with a 30% margin below the allowed ratios (the SRAM views carry a
+gate area on every input). The detailed router uses met1 to met4, so met5
+carries only the grid. The finish stage fills the rows with fill_1 to fill_8,
+joins every supply pin and writes ``6_final.odb``, ``.def`` and ``.v``.
+
+The ECO stage (``flow/eco.tcl``) then works on the routed database against the
+shift mode, where every tree runs on clk_scan and the host and ring trees end
+about 1.9 ns before the core's. It repairs slew, pads the hold paths between
+the trees, frees the wires of every new or moved cell's nets, routes them
+again, fills and writes ``7_eco.odb``, ``.def`` and ``.v``. ``make eco`` also
+streams ``7_eco.gds`` with the kit's cell and SRAM layouts, and copies the
+top-level pin shapes from datatype 16 to 20.
+
 Stage times
 -----------
 
-These times were measured with ``make`` on 8 threads from an empty build
+These times were measured with ``make eco`` on 8 threads from a fresh build
 folder, on the full RTL with the flow constraints (fast mode, scan enable
-free).
+free). Each stage restarts from the stamp of its inputs.
 
 .. list-table::
    :header-rows: 1
@@ -205,33 +288,61 @@ free).
      - Result
    * - synth
      - 7 s
-     - 29,416 cells
+     - 29,676 cells
    * - floorplan
      - 2 s
-     - 10 macros, 169 pins, 7,395 scan flops
-   * - place (timing-driven, with design repair)
-     - 17 s
-     - 38,903 cells, worst setup slack -0.11 ns before timing repair
-   * - check-floorplan
-     - 2 s
-     - 0 failures
-   * - picture
-     - 3 s
-     -
+     - 10 macros, 169 pins, 7,395 scan flops, three regions
+   * - place
+     - 13 s
+     - worst setup slack +0.45 ns before the tree
+   * - cts
+     - 19 s
+     - 593 clock buffers, +1.21 ns setup and +0.10 ns hold after repair
+   * - groute
+     - 20 s
+     - no track short beyond the adjusted capacity, 250 antenna faults repaired
+   * - route
+     - 11 s
+     - 0 router violations
+   * - final
+     - 7 s
+     - 3,247,887 um2 of cells and macros (49% of the core)
+   * - eco
+     - 27 s
+     - shift-mode hold repaired, 0 router violations
+   * - gds
+     - 7 s
+     - 536 cells with the kit's layouts
 
-The whole flow to placement takes under 30 s, so CI can run it with timing on.
+The whole flow from the netlist to the GDS took 1 minute 46 seconds.
 
-Check
------
+Checks
+------
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
-database. It checks the outline and aspect ratio, utilization within 3 points
-of 46%, channels of at least 60 um between macros and to the core edge, the
-6.9 um grid of the SRAM top edges, empty halos, the mouth blockages, each
-macro's orientation and clock reach, the side and order of every pin against
-the pin order of the interface, pin and grid layers, every SRAM supply pin, and
-the eight chains from scan_in to scan_out. ``make check-floorplan-bad`` spoils
-a copy of the placed design with ``tests/cases/floorplan_bad.tcl`` (a bank moved
-into a channel, a bank turned to R0, two pins swapped, a chain cut) and must see
-the check fail. It fails on the channels, the 6.9 um grid, the halos, the
-orientation, the east pin order and the chains.
+database, and ``make check-layout`` on the routed one. It checks the outline
+and aspect ratio, utilization within 3 points of 46%, channels of at least
+60 um between macros and to the core edge, the 6.9 um grid of the SRAM top
+edges, empty halos, the mouth blockages, each macro's orientation and clock
+reach, the side and order of every pin against the pin order of the interface,
+pin and grid layers, every SRAM supply pin, and the eight chains from scan_in
+to scan_out, through the buffers and inverter pairs that repair adds. It also
+checks that every member of the three regions lies in its box and that no
+channel between SRAMs is over 10% full of cells. On a routed layout it adds
+that no signal wire lies on met5 and that at least 90% of the clock trunk lies
+on met3 and met4. ``make check-floorplan-bad`` spoils a copy of the placed
+design with ``tests/cases/floorplan_bad.tcl`` (a bank moved into a channel, a
+bank turned to R0, two pins swapped, a chain cut, 400 butterfly cells moved
+into a channel) and must see the check fail.
+
+``make check-clock`` runs ``scripts/check_clock.tcl`` on the routed database in
+fast and slow mode. It loads the slow corner alone, extracts the wires with the
+kit's slow-corner rules, and takes the late rising arrival at every clk_core
+flop and SRAM clock pin, counted from the k-clock port. Insertion is the
+latest arrival and skew the spread between the latest and the earliest. A
+database without routed wires fails. ``make check-clock-bad`` puts four delay
+cells ahead of one SRAM clock pin in a copy (``tests/cases/clock_bad.tcl``) and
+must see the check fail.
+
+``make timing`` reports each of the fast, slow and shift modes at ss and ff on
+extracted wires (``scripts/report_timing.tcl``).

@@ -1,0 +1,73 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow on the full netlist (29,676 cells after
+synthesis, ten SRAMs), with 8 threads. Setup and hold are the worst slacks in
+nanoseconds. Rows from placement and the tree stage are the flow's own
+estimates with the flow constraints (fast mode, scan enable free). Rows of
+routed layouts give each sign-off mode on wires extracted with the kit's
+rules (max at ss, min at ff) by ``make timing``. Overflow is what global
+routing left above the capacity that its layer adjustments allow, in tracks,
+and DRC is the router's count. No row has been through the sign-off command,
+the KLayout DRC deck, LVS or the IR-drop analysis yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell and macro area
+   * - 1, stock regions
+     - place
+     - -0.11
+     - -0.21
+     -
+     -
+     -
+     - 3,233,755 um2 (49%)
+   * - 2, region guides and channel blockages (`floorplan_guides.rst`_)
+     - place
+     - +0.45
+     - 0
+     -
+     -
+     -
+     - 3,237,655 um2 (49%)
+   * - 3, first routed layout (`first_route.rst`_)
+     - final
+     - +0.604 fast ss
+     - 0
+     - -1.439 shift ss, -0.593 shift ff, +0.030 fast ff
+     - 2,985 on 2,053 edges
+     - 0
+     - 3,247,887 um2 (49%)
+   * - 4, clock slew aim 0.3 ns (`clock_slew.rst`_)
+     - eco
+     - +0.591 fast ss
+     - 0
+     - +0.098 shift ff
+     - not recorded
+     - 0
+     - 3,250,156 um2 (49%)
+   * - 5, ECO against the shift mode (`shift_hold_eco.rst`_)
+     - eco, GDS
+     - +0.604 fast ss
+     - 0
+     - +0.086 shift ff
+     - 2,985 on 2,053 edges
+     - 0
+     - 3,250,570 um2 (49%)
+
+All the edges over the adjusted capacity in runs 3 and 5 still had free
+tracks, so no edge was short of real tracks. Run 4 was judged by its clock and
+timing figures, and its global-route log was not kept.
+
+.. _floorplan_guides.rst: floorplan_guides.rst
+.. _first_route.rst: first_route.rst
+.. _clock_slew.rst: clock_slew.rst
+.. _shift_hold_eco.rst: shift_hold_eco.rst
