@@ -46,7 +46,7 @@ the KLayout DRC deck, LVS or the IR-drop analysis yet.
      - 2,985 on 2,053 edges
      - 0
      - 3,247,887 um2 (49%)
-   * - 4, clock slew aim 0.3 ns (`clock_slew.rst`_)
+   * - 4, clock slew aim 0.3 ns (`clock_trials.rst`_)
      - eco
      - +0.591 fast ss
      - 0
@@ -62,12 +62,29 @@ the KLayout DRC deck, LVS or the IR-drop analysis yet.
      - 2,985 on 2,053 edges
      - 0
      - 3,250,570 um2 (49%)
+   * - 6, clk_core root buffer, tree skew limit 0.3 ns (`clock_trials.rst`_)
+     - eco, GDS
+     - +0.656 fast ss
+     - 0
+     - +0.101 fast ff
+     - not recorded
+     - 0
+     - not recorded
+   * - 7, clk_core root buffer, tree skew limit 0.2 ns (`clock_trials.rst`_)
+     - eco, GDS
+     - +0.641 fast ss
+     - 0
+     - +0.100 fast ff
+     - not recorded
+     - 0
+     - 3,263,307 um2 (49%)
 
-All the edges over the adjusted capacity in runs 3 and 5 still had free
-tracks, so no edge was short of real tracks. Run 4 was judged by its clock and
-timing figures, and its global-route log was not kept.
+Run 5 is the flow as it stands. All the edges over the adjusted capacity in runs 3 and 5 still had free
+tracks, so no edge was short of real tracks. Run 4 and the root-buffer trials in
+`clock_trials.rst`_ were judged by their clock and timing figures, and their
+global-route logs were not kept.
 
 .. _floorplan_guides.rst: floorplan_guides.rst
 .. _first_route.rst: first_route.rst
-.. _clock_slew.rst: clock_slew.rst
+.. _clock_trials.rst: clock_trials.rst
 .. _shift_hold_eco.rst: shift_hold_eco.rst
