@@ -12,7 +12,9 @@ set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer -skip_nets 
 # Build the trees from clock buffers, with every SRAM clock pin a sink
 set start [clock seconds]
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
-repair_clock_tree -max_skew $clock_max_skew
+if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
+  source $::env(CTS_HOOK)
+}
 puts "cts: trees built in [expr {[clock seconds] - $start}] s"
 
 # Time against the built trees, with the port budgets at their mean arrival

@@ -9,7 +9,9 @@ source flow/setup.tcl
 
 # Time the routed wires
 remove_fillers
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $pnr_dir/7_eco_before.spef
+read_spef $pnr_dir/7_eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
@@ -69,7 +71,9 @@ global_connect
 check_placement
 
 # Report the result
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $pnr_dir/7_eco.spef
+read_spef $pnr_dir/7_eco.spef
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -10,7 +10,9 @@ global_connect
 check_placement
 
 # Time the extracted wires at every corner
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $pnr_dir/6_final.spef
+read_spef $pnr_dir/6_final.spef
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

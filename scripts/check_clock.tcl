@@ -46,7 +46,10 @@ if {$routed == 0} {
 
 # Extract the wires with the slow corner's rules
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-extract_parasitics -ext_model_file $rules -for_timing
+extract_parasitics -ext_model_file $rules
+set spef [file rootname $::env(CHECK_DB)]_clock_$::env(CHECK_MODE).spef
+write_spef $spef
+read_spef $spef
 puts "check: extracted with [file tail $rules]"
 
 # Collect the clock pins of the SRAMs

@@ -20,7 +20,10 @@ read_db $::env(REPORT_DB)
 puts "timing: $mode mode at $corner on $::env(REPORT_DB)"
 
 # Extract the routed wires with the corner's rules
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre -for_timing
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+set spef [file rootname $::env(REPORT_DB)]_${mode}_$role.spef
+write_spef $spef
+read_spef $spef
 
 # Constrain behind the built tree
 set ::clock_tree_built 1
