@@ -1,0 +1,246 @@
+Verification
+============
+
+The top-level testbench drives Abha-SDM at its ports only and checks every
+result word against the bit-exact model. Its tests come from the Abha-SDM
+specification and the Abha-SDM interface, not from the RTL. Its
+stimulus and expected results are the model's cases in tests/cases, and each of
+its twelve runs checks one area of the design and one or more cases of the
+design review.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - tb/abha_sdm_tb.sv
+     - Top module: the block as ``dut``, the five clocks and the copies of the block's inputs
+   * - tb/sdm_bench_pkg.sv
+     - Class ``sdm_bench``: the runs, the sample source, the ring master, the stream sink and the checkers
+   * - tb/sdm_tb_pkg.sv
+     - Register addresses, ring status codes, table sizes and the result word's fields
+   * - tb/sdm_tb_if.sv
+     - The signals between the class and the block
+
+You build the bench with Verilator from the repository root, with the RTL in
+the order of rtl/files.f, the SRAM models in tb/models and the kit's cell
+models for the clock cells that the RTL instantiates::
+
+   CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+   verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=#0 \
+     --top-module abha_sdm_tb -Mdir build/tb/obj -o sim \
+     $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v tb/models/*.v $(cat rtl/files.f) \
+     tb/sdm_tb_if.sv tb/sdm_tb_pkg.sv tb/sdm_bench_pkg.sv tb/abha_sdm_tb.sv
+   build/tb/obj/sim +test=workload
+
+A run is chosen with ``+test=NAME``. ``+seed=N`` (default 1) draws the clock
+phases, the gaps on the sample bus, the TREADY pattern and the reset points.
+``+period_ns`` sets the clk_kfast period (default 11.111 ns), and ``+cases=DIR``
+points to the cases (default tests/cases). Each run prints its progress, ends
+with ``BENCH PASS`` or ``BENCH FAIL``, and stops with ``BENCH FAIL`` when its
+watchdog expires (1.0 to 1.6 ms of simulated time) or after 20 errors. The
+bench reads files but writes none.
+
+The build takes about 15 seconds. Every procedure is a method of one class that
+reaches the block through a virtual interface, because a simulator that inlines
+tasks at each call would otherwise compile the bench for many minutes.
+
+Stimulus
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - How the bench drives it
+   * - Clocks
+     - clk_kfast 11.111 ns, clk_kslow 16.667 ns, clk_host 13.333 ns, clk_ring 50 ns and clk_scan 40 ns, each from a random phase. Half periods are rounded up to the picosecond.
+   * - Resets
+     - All three asserted for about 1 us at power-up. A minimum-length reset lasts 400 ns (rst_core_n), 16 clk_host periods or 213.3 ns (rst_host_n) and 400 ns (rst_ring_n).
+   * - Sample bus
+     - Changed 2 ns after the rising edge of the active k-clock. Idle cycles, and the random gaps inside a sweep, carry random data and a random lone smp_sweep, which the block must ignore.
+   * - Ring
+     - Bytes change on the falling edge of clk_ring. The master sends one frame at a time, hops 0 for this node, and waits up to 400 ring cycles for the response. Tables are loaded in bursts of 128 words.
+   * - m_axis_tready
+     - Changed 1 ns after the rising edge of clk_host: always 1, random with a set share of 1s, held at 0, or 0 after a set number of words of a packet.
+
+scan_mode and scan_en are held at 0. Every run loads the twiddle, reference and
+matrix tables first, because the SRAMs are unknown at power-up.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Result words
+     - Every word of a delivered sweep equals the model's word. The sequence field is compared with the bench's own count of sweeps captured since the last core reset, modulo 256.
+   * - Delivery
+     - Each sweep that the bench offers while it has set run must arrive. Sweeps that a reset, an abort or a full buffer may discard are marked optional, and a packet that matches no expected sweep fails the run.
+   * - Packets
+     - Sixteen words with segments 0 to 15 in order and m_axis_tlast on the sixteenth word only.
+   * - Stream rules
+     - m_axis_tvalid never falls without a handshake, m_axis_tdata and m_axis_tlast hold while m_axis_tready is 0, and m_axis_tvalid is 0 during a host reset.
+   * - Ring responses
+     - Six bytes, header with the response bit, the request's write bit and hops 0, the expected status, and data 0 with any status other than OK and for every write.
+   * - Ring forwarding
+     - A request with hops N returns with hops N-1 and a response frame returns unchanged, one cycle after it was sent.
+   * - Ring idle
+     - ring_out_frame is 0 during a ring reset, and no frame appears that no request waits for.
+   * - Registers
+     - ID, CTRL, STATUS, the four sweep counters and CORR_BUSY as each run states, and every table word read back.
+
+The stream is sampled on the falling edge of clk_host and a word is taken on the
+next rising edge, and the ring on the falling edge of clk_ring.
+
+Each check was seen to fail once on a bad input, with a scratch copy of the top
+module that corrupted the block's outputs on command: m_axis_tvalid dropped
+while waiting, m_axis_tdata changed while waiting, m_axis_tlast early and
+missing, a result field and the sequence field flipped, m_axis_tvalid and
+ring_out_frame raised during their resets, and a response byte flipped. An
+incomplete twiddle table gave mismatching words, and a ring access before the
+core reset had ended gave NOT_READY.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 64 22
+
+   * - Run
+     - What it checks
+     - Design review case
+   * - fast
+     - Three stream sweeps in fast mode with 10% random gaps and lone smp_sweep pulses on the sample bus and TREADY 1 half the time. Counters, STATUS and CTRL at the end.
+     - None beyond normal operation
+   * - slow
+     - Switch to slow as software does (clear run, write clk_sel, poll STATUS until clk_active follows and switching is 0, set run), two sweeps on clk_kslow, then back to fast for a third.
+     - None beyond normal operation
+   * - workload
+     - Twelve sweeps offered every 8,192 clk_kfast cycles with TREADY 1. No sweep may be dropped (SWEEPS_DROPPED and HOST_DROPPED 0, every word matches), the mean interval between TLAST handshakes must be 8,192 cycles within one, and CORR_BUSY must lie between 1 and 8,192. Prints ``FIGURE sweep_interval_cycles`` and ``FIGURE corr_busy_cycles``.
+     - DR-2, DR-6
+   * - core_reset
+     - rst_core_n alone for 3 us with TREADY 0, one sweep committed and the next being written: TVALID holds, the committed sweep arrives whole, the other is discarded whole. A read and a write during the reset answer NOT_READY and change nothing. Reads from the release on answer NOT_READY until the ring sees the release, then OK. A sweep offered from the first clk_kfast cycle after the release is ignored until run is set. CTRL and MATRIX read 0. Then a 400 ns core reset in slow mode after 200 samples, with the source going on on clk_kslow and a new sweep from the first cycle after the release: the block is back on clk_kfast, captures nothing, and works after run is set.
+     - DR-3, DR-4, DR-5, SR-4
+   * - host_reset
+     - rst_host_n alone after 5 words of a packet with TREADY 0, and TREADY 1 from the first host cycle after it: no partial packet, and the sweeps still in processing arrive whole. A second host reset of 16 periods while a sweep is written loses that sweep whole, and the next arrives.
+     - DR-3
+   * - ring_reset
+     - rst_ring_n alone after 25 bytes of a 51-byte matrix write: ring_out_frame stays 0, words after the cut keep their value. A read, and after a second ring reset a write, whose header is driven in the first ring cycle after the release must be answered correctly or ignored whole. A ring reset inside a read during traffic leaves the sweep intact.
+     - DR-4
+   * - min_resets
+     - Each reset at its minimum length, alone at a random point in traffic (drawn from ``+seed``), and all three together. The core and the ring reset are each started in 16 successive ring cycles of a register read, at a random point within the cycle: a core reset must never silence the response, and the ring must work after each. A final sweep shows that the block recovers.
+     - DR-3, DR-4, SR-4
+   * - stall
+     - Four sweeps with TREADY held at 0 until HOST_DROPPED reads 1: the first two are delivered, the third is dropped whole, and the fourth arrives after the stall.
+     - DR-3
+   * - tables
+     - ID, CTRL, STATUS and counters after reset, and all 780 table words loaded and read back. BAD_ADDRESS for writes to read-only and unused registers and for addresses above 0x03FF, unused addresses inside the map reading 0, and a burst that skips its bad word. BAD_FRAME for 2- and 4-byte reads, a 6-byte write and leftover bytes. Forwarding of other nodes' frames, and a frame lost behind the node's own response. Table writes and clk_sel changes refused while run is 1, table writes refused after run is cleared while STATUS.idle is 0, table reads during processing, and the sweep delivered unchanged.
+     - DR-7, SR-1, SR-2
+   * - abort
+     - A capture cut short by clearing run and one cut short by an early smp_sweep (counted in SWEEPS_ABORTED), the next sweeps delivered, 30 stray samples after the 512th ignored, run set in the middle of a sweep waiting for the next smp_sweep, and a third back-to-back sweep dropped and counted in SWEEPS_DROPPED.
+     - SR-1
+   * - segment12
+     - The segment12 case. Beyond matching the model, segment 12 must carry at least half a bin and every other segment, segment 3 included, at most an eighth of a bin in each output.
+     - DR-1
+   * - rect_edge
+     - The rect case (window bypass), the edge case (peaks at lags -7 and +7, edge flags, saturated outputs) and the overload case (saturating range and inverse transforms), with tables reloaded between them while the block is idle.
+     - SR-3
+
+Results
+-------
+
+The runs were made on the RTL at the time of the testbench's first commit, with
+seed 1, one after another on one core. Seeds 2 to 4 gave the same results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Simulated time (us)
+     - Run time (s)
+   * - fast
+     - pass
+     - 508
+     - 1.7
+   * - slow
+     - pass
+     - 704
+     - 2.1
+   * - workload
+     - pass
+     - 1,326
+     - 3.8
+   * - core_reset
+     - pass
+     - 763
+     - 2.2
+   * - host_reset
+     - pass
+     - 624
+     - 2.0
+   * - ring_reset
+     - fail, design fault
+     - 348
+     - 1.0
+   * - min_resets
+     - pass
+     - 1,204
+     - 3.7
+   * - stall
+     - pass
+     - 595
+     - 1.9
+   * - tables
+     - pass
+     - 1,001
+     - 2.6
+   * - abort
+     - pass
+     - 816
+     - 2.4
+   * - segment12
+     - pass
+     - 415
+     - 1.5
+   * - rect_edge
+     - pass
+     - 1,235
+     - 4.6
+   * - Total
+     -
+     - 9,539
+     - 29.5
+
+.. list-table:: Figures of the workload run
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Specified
+   * - sweep_interval_cycles
+     - 8,192
+     - 8,192
+   * - corr_busy_cycles
+     - 6,144
+     - 32 x 64 x (ceil(15 / 8) + 1) = 6,144
+
+ring_reset fails on a fault of the ring node. When a frame starts in the first
+ring cycle after rst_ring_n is released, the node misses its first bytes and
+takes a later byte as a header. A 3-byte ID read was answered with a read
+response and NOT_READY (``80 01 00 00 00 00``), although the core was not in
+reset. A 7-byte matrix write (``40 00 1b 00 00 40 00``) was not answered and
+came out on ring_out as a forwarded frame ``1a 00 00 40 00``, its third byte
+taken as a header with 27 hops. The node should ignore a frame whose header it
+did not take. The run stays in tb/pending until the node is mended.
+
+What the bench leaves out: scan shift (scan_mode is held at 0), the clock
+switch's pulse widths and completion time, which it sees only through STATUS
+reads, and the netlists, on which the sign-off command repeats these runs.
