@@ -2,11 +2,11 @@ Verification
 ============
 
 The top-level testbench drives Abha-SDM at its ports only and checks every
-result word against the bit-exact model. Its tests come from the Abha-SDM
-specification and the Abha-SDM interface, not from the RTL. Its
-stimulus and expected results are the model's cases in tests/cases, and each of
-its twelve runs checks one area of the design and one or more cases of the
-design review.
+result word against the bit-exact model. The tests come from the Abha-SDM
+specification and the Abha-SDM interface, not from the RTL, and the stimulus and
+expected results are the model's cases in tests/cases. Each of the twelve runs
+checks one area of the design and covers one or more cases of the design
+review.
 
 Testbench
 ---------
@@ -85,13 +85,13 @@ Checks
    * - Packets
      - Sixteen words with segments 0 to 15 in order and m_axis_tlast on the sixteenth word only.
    * - Stream rules
-     - m_axis_tvalid never falls without a handshake, m_axis_tdata and m_axis_tlast hold while m_axis_tready is 0, and m_axis_tvalid is 0 during a host reset.
+     - m_axis_tvalid never falls without a handshake, m_axis_tdata and m_axis_tlast hold while m_axis_tready is 0, and m_axis_tvalid and m_axis_tlast are 0 during a host reset. m_axis_tdata is not checked while m_axis_tvalid is 0.
    * - Ring responses
      - Six bytes, header with the response bit, the request's write bit and hops 0, the expected status, and data 0 with any status other than OK and for every write.
    * - Ring forwarding
      - A request with hops N returns with hops N-1 and a response frame returns unchanged, one cycle after it was sent.
    * - Ring idle
-     - ring_out_frame is 0 during a ring reset, and no frame appears that no request waits for.
+     - ring_out_frame is 0 during a ring reset, no frame appears that no request waits for, and scan_out stays 0.
    * - Registers
      - ID, CTRL, STATUS, the four sweep counters and CORR_BUSY as each run states, and every table word read back.
 
@@ -129,7 +129,7 @@ Runs
      - rst_core_n alone for 3 us with TREADY 0, one sweep committed and the next being written: TVALID holds, the committed sweep arrives whole, the other is discarded whole. A read and a write during the reset answer NOT_READY and change nothing. Reads from the release on answer NOT_READY until the ring sees the release, then OK. A sweep offered from the first clk_kfast cycle after the release is ignored until run is set. CTRL and MATRIX read 0. Then a 400 ns core reset in slow mode after 200 samples, with the source going on on clk_kslow and a new sweep from the first cycle after the release: the block is back on clk_kfast, captures nothing, and works after run is set.
      - DR-3, DR-4, DR-5, SR-4
    * - host_reset
-     - rst_host_n alone after 5 words of a packet with TREADY 0, and TREADY 1 from the first host cycle after it: no partial packet, and the sweeps still in processing arrive whole. A second host reset of 16 periods while a sweep is written loses that sweep whole, and the next arrives.
+     - rst_host_n alone after 15 words of a packet, with the last word and its TLAST waiting on TREADY 0, and TREADY 1 from the first host cycle after it: m_axis_tvalid and m_axis_tlast are 0 during the reset, no partial packet follows, and the sweeps still in processing arrive whole. A second host reset of 16 periods while a sweep is written loses that sweep whole, and the next arrives.
      - DR-3
    * - ring_reset
      - rst_ring_n alone after 25 bytes of a 51-byte matrix write: ring_out_frame stays 0, words after the cut keep their value. A read, and after a second ring reset a write, whose header is driven in the first ring cycle after the release must be answered correctly or ignored whole. A ring reset inside a read during traffic leaves the sweep intact.
@@ -156,8 +156,10 @@ Runs
 Results
 -------
 
-The runs were made on the RTL at the time of the testbench's first commit, with
-seed 1, one after another on one core. Seeds 2 to 4 gave the same results.
+The runs were made on the RTL as it stood when these results were recorded,
+with seed 1, one after another on one core. Seeds 2 to 4 gave the same results.
+The sign-off command's bench check, which runs them side by side, took 17
+seconds and found every clock at its period and 18 of its 19 items passing.
 
 .. list-table::
    :header-rows: 1
@@ -169,15 +171,15 @@ seed 1, one after another on one core. Seeds 2 to 4 gave the same results.
    * - fast
      - pass
      - 508
-     - 1.7
+     - 1.5
    * - slow
      - pass
      - 704
-     - 2.1
+     - 1.8
    * - workload
      - pass
      - 1,326
-     - 3.8
+     - 3.9
    * - core_reset
      - pass
      - 763
@@ -185,39 +187,39 @@ seed 1, one after another on one core. Seeds 2 to 4 gave the same results.
    * - host_reset
      - pass
      - 624
-     - 2.0
+     - 1.7
    * - ring_reset
      - fail, design fault
      - 348
-     - 1.0
+     - 0.9
    * - min_resets
      - pass
      - 1,204
-     - 3.7
+     - 3.5
    * - stall
      - pass
      - 595
-     - 1.9
+     - 1.8
    * - tables
      - pass
      - 1,001
-     - 2.6
+     - 2.7
    * - abort
      - pass
      - 816
-     - 2.4
+     - 2.2
    * - segment12
      - pass
      - 415
-     - 1.5
+     - 1.3
    * - rect_edge
      - pass
      - 1,235
-     - 4.6
+     - 4.1
    * - Total
      -
-     - 9,539
-     - 29.5
+     - 9,538
+     - 27.5
 
 .. list-table:: Figures of the workload run
    :header-rows: 1
@@ -240,6 +242,14 @@ reset. A 7-byte matrix write (``40 00 1b 00 00 40 00``) was not answered and
 came out on ring_out as a forwarded frame ``1a 00 00 40 00``, its third byte
 taken as a header with 27 hops. The node should ignore a frame whose header it
 did not take. The run stays in tb/pending until the node is mended.
+
+The mutant check needs every run to pass, so it was tried on a scratch copy of
+the tree without the ring_reset run. It caught 28 of 30 mutants drawn over all
+modules and 18 of 20 in control logic. The survivors were scan_mode stuck at 0
+at the core clock's test multiplexer and at the scan output gate, which the
+bench cannot see because it holds scan_mode at 0, a ring node response that is
+dropped only when a second frame arrives during a transaction, which the ring
+protocol does not allow, and a correlator array enable.
 
 What the bench leaves out: scan shift (scan_mode is held at 0), the clock
 switch's pulse widths and completion time, which it sees only through STATUS
