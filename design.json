@@ -75,7 +75,9 @@
   "bench": {
     "top": "abha_sdm_tb",
     "files": [
+      "tb/sdm_tb_if.sv",
       "tb/sdm_tb_pkg.sv",
+      "tb/sdm_bench_pkg.sv",
       "tb/abha_sdm_tb.sv"
     ],
     "inc": [],

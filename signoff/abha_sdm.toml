@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/abha_sdm.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/7_eco.def"
+gds = "build/flow/7_eco.gds"
 
 [[mode]]
 name = "fast"
@@ -69,12 +69,16 @@ output_ns = [0.0, 20.0]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no sky130hd cell; these pins are held to the SDC's max transition"
 
+# The layout is made with run-time copies of the SRAM LEFs that give their
+# input pins a gate area, so that the antenna check sees them
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # Scan is inserted by the layout flow
@@ -114,3 +118,9 @@ reason = "core reset state, through a two-flop synchronizer into clk_ring"
 scheme = "reset"
 from = ["rst_core_n", "rst_host_n", "rst_ring_n"]
 reason = "asynchronous resets at the ports, each through its own synchronizers"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch stands where a scan chain passes from one clock tree to another, so that shift holds across the skew between the trees; with scan_en at 0 nothing reads it"
