@@ -251,6 +251,10 @@ bench cannot see because it holds scan_mode at 0, a ring node response that is
 dropped only when a second frame arrives during a transaction, which the ring
 protocol does not allow, and a correlator array enable.
 
-What the bench leaves out: scan shift (scan_mode is held at 0), the clock
+In the same copy, the sign-off command's gate-level check passed those eleven
+runs on the synthesized netlist from three random start states and from all
+ones, in 72 seconds. The routed netlist was not simulated.
+
+What the bench leaves out: scan shift (scan_mode is held at 0), and the clock
 switch's pulse widths and completion time, which it sees only through STATUS
-reads, and the netlists, on which the sign-off command repeats these runs.
+reads.
