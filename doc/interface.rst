@@ -248,7 +248,10 @@ The first byte of every frame is its header.
 A node that receives a request with hops not 0 forwards it with hops reduced by
 one. A request with hops 0 is addressed to the node, which takes it off the
 ring and later sends its response in its place. A response is forwarded
-unchanged. A node forwards a frame with one cycle of delay.
+unchanged. A node forwards a frame with four cycles of delay. The ring node
+delays its inputs by three cycles, as long as its reset synchronizer takes to
+release, so a frame that starts in the first clk_ring cycle after rst_ring_n
+rises is taken whole.
 
 .. list-table:: Frames (bytes in ring order)
    :header-rows: 1

@@ -401,7 +401,7 @@ rst_host_n and rst_ring_n. All three must be asserted together at power-up.
      - The switch returns to fast. Every core register (CTRL, counters, MATRIX, the sequence number) and every unit's state. The ring-to-core FIFOs.
    * - rst_host_n
      - 16 periods of clk_host (213 ns)
-     - The output buffer (storage, pointers, both sides) and the AXI4-Stream output register.
+     - The output buffer (pointers on both sides) and the valid and last bits of the AXI4-Stream output register. The stored words and m_axis_tdata keep their values.
    * - rst_ring_n
      - 8 periods of clk_ring (400 ns)
      - The ring node and the ring-to-core and core-to-ring FIFOs.
