@@ -200,6 +200,46 @@ check-floorplan-bad: $(FLOW_DIR)/2_place.odb
 	@grep -E '^check:.*FAIL' $(FLOW_DIR)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed on the spoiled floorplan, as it must"
 
+# Model, cases and the function checks
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 4
+FUNCTION_CHECKS ?= lock,design,bench
+
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py tests/cases
+
+# Regenerate the cases in a scratch folder and hold the committed ones to them
+check-cases:
+	@rm -rf build/cases && mkdir -p build/cases
+	python3 model/gen_cases.py build/cases > build/cases.log
+	diff -r -q tests/cases build/cases --exclude=README.rst --exclude='*.tcl' && echo "check-cases: the committed cases are current"
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# Constraints and taps on the placed design in every mode and corner
+early: $(FLOW_DIR)/2_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# The whole sign-off on the final layout, then the project's own checks
+signoff: eco
+	@status=0; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	  for target in check-layout check-clock check-clock-bad timing; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	  for target in scan-sim reset-sim switch-sim; do $(MAKE) --no-print-directory SIM_DB=$(FLOW_DIR)/7_eco.odb $$target || status=1; done; \
+	  echo "signoff: exit $$status"; exit $$status
+
+ci:
+	bash scripts/ci.sh
+
+.PHONY: model-test cases check-cases function early signoff ci
+
+include scripts/sim.mk
+include tools/equiv/equiv.mk
+
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
