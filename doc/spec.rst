@@ -382,7 +382,47 @@ sweep interval I must meet FFT <= I, correlator <= I and
 I = 8,192 from 5 lanes up and I = 10,240 at 4 lanes. At 5 to 7 lanes the
 correlator is busy in every cycle of the interval, so it hands over between
 segments and sweeps without an idle cycle. At 8 lanes it has 2,048 cycles to
-spare. CORR_LANES is set to 8.
+spare. CORR_LANES is set to 8 (see Size).
+
+Size
+~~~~
+
+The first synthesis of the full RTL at 8 lanes, at ss_100C_1v60, gave 29,416
+cells with 7,409 registers, against the 38,000 of the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - u_fft (sequencer, twiddle SRAM port logic, two butterflies)
+     - 9,794
+   * - u_corr (8 lanes, peak search, divider)
+     - 7,299
+   * - u_host (32-word output buffer)
+     - 3,961
+   * - u_ingest (window table and multipliers)
+     - 3,608
+   * - u_store (bank registers and crossbars)
+     - 1,565
+   * - u_regs
+     - 1,462
+   * - u_ring
+     - 860
+   * - u_comb
+     - 782
+   * - u_clk, scan output gates and top
+     - 85
+   * - Total
+     - 29,416
+
+A lane costs about 570 cells. Nearest to 38,000 within 4 to 12 lanes would be
+12 lanes, at about 31,700 cells, but a segment takes ceil(15 / CORR_LANES) + 1
+slots of 32 cycles, which is 3 slots for every count from 8 to 14. Lanes 9 to
+12 would therefore compute nothing that 8 lanes do not, and would be logic
+added only to reach a size, so CORR_LANES stays at 8. The shortfall against the
+estimate is the estimate's, and the outline is sized from the synthesized
+netlist.
 
 Resets
 ------
