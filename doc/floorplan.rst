@@ -171,6 +171,14 @@ k-clocks and rst_core_n, smp_sweep and smp_valid, and the sample bus last. The
 39 ring and scan pins are placed on met2 at 4.6 um (ten tracks), 175 um centered
 on the south edge, west to east in the interface's order.
 
+After the first global placement every port that switches, clocks aside, gets a
+buf_4 at its pin (``buffer_ports``), so that no port net reaches logic
+directly. That command passes over inputs under case analysis and outputs that
+the flow's mode holds constant, which are the scan_out ports behind their gates
+(scan_mode is 0 there). The placement stage gives each of those its buf_4 with
+``insert_buffer``, after the port's own driver, so each chain still ends at its
+scan_out gate.
+
 Power grid
 ----------
 
@@ -223,11 +231,17 @@ Clock trees
 The tree builder starts at the clock sources and traces through the switch,
 the test multiplexers and the clock gates, so clk_core, clk_host and clk_ring
 each get one tree with every flop, clock gate and SRAM clock pin as a sink. The
-nets of the k-clock ports are left unbuffered, because a buffer there adds to
-every clk_core latency, while the switch and its flops sit within 60 um of the
-port. The tree is built with clkbuf_4 to clkbuf_16, a skew limit of 0.3 ns
-and a slew aim of 0.5 ns, and clock nets are routed on met3 and met4 (98% of
-the trunk wire). clk_scan reaches the three test multiplexers as a buffered
+nets of the k-clock ports are left out of the tree builder, because a tree
+there adds to every clk_core latency, while the switch sits within 60 um of the
+port. After the trees are built, each k-clock gets one clkbuf_4 ahead of the
+switch's six flops alone, and the switch's gates still take the port net.
+
+The tree is built with clkbuf_4 to clkbuf_16, a skew limit of 0.3 ns and a
+slew aim of 0.4 ns. The sinks are grouped into clusters of at most 20 within
+60 um, each driven by a clkbuf_16. Sign-off judges clock-pin slew at
+tt_025C_1v80 against 150 ps. The builder's stock clusters of about 30 sinks
+under a clkbuf_4 gave 319 ps there, and these settings give 91 ps. Clock nets
+are routed on met3 and met4 (98% of the trunk wire). clk_scan reaches the three test multiplexers as a buffered
 signal net, and in shift mode it drives the same three trees.
 
 After the tree the constraints are read again with ``clock_tree_built`` set,
@@ -241,11 +255,11 @@ are repaired at the slow and fast corners with a hold margin of 0.1 ns.
      - Insertion, latest sink
      - Skew
    * - fast
-     - 4.29 ns (limit 3.5)
-     - 0.44 ns (limit 0.6)
+     - 4.20 ns (limit 3.5)
+     - 0.36 ns (limit 0.6)
    * - slow
-     - 4.29 ns (limit 3.5)
-     - 0.44 ns (limit 0.6)
+     - 4.22 ns (limit 3.5)
+     - 0.36 ns (limit 0.6)
 
 The insertion delay is over the specification's limit. About 1.0 ns passes
 before the tree's root (port, two NAND gates and the mux2 test multiplexer,
@@ -326,9 +340,10 @@ and aspect ratio, utilization within 3 points of 46%, channels of at least
 edges, empty halos, the mouth blockages, each macro's orientation and clock
 reach, the side and order of every pin against the pin order of the interface,
 pin and grid layers, every SRAM supply pin, and the eight chains from scan_in
-to scan_out, through the buffers and inverter pairs that repair adds. It also
-checks that every member of the three regions lies in its box and that no
-channel between SRAMs is over 10% full of cells. On a routed layout it adds
+to scan_out, through the buffers and inverter pairs that repair adds and the
+port buffer after each scan_out gate. It also checks that every member of the
+three regions lies in its box and that no channel between SRAMs is over 10%
+full of cells. On a routed layout it adds
 that no signal wire lies on met5 and that at least 90% of the clock trunk lies
 on met3 and met4. ``make check-floorplan-bad`` spoils a copy of the placed
 design with ``tests/cases/floorplan_bad.tcl`` (a bank moved into a channel, a

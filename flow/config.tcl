@@ -64,6 +64,9 @@ set place_density 0.55
 set place_timing_driven [expr {[info exists ::env(PLACE_TIMING)] ? $::env(PLACE_TIMING) : 1}]
 set place_repair [expr {[info exists ::env(PLACE_REPAIR)] ? $::env(PLACE_REPAIR) : 1}]
 
+# Port buffers
+set port_buffer sky130_fd_sc_hd__buf_4
+
 # Scan
 set scan_chains 8
 set scan_lockup sky130_fd_sc_hd__dlxtn_1
@@ -74,7 +77,11 @@ set scan_band 50.0
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.3
-set clock_max_slew 0.5
+set clock_max_slew 0.4
+set clock_cluster_size 20
+set clock_cluster_diameter 60
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_port_buffer sky130_fd_sc_hd__clkbuf_4
 
 # Timing repair
 set setup_margin 0.05

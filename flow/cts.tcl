@@ -4,18 +4,46 @@ set stage cts
 set previous 2_place
 source flow/setup.tcl
 
-# Leave the k-clock port nets unbuffered
-# A buffer there would add to every clk_core latency, while the switch and its
-# eight flops sit in their own region within reach of the port.
+# Leave the k-clock port nets to the switch
+# A tree there would add to every clk_core latency, while the switch sits in
+# its own region within reach of the port.
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer -skip_nets {clk_kfast clk_kslow}
 
 # Build the trees from clock buffers, with every SRAM clock pin a sink
+# Small leaf clusters under strong buffers keep the clock pins' edges sharp.
 set start [clock seconds]
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -sink_clustering_buffer $clock_leaf_buffer
 if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
   source $::env(CTS_HOOK)
 }
 puts "cts: trees built in [expr {[clock seconds] - $start}] s"
+
+# Give each k-clock one buffer ahead of the switch's own flops
+# The switch gates take the port net as it is, so clk_core gains no delay.
+set dbu [$block getDbUnitsPerMicron]
+foreach port {clk_kfast clk_kslow} {
+  set sinks {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK CLK_N}} {
+      set inst [$iterm getInst]
+      lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set x [expr {$x + [lindex [$inst getLocation] 0] / double($dbu)}]
+      set y [expr {$y + [lindex [$inst getLocation] 1] / double($dbu)}]
+    }
+  }
+  set count [llength $sinks]
+  if {$count == 0} {
+    error "cts: $port reaches no flop"
+  }
+  set buffer [insert_buffer -buffer_cell $clock_port_buffer -load_pins $sinks -buffer_name ${port}_buffer \
+    -net_name ${port}_flops -location [list [expr {$x / $count}] [expr {$y / $count}]]]
+  set_dont_touch $buffer
+  puts "cts: $port reaches its $count flops through [get_full_name $buffer]"
+}
 
 # Time against the built trees, with the port budgets at their mean arrival
 set ::clock_tree_built 1

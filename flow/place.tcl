@@ -17,6 +17,38 @@ puts "place: global placement took [expr {[clock seconds] - $start}] s"
 # Stitch the chains by place
 scan_stitch $scan_chains $scan_lockup $scan_gate $scan_band
 
+# Put a buffer on every port that switches
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Buffer by hand the ports that buffer_ports passes over
+# It leaves out inputs under case analysis and outputs that the flow's mode
+# holds constant, such as scan_out behind its gate. Each buffer goes after the
+# port's own driver, so the scan gate still ends its chain.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {__(buf|inv)_\d+$} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set name [regsub -all {\W+} [$bterm getName] _]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port_buffer \
+    -net_name ${name}_port -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  incr buffered
+}
+puts "place: $buffered ports buffered by hand"
+
 # Buffer and size where the stage asks for it
 if {$place_repair} {
   estimate_parasitics -placement

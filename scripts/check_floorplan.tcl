@@ -327,16 +327,21 @@ foreach inst $macros {
   }
 }
 
-# Name the scan_out port that a gate drives, if any
+# Name the scan_out port that a gate drives, if any, directly or through
+# the port's buffers
 proc scan_gate_port {inst} {
   set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach port [$net getBTerms] {
-    if {[string match scan_out* [$port getName]]} {
-      return [$port getName]
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    foreach port [$net getBTerms] {
+      if {[string match scan_out* [$port getName]]} {
+        return [$port getName]
+      }
     }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "DIODE" ? [continue] : $iterm}}]
+    if {[llength $loads] != 1 || ![regexp {__(buf|clkbuf)_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
   return ""
 }
