@@ -8,8 +8,9 @@ estimates with the flow constraints (fast mode, scan enable free). Rows of
 routed layouts give each sign-off mode on wires extracted with the kit's
 rules (max at ss, min at ff) by ``make timing``. Overflow is what global
 routing left above the capacity that its layer adjustments allow, in tracks,
-and DRC is the router's count. No row has been through the sign-off command,
-the KLayout DRC deck, LVS or the IR-drop analysis yet.
+and DRC is the router's count. Only run 8 has been through the sign-off
+command's timing checks, and no row through the rest of it, the KLayout DRC
+deck, LVS or the IR-drop analysis yet.
 
 .. list-table::
    :header-rows: 1
@@ -78,9 +79,20 @@ the KLayout DRC deck, LVS or the IR-drop analysis yet.
      - not recorded
      - 0
      - 3,263,307 um2 (49%)
+   * - 8, sharper clock tree, k-clock and port buffers (`clock_slew_ports.rst`_)
+     - eco, GDS
+     - +0.794 fast ss
+     - 0
+     - +0.018 shift ff
+     - 3,858 on 2,716 edges
+     - 0
+     - 3,292,097 um2 (50%)
 
-Run 5 is the flow as it stands. All the edges over the adjusted capacity in runs 3 and 5 still had free
-tracks, so no edge was short of real tracks. Run 4 and the root-buffer trials in
+Run 8 is the flow as it stands, and its slack figures come from the sign-off
+command's timing run rather than ``make timing``. All the edges over the
+adjusted capacity in runs 3 and 5 still had free tracks, so no edge was short
+of real tracks. In run 8, 190 edges were short of real tracks, and the router
+still finished with no violations. Run 4 and the root-buffer trials in
 `clock_trials.rst`_ were judged by their clock and timing figures, and their
 global-route logs were not kept.
 
@@ -88,3 +100,4 @@ global-route logs were not kept.
 .. _first_route.rst: first_route.rst
 .. _clock_trials.rst: clock_trials.rst
 .. _shift_hold_eco.rst: shift_hold_eco.rst
+.. _clock_slew_ports.rst: clock_slew_ports.rst
