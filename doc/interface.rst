@@ -300,8 +300,9 @@ value, or 0 with any status other than OK.
 A write request's words are executed in order, and each word that is refused or
 has a bad address is skipped while the others are done. The response then
 carries the status of the first word that was not done, else BAD_FRAME for
-leftover bytes, else OK. A frame that starts while the node is sending its own
-response, or in the idle cycle right after it, is not forwarded and is lost.
+leftover bytes, else OK. A frame that would leave the node while it sends its
+own response, or in the idle cycle right after it, is not forwarded and is
+lost.
 A frame whose header arrives while rst_core_n, or the
 core's reset that follows from it, is active is answered with NOT_READY after
 its last byte, without queuing anything, and so is a request during which the

@@ -123,10 +123,11 @@ module sdm_clk (
     .sync_rst_n (ring_rst_n)
   );
 
-  // Show the core reset to the ring node
+  // Show the core reset to the ring node. This synchronizer has no reset, so
+  // that after a ring reset the node sees the core's state from its first cycle.
   sdm_sync u_core_ready_ring (
     .clk   (ring_clock),
-    .rst_n (ring_rst_n),
+    .rst_n (1'b1),
     .d     (core_ready),
     .q     (core_ready_ring)
   );

@@ -28,6 +28,10 @@ module sdm_ring_node (
   localparam logic [1:0] PHASE_DATA         = 2'd2;
   localparam logic [1:0] PHASE_OVERLONG     = 2'd3;
 
+  logic [2:0][7:0] data_line;
+  logic [3:0]  frame_line;
+  logic [7:0]  data;
+  logic        frame;
   logic        in_frame;
   logic        forwarding;
   logic        taking;
@@ -61,27 +65,41 @@ module sdm_ring_node (
   logic [39:0] send_shift;
   logic        out_own;
 
+  // Delay the inputs by three cycles, as long as the ring reset synchronizer
+  // can take to release, so that a frame that starts in the first cycle after
+  // the release reaches the node whole. Neither line has a reset, and the
+  // frame line keeps one bit more, so that the node sees a header only where
+  // the frame bit rises and never inside a frame that began during the reset.
+  always_ff @(posedge clk) begin
+    data_line <= {data_line[1:0], ring_in_data};
+    frame_line <= {frame_line[2:0], ring_in_frame};
+  end
+
+  assign data = data_line[2];
+  assign frame = frame_line[2];
+  assign in_frame = frame_line[3];
+
   // Classify the incoming byte. The node's own response holds the output for
   // its six bytes and the idle cycle after them, and a frame that starts in
   // that time is lost, so frames on the output stay apart.
-  assign header = ring_in_frame & ~in_frame;
-  assign frame_end = taking & ~ring_in_frame;
+  assign header = frame & ~in_frame;
+  assign frame_end = taking & ~frame;
   assign busy = (send_count != 3'd0) | out_own;
-  assign take_header = header & ~busy & ~ring_in_data[7] & (ring_in_data[5:0] == 6'd0);
+  assign take_header = header & ~busy & ~data[7] & (data[5:0] == 6'd0);
   assign fault_now = fault | core_reset;
 
   // Forward other nodes' frames, one hop nearer
   always_comb begin
     forward_now = 1'b0;
-    forward_byte = ring_in_data;
+    forward_byte = data;
     if (header & ~busy) begin
-      if (ring_in_data[7]) begin
+      if (data[7]) begin
         forward_now = 1'b1;
-      end else if (ring_in_data[5:0] != 6'd0) begin
+      end else if (data[5:0] != 6'd0) begin
         forward_now = 1'b1;
-        forward_byte = {ring_in_data[7:6], ring_in_data[5:0] - 6'd1};
+        forward_byte = {data[7:6], data[5:0] - 6'd1};
       end
-    end else if (forwarding & ring_in_frame) begin
+    end else if (forwarding & frame) begin
       forward_now = 1'b1;
     end
   end
@@ -100,15 +118,13 @@ module sdm_ring_node (
   // Track frames on the input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_frame <= 1'b0;
       forwarding <= 1'b0;
       taking <= 1'b0;
     end else begin
-      in_frame <= ring_in_frame;
       if (header) begin
-        forwarding <= ~busy & (ring_in_data[7] | (ring_in_data[5:0] != 6'd0));
+        forwarding <= ~busy & (data[7] | (data[5:0] != 6'd0));
         taking <= take_header;
-      end else if (~ring_in_frame) begin
+      end else if (~frame) begin
         forwarding <= 1'b0;
         taking <= 1'b0;
       end
@@ -126,11 +142,11 @@ module sdm_ring_node (
     end else begin
       word_ready <= 1'b0;
       if (take_header) begin
-        request_write <= ring_in_data[6];
+        request_write <= data[6];
         phase <= PHASE_ADDRESS_HIGH;
         byte_index <= 2'd0;
         any_word <= 1'b0;
-      end else if (taking & ring_in_frame) begin
+      end else if (taking & frame) begin
         case (phase)
           PHASE_ADDRESS_HIGH: begin
             phase <= PHASE_ADDRESS_LOW;
@@ -158,18 +174,18 @@ module sdm_ring_node (
   end
 
   always_ff @(posedge clk) begin
-    if (taking & ring_in_frame & (phase == PHASE_ADDRESS_HIGH)) begin
-      address[15:8] <= ring_in_data;
-    end else if (taking & ring_in_frame & (phase == PHASE_ADDRESS_LOW)) begin
-      address[7:0] <= ring_in_data;
+    if (taking & frame & (phase == PHASE_ADDRESS_HIGH)) begin
+      address[15:8] <= data;
+    end else if (taking & frame & (phase == PHASE_ADDRESS_LOW)) begin
+      address[7:0] <= data;
     end else if (word_ready) begin
       address <= address + 16'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (taking & ring_in_frame & (phase == PHASE_DATA)) begin
-      word <= {word[23:0], ring_in_data};
+    if (taking & frame & (phase == PHASE_DATA)) begin
+      word <= {word[23:0], data};
     end
   end
 
