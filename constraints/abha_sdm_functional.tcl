@@ -8,7 +8,7 @@ create_clock -name clk_kslow -period 16.667 [get_ports clk_kslow]
 create_clock -name clk_host -period 13.333 [get_ports clk_host]
 create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
 
-# Select the functional clocks at the test multiplexers
+# Select the functional clocks at the switch and the test multiplexers
 set_case_analysis 0 [get_ports scan_mode]
 
 # Hold shift off, except in the layout flow, which times the scan paths on
@@ -24,7 +24,7 @@ set_case_analysis 0 [leaf_pin $idle_gate/B]
 # Name the switch output clk_core, traced through the gates alone so that its
 # latency never runs through an enable flop
 create_generated_clock -name clk_core -source [get_ports $active_clock] -master_clock $active_clock \
-  -combinational [leaf_pin u_clk.u_core_mux.u_cell/X]
+  -combinational [leaf_pin u_clk.u_switch.u_join.u_cell/Y]
 
 # Uncertainty, 3% of each period for setup
 set_clock_uncertainty -setup 0.334 [get_clocks clk_kfast]

@@ -8,15 +8,15 @@ create_clock -name clk_kfast -period 11.111 [get_ports clk_kfast]
 create_clock -name clk_kslow -period 16.667 [get_ports clk_kslow]
 create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
 
-# Put every register on clk_scan at the test multiplexers
+# Put every register on clk_scan at the switch and the test multiplexers
 set_case_analysis 1 [get_ports scan_mode]
 # Hold the flops in shift, which is what this mode times
 set_case_analysis 1 [get_ports scan_en]
 
-# Test multiplexer output
+# Switch output
 # Name the core's branch of clk_scan clk_core, as in the functional modes
 create_generated_clock -name clk_core -source [get_ports clk_scan] -master_clock clk_scan \
-  -combinational [leaf_pin u_clk.u_core_mux.u_cell/X]
+  -combinational [leaf_pin u_clk.u_switch.u_join.u_cell/Y]
 
 # Uncertainty, 3% of each period for setup
 set_clock_uncertainty -setup 0.334 [get_clocks clk_kfast]

@@ -94,7 +94,7 @@ trees. The correlator's read multiplexer sees all eight banks, so it stays free.
      - Butterfly 1 and the crossbar gates of banks 2, 3, 6 and 7 (about 5,020 cells)
    * - clock_switch
      - 60 x 60 um at the east edge, centered between the k-clock pins
-     - The clock switch and the core and host test multiplexers
+     - The clock switch, with the core's scan leg, and the host test multiplexer
 
 Each bank group is two columns and two rows of 683.1 x 416.5 um macros with a
 channel of at least 60 um on every side, 3 x 60 + 2 x 683.1 = 1,546 um wide and
@@ -241,7 +241,7 @@ slew aim of 0.4 ns. The sinks are grouped into clusters of at most 20 within
 60 um, each driven by a clkbuf_16. Sign-off judges clock-pin slew at
 tt_025C_1v80 against 150 ps. The builder's stock clusters of about 30 sinks
 under a clkbuf_4 gave 319 ps there, and these settings give 91 ps. Clock nets
-are routed on met3 and met4 (98% of the trunk wire). clk_scan reaches the three test multiplexers as a buffered
+are routed on met3 and met4 (98% of the trunk wire). clk_scan reaches the switch's scan leg and the two test multiplexers as a buffered
 signal net, and in shift mode it drives the same three trees.
 
 After the tree the constraints are read again with ``clock_tree_built`` set,
@@ -255,18 +255,18 @@ are repaired at the slow and fast corners with a hold margin of 0.1 ns.
      - Insertion, latest sink
      - Skew
    * - fast
-     - 4.20 ns (limit 3.5)
-     - 0.36 ns (limit 0.6)
+     - 4.37 ns (limit 3.5)
+     - 0.52 ns (limit 0.6)
    * - slow
-     - 4.22 ns (limit 3.5)
-     - 0.36 ns (limit 0.6)
+     - 4.40 ns (limit 3.5)
+     - 0.52 ns (limit 0.6)
 
-The insertion delay is over the specification's limit. About 1.0 ns passes
-before the tree's root (port, two NAND gates and the mux2 test multiplexer,
-which alone takes 0.5 ns into the wire to the root buffer), and the tree adds
-five or six stages of about 0.5 ns, two of them behind a clock gate. The stage
-budget of the specification assumes a NAND test multiplexer, a hand-placed
-trunk and one stage behind each gate. The records in ``runs/`` give the trials.
+The insertion delay is over the specification's limit. About 0.5 ns passes
+before the tree's root (port, the leg's NAND gate and the three-input NAND that
+joins the legs and the scan leg), and the tree adds seven stages of about
+0.5 ns on the way to the latest sink. The stage budget of the specification
+assumes a hand-placed trunk and one stage behind each gate. The records in
+``runs/`` give the trials.
 
 Routing and finish
 ------------------

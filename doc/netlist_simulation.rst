@@ -176,7 +176,7 @@ reads of STATUS until clk_active equals clk_sel and switching is 0, and a CTRL
 write that sets run. TREADY is high on about 80% of clk_host cycles.
 
 The testbench probes three internal nets, which the tracer finds in each
-netlist: clk_core at the output of the clk_core test multiplexer in u_clk,
+netlist: clk_core at the output of the switch's join gate in u_clk,
 CTRL.clk_sel at the output of its register in u_regs, and the enables of the
 two legs of the switch. It fails if any of these holds:
 

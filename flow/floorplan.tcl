@@ -274,14 +274,14 @@ dict for {group box} $group_boxes {
     $group {*}$box $members $gates]
 }
 
-# Hold the clock switch and the core and host test multiplexers beside the k-clock pins
+# Hold the clock switch, with the core's scan leg, and the host test multiplexer beside the k-clock pins
 set clock_box [list [expr {$die_width - $core_margin - $switch_size}] [expr {$source_y - $switch_size / 2.0}] \
   [expr {$die_width - $core_margin}] [expr {$source_y + $switch_size / 2.0}]]
 set region [odb::dbRegion_create $block clock_switch]
 odb::dbBox_create $region {*}[lmap value $clock_box {expr {round($value * $dbu)}}]
 set members 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_clk\.(u_switch|u_core_mux|u_host_mux)\.} [$inst getName]]} {
+  if {[regexp {^u_clk\.(u_switch|u_host_mux)\.} [$inst getName]]} {
     $region addInst $inst
     incr members
   }

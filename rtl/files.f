@@ -3,6 +3,7 @@ rtl/sdm_icg.sv
 rtl/sdm_sram_512x32.sv
 rtl/sdm_sram_256x32.sv
 rtl/sdm_clknand.sv
+rtl/sdm_clknand3.sv
 rtl/sdm_clkmux.sv
 rtl/sdm_clkswitch.sv
 rtl/sdm_reset_sync.sv

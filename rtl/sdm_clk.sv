@@ -26,7 +26,6 @@ module sdm_clk (
   output logic switching
 );
 
-  logic switch_clock;
   logic fast_enable;
   logic slow_enable;
   logic core_ready;
@@ -36,25 +35,20 @@ module sdm_clk (
   logic fast_on;
   logic slow_on;
 
-  // Switch between the k-clocks
+  // Switch between the k-clocks, and to the scan clock in scan mode
   sdm_clkswitch u_switch (
     .clk_fast    (clk_kfast),
     .clk_slow    (clk_kslow),
+    .clk_test    (clk_scan),
+    .test_select (scan_mode),
     .rst_n       (rst_core_n),
     .select_slow (clk_sel),
-    .clk         (switch_clock),
+    .clk         (core_clock),
     .fast_enable (fast_enable),
     .slow_enable (slow_enable)
   );
 
-  // Put every domain on the scan clock in scan mode
-  sdm_clkmux u_core_mux (
-    .clk_functional (switch_clock),
-    .clk_test       (clk_scan),
-    .test_select    (scan_mode),
-    .clk            (core_clock)
-  );
-
+  // Put the host and ring domains on the scan clock in scan mode
   sdm_clkmux u_host_mux (
     .clk_functional (clk_host),
     .clk_test       (clk_scan),

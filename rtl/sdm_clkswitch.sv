@@ -3,6 +3,8 @@
 module sdm_clkswitch (
   input  logic clk_fast,
   input  logic clk_slow,
+  input  logic clk_test,
+  input  logic test_select,
   input  logic rst_n,
   input  logic select_slow,
   output logic clk,
@@ -16,8 +18,11 @@ module sdm_clkswitch (
   logic slow_ready;
   logic slow_select;
   logic fast_seen;
+  logic fast_open;
+  logic slow_open;
   logic fast_gate_n;
   logic slow_gate_n;
+  logic test_gate_n;
 
   // Bring the core reset, the select and the other leg's enable into the fast leg
   sdm_sync u_fast_ready (
@@ -74,22 +79,34 @@ module sdm_clkswitch (
     slow_enable <= slow_select & slow_ready & ~fast_seen;
   end
 
-  // Gate both legs and join them
+  // Close both k-clock legs in scan mode. The select gates the enables, not
+  // the clocks, so each leg keeps a single gate ahead of the join.
+  assign fast_open = fast_enable & ~test_select;
+  assign slow_open = slow_enable & ~test_select;
+
+  // Gate the three legs and join them
   sdm_clknand u_fast_gate (
     .a (clk_fast),
-    .b (fast_enable),
+    .b (fast_open),
     .y (fast_gate_n)
   );
 
   sdm_clknand u_slow_gate (
     .a (clk_slow),
-    .b (slow_enable),
+    .b (slow_open),
     .y (slow_gate_n)
   );
 
-  sdm_clknand u_join (
+  sdm_clknand u_test_gate (
+    .a (clk_test),
+    .b (test_select),
+    .y (test_gate_n)
+  );
+
+  sdm_clknand3 u_join (
     .a (fast_gate_n),
     .b (slow_gate_n),
+    .c (test_gate_n),
     .y (clk)
   );
 

@@ -87,11 +87,20 @@ deck, LVS or the IR-drop analysis yet.
      - 3,858 on 2,716 edges
      - 0
      - 3,292,097 um2 (50%)
+   * - 9, clk_core root in NAND form (`clock_root_nand.rst`_)
+     - eco, GDS
+     - +0.956 fast ss
+     - 0
+     - +0.104 shift ff
+     - 3,632 on 2,385 edges
+     - 0
+     - 3,286,096 um2 (50%)
 
 Run 8 is the flow as it stands, and its slack figures come from the sign-off
-command's timing run rather than ``make timing``. All the edges over the
-adjusted capacity in runs 3 and 5 still had free tracks, so no edge was short
-of real tracks. In run 8, 190 edges were short of real tracks, and the router
+command's timing run rather than ``make timing``. Run 9 is that flow on the RTL
+with the clk_core root in NAND form, and its figures come from ``make timing``.
+All the edges over the adjusted capacity in runs 3 and 5 still had free tracks,
+so no edge was short of real tracks. In run 8, 190 edges were short of real tracks, and the router
 still finished with no violations. Run 4 and the root-buffer trials in
 `clock_trials.rst`_ were judged by their clock and timing figures, and their
 global-route logs were not kept.
@@ -101,3 +110,4 @@ global-route logs were not kept.
 .. _clock_trials.rst: clock_trials.rst
 .. _shift_hold_eco.rst: shift_hold_eco.rst
 .. _clock_slew_ports.rst: clock_slew_ports.rst
+.. _clock_root_nand.rst: clock_root_nand.rst

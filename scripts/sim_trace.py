@@ -188,9 +188,9 @@ def find_cell(netlist, pattern):
 
 
 def write_probes(netlist, path):
-    core_mux = find_cell(netlist, r"u_clk\.u_core_mux\.u_cell")
+    core_join = find_cell(netlist, r"u_clk\.u_switch\.u_join\.u_cell")
     probes = {
-        "probe_core_clock": netlist.pin(core_mux, "X"),
+        "probe_core_clock": netlist.pin(core_join, "Y"),
         "probe_clk_sel": netlist.pin(find_cell(netlist, r"u_regs\.clk_sel(\$\S*)?"), "Q"),
         "probe_fast_enable": netlist.pin(find_cell(netlist, r"u_clk\.u_switch\.fast_enable(\$\S*)?"), "Q"),
         "probe_slow_enable": netlist.pin(find_cell(netlist, r"u_clk\.u_switch\.slow_enable(\$\S*)?"), "Q"),
