@@ -110,9 +110,12 @@ run continuously in both functional modes.
 Clock switch
 ~~~~~~~~~~~~
 
-clk_core comes from a two-leg glitch-free multiplexer followed by a test
-multiplexer to clk_scan. Each leg has an enable that is synchronized into its
-own k-clock and changes only while that clock is low, so clk_core never
+clk_core comes from a two-leg glitch-free multiplexer in NAND form, with the
+test multiplexer to clk_scan folded into its last gate: clk_core is the NAND of
+three NAND gates, one for each k-clock with its leg enable and one for clk_scan
+with scan_mode, and scan_mode turns both leg enables off. Each leg has an
+enable that is synchronized into its own k-clock and changes only while that
+clock is low, so clk_core never
 carries a pulse shorter than the high or low phase of its source (5.55 ns for
 clk_kfast). The select is CTRL.clk_sel, and a core reset returns it to fast.
 

@@ -89,7 +89,7 @@ Checks
    * - Ring responses
      - Six bytes, header with the response bit, the request's write bit and hops 0, the expected status, and data 0 with any status other than OK and for every write.
    * - Ring forwarding
-     - A request with hops N returns with hops N-1 and a response frame returns unchanged, one cycle after it was sent.
+     - A request with hops N returns with hops N-1 and a response frame returns unchanged, four cycles after it was sent.
    * - Ring idle
      - ring_out_frame is 0 during a ring reset, no frame appears that no request waits for, and scan_out stays 0.
    * - Registers
