@@ -177,7 +177,10 @@ directly. That command passes over inputs under case analysis and outputs that
 the flow's mode holds constant, which are the scan_out ports behind their gates
 (scan_mode is 0 there). The placement stage gives each of those its buf_4 with
 ``insert_buffer``, after the port's own driver, so each chain still ends at its
-scan_out gate.
+scan_out gate. Design repair passes over nets that case analysis holds
+constant, while sign-off holds them to the slew limit too. The ECO stage
+therefore repairs slew with scan_mode and scan_en freed, so that the scan_mode
+net and the resets that it forces get their buffers.
 
 Power grid
 ----------
@@ -243,6 +246,12 @@ tt_025C_1v80 against 150 ps. The builder's stock clusters of about 30 sinks
 under a clkbuf_4 gave 319 ps there, and these settings give 91 ps. Clock nets
 are routed on met3 and met4 (98% of the trunk wire). clk_scan reaches the switch's scan leg and the two test multiplexers as a buffered
 signal net, and in shift mode it drives the same three trees.
+
+The tree builder balances the SRAM clock pins coarsely, and a pin that it
+reaches well before every flop takes up the skew limit on its own. Each SRAM
+clock pin that the placed estimate puts more than 0.1 ns ahead of the earliest
+flop of clk_core therefore gets a clkbuf_4 beside the pin, held with
+dont_touch.
 
 After the tree the constraints are read again with ``clock_tree_built`` set,
 so that the port budgets count from the mean clock arrival, and setup and hold

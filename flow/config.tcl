@@ -82,6 +82,8 @@ set clock_cluster_size 20
 set clock_cluster_diameter 60
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_4
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
+set sram_clock_lead 0.1
 
 # Timing repair
 set setup_margin 0.05

@@ -45,6 +45,45 @@ foreach port {clk_kfast clk_kslow} {
   puts "cts: $port reaches its $count flops through [get_full_name $buffer]"
 }
 
+# Hold back each SRAM clock pin that the tree reaches well before every flop
+# The tree builder balances the SRAM clock pins coarsely, and one that comes
+# early takes up the skew limit, so it gets a buffer of its own beside the pin.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[string match clk* [[$iterm getMTerm] getName]]} {
+        lappend sram_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+}
+set sram_names [lmap pin $sram_pins {get_full_name $pin}]
+set earliest 1e9
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[get_full_name $pin] ni $sram_names && $arrival < $earliest} {
+    set earliest $arrival
+    set earliest_pin [get_full_name $pin]
+  }
+}
+set held 0
+foreach pin $sram_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival < $earliest - $sram_clock_lead} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin -buffer_name sram_clock_buffer \
+      -net_name sram_clock -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set_dont_touch $buffer
+    puts [format "cts: %s arrives at %.3f ns, %.3f ns before the earliest flop, and is held back" \
+      [get_full_name $pin] $arrival [expr {$earliest - $arrival}]]
+    incr held
+  }
+}
+puts [format "cts: %d SRAM clock pins held back, the earliest flop at %.3f ns at %s" $held $earliest $earliest_pin]
+
 # Time against the built trees, with the port budgets at their mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -23,9 +23,13 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, then pad the hold paths, with setup held in all modes by the slack left
+# The test ports are freed while slew is repaired, because repair passes over
+# the nets that they hold constant, and sign-off does not.
 set start [clock seconds]
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design
+set_case_analysis 1 [get_ports {scan_mode scan_en}]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
