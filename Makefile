@@ -203,7 +203,7 @@ check-floorplan-bad: $(FLOW_DIR)/2_place.odb
 # Model, cases and the function checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 4
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 model-test:
 	python3 model/test_model.py
