@@ -243,7 +243,7 @@ The tree is built with clkbuf_4 to clkbuf_16, a skew limit of 0.3 ns and a
 slew aim of 0.4 ns. The sinks are grouped into clusters of at most 20 within
 60 um, each driven by a clkbuf_16. Sign-off judges clock-pin slew at
 tt_025C_1v80 against 150 ps. The builder's stock clusters of about 30 sinks
-under a clkbuf_4 gave 319 ps there, and these settings give 91 ps. Clock nets
+under a clkbuf_4 gave 319 ps there, and these settings give 88 ps. Clock nets
 are routed on met3 and met4 (98% of the trunk wire). clk_scan reaches the switch's scan leg and the two test multiplexers as a buffered
 signal net, and in shift mode it drives the same three trees.
 
@@ -264,11 +264,11 @@ are repaired at the slow and fast corners with a hold margin of 0.1 ns.
      - Insertion, latest sink
      - Skew
    * - fast
-     - 4.37 ns (limit 3.5)
-     - 0.52 ns (limit 0.6)
+     - 4.28 ns (limit 3.5)
+     - 0.45 ns (limit 0.6)
    * - slow
-     - 4.40 ns (limit 3.5)
-     - 0.52 ns (limit 0.6)
+     - 4.31 ns (limit 3.5)
+     - 0.45 ns (limit 0.6)
 
 The insertion delay is over the specification's limit. About 0.5 ns passes
 before the tree's root (port, the leg's NAND gate and the three-input NAND that

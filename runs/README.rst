@@ -8,8 +8,8 @@ estimates with the flow constraints (fast mode, scan enable free). Rows of
 routed layouts give each sign-off mode on wires extracted with the kit's
 rules (max at ss, min at ff) by ``make timing``. Overflow is what global
 routing left above the capacity that its layer adjustments allow, in tracks,
-and DRC is the router's count. Only run 8 has been through the sign-off
-command's timing checks, and no row through the rest of it, the KLayout DRC
+and DRC is the router's count. Only runs 8 and 10 have been through the
+sign-off command's timing checks, and no row through the rest of it, the KLayout DRC
 deck, LVS or the IR-drop analysis yet.
 
 .. list-table::
@@ -95,13 +95,22 @@ deck, LVS or the IR-drop analysis yet.
      - 3,632 on 2,385 edges
      - 0
      - 3,286,096 um2 (50%)
+   * - 10, ECO slew with the test ports free, early SRAM clock pins held back (`eco_slew_sram_clock.rst`_)
+     - eco, GDS
+     - +1.034 fast ss
+     - 0
+     - +0.103 shift ff
+     - 4,008 on 2,718 edges
+     - 0
+     - 3,285,013 um2 (50%)
 
-Run 8 is the flow as it stands, and its slack figures come from the sign-off
-command's timing run rather than ``make timing``. Run 9 is that flow on the RTL
-with the clk_core root in NAND form, and its figures come from ``make timing``.
+Run 10 is the flow as it stands. The slack figures of runs 8 and 10 come from
+the sign-off command's timing run rather than ``make timing``. Run 9 is the
+flow of run 8 on the RTL with the clk_core root in NAND form, and its figures
+come from ``make timing``.
 All the edges over the adjusted capacity in runs 3 and 5 still had free tracks,
-so no edge was short of real tracks. In run 8, 190 edges were short of real tracks, and the router
-still finished with no violations. Run 4 and the root-buffer trials in
+so no edge was short of real tracks. In runs 8 and 10, 190 and 300 edges were
+short of real tracks, and the router still finished with no violations. Run 4 and the root-buffer trials in
 `clock_trials.rst`_ were judged by their clock and timing figures, and their
 global-route logs were not kept.
 
@@ -111,3 +120,4 @@ global-route logs were not kept.
 .. _shift_hold_eco.rst: shift_hold_eco.rst
 .. _clock_slew_ports.rst: clock_slew_ports.rst
 .. _clock_root_nand.rst: clock_root_nand.rst
+.. _eco_slew_sram_clock.rst: eco_slew_sram_clock.rst
