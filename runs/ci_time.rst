@@ -1,0 +1,27 @@
+CI run time
+===========
+
+The CI entry point was run on a clean clone of main (commit a68849d), with an
+empty home folder and the lock beside it, as CI runs it. It passed every step
+in 294 s, well inside the 20-minute aim, so CI keeps timing-driven global
+placement with repair.
+
+::
+
+   PASS model 1s
+   PASS cases 2s
+   PASS synth 6s
+   PASS place 15s
+   PASS floorplan 2s
+   PASS floorplan_bad 1s
+   PASS early 103s
+   PASS equiv 31s
+   PASS function 290s
+   ci: 294s in all
+   9 passed, 0 failed
+
+The function step (lock, design, bench, coverage and mutants) runs beside the
+layout steps and sets the total. Of its 290 s, mutants took about 220 s on four
+cores. The equivalence proof of the placed netlist took 31 s on eight threads.
+The machine was shared with layout runs while this ran, so the times are upper
+figures.
