@@ -101,7 +101,7 @@ repair_timing -hold -hold_margin $hold_margin
 puts "cts: repair took [expr {[clock seconds] - $start}] s"
 
 # Legalize what repair added
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 check_placement
 

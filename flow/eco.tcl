@@ -31,7 +31,7 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design
 set_case_analysis 1 [get_ports {scan_mode scan_en}]
 repair_timing -hold -hold_margin $eco_hold_margin
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 check_placement
 

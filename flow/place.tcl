@@ -56,7 +56,9 @@ if {$place_repair} {
 }
 
 # Legalize
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Pad tie cells and and2_0 by a site, because either beside some cells
+# (o21ai_0 and o21ai_1 among them) breaks npc.2 in the DRC deck.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 set start [clock seconds]
 detailed_placement
 check_placement
