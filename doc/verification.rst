@@ -57,17 +57,18 @@ Stimulus
    * - Interface
      - How the bench drives it
    * - Clocks
-     - clk_kfast 11.111 ns, clk_kslow 16.667 ns, clk_host 13.333 ns, clk_ring 50 ns and clk_scan 40 ns, each from a random phase. Half periods are rounded up to the picosecond.
+     - clk_kfast 11.111 ns, clk_kslow 16.667 ns, clk_host 13.333 ns, clk_ring 50 ns and clk_scan 40 ns, each from a random phase. Half periods are rounded up to the picosecond. For the shift-mode checks the four functional clocks can be stopped in their high phase and restarted on their own grid.
    * - Resets
      - All three asserted for about 1 us at power-up. A minimum-length reset lasts 400 ns (rst_core_n), 16 clk_host periods or 213.3 ns (rst_host_n) and 400 ns (rst_ring_n).
    * - Sample bus
      - Changed 2 ns after the rising edge of the active k-clock. Idle cycles, and the random gaps inside a sweep, carry random data and a random lone smp_sweep, which the block must ignore.
    * - Ring
-     - Bytes change on the falling edge of clk_ring. The master sends one frame at a time, hops 0 for this node, and waits up to 400 ring cycles for the response. Tables are loaded in bursts of 128 words.
+     - Bytes change on the falling edge of clk_ring, or of clk_scan while scan_mode is 1. The master sends one frame at a time, hops 0 for this node, and waits up to 400 ring cycles for the response. Tables are loaded in bursts of 128 words.
    * - m_axis_tready
      - Changed 1 ns after the rising edge of clk_host: always 1, random with a set share of 1s, held at 0, or 0 after a set number of words of a packet.
 
-scan_mode and scan_en are held at 0. Every run loads the twiddle, reference and
+scan_en is held at 0, and so is scan_mode outside the shift-mode checks of the
+fast and slow runs. Every run loads the twiddle, reference and
 matrix tables first, because the SRAMs are unknown at power-up.
 
 Checks
@@ -89,9 +90,11 @@ Checks
    * - Ring responses
      - Six bytes, header with the response bit, the request's write bit and hops 0, the expected status, and data 0 with any status other than OK and for every write.
    * - Ring forwarding
-     - A request with hops N returns with hops N-1 and a response frame returns unchanged, four cycles after it was sent.
+     - A request with hops N returns with hops N-1 and a response frame returns unchanged, four cycles after it was sent. A response that becomes ready while the node forwards a frame follows that frame, whole.
    * - Ring idle
-     - ring_out_frame is 0 during a ring reset, no frame appears that no request waits for, and scan_out stays 0.
+     - ring_out_frame is 0 during a ring reset, no frame appears that no request waits for, and scan_out stays 0 while scan_mode is 0.
+   * - Shift-mode clocking
+     - With scan_mode 1, scan_en 0 and the functional clocks stopped high, ID and CTRL reads over the ring, clocked by clk_scan alone, are answered OK with the right values. After scan_mode returns to 0 and all three resets, STATUS, the counters and a sweep are as after power-up.
    * - Registers
      - ID, CTRL, STATUS, the four sweep counters and CORR_BUSY as each run states, and every table word read back.
 
@@ -106,6 +109,25 @@ ring_out_frame raised during their resets, and a response byte flipped. An
 incomplete twiddle table gave mismatching words, and a ring access before the
 core reset had ended gave NOT_READY.
 
+The shift-mode checks and the response behind a forwarded frame were seen to
+fail on scratch copies of the RTL with one fault put in by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the copy
+     - Run
+     - What the bench reported
+   * - Slow leg enable not closed by scan_mode
+     - slow
+     - No response to the ID and CTRL reads on clk_scan, because clk_core stays high
+   * - Fast leg enable not closed by scan_mode
+     - fast
+     - No response to the ID and CTRL reads on clk_scan
+   * - Ring node drops a core response that waits for the output
+     - tables
+     - One frame came back instead of two for a read followed by a 67-byte frame for the next node
+
 Runs
 ----
 
@@ -117,11 +139,11 @@ Runs
      - What it checks
      - Design review case
    * - fast
-     - Three stream sweeps in fast mode with 10% random gaps and lone smp_sweep pulses on the sample bus and TREADY 1 half the time. Counters, STATUS and CTRL at the end.
-     - None beyond normal operation
+     - Three stream sweeps in fast mode with 10% random gaps and lone smp_sweep pulses on the sample bus and TREADY 1 half the time. Counters, STATUS and CTRL at the end. Then the shift-mode check from fast mode with clk_kfast stopped high, and one sweep after the resets.
+     - None beyond normal operation and shift mode
    * - slow
-     - Switch to slow as software does (clear run, write clk_sel, poll STATUS until clk_active follows and switching is 0, set run), two sweeps on clk_kslow, then back to fast for a third.
-     - None beyond normal operation
+     - Switch to slow as software does (clear run, write clk_sel, poll STATUS until clk_active follows and switching is 0, set run), two sweeps on clk_kslow, then back to fast for a third. Then back to slow for the shift-mode check with clk_kslow stopped high, and one sweep after the resets.
+     - None beyond normal operation and shift mode
    * - workload
      - Twelve sweeps offered every 8,192 clk_kfast cycles with TREADY 1. No sweep may be dropped (SWEEPS_DROPPED and HOST_DROPPED 0, every word matches), the mean interval between TLAST handshakes must be 8,192 cycles within one, and CORR_BUSY must lie between 1 and 8,192. Prints ``FIGURE sweep_interval_cycles`` and ``FIGURE corr_busy_cycles``.
      - DR-2, DR-6
@@ -141,7 +163,7 @@ Runs
      - Four sweeps with TREADY held at 0 until HOST_DROPPED reads 1: the first two are delivered, the third is dropped whole, and the fourth arrives after the stall.
      - DR-3
    * - tables
-     - ID, CTRL, STATUS and counters after reset, and all 780 table words loaded and read back. BAD_ADDRESS for writes to read-only and unused registers and for addresses above 0x03FF, unused addresses inside the map reading 0, and a burst that skips its bad word. BAD_FRAME for 2- and 4-byte reads, a 6-byte write and leftover bytes. Forwarding of other nodes' frames, and a frame lost behind the node's own response. Table writes and clk_sel changes refused while run is 1, table writes refused after run is cleared while STATUS.idle is 0, table reads during processing, and the sweep delivered unchanged.
+     - ID, CTRL, STATUS and counters after reset, and all 780 table words loaded and read back. BAD_ADDRESS for writes to read-only and unused registers and for addresses above 0x03FF, unused addresses inside the map reading 0, and a burst that skips its bad word. BAD_FRAME for 2- and 4-byte reads, a 6-byte write and leftover bytes. Forwarding of other nodes' frames, an ID read followed at once by a 67-byte write for the next node whose forwarding holds back the read's response, and a frame lost behind the node's own response. Table writes and clk_sel changes refused while run is 1, table writes refused after run is cleared while STATUS.idle is 0, table reads during processing, and the sweep delivered unchanged.
      - DR-7, SR-1, SR-2
    * - abort
      - A capture cut short by clearing run and one cut short by an early smp_sweep (counted in SWEEPS_ABORTED), the next sweeps delivered, 30 stray samples after the 512th ignored, run set in the middle of a sweep waiting for the next smp_sweep, and a third back-to-back sweep dropped and counted in SWEEPS_DROPPED.
@@ -156,10 +178,11 @@ Runs
 Results
 -------
 
-The runs were made on the RTL as it stood when these results were recorded,
-with seed 1, one after another on one core. Seeds 2 to 4 gave the same results.
-The sign-off command's bench check, which runs them side by side, took 17
-seconds and found every clock at its period and 18 of its 19 items passing.
+The runs were made with seed 1 by the sign-off command's bench check
+(``signoff run signoff/abha_sdm.toml --only bench -j 4``), which runs them four
+at a time. It passed all 19 of its items, found every clock at its period, and
+took 24 seconds. The run times are the simulator's CPU time for each run.
+Seeds 2 to 4 also passed the fast, slow and tables runs.
 
 .. list-table::
    :header-rows: 1
@@ -170,56 +193,56 @@ seconds and found every clock at its period and 18 of its 19 items passing.
      - Run time (s)
    * - fast
      - pass
-     - 508
-     - 1.5
+     - 682
+     - 2.2
    * - slow
      - pass
-     - 704
-     - 1.8
+     - 883
+     - 2.6
    * - workload
      - pass
-     - 1,326
-     - 3.9
+     - 1,327
+     - 5.3
    * - core_reset
      - pass
-     - 763
-     - 2.2
+     - 768
+     - 2.0
    * - host_reset
      - pass
      - 624
-     - 1.7
+     - 2.0
    * - ring_reset
-     - fail, design fault
-     - 348
-     - 0.9
+     - pass
+     - 350
+     - 0.8
    * - min_resets
      - pass
-     - 1,204
-     - 3.5
+     - 1,181
+     - 3.0
    * - stall
      - pass
-     - 595
-     - 1.8
+     - 596
+     - 1.7
    * - tables
      - pass
-     - 1,001
-     - 2.7
+     - 1,130
+     - 2.9
    * - abort
      - pass
-     - 816
-     - 2.2
+     - 819
+     - 1.9
    * - segment12
      - pass
-     - 415
-     - 1.3
+     - 416
+     - 1.8
    * - rect_edge
      - pass
-     - 1,235
-     - 4.1
+     - 1,239
+     - 3.5
    * - Total
      -
-     - 9,538
-     - 27.5
+     - 10,015
+     - 29.5
 
 .. list-table:: Figures of the workload run
    :header-rows: 1
@@ -234,27 +257,56 @@ seconds and found every clock at its period and 18 of its 19 items passing.
      - 6,144
      - 32 x 64 x (ceil(15 / 8) + 1) = 6,144
 
-ring_reset fails on a fault of the ring node. When a frame starts in the first
-ring cycle after rst_ring_n is released, the node misses its first bytes and
-takes a later byte as a header. A 3-byte ID read was answered with a read
-response and NOT_READY (``80 01 00 00 00 00``), although the core was not in
-reset. A 7-byte matrix write (``40 00 1b 00 00 40 00``) was not answered and
-came out on ring_out as a forwarded frame ``1a 00 00 40 00``, its third byte
-taken as a header with 27 hops. The node should ignore a frame whose header it
-did not take. The run stays in tb/pending until the node is mended.
+The shift-mode checks added 174 us to the fast run and 177 us to the slow run,
+most of it the resets, the matrix reload and the extra sweep. The read behind
+a forwarded frame added 6 us to the tables run, whose response left the node
+68 ring cycles after the forwarded frame began, which is the frame's 67 bytes
+and one idle cycle.
 
-The mutant check needs every run to pass, so it was tried on a scratch copy of
-the tree without the ring_reset run. It caught 28 of 30 mutants drawn over all
-modules and 18 of 20 in control logic. The survivors were scan_mode stuck at 0
-at the core clock's test multiplexer and at the scan output gate, which the
-bench cannot see because it holds scan_mode at 0, a ring node response that is
-dropped only when a second frame arrives during a transaction, which the ring
-protocol does not allow, and a correlator array enable.
+Mutants
+~~~~~~~
 
-In the same copy, the sign-off command's gate-level check passed those eleven
-runs on the synthesized netlist from three random start states and from all
-ones, in 72 seconds. The routed netlist was not simulated.
+The mutant check (``signoff run signoff/abha_sdm.toml --only mutants -j 4``)
+took 223 seconds and passed both of its bars:
 
-What the bench leaves out: scan shift (scan_mode is held at 0), and the clock
-switch's pulse widths and completion time, which it sees only through STATUS
-reads.
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Proved equivalent and replaced
+     - Survivors
+   * - All modules
+     - 29 of 30
+     - 2
+     - 1
+   * - Control logic
+     - 20 of 20
+     - 0
+     - 0
+
+.. list-table:: Mutants that survived the earlier bench
+   :header-rows: 1
+
+   * - Mutant
+     - Now
+   * - The ring node pops a core response while a request waits for it and the output is busy
+     - Caught by tables. The response is lost behind the forwarded frame and only one frame comes back.
+   * - The slow leg enable is not closed by scan_mode
+     - Caught by slow. clk_core stays high with clk_kslow stopped, so the ID read on clk_scan is not answered.
+   * - scan_mode stuck at 0 at pin A of the AND gate that drives scan_out[0]
+     - Survives, see below
+
+The remaining survivor cannot be seen by any RTL test. In the RTL each chain's
+end is tied to 0, because the chains are stitched only in the layout, so the
+gate's output is 0 whatever scan_mode is. The mutant changes no output of the
+RTL under any input, but the proof cuts out kit cell instances and so cannot
+show it, which leaves it a survivor. The fault is a real one only in the
+stitched netlist, where the scan shift simulation described in Netlist
+simulations shifts known bits through every scan output gate with scan_mode at
+1. That simulation was not rerun for these results.
+
+What the bench leaves out: scan shift (scan_en is held at 0), scan_out while
+scan_mode is 1, and the clock switch's pulse widths and completion time, which
+it sees only through STATUS reads. The gate-level runs were not repeated with
+the runs as they now stand.
