@@ -103,9 +103,19 @@ deck, LVS or the IR-drop analysis yet.
      - 4,008 on 2,718 edges
      - 0
      - 3,285,013 um2 (50%)
+   * - 12, switch gates held at their RTL sizes, leaf clusters of 40 (`clock_trunk_trials.rst`_)
+     - eco
+     - +0.393 fast ss
+     - 0
+     - +0.101 fast ff
+     - 4,077 on 2,781 edges
+     - 0
+     - 3,273,960 um2 (50%)
 
-Run 10 is the flow as it stands. The slack figures of runs 8 and 10 come from
-the sign-off command's timing run rather than ``make timing``. Run 9 is the
+Run 10 is the flow as it stands. Run 12 was a trial of tree settings that
+still missed the insertion limit, and the flow does not carry them. The slack
+figures of runs 8 and 10 come from the sign-off command's timing run rather
+than ``make timing``. Run 9 is the
 flow of run 8 on the RTL with the clk_core root in NAND form, and its figures
 come from ``make timing``.
 All the edges over the adjusted capacity in runs 3 and 5 still had free tracks,
@@ -121,3 +131,4 @@ global-route logs were not kept.
 .. _clock_slew_ports.rst: clock_slew_ports.rst
 .. _clock_root_nand.rst: clock_root_nand.rst
 .. _eco_slew_sram_clock.rst: eco_slew_sram_clock.rst
+.. _clock_trunk_trials.rst: clock_trunk_trials.rst
