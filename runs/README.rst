@@ -103,6 +103,14 @@ deck, LVS or the IR-drop analysis yet.
      - 4,008 on 2,718 edges
      - 0
      - 3,285,013 um2 (50%)
+   * - 11, and2_0 padded against npc.2, whole sign-off (`signoff_run11.rst`_)
+     - eco, GDS, whole sign-off PASS
+     - +1.058 worst mode and corner
+     - 0
+     - +0.106 worst mode and corner
+     - 4,295 on 2,880 edges
+     - 0
+     - 3,290,942 um2 (50%)
    * - 12, switch gates held at their RTL sizes, leaf clusters of 40 (`clock_trunk_trials.rst`_)
      - eco
      - +0.393 fast ss
@@ -112,14 +120,17 @@ deck, LVS or the IR-drop analysis yet.
      - 0
      - 3,273,960 um2 (50%)
 
-Run 10 is the flow as it stands. Run 12 was a trial of tree settings that
+Run 11 is the flow as it stands, at commit b064b91, and the whole sign-off
+command passed on it. Its slack figures are the sign-off command's, and
+``make check-clock`` on it gave clk_core insertion of 4.18 ns against 3.5 ns,
+which stays open. Run 12 was a trial of tree settings that
 still missed the insertion limit, and the flow does not carry them. The slack
 figures of runs 8 and 10 come from the sign-off command's timing run rather
 than ``make timing``. Run 9 is the
 flow of run 8 on the RTL with the clk_core root in NAND form, and its figures
 come from ``make timing``.
 All the edges over the adjusted capacity in runs 3 and 5 still had free tracks,
-so no edge was short of real tracks. In runs 8 and 10, 190 and 300 edges were
+so no edge was short of real tracks. In runs 8, 10 and 11, 190, 300 and 241 edges were
 short of real tracks, and the router still finished with no violations. Run 4 and the root-buffer trials in
 `clock_trials.rst`_ were judged by their clock and timing figures, and their
 global-route logs were not kept.
@@ -132,3 +143,20 @@ global-route logs were not kept.
 .. _clock_root_nand.rst: clock_root_nand.rst
 .. _eco_slew_sram_clock.rst: eco_slew_sram_clock.rst
 .. _clock_trunk_trials.rst: clock_trunk_trials.rst
+.. _signoff_run11.rst: signoff_run11.rst
+
+RTL freeze
+----------
+
+The RTL was frozen at commit b064b91, the commit of run 11, after coverage
+reached 99.7% of lines and 99.6% of branches. Its last change is commit
+2d79a8e (the clk_core root in NAND form). The frozen outline is a die of
+2,040 x 3,270 um (6,670,800 um2) with a core of 2,028.6 x 3,258.56 um. A later
+RTL change needs a reason from a report, a review or a failing test.
+
+CI
+--
+
+`ci_time.rst`_ records CI's run time on a clean clone.
+
+.. _ci_time.rst: ci_time.rst
