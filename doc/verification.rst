@@ -308,5 +308,9 @@ simulations shifts known bits through every scan output gate with scan_mode at
 
 What the bench leaves out: scan shift (scan_en is held at 0), scan_out while
 scan_mode is 1, and the clock switch's pulse widths and completion time, which
-it sees only through STATUS reads. The gate-level runs were not repeated with
-the runs as they now stand.
+it sees only through STATUS reads.
+
+With the same runs, the coverage check passed its three items, and the
+gate-level check (``--only gatesim -j 4``) passed all twelve runs on the
+synthesized and on the final netlist, from three random start states and from
+all ones, in 1,386 seconds.
