@@ -65,7 +65,7 @@ the pin counts and the scan chain lengths were checked and found sound.
      - With the clock pins mid-way along the east edge, a bank in the south-west corner is 3.3 to 3.7 mm away, and a clkbuf_16 tree reaches 3.8 to 4.3 ns, over the 3.5 ns insertion limit.
      - serious
      - Sinks stay within about 3.0 mm of the clock pins. The bank groups hug a 600 um middle band, SRAMs have their clock pins at the nearer corners, the west corners hold no sink, and a stage budget of 3.1 ns is set.
-     - The insertion and skew script on the routed layout in both functional modes, counted to every flop and SRAM clock pin.
+     - The insertion and skew script on the routed layout in both functional modes, counted to every flop and SRAM clock pin. On run 11 the skew is 0.453 ns and the insertion 4.18 ns, which is still open.
    * - DR-10
      - A bank group drawn 1,450 x 920 um left 24 to 27 um beside two macros and a channel, while the corner bank had pins facing the die edge on two sides.
      - moderate
@@ -75,7 +75,7 @@ the pin counts and the scan chain lengths were checked and found sound.
      - No CI time budget was set, and a flat 38,000-cell placement approaches the 20-minute aim.
      - moderate
      - CI runs the bench and mutants beside the flow, which stops at global placement, or at non-timing-driven global placement if CI is over 20 minutes.
-     - CI's own run time, recorded in runs/.
+     - CI's own run time, recorded in runs/: 294 s on a clean clone, so CI keeps timing-driven placement.
    * - SR-1
      - A sweep cut short by a laser switch (run cleared after 300 samples, or an early smp_sweep) kept its half busy for ever, because a half was freed only after the correlator had read all 512 samples, so every later sweep was dropped.
      - serious
