@@ -39,7 +39,7 @@ export PNR_DIR = $(FLOW_DIR)
 export VIEWS_DIR = $(KIT_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route final gds eco picture check-floorplan check-floorplan-bad check-layout check-clock check-clock-bad timing clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route final gds eco handoff picture check-floorplan check-floorplan-bad check-layout check-clock check-clock-bad timing clean-flow FORCE
 
 all: place
 
@@ -239,6 +239,7 @@ ci:
 
 include scripts/sim.mk
 include tools/equiv/equiv.mk
+include flow/handoff.mk
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
