@@ -119,12 +119,23 @@ deck, LVS or the IR-drop analysis yet.
      - 4,077 on 2,781 edges
      - 0
      - 3,273,960 um2 (50%)
+   * - 13, clk_core trunk along the floorplan, trees below its taps (`clock_floorplan_trunk.rst`_)
+     - cts, placed estimate
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
 
 Run 11 is the flow as it stands, at commit b064b91, and the whole sign-off
 command passed on it. Its slack figures are the sign-off command's, and
 ``make check-clock`` on it gave clk_core insertion of 4.18 ns against 3.5 ns,
 which stays open. Run 12 was a trial of tree settings that
-still missed the insertion limit, and the flow does not carry them. The slack
+still missed the insertion limit, and the flow does not carry them. Run 13 was a trunk built by script along the
+middle band with trees below its taps, and it was judged at placement (4.58 ns
+and 1.84 ns of skew at best, against 3.90 ns for the tree builder alone in the
+same session), so it was neither routed nor kept. The slack
 figures of runs 8 and 10 come from the sign-off command's timing run rather
 than ``make timing``. Run 9 is the
 flow of run 8 on the RTL with the clk_core root in NAND form, and its figures
@@ -143,6 +154,7 @@ global-route logs were not kept.
 .. _clock_root_nand.rst: clock_root_nand.rst
 .. _eco_slew_sram_clock.rst: eco_slew_sram_clock.rst
 .. _clock_trunk_trials.rst: clock_trunk_trials.rst
+.. _clock_floorplan_trunk.rst: clock_floorplan_trunk.rst
 .. _signoff_run11.rst: signoff_run11.rst
 
 RTL freeze
