@@ -127,6 +127,14 @@ deck, LVS or the IR-drop analysis yet.
      - not run
      - not run
      - not recorded
+   * - 14, slew aim 0.6 ns, switch gates held, leaf clusters of 40, early SRAM pins held back (`clock_floorplan_trunk.rst`_)
+     - eco
+     - +0.380 fast ss
+     - 0
+     - +0.079 shift ff
+     - 4,315 on 2,990 edges
+     - 0
+     - 3,276,370 um2 (50%)
 
 Run 11 is the flow as it stands, at commit b064b91, and the whole sign-off
 command passed on it. Its slack figures are the sign-off command's, and
@@ -135,7 +143,10 @@ which stays open. Run 12 was a trial of tree settings that
 still missed the insertion limit, and the flow does not carry them. Run 13 was a trunk built by script along the
 middle band with trees below its taps, and it was judged at placement (4.58 ns
 and 1.84 ns of skew at best, against 3.90 ns for the tree builder alone in the
-same session), so it was neither routed nor kept. The slack
+same session), so it was neither routed nor kept. Run 14, the tree builder alone with a slew
+aim of 0.6 ns, gave 3.83 and 3.86 ns of insertion with 0.55 ns of skew, the
+lowest so far, and the flow does not carry it either, since it still misses
+3.5 ns. The slack
 figures of runs 8 and 10 come from the sign-off command's timing run rather
 than ``make timing``. Run 9 is the
 flow of run 8 on the RTL with the clk_core root in NAND form, and its figures

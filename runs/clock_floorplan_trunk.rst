@@ -4,7 +4,9 @@ Floorplan trunk trial
 A clk_core trunk that follows the floorplan was built by script on the placed
 design of run 11 and judged by the placed estimate after the tree stage. It
 came out later than the tree builder alone and its skew was three to five
-times the limit, so it was not routed and the flow is unchanged.
+times the limit, so it was not routed. The tree builder alone with a slew aim
+of 0.6 ns was routed instead and gave the lowest insertion so far, 3.83 ns
+with 0.55 ns of skew, which still misses 3.5 ns, so the flow is unchanged.
 
 Structure
 ---------
@@ -128,13 +130,120 @@ east taps came 1.8 ns ahead of the latest gated ones. Delay cells on the early
 taps could have brought the skew down, but only to a latest sink of 4.58 ns
 or more, later than the tree builder alone.
 
+Slew aim of the tree builder
+----------------------------
+
+In the same session the tree builder alone, with the switch gates held and
+clusters of 40 within 120 um, was tried at other slew aims. The estimate
+does not move steadily with the aim, and 0.6 ns was far better than its
+neighbours.
+
+.. list-table:: clk_core, placed estimate, fast mode at ss
+   :header-rows: 1
+
+   * - Slew aim
+     - Latest
+     - Skew
+   * - 0.4 ns (the flow's)
+     - 3.900 ns
+     - 0.367 ns
+   * - 0.5 ns
+     - 3.989 ns
+     - 0.373 ns
+   * - 0.55 ns
+     - 4.128 ns
+     - 0.311 ns
+   * - 0.6 ns
+     - 3.625 ns
+     - 0.424 ns
+   * - 0.65 ns
+     - 3.978 ns
+     - 0.754 ns
+   * - 0.7 and 0.8 ns
+     - 4.303 ns
+     - 0.309 ns
+
+The 0.6 ns aim with the switch gates held and clusters of 40 within 120 um
+(the flow's ``clock_max_slew`` 0.6, ``clock_cluster_size`` 40 and
+``clock_cluster_diameter`` 120, with the switch gates set dont_touch ahead of
+the tree) was taken through the whole flow twice (``make eco``, ``make check-clock``,
+``make timing``, ``make check-layout``). In the first run the clock pin
+``clk1`` of bank 4 came 0.04 ns ahead of the earliest flop, less than the
+0.1 ns at which the tree stage holds an SRAM clock pin back, and it set the
+skew. The second run holds back every SRAM clock pin that comes ahead of the
+earliest flop (``sram_clock_lead`` 0), and its skew passed. Insertion still missed the limit by
+0.33 to 0.36 ns. The latest sinks were the clk0 pins of banks 4 and 5 in the
+south-west, and the latest flops (the butterflies of the south group) were
+at 3.78 ns, so the flops alone would also miss it.
+
+::
+
+   check: FAIL fast_insertion: latest 3.833 ns at u_store.g_bank[4].u_bank.u_macro/clk0, limit 3.5 ns
+   check: PASS fast_skew: 0.550 ns, from 3.283 ns at u_ingest.port_data[37]$_DFF_P_/CLK to 3.833 ns, limit 0.6 ns
+   check: FAIL slow_insertion: latest 3.862 ns at u_store.g_bank[4].u_bank.u_macro/clk0, limit 3.5 ns
+   check: PASS slow_skew: 0.550 ns, from 3.312 ns at u_ingest.port_data[37]$_DFF_P_/CLK to 3.862 ns, limit 0.6 ns
+
+.. list-table:: Routed and extracted
+   :header-rows: 1
+
+   * - Figure
+     - Run 11 flow
+     - Slew aim 0.6 ns
+     - The same, every early SRAM pin held back
+   * - Insertion, fast and slow (limit 3.5 ns)
+     - 4.180, 4.207 ns
+     - 3.815, 3.846 ns
+     - 3.833, 3.862 ns
+   * - Skew, fast and slow (limit 0.6 ns)
+     - 0.453, 0.453 ns
+     - 0.676, 0.676 ns
+     - 0.550, 0.550 ns
+   * - Setup, fast mode at ss and ff
+     - not run
+     - +0.430, +4.073 ns
+     - +0.380, +4.033 ns
+   * - Setup, slow mode at ss and ff
+     - not run
+     - +3.288, +4.783 ns
+     - +3.334, +4.786 ns
+   * - Setup, shift mode at ss and ff
+     - not run
+     - +3.780, +4.783 ns
+     - +3.788, +4.786 ns
+   * - Hold, fast and slow modes at ss and ff
+     - not run
+     - +0.340, +0.112 ns
+     - +0.334, +0.113 ns
+   * - Hold, shift mode at ss and ff
+     - not run
+     - +0.395, +0.086 ns
+     - +0.391, +0.079 ns
+   * - Global-route overflow
+     - 4,295 on 2,880 edges, 241 short of tracks
+     - 4,328 on 3,028 edges, 420 short of tracks
+     - 4,315 on 2,990 edges, 420 short of tracks
+   * - Router violations
+     - 0
+     - 0
+     - 0
+
+The layout check passed on the second run. Its worst clock-pin slew, timed
+with the typical library on the wires extracted at ss, was 0.164 ns, against
+0.170 ns for run 11's layout timed the same way. The sign-off command's
+clock and electrical checks were not run on either trial, and the flow keeps
+its settings because insertion still misses 3.5 ns.
+
 What was not done
 -----------------
 
 No trunk tree was routed, so no extracted insertion, timing, hold or clock-pin
-slew was measured for it, and no delay cells were placed on early taps. A
+slew was measured for it, and no delay cells were placed on early taps. The
+0.6 ns slew aim was routed on one placement only, and its neighbours at
+placement suggest that the gain may not hold when the placement changes. A
 wide non-default rule was not assigned to the trunk nets. The array gate was not
-split, because that is an RTL change after the freeze. The next step with
-the most in it is a shallower branch behind the array gate, either that gate
-split by region or its registers placed closer together, as no trunk gets
-that branch under 3.5 ns.
+split, because that is an RTL change after the freeze. With the trunk, the next
+step with the most in it is a shallower branch behind the array gate, either
+that gate split by region or its registers placed closer together, as no
+trunk gets that branch under 3.5 ns. With the tree builder, the latest sinks
+are the SRAM clock pins and butterflies in the south-west and south-east
+corners, 0.3 ns over the limit.
