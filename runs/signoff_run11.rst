@@ -6,7 +6,12 @@ sharpened clock tree and port buffers of runs 8 and 10, and and2_0 cells padded
 at every legalization. The whole sign-off command ran on its final layout
 (build/flow/7_eco.def and .gds) in all three modes and at all three corners,
 in a clean worktree of that commit, with six cores. It took 31 minutes and
-gave the verdict SIGNOFF PASS.
+gave the verdict SIGNOFF PASS. The testbench then gained the shift-mode and
+forwarded-frame checks (commit 52d7491), and the whole command ran again on the
+same layout at commit a2b5176, now comparing its figures with runs/signoff.csv.
+It gave SIGNOFF PASS with 30 checks passed, record among them, in 28 minutes,
+with one mutant survivor left (the scan_out gate's scan_mode pin, which only
+the stitched netlist shows, doc/verification.rst).
 
 .. image:: run11_routed.png
    :width: 240
@@ -23,6 +28,11 @@ gave the verdict SIGNOFF PASS.
    PASS  mutants      2 of 2 items passed, 1834 s
    PASS  goals        1 of 1 items passed, 0 s
    SIGNOFF PASS abha_sdm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and at commit a2b5176::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS abha_sdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The first whole run (on run 5's layout, before the ring node was mended) had
 failed the DRC deck on five npc.2 markers. Each stood between an and2_0 and an
