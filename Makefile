@@ -174,7 +174,7 @@ check-layout: $(FLOW_DIR)/7_eco.odb
 check-clock: $(FLOW_DIR)/7_eco.odb
 	@status=0; for mode in fast slow; do \
 	  CHECK_MODE=$$mode CHECK_DB=$(FLOW_DIR)/7_eco.odb $(PNR) -log $(FLOW_DIR)/check_clock_$$mode.log scripts/check_clock.tcl > /dev/null || status=1; \
-	  grep -E '^check:' $(FLOW_DIR)/check_clock_$$mode.log; done; exit $$status
+	  grep -E '^(check|sram):' $(FLOW_DIR)/check_clock_$$mode.log; done; exit $$status
 
 # Delay one SRAM clock pin in a copy of the routed design and see the check fail on it
 check-clock-bad: $(FLOW_DIR)/7_eco.odb

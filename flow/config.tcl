@@ -77,13 +77,14 @@ set scan_band 50.0
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.3
-set clock_max_slew 0.4
-set clock_cluster_size 20
-set clock_cluster_diameter 60
+set clock_max_slew 0.6
+set clock_cluster_size 40
+set clock_cluster_diameter 120
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
-set sram_clock_lead 0.1
+set sram_clock_lead 0.0
+set switch_gates {u_join u_fast_gate u_slow_gate u_test_gate}
 
 # Timing repair
 set setup_margin 0.05

@@ -9,8 +9,14 @@ source flow/setup.tcl
 # its own region within reach of the port.
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer -skip_nets {clk_kfast clk_kslow}
 
+# Hold the switch's gates at their drawn sizes
+# The gates are sized for a sharp edge at the root, and the tree builder and
+# repair are kept from trading them down.
+foreach name $switch_gates {
+  set_dont_touch [get_cells u_clk.u_switch.$name.u_cell]
+}
+
 # Build the trees from clock buffers, with every SRAM clock pin a sink
-# Small leaf clusters under strong buffers keep the clock pins' edges sharp.
 set start [clock seconds]
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \

@@ -103,6 +103,23 @@ if {[llength $missing] == 0 && $latest >= 0} {
     [format "%.3f ns, from %.3f ns at %s to %.3f ns, limit %.1f ns" [expr {$latest - $earliest}] $earliest $earliest_pin $latest $skew_limit]
 }
 
+# Report the two clock pins of each SRAM, the later one first
+foreach inst [lsort [lmap pin $sram_pins {get_name [get_cells -of_objects $pin]}]] {
+  if {[info exists reported($inst)]} {
+    continue
+  }
+  set reported($inst) 1
+  set arrivals {}
+  foreach pin [get_pins $inst/clk*] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    lappend arrivals [list [get_name $pin] [get_property $pin arrival_max_rise] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  set arrivals [lsort -real -decreasing -index 1 $arrivals]
+  puts [format "sram: %s later %s %.3f ns at (%.0f, %.0f), earlier %s %.3f ns at (%.0f, %.0f)" $inst \
+    {*}[lindex $arrivals 0] {*}[lindex $arrivals 1]]
+}
+
 puts "check: $failures failures"
 if {$failures > 0} {
   exit 1
