@@ -286,7 +286,7 @@ value, or 0 with any status other than OK.
      - Done
    * - 0x01
      - NOT_READY
-     - The core was in reset while the request was taken or executed. Nothing was queued, and a write may have been done only in part.
+     - A core reset met the request (see Core reset during a request). Nothing of it is done after the reset, and a write may have been done in part before it.
    * - 0x02
      - REFUSED
      - A write that the register's rule refuses. That word is not written.
@@ -302,12 +302,46 @@ has a bad address is skipped while the others are done. The response then
 carries the status of the first word that was not done, else BAD_FRAME for
 leftover bytes, else OK. A frame that would leave the node while it sends its
 own response, or in the idle cycle right after it, is not forwarded and is
-lost.
-A frame whose header arrives while rst_core_n, or the
-core's reset that follows from it, is active is answered with NOT_READY after
-its last byte, without queuing anything, and so is a request during which the
-core's reset became active before its response started. While rst_ring_n is active, ring_out_frame is 0 and
-every frame is ignored.
+lost. While rst_ring_n is active, ring_out_frame is 0 and every frame is
+ignored.
+
+Core reset during a request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every request gets exactly one response, and a request that was queued before a
+core reset is never executed after the core reset ends. The response is the one
+that the request would have had without the reset, or NOT_READY. After
+NOT_READY nothing of the request is done after the reset. A write may have been
+done in part before the core reset, which then clears what it wrote to CTRL and
+MATRIX. Words that it wrote to TWIDDLE or REFERENCE stay, so you repeat a
+table write that was answered NOT_READY once the ring answers OK again. The Abha-SDM
+specification (Resets, Ring requests and the core reset) gives the rules for
+each phase of a request.
+
+At the ring port this gives, in fast mode, counted from the clk_ring edge that
+samples the request's header on ring_in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header sampled
+     - Response
+   * - Before rst_core_n falls
+     - The normal response, which then starts on ring_out no later than three
+       clk_ring periods after the fall and means that the request was done
+       before the core reset, or NOT_READY
+   * - After rst_core_n falls, and at least one clk_ring period before it rises
+     - NOT_READY
+   * - Less than one clk_ring period before rst_core_n rises, or less than two
+       after
+     - NOT_READY, or the normal response, which then starts after rst_core_n has
+       risen and comes from a request executed after the core reset
+   * - Two clk_ring periods or more after rst_core_n rises
+     - The normal response
+
+In slow mode the node sees the fall of rst_core_n up to 8 clk_kslow periods
+later, and the limit of the first row grows by as much. Where a synchronizer
+resolves late, each limit moves by one cycle of its clock.
 
 Registers
 ---------

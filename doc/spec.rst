@@ -465,11 +465,10 @@ What the other domains see:
 - A core reset alone leaves committed sweeps in the output buffer, and they are
   delivered normally. The uncommitted words of the sweep in progress are
   discarded, so m_axis_tvalid never falls without a handshake and every packet
-  has sixteen words. The ring node answers every frame with NOT_READY while the
-  core reset is active, as it sees it through a synchronizer on clk_ring, and
-  queues nothing. CTRL.run is 0 after it, so no sweep is captured until
-  software sets clk_sel and then run. The TWIDDLE and REFERENCE tables keep
-  their content.
+  has sixteen words. Ring requests that meet it are answered as Ring requests
+  and the core reset below describes. CTRL.run is 0 after it, so no sweep is
+  captured until software sets clk_sel and then run. The TWIDDLE and REFERENCE
+  tables keep their content.
 - A host reset alone empties the output buffer. The write side then discards
   words until the first word of a new sweep, so the host never receives part of
   a sweep. Processing goes on.
@@ -479,6 +478,88 @@ What the other domains see:
 Every port ignores its inputs while the logic behind it is in reset:
 m_axis_tvalid is 0 during a host reset, the ring answers NOT_READY or is idle,
 and the sample bus is ignored during a core reset.
+
+Ring requests and the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ring request gets exactly one response, and a request that was queued
+before a core reset is never executed after the core reset ends. A request that
+meets a core reset is answered NOT_READY, unless the node has started to send
+the core's own response to it before the node sees the reset. What this gives
+at the ring port, counted from the edges of rst_core_n, is in the Abha-SDM
+interface (Register ring, Core reset during a request).
+
+The node sees the core reset through two clk_ring flops that follow the
+four-flop chain, so each edge of rst_core_n reaches it in two steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Assertion
+     - Release
+   * - Core reset in clk_core
+     - At the fourth clk_core edge that samples rst_core_n low
+     - At the fourth clk_core edge that samples rst_core_n high
+   * - Core reset as the node sees it
+     - From the second clk_ring edge after the assertion in clk_core
+     - Until the second clk_ring edge after the release in clk_core
+
+In fast mode the node therefore sees each edge of rst_core_n 1.7 to 2.9
+clk_ring periods after the pin. In slow mode the assertion in clk_core comes
+only once clk_core has walked to clk_kfast, up to 8 clk_kslow periods (133 ns)
+later. The release is always on clk_kfast, because the core reset selects the
+fast leg. Where the first flop of a synchronizer resolves late, that step takes
+one cycle more of its clock.
+
+The node and the core side follow these rules:
+
+- While the node sees the core reset it queues nothing. A request whose header
+  it takes in that time, or which it is still receiving when that time begins,
+  is answered NOT_READY after its last byte.
+- A request that the node has queued whole, and whose response it has not
+  started to send, is answered NOT_READY as soon as the node sees the core
+  reset.
+- The node drops every core response that no request waits for, so a late core
+  response to such a request never reaches ring_out.
+- While the core reset is active in clk_core, the core side executes nothing and
+  empties the ring-to-core FIFO.
+
+The node starts to see the core reset only after clk_core has it, and stops only
+after clk_core has left it, so the ring-to-core FIFO is empty when the core
+reset ends, and nothing queued before or during the core reset is executed
+after it. For a request in each phase this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where the request is when the core reset meets it
+     - What the block does with it
+     - Response on ring_out
+   * - Being received by the node when the node starts to see the core reset
+     - Queues nothing more. Words queued before are executed if they reach the
+       core before its reset asserts, and are discarded otherwise.
+     - NOT_READY after its last byte
+   * - Header taken by the node while the node sees the core reset
+     - Queues nothing
+     - NOT_READY after its last byte
+   * - Queued in the ring-to-core FIFO when the core reset asserts in clk_core
+     - Discards it unexecuted
+     - NOT_READY when the node sees the core reset
+   * - Being executed when the core reset asserts in clk_core
+     - Keeps the words done so far, discards the rest and sends no core response
+     - NOT_READY when the node sees the core reset
+   * - Executed, with its response in the core-to-ring FIFO or on ring_out
+     - Keeps what was done
+     - The core's response if the node has started to send it before it sees the
+       core reset, else NOT_READY, and the core's response is dropped
+   * - Header taken by the node after the node has seen the release
+     - Executes it normally
+     - Its normal response
+
+What a request did before the core reset asserted is then reset like any other
+register content: CTRL, MATRIX and the counters are cleared, and TWIDDLE and
+REFERENCE words keep what was written.
 
 Clock-domain crossings
 ----------------------
