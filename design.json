@@ -90,7 +90,7 @@
       "+test=fast",
       "+test=slow",
       "+test=workload",
-      "+test=core_reset",
+      "+test=core_reset,ring_core_reset",
       "+test=host_reset",
       "+test=ring_reset",
       "+test=min_resets",

@@ -150,6 +150,9 @@ Runs
    * - core_reset
      - rst_core_n alone for 3 us with TREADY 0, one sweep committed and the next being written: TVALID holds, the committed sweep arrives whole, the other is discarded whole. A read and a write during the reset answer NOT_READY and change nothing. Reads from the release on answer NOT_READY until the ring sees the release, then OK. A sweep offered from the first clk_kfast cycle after the release is ignored until run is set. CTRL and MATRIX read 0. Then a 400 ns core reset in slow mode after 200 samples, with the source going on on clk_kslow and a new sweep from the first cycle after the release: the block is back on clk_kfast, captures nothing, and works after run is set.
      - DR-3, DR-4, DR-5, SR-4
+   * - ring_core_reset
+     - Runs after core_reset in the same simulation, from a power-up (``+test=core_reset,ring_core_reset``). A CTRL write that sets run, then a CTRL read, with the frame's last byte in each ring cycle from 12 before to 20 after the one in which a 400 ns core reset starts, and the fall once in each half of the cycle, each time with a fresh core reset (132 resets). Exactly one response each, with none more in the 30 ring cycles after it and a failure if none comes within 400. OK or NOT_READY within the interface's limits: an OK before the release starts within three ring periods of the fall and, for the read, returns CTRL from before the reset, an OK after the release answers a header from the last ring period before it or later and reads 0, and a header two ring periods or more after the release is not answered NOT_READY. After the reset CTRL reads 1 only after a write answered OK after the release, else 0.
+     - SR-5
    * - host_reset
      - rst_host_n alone after 15 words of a packet, with the last word and its TLAST waiting on TREADY 0, and TREADY 1 from the first host cycle after it: m_axis_tvalid and m_axis_tlast are 0 during the reset, no partial packet follows, and the sweeps still in processing arrive whole. A second host reset of 16 periods while a sweep is written loses that sweep whole, and the next arrives.
      - DR-3
