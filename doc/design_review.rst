@@ -5,7 +5,7 @@ The plan of Abha-SDM was reviewed against the requirements before any design
 work, by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second pass over the plan added the
-cases SR-1 to SR-4. Each row gives the failing case, its severity, the fix in
+cases SR-1 to SR-5. Each row gives the failing case, its severity, the fix in
 the specification, and the testbench run (doc/verification.rst) or layout run
 that covers it. The bank mapping, the 9-cycle write-back, the cycle counts, the
 half-cycle bank read, the one-cycle crossbar hops, the two-cycle multiplier,
@@ -96,3 +96,8 @@ the pin counts and the scan chain lengths were checked and found sound.
      - serious
      - The core reset asserts synchronously: a four-flop chain on clk_core samples rst_core_n, the buffer stops taking words at the second stage, and the core logic is reset from the fourth. The switch walks to fast through its own synchronizers, so clk_core keeps running.
      - Bench runs core_reset and min_resets (committed sweeps survive a core reset at every phase), and the crossing check in sign-off.
+   * - SR-5
+     - A ring request already queued or in execution when rst_core_n fell had no stated outcome. DR-4 covers only frames that arrive while the ring sees the core reset, which it sees through a synchronizer on clk_ring after the core side has started to empty its queue. A request could be answered twice, lost, or answered NOT_READY and executed after the reset, so a CTRL write of run could start captures that software took as refused.
+     - moderate
+     - Every request gets exactly one response, and a request queued before a core reset is never executed after it ends. The node queues nothing while it sees the core reset, answers NOT_READY for a request it is receiving or that waits for its response when it starts to see it, and drops core responses that no request waits for. The core side executes nothing and empties its queue while the core reset is active in clk_core, which the node sees later on both edges.
+     - Bench run ring_core_reset: a CTRL write of run and a CTRL read with the last byte in each ring cycle from 12 before to 20 after the fall of a 400 ns core reset, twice per cycle, each with a fresh reset. One response each, its status and timing within the interface's limits, and CTRL after the reset.
