@@ -2,83 +2,192 @@
 
 HANDOFF_DIR = build/handoff
 HANDOFF_DB = $(FLOW_DIR)/7_eco.odb
-HANDOFF_SDCS = $(foreach mode,fast slow shift,$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
-  $(HANDOFF_DIR)/$(DESIGN)_functional.tcl $(HANDOFF_DIR)/$(DESIGN)_common.tcl
-HANDOFF_CORNER_VIEWS = $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
-HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_CORNER_VIEWS) $(HANDOFF_SDCS)
+HANDOFF_DEF = $(HANDOFF_DB:.odb=.def)
+HANDOFF_GDS = $(HANDOFF_DB:.odb=.gds)
+HANDOFF_CHECK = $(HANDOFF_DIR)/check
+HANDOFF_BAD = $(HANDOFF_DIR)/check_bad
 MODEL_SDC_DIR = $(HANDOFF_DIR)/model_sdc
-READBACK = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-export HANDOFF_DIR HANDOFF_DB
+HANDOFF_MODES = fast slow shift
+MODEL_MODES = fast slow
+# The port budgets' reference pins are picked at the fast corner. Picked at
+# ss, they left the shift mode's hold at ff 15 ps short of the sign-off run.
+SDC_CORNER = ff_n40C_1v95
 
-.PHONY: handoff handoff-check handoff-check-bad
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
+HANDOFF_MODELS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_PINS = $(HANDOFF_DIR)/$(DESIGN)_pins.txt
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
+  $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF_PINS)
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
+
+export HANDOFF_DIR HANDOFF_DB HANDOFF_DEF
+
+.PHONY: handoff handoff-views handoff-check handoff-check-abstract handoff-check-pins handoff-check-slack handoff-check-ports \
+  handoff-check-bad handoff-abstract-bad handoff-pins-bad handoff-slack-bad handoff-ports-bad \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),handoff-slack-$(mode)-$(corner))) \
+  $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),handoff-ports-$(mode)-$(corner)))
+
+# Stamp of the layout that the views are made from
+# The flow's own rules are left out of the way, so that a frozen copy of a
+# layout is never rebuilt from the flow.
+$(HANDOFF_DIR)/inputs.sha: FORCE
+	@ls $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(SRAM_VIEWS) > /dev/null
+	$(call stamp,$@,$(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(SRAM_VIEWS),$(CORNERS))
 
 # Final layout
-$(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/7_eco.gds
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_DIR)/inputs.sha
+	cp $(HANDOFF_GDS) $@
 
 # Abstract and netlist with supply pins
-$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v &: $(HANDOFF_DB) flow/handoff_abstract.tcl flow/config.tcl
-	@mkdir -p $(HANDOFF_DIR)
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v &: $(HANDOFF_DIR)/inputs.sha flow/handoff_abstract.tcl flow/config.tcl
 	$(PNR) -log $(HANDOFF_DIR)/abstract.log flow/handoff_abstract.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
 	@grep -E '^handoff:' $(HANDOFF_DIR)/abstract.log
 
-# Mode constraints for integration, with the files that they source
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# Parasitics of each corner, extracted from the DEF as the sign-off run does
+# The router's own extraction with the same rules put fast-mode setup at ss
+# 0.26 ns below the sign-off run (0.799 against 1.058 ns).
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/inputs.sha flow/handoff_spef.tcl flow/config.tcl
+	HANDOFF_CORNER=$* $(OPENROAD) flow/handoff_spef.tcl > $(HANDOFF_DIR)/spef_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/spef_$*.log; exit 1; }
+	@grep -E '^handoff:' $(HANDOFF_DIR)/spef_$*.log
+	@grep -q '^handoff: wrote' $(HANDOFF_DIR)/spef_$*.log
 
-$(HANDOFF_DIR)/%.tcl: constraints/%.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# Stand-alone constraints of each mode, with the port budgets resolved into numbers
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN)_$(SDC_CORNER).spef constraints/$(DESIGN)_%.sdc \
+    $(wildcard constraints/*.tcl) flow/handoff_sdc.tcl flow/config.tcl
+	HANDOFF_MODE=$* HANDOFF_CORNER=$(SDC_CORNER) \
+	  $(PNR) -log $(HANDOFF_DIR)/sdc_$*.log flow/handoff_sdc.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+	@grep -E '^handoff:|^worst slack' $(HANDOFF_DIR)/sdc_$*.log
 
-# Fast-mode constraints for the timing models, without the driving cell
+# Functional constraints for the timing models, without the driving cell and
+# the derates
 # The model writer adds the slow library's port buffer into every arc that
-# starts at a port, at every corner, so the line is taken out here.
-$(MODEL_SDC_DIR)/$(DESIGN)_fast.sdc: constraints/$(DESIGN)_fast.sdc constraints/$(DESIGN)_functional.tcl constraints/$(DESIGN)_common.tcl
+# starts at a port, at every corner. It also folds the derates into the
+# setup and hold arcs but not into the delay arcs, which put the inputs'
+# requirements 0.25 ns off flat timing at ss, so the models carry none.
+$(MODEL_SDC_DIR)/$(DESIGN)_common.tcl: constraints/$(DESIGN)_common.tcl flow/handoff.mk
 	@mkdir -p $(MODEL_SDC_DIR)
-	cp constraints/$(DESIGN)_fast.sdc constraints/$(DESIGN)_functional.tcl $(MODEL_SDC_DIR)/
-	sed '/^set_driving_cell/d' constraints/$(DESIGN)_common.tcl > $(MODEL_SDC_DIR)/$(DESIGN)_common.tcl
-	@if [ "$$(grep -c '^set_driving_cell' constraints/$(DESIGN)_common.tcl)" != 1 ] || grep -q 'set_driving_cell' $(MODEL_SDC_DIR)/*; then \
-	  echo "handoff: expected exactly one set_driving_cell line to take out of the model's constraints"; rm -f $@; exit 1; fi
+	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' constraints/$(DESIGN)_common.tcl > $@
+	@if [ "$$(grep -c '^set_driving_cell' constraints/$(DESIGN)_common.tcl)" != 1 ] || [ "$$(grep -c '^set_timing_derate' constraints/$(DESIGN)_common.tcl)" != 6 ] \
+	    || grep -q 'set_driving_cell\|set_timing_derate' $@; then \
+	  echo "handoff: expected one set_driving_cell and six set_timing_derate lines to take out of the model's constraints"; \
+	  rm -f $@; exit 1; fi
 
-# Parasitics of each corner, and its timing model in fast mode, the block's
-# main mode, with each corner in a session of its own
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DB) $(MODEL_SDC_DIR)/$(DESIGN)_fast.sdc flow/handoff_corner.tcl flow/config.tcl
-	HANDOFF_CORNER=$* HANDOFF_SDC=$(MODEL_SDC_DIR)/$(DESIGN)_fast.sdc \
-	  $(PNR) -log $(HANDOFF_DIR)/corner_$*.log flow/handoff_corner.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/corner_$*.log; exit 1; }
-	@grep -E '^handoff:|^worst slack' $(HANDOFF_DIR)/corner_$*.log
+$(MODEL_SDC_DIR)/$(DESIGN)_functional.tcl: constraints/$(DESIGN)_functional.tcl
+	@mkdir -p $(MODEL_SDC_DIR)
+	cp $< $@
 
-# Clock to m_axis_tvalid must fall from the slow corner to the fast one
-check_order = awk '$$2 == "m_axis_tvalid" { if (count++ && $$3 >= last) bad = 1; last = $$3 } \
-  END { if (count != $(words $(CORNERS))) bad = 1; exit bad }' $(1)
+$(MODEL_SDC_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(MODEL_SDC_DIR)/$(DESIGN)_common.tcl $(MODEL_SDC_DIR)/$(DESIGN)_functional.tcl
+	cp $< $@
 
-# Read the abstract and each model back, and time clock to output at every corner
-handoff-check: $(HANDOFF_VIEWS)
-	@mkdir -p $(HANDOFF_DIR)/check && rm -f $(HANDOFF_DIR)/check/clock_to_output.txt
-	@status=0; for corner in $(CORNERS); do \
-	  HANDOFF_CORNER=$$corner HANDOFF_RESULTS=$(HANDOFF_DIR)/check/clock_to_output.txt \
-	    $(READBACK) flow/handoff_check.tcl > $(HANDOFF_DIR)/check/$$corner.log 2>&1 || status=1; \
-	  grep -E '^check:|rror' $(HANDOFF_DIR)/check/$$corner.log; done; \
-	  if $(call check_order,$(HANDOFF_DIR)/check/clock_to_output.txt); then echo "check: clock to m_axis_tvalid falls from $(firstword $(CORNERS)) to $(lastword $(CORNERS))"; \
-	  else echo "check: FAIL clock to m_axis_tvalid does not fall from $(firstword $(CORNERS)) to $(lastword $(CORNERS))"; status=1; fi; \
-	  exit $$status
+# Timing model of each functional mode at each corner, each in a session of its own
+define model_rule
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(MODEL_SDC_DIR)/$(DESIGN)_$(1).sdc flow/handoff_model.tcl flow/config.tcl
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* HANDOFF_SDC=$(MODEL_SDC_DIR)/$(DESIGN)_$(1).sdc \
+	  $$(PNR) -log $(HANDOFF_DIR)/model_$(1)_$$*.log flow/handoff_model.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/model_$(1)_$$*.log; exit 1; }
+	@grep -E '^handoff:|^worst slack' $(HANDOFF_DIR)/model_$(1)_$$*.log
+endef
+$(foreach mode,$(MODEL_MODES),$(eval $(call model_rule,$(mode))))
 
-# Read each corner back with the models in reverse and see the check fail on them
-handoff-check-bad: $(HANDOFF_VIEWS)
-	@mkdir -p $(HANDOFF_DIR)/check_bad && rm -f $(HANDOFF_DIR)/check_bad/clock_to_output.txt
-	@set -- $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib); models="$$*"; \
-	  reversed=""; for model in $$models; do reversed="$$model $$reversed"; done; set -- $$reversed; \
-	  for corner in $(CORNERS); do \
-	    HANDOFF_CORNER=$$corner HANDOFF_LIB=$$1 HANDOFF_RESULTS=$(HANDOFF_DIR)/check_bad/clock_to_output.txt \
-	      $(READBACK) flow/handoff_check.tcl > $(HANDOFF_DIR)/check_bad/$$corner.log 2>&1; shift; done
-	@cat $(HANDOFF_DIR)/check_bad/clock_to_output.txt
-	@if $(call check_order,$(HANDOFF_DIR)/check_bad/clock_to_output.txt); then \
-	  echo "handoff-check-bad: the check passed models in reverse"; exit 1; fi
-	@echo "handoff-check-bad: the check failed on models in reverse, as it must"
+# Pin order along the east and south edges, from the DEF
+$(HANDOFF_PINS): $(HANDOFF_DIR)/inputs.sha scripts/pin_order.py
+	$(PYTHON_EXE) scripts/pin_order.py write $(HANDOFF_DEF) $@
 
-# Views for chip integration: GDS, abstract, netlist, the mode constraints,
-# and each corner's parasitics and fast-mode timing model
+# Views for chip integration, read back and compared before they are listed
 handoff: handoff-check
 	@ls -l $(HANDOFF_VIEWS)
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# Abstract pins and obstructions, and every model's pins against the abstract
+handoff-check-abstract: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_MODELS)
+	@mkdir -p $(HANDOFF_CHECK)
+	@HANDOFF_MODELS="$(HANDOFF_MODELS)" $(OPENROAD) flow/handoff_check.tcl > $(HANDOFF_CHECK)/abstract.log 2>&1; \
+	  status=$$?; grep -E '^check:' $(HANDOFF_CHECK)/abstract.log; \
+	  grep -q '^check: abstract and .* models agree' $(HANDOFF_CHECK)/abstract.log || status=1; exit $$status
+
+# Pin order of the layout against the interface document
+handoff-check-pins: $(HANDOFF_PINS)
+	$(PYTHON_EXE) scripts/pin_order.py check $(HANDOFF_PINS) doc/interface.rst
+
+# Worst slack of each mode's constraints in a plain timer against the sign-off run
+define slack_rule
+handoff-slack-$(1)-$(2): $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_$(2).spef $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc
+	@mkdir -p $(HANDOFF_CHECK)
+	@HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $$(TIMER) flow/handoff_slack.tcl > $(HANDOFF_CHECK)/slack_$(1)_$(2).log 2>&1; \
+	  status=$$$$?; grep -E '^slack:' $(HANDOFF_CHECK)/slack_$(1)_$(2).log; \
+	  grep -q '^slack: $(1) $(2) matches' $(HANDOFF_CHECK)/slack_$(1)_$(2).log || status=1; exit $$$$status
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call slack_rule,$(mode),$(corner)))))
+handoff-check-slack: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),handoff-slack-$(mode)-$(corner)))
+
+# Port timing of each model read back alone against flat timing
+define ports_rule
+handoff-ports-$(1)-$(2): $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_$(2).spef $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc \
+    $(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib
+	@mkdir -p $(HANDOFF_CHECK)
+	@HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_VIEW=flat $$(TIMER) flow/handoff_ports.tcl > $(HANDOFF_CHECK)/ports_$(1)_$(2)_flat.log 2>&1 \
+	  && grep -q '^ports: $(1) $(2) flat done' $(HANDOFF_CHECK)/ports_$(1)_$(2)_flat.log \
+	  || { grep -E '^ports:' $(HANDOFF_CHECK)/ports_$(1)_$(2)_flat.log; tail -5 $(HANDOFF_CHECK)/ports_$(1)_$(2)_flat.log; exit 1; }
+	@HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_VIEW=model $$(TIMER) flow/handoff_ports.tcl > $(HANDOFF_CHECK)/ports_$(1)_$(2)_model.log 2>&1; \
+	  status=$$$$?; grep -E '^ports:' $(HANDOFF_CHECK)/ports_$(1)_$(2)_model.log; \
+	  grep -q '^ports: $(1) $(2) model done' $(HANDOFF_CHECK)/ports_$(1)_$(2)_model.log || status=1; exit $$$$status
+endef
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(eval $(call ports_rule,$(mode),$(corner)))))
+handoff-check-ports: $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),handoff-ports-$(mode)-$(corner)))
+
+# Every read-back and comparison
+handoff-check: $(HANDOFF_VIEWS) handoff-check-abstract handoff-check-pins handoff-check-slack handoff-check-ports
+
+# Cover the supply pins in a copy of the abstract and see the check fail on it
+handoff-abstract-bad: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_MODELS)
+	@mkdir -p $(HANDOFF_BAD)
+	tclsh tests/cases/handoff_lef_bad.tcl $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_BAD)/$(DESIGN).lef
+	@if HANDOFF_LEF=$(HANDOFF_BAD)/$(DESIGN).lef HANDOFF_MODELS="$(HANDOFF_MODELS)" \
+	    $(OPENROAD) flow/handoff_check.tcl > $(HANDOFF_BAD)/abstract.log 2>&1; then \
+	  echo "handoff-abstract-bad: the check passed an abstract with $(DESIGN)'s supply pins covered"; exit 1; fi
+	@grep -E '^check: FAIL an obstruction on met5' $(HANDOFF_BAD)/abstract.log
+	@echo "handoff-abstract-bad: the check failed on the covered supply pins, as it must"
+
+# Trade the places of two pins in a copy of the DEF and see the order check fail on it
+handoff-pins-bad: $(HANDOFF_DIR)/inputs.sha scripts/pin_order.py
+	@mkdir -p $(HANDOFF_BAD)
+	tclsh tests/cases/handoff_pins_bad.tcl $(HANDOFF_DEF) $(HANDOFF_BAD)/pins.def clk_kfast clk_kslow
+	$(PYTHON_EXE) scripts/pin_order.py write $(HANDOFF_BAD)/pins.def $(HANDOFF_BAD)/$(DESIGN)_pins.txt
+	@if $(PYTHON_EXE) scripts/pin_order.py check $(HANDOFF_BAD)/$(DESIGN)_pins.txt doc/interface.rst > $(HANDOFF_BAD)/pins.log; then \
+	  cat $(HANDOFF_BAD)/pins.log; echo "handoff-pins-bad: the check passed two pins out of order"; exit 1; fi
+	@grep -E '^pins: FAIL east edge place' $(HANDOFF_BAD)/pins.log
+	@echo "handoff-pins-bad: the check failed on the traded pins, as it must"
+
+# Drop the budgets' reference pins, or source the sign-off command's SDC
+# procedures, in copies of the fast constraints, and see the slack check fail
+# on each
+handoff-slack-bad: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_ss_100C_1v60.spef $(HANDOFF_DIR)/$(DESIGN)_fast.sdc
+	@mkdir -p $(HANDOFF_BAD)
+	@for kind in ideal sourced; do \
+	  tclsh tests/cases/handoff_sdc_bad.tcl $(HANDOFF_DIR)/$(DESIGN)_fast.sdc $(HANDOFF_BAD)/$(DESIGN)_fast_$$kind.sdc $$kind || exit 1; \
+	  if HANDOFF_MODE=fast HANDOFF_CORNER=ss_100C_1v60 HANDOFF_SDC=$(HANDOFF_BAD)/$(DESIGN)_fast_$$kind.sdc HANDOFF_CHECK_DIR=$(HANDOFF_BAD) \
+	      $(TIMER) flow/handoff_slack.tcl > $(HANDOFF_BAD)/slack_$$kind.log 2>&1; then \
+	    echo "handoff-slack-bad: the check passed the $$kind constraints"; exit 1; fi; \
+	  grep -E '^slack: FAIL' $(HANDOFF_BAD)/slack_$$kind.log | head -3; done
+	@grep -q '^slack: FAIL fast ss_100C_1v60 hold' $(HANDOFF_BAD)/slack_ideal.log
+	@grep -q '^slack: FAIL .* calls source' $(HANDOFF_BAD)/slack_sourced.log
+	@echo "handoff-slack-bad: the check failed on both spoiled constraints, as it must"
+
+# Read the ff model back as if it were the ss one and see the port comparison fail
+handoff-ports-bad: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_ss_100C_1v60.spef $(HANDOFF_DIR)/$(DESIGN)_fast.sdc \
+    $(HANDOFF_DIR)/$(DESIGN)_fast_ff_n40C_1v95.lib
+	@mkdir -p $(HANDOFF_BAD)
+	@HANDOFF_MODE=fast HANDOFF_CORNER=ss_100C_1v60 HANDOFF_VIEW=flat HANDOFF_CHECK_DIR=$(HANDOFF_BAD) \
+	  $(TIMER) flow/handoff_ports.tcl > $(HANDOFF_BAD)/ports_flat.log 2>&1 || { tail -5 $(HANDOFF_BAD)/ports_flat.log; exit 1; }
+	@if HANDOFF_MODE=fast HANDOFF_CORNER=ss_100C_1v60 HANDOFF_VIEW=model HANDOFF_CHECK_DIR=$(HANDOFF_BAD) \
+	    HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN)_fast_ff_n40C_1v95.lib $(TIMER) flow/handoff_ports.tcl > $(HANDOFF_BAD)/ports_model.log 2>&1; then \
+	  echo "handoff-ports-bad: the comparison passed the ff model as the ss one"; exit 1; fi
+	@grep -E '^ports: FAIL fast ss_100C_1v60' $(HANDOFF_BAD)/ports_model.log | head -4
+	@echo "handoff-ports-bad: the comparison failed on the ff model read as the ss one, as it must"
+
+# Every check on a spoiled input
+handoff-check-bad: handoff-abstract-bad handoff-pins-bad handoff-slack-bad handoff-ports-bad

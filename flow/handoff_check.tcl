@@ -1,9 +1,9 @@
-# Read back the hand-off views at one corner
+# Abstract and model pins
 
 source flow/config.tcl
 set out $::env(HANDOFF_DIR)
-set corner $::env(HANDOFF_CORNER)
-set liberty [expr {[info exists ::env(HANDOFF_LIB)] ? $::env(HANDOFF_LIB) : "$out/${design}_$corner.lib"}]
+set abstract [expr {[info exists ::env(HANDOFF_LEF)] ? $::env(HANDOFF_LEF) : "$out/$design.lef"}]
+set models $::env(HANDOFF_MODELS)
 set failures 0
 
 proc fail {message} {
@@ -14,10 +14,10 @@ proc fail {message} {
 
 # Read the abstract and sort its pins by use and layer
 read_lef $tech_lef
-read_lef $out/$design.lef
+read_lef $abstract
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
-  puts "check: FAIL no macro $design in $out/$design.lef"
+  puts "check: FAIL no macro $design in $abstract"
   exit 1
 }
 set signal_pins {}
@@ -60,63 +60,40 @@ if {$grid_layer in $blocked} {
   fail "an obstruction on $grid_layer covers the supply pins"
 }
 
-# Read the model and match its pins to the abstract's
-read_liberty $liberty
-set model_pins {}
-foreach port [get_lib_pins */$design/*] {
-  if {![$port is_bus]} {
-    lappend model_pins [get_name $port]
-  }
+# Match every model's pins to the abstract's
+if {[llength $models] == 0} {
+  fail "no timing models to read"
 }
-puts "check: LEF $design has [llength $signal_pins] signal pins and 2 supply pins, [file tail $liberty] has [llength $model_pins] pins"
-foreach name $signal_pins {
-  if {$name ni $model_pins} {
-    fail "LEF pin $name is not in the model"
-  }
-}
-foreach name $model_pins {
-  if {$name ni $signal_pins} {
-    fail "model pin $name is not in the LEF"
-  }
-}
-
-# Place the block alone in a wrapper
-set wrapper $out/check/wrapper_$corner.v
-file mkdir [file dirname $wrapper]
-set file [open $wrapper w]
-puts $file "module handoff_wrapper (clk_host, clk_ring, valid, frame);"
-puts $file "  input clk_host;"
-puts $file "  input clk_ring;"
-puts $file "  output valid;"
-puts $file "  output frame;"
-puts $file "  $design u_block (.clk_host(clk_host), .clk_ring(clk_ring), .m_axis_tvalid(valid), .ring_out_frame(frame));"
-puts $file "endmodule"
-close $file
-read_verilog $wrapper
-link_design handoff_wrapper
-
-# Time clock to output through the model's own clock tree
-create_clock -name clk_host -period 13.333 [get_ports clk_host]
-create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
-set_propagated_clock [all_clocks]
-set_output_delay 0.0 -clock clk_host [get_ports valid]
-set_output_delay 0.0 -clock clk_ring [get_ports frame]
-set_load 0.010 [all_outputs]
-set results [open $::env(HANDOFF_RESULTS) a]
-foreach {port pin} {valid m_axis_tvalid frame ring_out_frame} {
-  set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max] 0]
-  if {$path eq ""} {
-    fail "no path from the clock to $pin"
+foreach model $models {
+  set file [open $model]
+  set head [read $file 2000]
+  close $file
+  if {![regexp {library\s*\(\s*([^\s)]+)\s*\)} $head -> library]} {
+    fail "no library name in $model"
     continue
   }
-  set arrival [sta::format_time [$path data_arrival_time] 3]
-  puts "check: $corner clock to $pin $arrival ns"
-  puts $results "$corner $pin $arrival"
+  read_liberty $model
+  set model_pins {}
+  foreach port [get_lib_pins $library/$design/*] {
+    if {![$port is_bus]} {
+      lappend model_pins [get_name $port]
+    }
+  }
+  puts "check: [file tail $model] has [llength $model_pins] pins, the LEF [llength $signal_pins] signal pins"
+  foreach name $signal_pins {
+    if {$name ni $model_pins} {
+      fail "LEF pin $name is not in [file tail $model]"
+    }
+  }
+  foreach name $model_pins {
+    if {$name ni $signal_pins} {
+      fail "pin $name of [file tail $model] is not in the LEF"
+    }
+  }
 }
-close $results
 
 if {$failures} {
-  puts "check: $corner FAIL, $failures faults"
+  puts "check: abstract FAIL, $failures faults"
   exit 1
 }
-puts "check: $corner views read back"
+puts "check: abstract and [llength $models] models agree"
