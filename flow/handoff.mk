@@ -26,8 +26,8 @@ TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
 
 export HANDOFF_DIR HANDOFF_DB HANDOFF_DEF
 
-.PHONY: handoff handoff-views handoff-check handoff-check-abstract handoff-check-pins handoff-check-slack handoff-check-ports \
-  handoff-check-bad handoff-abstract-bad handoff-pins-bad handoff-slack-bad handoff-ports-bad \
+.PHONY: handoff handoff-views handoff-check handoff-check-gds handoff-check-abstract handoff-check-pins handoff-check-slack \
+  handoff-check-ports handoff-check-bad handoff-gds-bad handoff-abstract-bad handoff-pins-bad handoff-slack-bad handoff-ports-bad \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),handoff-slack-$(mode)-$(corner))) \
   $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),handoff-ports-$(mode)-$(corner)))
 
@@ -109,6 +109,10 @@ handoff-check-abstract: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_MODELS)
 	  status=$$?; grep -E '^check:' $(HANDOFF_CHECK)/abstract.log; \
 	  grep -q '^check: abstract and .* models agree' $(HANDOFF_CHECK)/abstract.log || status=1; exit $$status
 
+# One top cell in the GDS, with every SRAM drawn in full and placed as in the DEF
+handoff-check-gds: $(HANDOFF_DIR)/$(DESIGN).gds
+	$(PYTHON_EXE) scripts/handoff_gds.py check $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DEF) $(DESIGN) $(SRAMS)
+
 # Pin order of the layout against the interface document
 handoff-check-pins: $(HANDOFF_PINS)
 	$(PYTHON_EXE) scripts/pin_order.py check $(HANDOFF_PINS) doc/interface.rst
@@ -140,7 +144,17 @@ $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(eval $(call ports_ru
 handoff-check-ports: $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),handoff-ports-$(mode)-$(corner)))
 
 # Every read-back and comparison
-handoff-check: $(HANDOFF_VIEWS) handoff-check-abstract handoff-check-pins handoff-check-slack handoff-check-ports
+handoff-check: $(HANDOFF_VIEWS) handoff-check-gds handoff-check-abstract handoff-check-pins handoff-check-slack handoff-check-ports
+
+# Empty the smaller SRAM in a copy of the GDS and see the check fail on it
+handoff-gds-bad: $(HANDOFF_DIR)/$(DESIGN).gds
+	@mkdir -p $(HANDOFF_BAD)
+	$(PYTHON_EXE) scripts/handoff_gds.py empty $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_BAD)/$(DESIGN).gds $(lastword $(SRAMS))
+	@if $(PYTHON_EXE) scripts/handoff_gds.py check $(HANDOFF_BAD)/$(DESIGN).gds $(HANDOFF_DEF) $(DESIGN) $(SRAMS) > $(HANDOFF_BAD)/gds.log; then \
+	  cat $(HANDOFF_BAD)/gds.log; echo "handoff-gds-bad: the check passed a GDS with $(lastword $(SRAMS)) empty"; exit 1; fi
+	@grep -E '^gds: FAIL .* layout is not merged' $(HANDOFF_BAD)/gds.log
+	@rm -f $(HANDOFF_BAD)/$(DESIGN).gds
+	@echo "handoff-gds-bad: the check failed on the emptied SRAM, as it must"
 
 # Cover the supply pins in a copy of the abstract and see the check fail on it
 handoff-abstract-bad: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_MODELS)
@@ -190,4 +204,4 @@ handoff-ports-bad: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_ss_100C_1
 	@echo "handoff-ports-bad: the comparison failed on the ff model read as the ss one, as it must"
 
 # Every check on a spoiled input
-handoff-check-bad: handoff-abstract-bad handoff-pins-bad handoff-slack-bad handoff-ports-bad
+handoff-check-bad: handoff-gds-bad handoff-abstract-bad handoff-pins-bad handoff-slack-bad handoff-ports-bad
