@@ -4,7 +4,7 @@
 # command's slack check gave them on run 11's final DEF, whose SHA-256 is
 # below, in its whole run at commit a2b5176. Setup covers recovery, clock
 # gating and output paths too, and hold covers removal. The worst of them
-# are the figures in runs/signoff.csv.
+# are the run record's setup_slack_ns and hold_slack_ns.
 set signoff_run 11
 set signoff_def_sha256 d35b45f2b13f6cd7911ad712ff01c23cf6496ace1a6808e0c30fbf91f67452ef
 set signoff_slack {
