@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Merged layout of the block.
-
-  handoff_gds.py check GDS DEF TOP MASTER...   one top cell, no empty cell, each
-                                               macro drawn in full and placed as
-                                               often as the DEF places it
-  handoff_gds.py empty GDS OUT MASTER          copy with one macro's drawing taken out
-"""
+"""Merged layout of the block."""
 
 import re
 import sys
@@ -93,12 +87,20 @@ def empty(gds_path, out_path, master):
     return 0
 
 
+USAGE = """usage:
+  handoff_gds.py check GDS DEF TOP MASTER...   one top cell, no empty cell, each
+                                               macro drawn in full and placed as
+                                               often as the DEF places it
+  handoff_gds.py empty GDS OUT MASTER          copy with one macro's drawing taken out
+"""
+
+
 def main(argv):
     if len(argv) >= 6 and argv[1] == "check":
         return check(argv[2], argv[3], argv[4], argv[5:])
     if len(argv) == 5 and argv[1] == "empty":
         return empty(argv[2], argv[3], argv[4])
-    print(__doc__.strip(), file=sys.stderr)
+    print(USAGE.strip(), file=sys.stderr)
     return 2
 
 

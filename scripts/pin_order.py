@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Block pin order.
-
-  pin_order.py write DEF OUT     list the pins along the east and south edges
-  pin_order.py check PINS DOC    hold that list to the pin order of a document
-"""
+"""Block pin order."""
 
 import re
 import sys
@@ -205,13 +201,19 @@ def check(pins_path, doc_path):
     return 0
 
 
+USAGE = """usage:
+  pin_order.py write DEF OUT     list the pins along the east and south edges
+  pin_order.py check PINS DOC    hold that list to the pin order of a document
+"""
+
+
 def main(argv):
     if len(argv) == 4 and argv[1] == "write":
         write(argv[2], argv[3])
         return 0
     if len(argv) == 4 and argv[1] == "check":
         return check(argv[2], argv[3])
-    print(__doc__.strip(), file=sys.stderr)
+    print(USAGE.strip(), file=sys.stderr)
     return 2
 
 

@@ -1,7 +1,6 @@
-# Swapped pin pair for the pin order check
-# Usage: tclsh tests/cases/handoff_pins_bad.tcl DEF OUT PIN PIN
-# Copies the die, units and pins of a DEF, with the two pins' places traded.
+# Traded pin pair for the pin order check
 
+# Copy the die, units and pins of a DEF with the places of two pins traded
 lassign $argv source_path target_path first second
 set source [open $source_path]
 set target [open $target_path w]
