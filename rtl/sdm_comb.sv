@@ -34,13 +34,19 @@ module sdm_comb (
   logic [33:0] base;
   logic [33:0] sum;
   logic [33:0] total0;
-  logic [33:0] total1;
-  logic [33:0] total2;
+  logic [11:0] fraction0;
+  logic [11:0] fraction1;
+  logic [11:0] fraction2;
+  logic [21:0] whole0;
+  logic [21:0] whole1;
+  logic [21:0] whole2;
   logic [3:0]  edges;
   logic [3:0]  segment;
   logic [7:0]  sequence_number;
-  logic        sum_clock;
-  logic        ring_clock;
+  logic        sum_fraction_clock;
+  logic        sum_whole_clock;
+  logic        ring_fraction_clock;
+  logic        ring_whole_clock;
   logic [15:0] kappa_x;
   logic [15:0] kappa_y;
   logic [15:0] twist;
@@ -116,29 +122,55 @@ module sdm_comb (
   assign base = (core == 2'd0 && step == 4'd0) ? 34'd2048 : total0;
   assign sum = final_step ? base - term : base + term;
 
-  sdm_icg u_sum_gate (
+  // Keep the three row sums in a ring, the working one in front
+  // The fraction bits of the sums sit by the adder and the whole bits by the output word, so each part has clock gates of its own.
+  sdm_icg u_sum_fraction_gate (
     .clk         (clk),
     .enable      (busy),
     .test_enable (scan_en),
-    .gated_clk   (sum_clock)
+    .gated_clk   (sum_fraction_clock)
   );
 
-  sdm_icg u_ring_gate (
+  sdm_icg u_sum_whole_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gated_clk   (sum_whole_clock)
+  );
+
+  sdm_icg u_ring_fraction_gate (
     .clk         (clk),
     .enable      (rotate),
     .test_enable (scan_en),
-    .gated_clk   (ring_clock)
+    .gated_clk   (ring_fraction_clock)
   );
 
-  // Keep the three row sums in a ring, the working one in front
-  always_ff @(posedge sum_clock) begin
-    total0 <= final_step ? total1 : sum;
+  sdm_icg u_ring_whole_gate (
+    .clk         (clk),
+    .enable      (rotate),
+    .test_enable (scan_en),
+    .gated_clk   (ring_whole_clock)
+  );
+
+  always_ff @(posedge sum_fraction_clock) begin
+    fraction0 <= final_step ? fraction1 : sum[11:0];
   end
 
-  always_ff @(posedge ring_clock) begin
-    total1 <= total2;
-    total2 <= sum;
+  always_ff @(posedge sum_whole_clock) begin
+    whole0 <= final_step ? whole1 : sum[33:12];
   end
+
+  always_ff @(posedge ring_fraction_clock) begin
+    fraction1 <= fraction2;
+    fraction2 <= sum[11:0];
+  end
+
+  always_ff @(posedge ring_whole_clock) begin
+    whole1 <= whole2;
+    whole2 <= sum[33:12];
+  end
+
+  assign total0 = {whole0, fraction0};
 
   // Round, saturate and offer the word
   // The sums and tags hold from word_valid until the next strain, which is enough for the buffer's write.
@@ -150,9 +182,9 @@ module sdm_comb (
     end
   endfunction
 
-  assign kappa_x = saturate(total0[33:12]);
-  assign kappa_y = saturate(total1[33:12]);
-  assign twist = saturate(total2[33:12]);
+  assign kappa_x = saturate(whole0);
+  assign kappa_y = saturate(whole1);
+  assign twist = saturate(whole2);
 
   assign word_data = {edges, sequence_number, segment, twist, kappa_y, kappa_x};
   assign word_first = segment == 4'd0;

@@ -79,8 +79,9 @@ module sdm_corr #(
   logic [15:0] magnitude;
 
   logic        array_enable;
-  logic        array_clock;
-  logic [15:0] magnitudes [32];
+  logic [15:0] magnitude_clock;
+  logic [15:0] magnitude_head;
+  logic [CORR_LANES-1:0] lane_clock;
 
   logic        reference_current;
   logic [1:0]  reference_kind;
@@ -251,20 +252,24 @@ module sdm_corr #(
     end
   end
 
-  sdm_icg u_array_gate (
-    .clk         (clk),
-    .enable      (array_enable),
-    .test_enable (scan_en),
-    .gated_clk   (array_clock)
-  );
-
   // Shift new magnitudes in during a load and rotate them during the passes
   // The old job keeps streaming out of entry 0 while the next one loads, so the late lanes can finish.
-  always_ff @(posedge array_clock) begin
-    for (int entry = 0; entry < 31; entry++) begin
-      magnitudes[entry] <= magnitudes[entry + 1];
+  // Each bit is a ring of 32 entries with a clock gate of its own, because placement lays the file out by bit.
+  for (genvar position = 0; position < 16; position++) begin : g_magnitude_bit
+    logic [31:0] ring;
+
+    sdm_icg u_bit_gate (
+      .clk         (clk),
+      .enable      (array_enable),
+      .test_enable (scan_en),
+      .gated_clk   (magnitude_clock[position])
+    );
+
+    always_ff @(posedge magnitude_clock[position]) begin
+      ring <= {(slot_kind == SLOT_LOAD) ? magnitude[position] : ring[0], ring[31:1]};
     end
-    magnitudes[31] <= (slot_kind == SLOT_LOAD) ? magnitude : magnitudes[0];
+
+    assign magnitude_head[position] = ring[0];
   end
 
   // Issue reference bytes four cycles ahead, starting each pass at byte -L of lane 0's lag L
@@ -341,11 +346,18 @@ module sdm_corr #(
   assign parity_next = slot_parity ^ slot_end;
 
   for (genvar lane = 0; lane < CORR_LANES; lane++) begin : g_lane
+    sdm_icg u_lane_gate (
+      .clk         (clk),
+      .enable      (array_enable),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clock[lane])
+    );
+
     sdm_corr_lane u_lane (
-      .clk         (array_clock),
+      .clk         (lane_clock[lane]),
       .rst_n       (rst_n),
       .parity_next (parity_next),
-      .magnitude   (magnitudes[0]),
+      .magnitude   (magnitude_head),
       .weight_in   (chain_weight[lane]),
       .tag_in      (chain_tag[lane]),
       .first_in    (chain_first[lane]),

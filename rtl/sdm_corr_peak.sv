@@ -35,7 +35,8 @@ module sdm_corr_peak #(
 
   logic [3:0]  phase;
   logic        divider_enable;
-  logic        divider_clock;
+  logic        divisor_clock;
+  logic        remainder_clock;
   logic [29:0] denominator;
   logic [31:0] partial;
   logic [6:0]  low;
@@ -110,11 +111,18 @@ module sdm_corr_peak #(
     end
   end
 
-  sdm_icg u_divider_gate (
+  sdm_icg u_divisor_gate (
     .clk         (clk),
     .enable      (divider_enable),
     .test_enable (scan_en),
-    .gated_clk   (divider_clock)
+    .gated_clk   (divisor_clock)
+  );
+
+  sdm_icg u_remainder_gate (
+    .clk         (clk),
+    .enable      (divider_enable),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_clock)
   );
 
   // Form D/2 = 2b - a - c, which is below 2^30 at a peak
@@ -129,10 +137,16 @@ module sdm_corr_peak #(
   assign difference = partial - {1'b0, denominator, 1'b0};
   assign remainder = difference[31] ? partial[30:0] : difference[30:0];
 
-  always_ff @(posedge divider_clock) begin
+  // Take the divisor at step 1
+  always_ff @(posedge divisor_clock) begin
+    if (phase == 4'd1) begin
+      denominator <= curvature;
+    end
+  end
+
+  always_ff @(posedge remainder_clock) begin
     case (phase)
       4'd1: begin
-        denominator <= curvature;
         partial <= {3'd0, later} - {3'd0, earlier};
       end
       4'd2: begin

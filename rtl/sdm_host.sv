@@ -30,7 +30,6 @@ module sdm_host (
   logic        full;
   logic        store;
   logic        drop;
-  logic [31:0] entry_clock;
   logic [64:0] entry [32];
 
   logic [5:0]  commit_gray_host;
@@ -75,22 +74,39 @@ module sdm_host (
     end
   end
 
-  // Store each word through its own clock gate
+  // Store each word through its own clock gates, one for each half
   for (genvar i = 0; i < 32; i++) begin : g_entry
-    sdm_icg u_gate (
+    logic        write_enable;
+    logic        low_clock;
+    logic        high_clock;
+    logic [31:0] stored_low;
+    logic [32:0] stored_high;
+
+    assign write_enable = store & (write_pointer[4:0] == i);
+
+    sdm_icg u_low_gate (
       .clk         (clk),
-      .enable      (store & (write_pointer[4:0] == i)),
+      .enable      (write_enable),
       .test_enable (scan_en),
-      .gated_clk   (entry_clock[i])
+      .gated_clk   (low_clock)
     );
 
-    logic [64:0] stored;
+    sdm_icg u_high_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (high_clock)
+    );
 
-    always_ff @(posedge entry_clock[i]) begin
-      stored <= {word_last, word_data};
+    always_ff @(posedge low_clock) begin
+      stored_low <= word_data[31:0];
     end
 
-    assign entry[i] = stored;
+    always_ff @(posedge high_clock) begin
+      stored_high <= {word_last, word_data[63:32]};
+    end
+
+    assign entry[i] = {stored_high, stored_low};
   end
 
   // Bring the read pointer into clk_core

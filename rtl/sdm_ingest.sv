@@ -53,7 +53,7 @@ module sdm_ingest (
   logic        start2;
   logic        abort2;
   logic        done2;
-  logic        clock2;
+  logic        tag_clock2;
   logic [8:0]  index2;
   logic [55:0] sample2;
   logic        negative2;
@@ -63,7 +63,7 @@ module sdm_ingest (
 
   logic [30:0] flip;
   logic signed [30:0] round;
-  logic        clock3;
+  logic        index_clock3;
   logic [3:0][15:0] result;
 
   // Register the sample bus
@@ -151,13 +151,6 @@ module sdm_ingest (
   end
 
   // Stage 2: partial products of sample and cosine
-  sdm_icg u_stage2_gate (
-    .clk         (clk),
-    .enable      (write1),
-    .test_enable (scan_en),
-    .gated_clk   (clock2)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write2 <= 1'b0;
@@ -172,15 +165,42 @@ module sdm_ingest (
     end
   end
 
-  always_ff @(posedge clock2) begin
+  // Gate the tags and each channel on their own
+  sdm_icg u_stage2_tag_gate (
+    .clk         (clk),
+    .enable      (write1),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clock2)
+  );
+
+  always_ff @(posedge tag_clock2) begin
     index2 <= index1;
-    sample2 <= sample1;
     negative2 <= negative1;
     bypass2 <= bypass1;
-    for (int c = 0; c < 4; c++) begin
-      low2[c] <= $signed(sample1[14*c +: 14]) * $signed({1'b0, cosine1[7:0]});
-      high2[c] <= $signed(sample1[14*c +: 14]) * $signed({1'b0, cosine1[14:8]});
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_stage2
+    logic        channel_clock;
+    logic [13:0] sample;
+    logic [21:0] low;
+    logic [20:0] high;
+
+    sdm_icg u_channel_gate (
+      .clk         (clk),
+      .enable      (write1),
+      .test_enable (scan_en),
+      .gated_clk   (channel_clock)
+    );
+
+    always_ff @(posedge channel_clock) begin
+      sample <= sample1[14*c +: 14];
+      low <= $signed(sample1[14*c +: 14]) * $signed({1'b0, cosine1[7:0]});
+      high <= $signed(sample1[14*c +: 14]) * $signed({1'b0, cosine1[14:8]});
     end
+
+    assign sample2[14*c +: 14] = sample;
+    assign low2[c] = low;
+    assign high2[c] = high;
   end
 
   // Stage 3: window sum and rounding
@@ -203,13 +223,6 @@ module sdm_ingest (
     end
   end
 
-  sdm_icg u_stage3_gate (
-    .clk         (clk),
-    .enable      (write2),
-    .test_enable (scan_en),
-    .gated_clk   (clock3)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_write <= 1'b0;
@@ -224,9 +237,34 @@ module sdm_ingest (
     end
   end
 
-  always_ff @(posedge clock3) begin
+  // Gate the index and each channel's word on their own
+  sdm_icg u_stage3_index_gate (
+    .clk         (clk),
+    .enable      (write2),
+    .test_enable (scan_en),
+    .gated_clk   (index_clock3)
+  );
+
+  always_ff @(posedge index_clock3) begin
     sample_index <= index2;
-    sample_data <= result;
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_stage3
+    logic        channel_clock;
+    logic [15:0] word;
+
+    sdm_icg u_channel_gate (
+      .clk         (clk),
+      .enable      (write2),
+      .test_enable (scan_en),
+      .gated_clk   (channel_clock)
+    );
+
+    always_ff @(posedge channel_clock) begin
+      word <= result[c];
+    end
+
+    assign sample_data[16*c +: 16] = word;
   end
 
 endmodule
