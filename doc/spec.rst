@@ -638,6 +638,74 @@ so every sink must lie within about 3.0 mm (Manhattan) of the clock pins. The
 bank groups therefore hug the middle band, each SRAM is oriented with its clock
 pins at the corners nearer the band, and the west corners hold no sink.
 
+Clock gates
+~~~~~~~~~~~
+
+Each clock gate of clk_core serves a few tens of registers that the RTL keeps
+together, such as a lane, a channel or a word half, so that placement can set
+the gate beside its group and the gate can drive the group as a leaf of the
+tree. Where one enable serves more registers than that, each group has its own
+gate on the same enable signal. The gates of one enable open in the same
+cycles, so the split changes no register's behaviour.
+
+The magnitude file of the correlator is gated by bit, not by entry. Each bit is
+a ring of 32 entries that placement keeps together, while the 16 bits of one
+entry spread over the whole file.
+
+.. list-table:: Clock gates of clk_core
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Registers per gate
+     - Enable
+   * - u_corr
+     - One for each bit of the magnitude file (16)
+     - 32
+     - array_enable
+   * - u_corr
+     - One for each lane (8)
+     - 68
+     - array_enable
+   * - u_corr.u_peak
+     - Divisor and remainder of the divider (2)
+     - 30 and 48
+     - divider_enable
+   * - u_ingest
+     - Stage 2, one for each channel and one for the tags (5)
+     - 57, tags 11
+     - write1
+   * - u_ingest
+     - Stage 3, one for each channel and one for the index (5)
+     - 16, index 9
+     - write2
+   * - u_comb
+     - Fraction and whole bits of the working row sum (2)
+     - 12 and 22
+     - busy
+   * - u_comb
+     - Fraction and whole bits of the two waiting row sums (2)
+     - 24 and 44
+     - rotate
+   * - u_host
+     - Low and high half of each output buffer entry (64)
+     - 32 and 33
+     - The entry's write strobe
+   * - u_store
+     - Read register of each bank (8)
+     - 32
+     - read_pending of the bank
+   * - u_regs
+     - One for each matrix coefficient (12)
+     - 16
+     - The coefficient's write strobe
+   * - u_ring
+     - One for each response FIFO entry (2)
+     - 34
+     - The entry's write strobe
+
+The four request FIFO entries of u_ring have gates of 50 registers on clk_ring.
+
 Test
 ----
 
