@@ -74,8 +74,11 @@ set scan_gate sky130_fd_sc_hd__and2_1
 set scan_band 50.0
 
 # Clock trees
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+# Only the strongest clock buffer and inverter are offered. At ss a weaker
+# cell on a long clk_core wire took 0.7 ns a stage, and an inverter stage costs
+# about half a buffer's.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16}
+set clock_root_buffer sky130_fd_sc_hd__clkinv_16
 set clock_max_skew 0.3
 set clock_max_slew 0.6
 set clock_cluster_size 40
@@ -84,6 +87,9 @@ set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_clock_lead 0.0
+set clock_leaf_spread 0.4
+set clock_leaf_rounds 3
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set switch_gates {u_join u_fast_gate u_slow_gate u_test_gate}
 
 # Timing repair

@@ -90,6 +90,44 @@ foreach pin $sram_pins {
 }
 puts [format "cts: %d SRAM clock pins held back, the earliest flop at %.3f ns at %s" $held $earliest $earliest_pin]
 
+# Hold back each leaf whose every clk_core sink is reached well before the latest
+# The tree builder balances the gated leaves against the free ones coarsely,
+# so a leaf driver that comes early gets a clock buffer ahead of it, in rounds.
+for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
+  estimate_parasitics -placement
+  set leaves [dict create]
+  set latest 0.0
+  foreach pin [concat [all_registers -clock clk_core -edge_triggered -clock_pins] $sram_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    dict lappend leaves [get_full_name $driver] $arrival
+  }
+  set held 0
+  dict for {driver arrivals} $leaves {
+    set cell [get_cells -of_objects [get_pins $driver]]
+    set master [get_property $cell ref_name]
+    if {[string match *dlclkp* $master]} {
+      set input [get_pins [get_full_name $cell]/CLK]
+    } elseif {[string match *clkbuf* $master] || [string match *clkinv* $master]} {
+      set input [get_pins [get_full_name $cell]/A]
+    } else {
+      continue
+    }
+    if {[tcl::mathfunc::max {*}$arrivals] < $latest - $clock_leaf_spread} {
+      lassign [[$block findInst [get_full_name $cell]] getLocation] x y
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins $input -buffer_name clock_delay \
+        -net_name clock_delay -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr held
+    }
+  }
+  puts [format "cts: round %d held back %d leaves reached before %.3f ns, the latest sink at %.3f ns" \
+    $round $held [expr {$latest - $clock_leaf_spread}] $latest]
+  if {$held == 0} {
+    break
+  }
+}
+
 # Time against the built trees, with the port budgets at their mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
