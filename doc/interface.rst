@@ -468,7 +468,7 @@ The cases where a request can meet other activity are these:
      - The sweep is dropped and counted in SWEEPS_DROPPED.
    * - Output buffer full when a sweep's word arrives
      - The whole sweep is dropped and counted in HOST_DROPPED. Sweeps already committed are delivered.
-   * - Ring frame during a core reset
-     - NOT_READY, nothing queued.
+   * - Ring request that meets a core reset, from its header to its response
+     - Exactly one response, NOT_READY or the normal response within the limits of Core reset during a request. A request queued before the core reset is never executed after it.
    * - Frame arriving while the node sends its response
      - The arriving frame is lost.
