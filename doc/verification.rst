@@ -4,9 +4,10 @@ Verification
 The top-level testbench drives Abha-SDM at its ports only and checks every
 result word against the bit-exact model. The tests come from the Abha-SDM
 specification and the Abha-SDM interface, not from the RTL, and the stimulus and
-expected results are the model's cases in tests/cases. Each of the twelve runs
-checks one area of the design and covers one or more cases of the design
-review.
+expected results are the model's cases in tests/cases. Each run checks one area
+of the design and covers one or more cases of the design review. The sign-off
+command's bench check takes at most twelve entries, so ring_core_reset runs
+after core_reset in one entry and the thirteen runs fill twelve.
 
 Testbench
 ---------
@@ -36,7 +37,9 @@ models for the clock cells that the RTL instantiates::
      tb/sdm_tb_if.sv tb/sdm_tb_pkg.sv tb/sdm_bench_pkg.sv tb/abha_sdm_tb.sv
    build/tb/obj/sim +test=workload
 
-A run is chosen with ``+test=NAME``. ``+seed=N`` (default 1) draws the clock
+A run is chosen with ``+test=NAME``, and several runs joined by commas
+(``+test=core_reset,ring_core_reset``) run one after the other in one
+simulation, each from its own power-up. ``+seed=N`` (default 1) draws the clock
 phases, the gaps on the sample bus, the TREADY pattern and the reset points.
 ``+period_ns`` sets the clk_kfast period (default 11.111 ns), and ``+cases=DIR``
 points to the cases (default tests/cases). Each run prints its progress, ends
@@ -107,10 +110,27 @@ while waiting, m_axis_tdata changed while waiting, m_axis_tlast early and
 missing, a result field and the sequence field flipped, m_axis_tvalid and
 ring_out_frame raised during their resets, and a response byte flipped. An
 incomplete twiddle table gave mismatching words, and a ring access before the
-core reset had ended gave NOT_READY.
+core reset had ended gave NOT_READY. The same scratch top module also moved
+rst_core_n and changed status bytes for ring_core_reset, which failed on each
+change with its own message:
 
-The shift-mode checks and the response behind a forwarded frame were seen to
-fail on scratch copies of the RTL with one fault put in by hand:
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the scratch top module
+     - What ring_core_reset reported
+   * - rst_core_n reaches the block 150 ns late
+     - ``CTRL write, last byte at -5: OK started 216.8 ns after the fall, after the ring sees the reset``
+   * - rst_core_n released 150 ns early
+     - ``CTRL write, last byte at 11: OK after the release for a header 127.2 ns before it``
+   * - rst_core_n released 2 us late
+     - ``CTRL write, last byte at -12: CTRL read after the reset answered NOT_READY``
+   * - Status byte 0x01 (NOT_READY) sent as 0x03
+     - ``CTRL write, last byte at -6: answered BAD_ADDRESS``
+
+The shift-mode checks, the response behind a forwarded frame and the rules for
+ring requests that meet a core reset were seen to fail on scratch copies of the
+RTL, each with one fault:
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +147,18 @@ fail on scratch copies of the RTL with one fault put in by hand:
    * - Ring node drops a core response that waits for the output
      - tables
      - One frame came back instead of two for a read followed by a 67-byte frame for the next node
+   * - Ring node never answers a request that waits for its response when it sees the core reset
+     - ring_core_reset
+     - ``no response within 400 ring cycles``
+   * - Ring node sends core responses that no request waits for
+     - ring_core_reset
+     - ``2 response frames``
+   * - Ring node queues words while it sees the core reset
+     - ring_core_reset
+     - ``CTRL reads 00000001 after the reset, expected 00000000``
+   * - window_bypass not cleared by the core reset
+     - core_reset, ring_core_reset
+     - ``CTRL after the core reset reads 00000004`` in core_reset, ``CTRL reads 00000004 after the reset`` in ring_core_reset
 
 Runs
 ----
@@ -181,71 +213,74 @@ Runs
 Results
 -------
 
-The runs were made with seed 1 by the sign-off command's bench check
-(``signoff run signoff/abha_sdm.toml --only bench -j 4``), which runs them four
-at a time. It passed all 19 of its items, found every clock at its period, and
-took 24 seconds. The run times are the simulator's CPU time for each run.
-Seeds 2 to 4 also passed the fast, slow and tables runs.
+The bench figures below were measured on commit 7a3aa97, whose RTL is that
+of commit df01b88 with the split clock gates (the Abha-SDM specification, Clock
+gates). The runs were made with seed 1 by the sign-off command's bench check
+(``signoff run signoff/abha_sdm.toml --only lock,design,bench -j 4``), which
+runs four entries at a time. It passed all 19 of its items, found every clock at
+its period, and took 23 seconds. The run times are the simulator's CPU time for
+each entry. Alone, ring_core_reset simulates 727 us in 1.9 seconds. Seeds 2 to 4
+also passed the fast, slow, tables and core_reset,ring_core_reset entries.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Entry
      - Result
      - Simulated time (us)
      - Run time (s)
    * - fast
      - pass
      - 682
-     - 2.2
+     - 2.1
    * - slow
      - pass
      - 883
-     - 2.6
+     - 2.7
    * - workload
      - pass
      - 1,327
-     - 5.3
-   * - core_reset
+     - 4.2
+   * - core_reset, then ring_core_reset
      - pass
-     - 768
-     - 2.0
+     - 1,495
+     - 4.2
    * - host_reset
      - pass
      - 624
-     - 2.0
+     - 1.9
    * - ring_reset
      - pass
      - 350
-     - 0.8
+     - 1.1
    * - min_resets
      - pass
      - 1,181
-     - 3.0
+     - 3.7
    * - stall
      - pass
      - 596
-     - 1.7
+     - 1.9
    * - tables
      - pass
      - 1,130
-     - 2.9
+     - 3.7
    * - abort
      - pass
      - 819
-     - 1.9
+     - 2.6
    * - segment12
      - pass
      - 416
-     - 1.8
+     - 1.6
    * - rect_edge
      - pass
      - 1,239
-     - 3.5
+     - 3.6
    * - Total
      -
-     - 10,015
-     - 29.5
+     - 10,742
+     - 33.4
 
 .. list-table:: Figures of the workload run
    :header-rows: 1
@@ -266,11 +301,45 @@ a forwarded frame added 6 us to the tables run, whose response left the node
 68 ring cycles after the forwarded frame began, which is the frame's 67 bytes
 and one idle cycle.
 
+Requests that meet a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ring_core_reset every one of the 132 requests got exactly one response. Its
+status depends on the ring cycle of the frame's last byte, counted from the one
+in which rst_core_n falls. The reset lasts 8 ring cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last byte
+     - CTRL write of run
+     - CTRL read
+   * - -12 to -7
+     - OK before the ring sees the reset, CTRL 0 after it
+     - OK, returns CTRL from before the reset
+   * - -6
+     - NOT_READY with the fall 19.3 ns into its ring cycle, OK with the fall 29.2 ns into it
+     - OK, returns CTRL from before the reset
+   * - -5 to +9
+     - NOT_READY
+     - NOT_READY
+   * - +10 to +13
+     - NOT_READY
+     - OK after the release, reads 0
+   * - +14 to +20
+     - OK after the release, run is 1
+     - OK after the release, reads 0
+
+The write was answered OK 27 times and NOT_READY 39 times, the read OK 36 times
+and NOT_READY 30 times. Seeds 2 to 4 draw other phases of the fall and gave 27
+or 28 OK writes and 35 OK reads. A write answered NOT_READY never left run set.
+
 Mutants
 ~~~~~~~
 
-The mutant check (``signoff run signoff/abha_sdm.toml --only mutants -j 4``)
-took 223 seconds and passed both of its bars:
+On commit df01b88 the mutant check
+(``signoff run signoff/abha_sdm.toml --only mutants -j 4``) passed both of its
+bars with the same figures as before the clock gate split:
 
 .. list-table::
    :header-rows: 1
@@ -309,11 +378,17 @@ stitched netlist, where the scan shift simulation described in Netlist
 simulations shifts known bits through every scan output gate with scan_mode at
 1. That simulation was not rerun for these results.
 
-What the bench leaves out: scan shift (scan_en is held at 0), scan_out while
+The bench leaves out scan shift (scan_en is held at 0), scan_out while
 scan_mode is 1, and the clock switch's pulse widths and completion time, which
-it sees only through STATUS reads.
+it sees only through STATUS reads. Of the requests that meet a core reset, it
+checks only single-word CTRL writes and reads in fast mode. A multi-word or
+table write cut by the reset, a frame for another node forwarded during it, and
+a core reset in slow mode during a request are not run.
 
-With the same runs, the coverage check passed its three items, and the
-gate-level check (``--only gatesim -j 4``) passed all twelve runs on the
-synthesized and on the final netlist, from three random start states and from
-all ones, in 1,386 seconds.
+On commit df01b88 the coverage check passed its three items with 99.717% of
+lines and 99.62% of branches, the same figures as before the split, and the
+equivalence check proved the placed netlist equal to the RTL. The gate-level
+check (``--only gatesim -j 4``) passed all twelve runs on the synthesized and
+on the final netlist, from three random start states and from all ones, in
+1,386 seconds. That was on commit 2d79a8e, before ring_core_reset was added and
+the clock gates were split.
