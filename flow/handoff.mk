@@ -6,6 +6,7 @@ HANDOFF_DEF = $(HANDOFF_DB:.odb=.def)
 HANDOFF_GDS = $(HANDOFF_DB:.odb=.gds)
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
 HANDOFF_BAD = $(HANDOFF_DIR)/check_bad
+HANDOFF_SIGNOFF_REPORT = build/signoff/full/report.json
 MODEL_SDC_DIR = $(HANDOFF_DIR)/model_sdc
 
 HANDOFF_MODES = fast slow shift
@@ -24,10 +25,11 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HAND
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
 
-export HANDOFF_DIR HANDOFF_DB HANDOFF_DEF
+export HANDOFF_DIR HANDOFF_DB HANDOFF_DEF HANDOFF_GDS HANDOFF_SIGNOFF_REPORT HANDOFF_MODES MODEL_MODES CORNERS
 
-.PHONY: handoff handoff-views handoff-check handoff-check-gds handoff-check-abstract handoff-check-pins handoff-check-slack \
-  handoff-check-ports handoff-check-bad handoff-gds-bad handoff-abstract-bad handoff-pins-bad handoff-slack-bad handoff-ports-bad \
+.PHONY: handoff handoff-views handoff-check handoff-check-report handoff-check-gds handoff-check-abstract handoff-check-pins \
+  handoff-check-slack handoff-check-ports handoff-tables handoff-check-bad handoff-report-bad handoff-gds-bad handoff-abstract-bad \
+  handoff-pins-bad handoff-slack-bad handoff-ports-bad handoff-tables-bad \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),handoff-slack-$(mode)-$(corner))) \
   $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),handoff-ports-$(mode)-$(corner)))
 
@@ -99,8 +101,15 @@ $(HANDOFF_PINS): $(HANDOFF_DIR)/inputs.sha scripts/pin_order.py
 # Views for chip integration, read back and compared before they are listed
 handoff: handoff-check
 	@ls -l $(HANDOFF_VIEWS)
+	@echo "handoff: comparison tables of $(HANDOFF_DEF), from $(HANDOFF_CHECK)/tables.rst"
+	@echo
+	@cat $(HANDOFF_CHECK)/tables.rst
 
 handoff-views: $(HANDOFF_VIEWS)
+
+# Sign-off report of this layout, with the figures of every mode and corner
+handoff-check-report:
+	@tclsh flow/handoff_report.tcl
 
 # Abstract pins and obstructions, and every model's pins against the abstract
 handoff-check-abstract: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_MODELS)
@@ -119,7 +128,7 @@ handoff-check-pins: $(HANDOFF_PINS)
 
 # Worst slack of each mode's constraints in a plain timer against the sign-off run
 define slack_rule
-handoff-slack-$(1)-$(2): $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_$(2).spef $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc
+handoff-slack-$(1)-$(2): handoff-check-report $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_$(2).spef $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc
 	@mkdir -p $(HANDOFF_CHECK)
 	@HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $$(TIMER) flow/handoff_slack.tcl > $(HANDOFF_CHECK)/slack_$(1)_$(2).log 2>&1; \
 	  status=$$$$?; grep -E '^slack:' $(HANDOFF_CHECK)/slack_$(1)_$(2).log; \
@@ -143,8 +152,33 @@ endef
 $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(eval $(call ports_rule,$(mode),$(corner)))))
 handoff-check-ports: $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),handoff-ports-$(mode)-$(corner)))
 
+# Comparison tables for the integration guide, with every listed model
+# difference seen to be needed
+handoff-tables: handoff-check-slack handoff-check-ports
+	@tclsh flow/handoff_tables.tcl
+
 # Every read-back and comparison
-handoff-check: $(HANDOFF_VIEWS) handoff-check-gds handoff-check-abstract handoff-check-pins handoff-check-slack handoff-check-ports
+handoff-check: $(HANDOFF_VIEWS) handoff-check-report handoff-check-gds handoff-check-abstract handoff-check-pins \
+  handoff-check-slack handoff-check-ports handoff-tables
+
+# Read a missing report, one of another layout and one without a figure,
+# and see the report check fail on each and the slack check on the second
+handoff-report-bad: $(HANDOFF_DIR)/inputs.sha
+	@mkdir -p $(HANDOFF_BAD)
+	@if HANDOFF_SIGNOFF_REPORT=$(HANDOFF_BAD)/none.json tclsh flow/handoff_report.tcl > $(HANDOFF_BAD)/report_none.log; then \
+	  echo "handoff-report-bad: the check passed without a report"; exit 1; fi
+	@grep -E '^report: FAIL there is no sign-off report' $(HANDOFF_BAD)/report_none.log
+	@for kind in layout figure; do \
+	  tclsh tests/cases/handoff_report_bad.tcl $(HANDOFF_SIGNOFF_REPORT) $(HANDOFF_BAD)/report_$$kind.json $$kind $(HANDOFF_DEF) || exit 1; \
+	  if HANDOFF_SIGNOFF_REPORT=$(HANDOFF_BAD)/report_$$kind.json tclsh flow/handoff_report.tcl > $(HANDOFF_BAD)/report_$$kind.log; then \
+	    echo "handoff-report-bad: the check passed the $$kind copy of the report"; exit 1; fi; done
+	@grep -E '^report: FAIL the sign-off report is for another layout' $(HANDOFF_BAD)/report_layout.log
+	@grep -E '^report: FAIL the sign-off report has no hold_slack_shift_ff_n40C_1v95_ns' $(HANDOFF_BAD)/report_figure.log
+	@if HANDOFF_MODE=fast HANDOFF_CORNER=ss_100C_1v60 HANDOFF_CHECK_DIR=$(HANDOFF_BAD) HANDOFF_SIGNOFF_REPORT=$(HANDOFF_BAD)/report_layout.json \
+	    $(TIMER) flow/handoff_slack.tcl > $(HANDOFF_BAD)/slack_layout.log 2>&1; then \
+	  echo "handoff-report-bad: the slack check passed a report of another layout"; exit 1; fi
+	@grep -E '^slack: FAIL the sign-off report is for another layout' $(HANDOFF_BAD)/slack_layout.log
+	@echo "handoff-report-bad: both checks failed on the spoiled reports, as they must"
 
 # Empty the smaller SRAM in a copy of the GDS and see the check fail on it
 handoff-gds-bad: $(HANDOFF_DIR)/$(DESIGN).gds
@@ -203,5 +237,17 @@ handoff-ports-bad: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_ss_100C_1
 	@grep -E '^ports: FAIL fast ss_100C_1v60' $(HANDOFF_BAD)/ports_model.log | head -4
 	@echo "handoff-ports-bad: the comparison failed on the ff model read as the ss one, as it must"
 
+# Leave out one result, or make the first listed model difference needless,
+# in copies of the check's results, and see the tables fail on each
+handoff-tables-bad: handoff-tables
+	@for kind in missing needless; do \
+	  tclsh tests/cases/handoff_tables_bad.tcl $(HANDOFF_CHECK) $(HANDOFF_BAD)/tables_$$kind $$kind || exit 1; \
+	  if HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/tables_$$kind tclsh flow/handoff_tables.tcl > $(HANDOFF_BAD)/tables_$$kind.log; then \
+	    echo "handoff-tables-bad: the tables passed the $$kind results"; exit 1; fi; done
+	@grep -E '^tables: FAIL .*slack_shift_ff_n40C_1v95.txt is missing' $(HANDOFF_BAD)/tables_missing.log
+	@grep -E '^tables: FAIL the listed difference .* is not needed' $(HANDOFF_BAD)/tables_needless.log
+	@echo "handoff-tables-bad: the tables failed on both spoiled results, as they must"
+
 # Every check on a spoiled input
-handoff-check-bad: handoff-gds-bad handoff-abstract-bad handoff-pins-bad handoff-slack-bad handoff-ports-bad
+handoff-check-bad: handoff-report-bad handoff-gds-bad handoff-abstract-bad handoff-pins-bad handoff-slack-bad handoff-ports-bad \
+  handoff-tables-bad

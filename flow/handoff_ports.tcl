@@ -235,7 +235,7 @@ if {$view eq "model"} {
       }
       set text [format "%s %s %-13s %-5s model %.4f flat %.4f, largest port difference %+.1f ps at %s" \
         $mode $corner $group $quantity $model_worst $flat_worst [expr {1000.0 * $difference}] $port]
-      puts $table $text
+      puts $table [list $mode $corner $group $quantity $model_worst $flat_worst $difference $port]
       if {$size > $allowed} {
         fail $text
       } else {

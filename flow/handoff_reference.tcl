@@ -1,29 +1,6 @@
-# Sign-off timing of run 11
+# Sign-off reference of the hand-off checks
 
-# Worst setup and hold slack in ns by mode and corner, as the sign-off
-# command's slack check gave them on run 11's final DEF, whose SHA-256 is
-# below, in its whole run at commit a2b5176. Setup covers recovery, clock
-# gating and output paths too, and hold covers removal. The worst of them
-# are the run record's setup_slack_ns and hold_slack_ns.
-set signoff_run 11
-set signoff_def_sha256 d35b45f2b13f6cd7911ad712ff01c23cf6496ace1a6808e0c30fbf91f67452ef
-set signoff_slack {
-  fast {
-    ss_100C_1v60 {1.057928 0.325188}
-    tt_025C_1v80 {3.581229 0.173542}
-    ff_n40C_1v95 {4.066108 0.106066}
-  }
-  slow {
-    ss_100C_1v60 {3.198102 0.325188}
-    tt_025C_1v80 {4.478468 0.173542}
-    ff_n40C_1v95 {4.74901 0.106066}
-  }
-  shift {
-    ss_100C_1v60 {3.703187 0.469476}
-    tt_025C_1v80 {4.478468 0.208519}
-    ff_n40C_1v95 {4.74901 0.106066}
-  }
-}
+package require json
 
 # Largest difference in ns that a hand-off view may show against the sign-off
 # run or against flat timing
@@ -32,6 +9,8 @@ set tolerance 0.005
 # Differences of the models from flat timing that may pass the tolerance,
 # each as a pattern of mode, corner, port group and figure, with its largest
 # size in ns and its cause
+# The check of the tables fails on an entry that no figure of the layout
+# needs, so the list holds only what the layout being handed off shows.
 set model_differences {
   {fast ss_100C_1v60 smp_* hold} 0.012
   "flat timing takes clk_core's late latency for hold, 13.7 ps above its early one through the switch gates, and the model's arcs carry one latency"
@@ -41,4 +20,60 @@ set model_differences {
   "the model's late arcs lie above flat timing already at their own table points, so the model is late by that much"
   {* ss_100C_1v60 ring_out_* late} 0.011
   "the model's late arcs lie above flat timing already at their own table points, so the model is late by that much"
+}
+
+# Read the sign-off report
+proc read_signoff_report {path} {
+  if {![file isfile $path]} {
+    error "there is no sign-off report at $path, run make signoff first"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {[catch {json::json2dict $text} report]} {
+    error "$path is not a sign-off report: $report"
+  }
+  foreach key {verdict figures inputs} {
+    if {![dict exists $report $key]} {
+      error "$path has no $key"
+    }
+  }
+  return $report
+}
+
+# Match a file of the layout to the one that the report records
+# The report keeps each input's SHA-256 under its path in the working copy.
+# The hash decides, so a frozen copy of the same layout matches too.
+proc match_signoff_input {report path extension} {
+  set hash [lindex [exec sha256sum $path] 0]
+  set recorded [dict filter [dict get $report inputs] key *.$extension]
+  if {[dict size $recorded] == 0} {
+    error "the sign-off report records no .$extension file"
+  }
+  dict for {name value} $recorded {
+    if {$value eq $hash} {
+      return "$name [string range $hash 0 11]"
+    }
+  }
+  set names [lmap {name value} $recorded {format "%s (%s)" $name [string range $value 0 11]}]
+  error "the sign-off report is for another layout: $path is [string range $hash 0 11], the report records [join $names {, }]"
+}
+
+# Worst setup and hold slack in ns of one mode and corner
+# Setup covers recovery, clock gating and output paths too, and hold covers
+# removal.
+proc signoff_slack {report mode corner} {
+  set pair {}
+  foreach check {setup hold} {
+    set figure ${check}_slack_${mode}_${corner}_ns
+    if {![dict exists $report figures $figure]} {
+      error "the sign-off report has no $figure"
+    }
+    set value [dict get $report figures $figure]
+    if {![string is double -strict $value]} {
+      error "the sign-off report's $figure is not a number: $value"
+    }
+    lappend pair $value
+  }
+  return $pair
 }

@@ -16,42 +16,16 @@ proc fail {message} {
   incr failures
 }
 
-# See that the layout is the one that was signed off
-set stamp [open $out/inputs.sha]
-set layout ""
-foreach line [split [read $stamp] \n] {
-  if {[lindex $line 1] eq $::env(HANDOFF_DEF)} {
-    set layout [lindex $line 0]
-  }
-}
-close $stamp
-if {$layout ne $signoff_def_sha256} {
-  puts "slack: FAIL $::env(HANDOFF_DEF) is not the DEF of run $signoff_run"
+# Take the reference from the sign-off report of this layout
+if {[catch {
+  set report [read_signoff_report $::env(HANDOFF_SIGNOFF_REPORT)]
+  set recorded [match_signoff_input $report $::env(HANDOFF_DEF) def]
+  lassign [signoff_slack $report $mode $corner] signoff_setup signoff_hold
+} message]} {
+  puts "slack: FAIL $message"
   exit 1
 }
-
-# See that the figures are those of the run record
-set record [open runs/signoff.csv]
-set recorded [dict create]
-foreach line [lrange [split [string trim [read $record]] \n] 1 end] {
-  lassign [split $line ,] name figure value
-  dict set recorded $figure $value
-}
-close $record
-set setups {}
-set holds {}
-foreach by_corner [dict values $signoff_slack] {
-  foreach pair [dict values $by_corner] {
-    lappend setups [lindex $pair 0]
-    lappend holds [lindex $pair 1]
-  }
-}
-foreach {figure values} [list setup_slack_ns $setups hold_slack_ns $holds] {
-  if {![dict exists $recorded $figure]
-      || abs([tcl::mathfunc::min {*}$values] - [dict get $recorded $figure]) > 1e-5} {
-    fail "the worst of the figures of run $signoff_run is not $figure of runs/signoff.csv"
-  }
-}
+puts "slack: reference from $::env(HANDOFF_SIGNOFF_REPORT) on [lindex $recorded 0]"
 
 # See that the constraints stand alone
 set file [open $constraints]
@@ -91,18 +65,13 @@ foreach line [split $messages \n] {
 }
 
 # Compare the worst slack with the sign-off run
-if {![dict exists $signoff_slack $mode $corner]} {
-  puts "slack: FAIL run $signoff_run has no sign-off figures for $mode at $corner"
-  exit 1
-}
-lassign [dict get $signoff_slack $mode $corner] signoff_setup signoff_hold
 set results [open $check_dir/slack_${mode}_$corner.txt w]
 foreach {check side reference} [list setup max $signoff_setup hold min $signoff_hold] {
   set slack [expr {[sta::time_sta_ui [sta::worst_slack_cmd $side]]}]
   set difference [expr {$slack - $reference}]
+  puts $results [list $mode $corner $check $slack $reference]
   set line [format "%s %s %s %+.4f sign-off %+.4f difference %+.1f ps" \
     $mode $corner $check $slack $reference [expr {1000.0 * $difference}]]
-  puts $results $line
   if {abs($difference) > $tolerance} {
     fail $line
   } else {
@@ -115,4 +84,4 @@ if {$failures} {
   puts "slack: $mode $corner FAIL, $failures faults"
   exit 1
 }
-puts "slack: $mode $corner matches run $signoff_run"
+puts "slack: $mode $corner matches the sign-off report"
