@@ -12,14 +12,16 @@ set tolerance 0.005
 # The check of the tables fails on an entry that no figure of the layout
 # needs, so the list holds only what the layout being handed off shows.
 set model_differences {
-  {fast ss_100C_1v60 smp_* hold} 0.012
-  "flat timing takes clk_core's late latency for hold, 13.7 ps above its early one through the switch gates, and the model's arcs carry one latency"
-  {slow ss_100C_1v60 smp_* setup} 0.013
-  "flat timing takes clk_core's early latency for setup, 13.4 ps below its late one through the switch gates, and the model's arcs carry one latency"
-  {* ss_100C_1v60 m_axis_* late} 0.007
-  "the model's late arcs lie above flat timing already at their own table points, so the model is late by that much"
-  {* ss_100C_1v60 ring_out_* late} 0.011
-  "the model's late arcs lie above flat timing already at their own table points, so the model is late by that much"
+  {fast * smp_* hold} 0.018
+  "flat timing takes clk_core's late latency for hold, up to 17.5 ps above its early one because the switch gates pass the slower edge, and the model's arcs carry one latency"
+  {slow * smp_* setup} 0.018
+  "flat timing takes clk_core's early latency for setup, up to 17.6 ps below its late one because the switch gates pass the slower edge, and the model's arcs carry one latency"
+  {* * ring_out_* late} 0.014
+  "the model's tables hold clock transitions of 0, 0.63 and 0.75 ns only and lie above the router's timing in between, and the driving cell gives the model's lumped clock pin a slower edge than the routed port wire"
+  {* ss_100C_1v60 m_axis_* late} 0.009
+  "the model lies above the router's timing between its table points, and the driving cell gives the model's lumped clock pin a slower edge than the routed port wire"
+  {* ss_100C_1v60 m_axis_tready setup} 0.008
+  "the model follows the router's timer, which puts the clk_host tree 2.7 ps later than the plain timer, and the driving cell gives the model's lumped clock pin a slower edge than the routed port wire"
 }
 
 # Read the sign-off report
