@@ -50,7 +50,8 @@ if {[catch {
   puts "tables: FAIL $message"
   exit 1
 }
-puts "tables: $::env(HANDOFF_DEF), recorded as [lindex $recorded 0] with SHA-256 [lindex $recorded 1]..."
+set layout [lindex $recorded 1]
+puts "tables: $::env(HANDOFF_DEF), recorded as [lindex $recorded 0] with SHA-256 $layout..."
 
 # Slack of each mode's constraints against the sign-off run
 set slack_rows {}
@@ -113,7 +114,7 @@ foreach {pattern bound cause} $model_differences {
 
 # Write the tables as reStructuredText
 set text {}
-lappend text ".. list-table:: Worst slack in ns from the hand-off SDCs against the sign-off run" \
+lappend text ".. list-table:: Worst slack in ns from the hand-off SDCs against the sign-off run, layout $layout" \
   "   :header-rows: 1" "" "   * - Mode" "     - Corner" "     - Setup" "     - Setup at sign-off" \
   "     - Hold" "     - Hold at sign-off"
 foreach row $slack_rows {
@@ -124,7 +125,7 @@ foreach row $slack_rows {
   }
 }
 dict for {mode rows} $port_figures {
-  lappend text "" ".. list-table:: [string totitle $mode] mode, model / flat timing in ns, and the largest difference of one port" \
+  lappend text "" ".. list-table:: [string totitle $mode] mode, model / flat timing in ns with the largest difference of one port, layout $layout" \
     "   :header-rows: 1" "" "   * - Ports" "     - Figure"
   foreach corner $corners {
     lappend text "     - $corner"
