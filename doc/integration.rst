@@ -137,17 +137,25 @@ SDCs, so every path into or out of an SRAM is an estimate at those corners.
 Hand-off views
 --------------
 
-The views of run 11 were built by ``make handoff`` from a frozen copy of run
-11's final layout, the one that the whole sign-off run passed. The copy is
-named on the command line, so the flow's own folder can move on to later runs::
+The views are built from the final layout in ``build/flow`` after the whole
+sign-off run on that layout. Run both targets from a clean checkout::
 
-   make -j4 THREADS=4 HANDOFF_DB=build/hd/db/7_eco.odb FLOW_DIR=build/hd/db \
-     HANDOFF_DIR=build/hd/handoff handoff
+   make signoff
+   make -j4 THREADS=4 handoff
 
-The target builds every view, then runs ``make handoff-check`` on them and
-lists them only if every check passes. From an empty folder this took 2 min
-9 s. The views are not kept in the repository. Build them again with the
-command above and compare their checks with this section.
+``make handoff`` first checks that the sign-off report in
+``build/signoff/full/report.json`` was made on this layout, then builds every
+view into ``build/handoff``, runs ``make handoff-check`` on them, lists them,
+and prints the comparison tables of this section. The views and the tables
+are not kept in the repository. From an empty folder the target takes about
+two minutes with the command above.
+
+To build the views of a frozen copy of a layout, name the copy, the folder of
+its SRAM views (``kit`` below it), an output folder and the sign-off report of
+that layout::
+
+   make -j4 THREADS=4 HANDOFF_DB=build/frozen/7_eco.odb FLOW_DIR=build/frozen \
+     HANDOFF_DIR=build/frozen_views HANDOFF_SIGNOFF_REPORT=build/frozen/report.json handoff
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +165,8 @@ command above and compare their checks with this section.
      - How it is made
    * - abha_sdm.gds
      - Final layout with the cell and SRAM layouts merged
-     - Copied from the final GDS, which is byte for byte the file that the
-       sign-off run checked
+     - Copied from the final GDS, which must be the file that the sign-off
+       report records
    * - abha_sdm.lef
      - Abstract with VDD and VSS on the met5 straps and obstructions over met1
        to met4
@@ -199,82 +207,18 @@ clock pin of the register that lies nearest that mean. Every clock is
 propagated. The SRAM derates name the SRAM cells in any library, so your own
 views of the SRAMs take them too.
 
-The reference pins were picked at ff_n40C_1v95. Picked at ss_100C_1v60, they
-left the shift mode's worst hold at ff_n40C_1v95 15 ps below the sign-off
-run, while the pins picked at ff_n40C_1v95 match it at every corner.
+The reference pins are picked at ff_n40C_1v95. On run 11, pins picked at
+ss_100C_1v60 left the shift mode's worst hold at ff_n40C_1v95 15 ps below the
+sign-off run, while the pins picked at ff_n40C_1v95 matched it at every
+corner.
 
 ``make handoff-check`` reads each SDC in a plain timer with the hand-off
-netlist and SPEF and nothing else, and compares the worst slack with run 11's
-sign-off run. It fails on a difference above 5 ps, on any warning while the
-SDC is read and on any ``source`` in it. Setup includes recovery, clock
-gating and output checks, and hold includes removal, as in the sign-off run.
-
-.. list-table:: Worst slack in ns from the hand-off SDCs against run 11's sign-off run
-   :header-rows: 1
-
-   * - Mode
-     - Corner
-     - Setup
-     - Setup at sign-off
-     - Hold
-     - Hold at sign-off
-   * - Fast
-     - ss_100C_1v60
-     - +1.0579
-     - +1.0579
-     - +0.3252
-     - +0.3252
-   * - Fast
-     - tt_025C_1v80
-     - +3.5812
-     - +3.5812
-     - +0.1735
-     - +0.1735
-   * - Fast
-     - ff_n40C_1v95
-     - +4.0661
-     - +4.0661
-     - +0.1061
-     - +0.1061
-   * - Slow
-     - ss_100C_1v60
-     - +3.1981
-     - +3.1981
-     - +0.3252
-     - +0.3252
-   * - Slow
-     - tt_025C_1v80
-     - +4.4785
-     - +4.4785
-     - +0.1735
-     - +0.1735
-   * - Slow
-     - ff_n40C_1v95
-     - +4.7490
-     - +4.7490
-     - +0.1061
-     - +0.1061
-   * - Shift
-     - ss_100C_1v60
-     - +3.7032
-     - +3.7032
-     - +0.4695
-     - +0.4695
-   * - Shift
-     - tt_025C_1v80
-     - +4.4785
-     - +4.4785
-     - +0.2085
-     - +0.2085
-   * - Shift
-     - ff_n40C_1v95
-     - +4.7490
-     - +4.7490
-     - +0.1061
-     - +0.1061
-
-Every difference is below 0.05 ps. The SPEF must come from the same
-extraction as the sign-off run's. The router's own extraction with the same
+netlist and SPEF and nothing else, and compares the worst slack with the
+sign-off report's figures for that mode and corner. It fails on a difference
+above 5 ps, on any warning while the SDC is read and on any ``source`` in it.
+Setup includes recovery, clock gating and output checks, and hold includes
+removal, as in the sign-off run. The SPEF must come from the same extraction
+as the sign-off run's. On run 11 the router's own extraction with the same
 rules gave +0.799 ns of fast-mode setup at ss_100C_1v60 instead of +1.058 ns,
 so the hand-off SPEF is extracted from the DEF as the sign-off run does it.
 
@@ -291,8 +235,8 @@ abha_sdm_shift.sdc.
 The models carry no on-chip variation derate. The model writer folds a derate
 into the setup and hold arcs but not into the delay arcs, and with the block's
 5% the sample bus's requirements came out 0.25 ns off flat timing at
-ss_100C_1v60, so the models were written without it. Apply your own derate to
-the block's cell. They were also written without the input driving cell,
+ss_100C_1v60, so the models are written without it. Apply your own derate to
+the block's cell. They are also written without the input driving cell,
 which the writer would otherwise add into every arc that starts at a port.
 
 ``make handoff-check`` reads each model back in a top that holds only the
@@ -301,109 +245,98 @@ sessions take the clocks, case analysis, driving cells and 10 fF loads of the
 mode's hand-off SDC, and leave out its port budgets, derates and uncertainty,
 so that each timer gives the block's own requirement. Every input changes at
 its clock's edge at the clock port, and every output is timed from that edge.
-The figures below are the worst of each port group, model against flat, in
-ns, with the largest difference of any single port in the group. The setup
-requirement is the capture clock's period less the setup slack, so a negative
-value means that the input may arrive after the edge. The hold requirement is
-the time after the edge that the input must hold.
+The setup requirement is the capture clock's period less the setup slack, so
+a negative value means that the input may arrive after the edge. The hold
+requirement is the time after the edge that the input must hold.
 
-.. list-table:: Fast mode, model against flat timing, run 11
+The check fails on any port group whose model differs from flat timing by more
+than 5 ps, unless the difference is listed below with a bound and a cause. It
+also fails on a listed difference that the layout does not need, so the list
+always belongs to the layout being handed off. Add the margin in the last
+column when you time against a model.
+
+.. list-table::
    :header-rows: 1
 
-   * - Ports
+   * - Mode
+     - Corners
+     - Ports
      - Figure
+     - Bound
+     - Direction
+     - Margin to add
+   * - Fast
+     - All
+     - smp_*
+     - Hold requirement
+     - 18 ps
+     - Model below flat
+     - 18 ps to the hold requirement
+   * - Slow
+     - All
+     - smp_*
+     - Setup requirement
+     - 18 ps
+     - Model below flat
+     - 18 ps to the setup requirement
+   * - Fast and slow
      - ss_100C_1v60
-     - tt_025C_1v80
-     - ff_n40C_1v95
-   * - smp_*
+     - m_axis_tready
      - Setup requirement
-     - -1.752 / -1.751, 2.0 ps
-     - -1.098 / -1.099, 0.8 ps
-     - -0.768 / -0.768, 0.7 ps
-   * - smp_*
-     - Hold requirement
-     - 2.596 / 2.604, 9.3 ps
-     - 1.468 / 1.471, 2.9 ps
-     - 1.006 / 1.008, 2.6 ps
-   * - m_axis_tready
-     - Setup requirement
-     - 1.441 / 1.444, 3.3 ps
-     - 0.651 / 0.652, 1.7 ps
-     - 0.386 / 0.386, 0.2 ps
-   * - m_axis_tready
-     - Hold requirement
-     - 1.066 / 1.065, 1.3 ps
-     - 0.641 / 0.640, 0.6 ps
-     - 0.438 / 0.438, 0.1 ps
-   * - ring_in_*
-     - Setup requirement
-     - -1.720 / -1.718, 2.0 ps
-     - -0.980 / -0.979, 1.5 ps
-     - -0.670 / -0.670, 0.6 ps
-   * - ring_in_*
-     - Hold requirement
-     - 2.422 / 2.422, 0.2 ps
-     - 1.376 / 1.375, 1.2 ps
-     - 0.924 / 0.923, 0.6 ps
-   * - m_axis_*
+     - 8 ps
+     - Model below flat
+     - 8 ps to the setup requirement
+   * - Fast and slow
+     - All
+     - ring_out_*
      - Clock to output, late
-     - 3.847 / 3.843, 5.2 ps
-     - 2.041 / 2.040, 3.0 ps
-     - 1.316 / 1.316, 0.8 ps
-   * - m_axis_*
-     - Clock to output, early
-     - 3.330 / 3.328, 4.0 ps
-     - 1.761 / 1.760, 2.0 ps
-     - 1.149 / 1.148, 0.7 ps
-   * - ring_out_*
-     - Clock to output, late
-     - 6.305 / 6.295, 10.3 ps
-     - 3.392 / 3.388, 3.9 ps
-     - 2.214 / 2.212, 2.5 ps
-   * - ring_out_*
-     - Clock to output, early
-     - 5.440 / 5.438, 2.2 ps
-     - 2.931 / 2.929, 1.9 ps
-     - 1.923 / 1.922, 0.6 ps
-
-In slow mode every figure but the sample bus's is the same as in fast mode.
-
-.. list-table:: Slow mode, sample bus, model against flat timing, run 11
-   :header-rows: 1
-
-   * - Figure
+     - 14 ps
+     - Model above flat
+     - None
+   * - Fast and slow
      - ss_100C_1v60
-     - tt_025C_1v80
-     - ff_n40C_1v95
-   * - Setup requirement
-     - -1.777 / -1.765, 12.1 ps
-     - -1.111 / -1.107, 4.2 ps
-     - -0.777 / -0.775, 3.1 ps
-   * - Hold requirement
-     - 2.620 / 2.619, 2.1 ps
-     - 1.481 / 1.479, 1.7 ps
-     - 1.015 / 1.015, 0.4 ps
+     - m_axis_*
+     - Clock to output, late
+     - 9 ps
+     - Model above flat
+     - None
 
-The check fails on any port whose model differs from flat timing by more than
-5 ps, except for four differences at ss_100C_1v60 whose cause is known and
-whose size is bounded:
+Flat timing takes clk_core's late latency for a hold check and its early
+latency for a setup check. The switch gates that join the k-clocks pass the
+slower of their input edges, so the two latencies differ, by up to 17.5 ps at
+ss_100C_1v60 on run 15. The model's arcs carry a single latency, so its hold
+requirement in fast mode and its setup requirement in slow mode come out
+smaller than flat timing by up to that spread.
 
-* The sample bus's hold requirement in fast mode (9.3 ps) and its setup
-  requirement in slow mode (12.1 ps) come out smaller in the model than flat.
-  Flat timing takes clk_core's late latency for hold and its early latency
-  for setup, and at ss_100C_1v60 the two lie 13.7 ps (fast) and 13.4 ps
-  (slow) apart, because the switch's NAND gates merge the slower transition
-  of the enable flops into the late clock. The model's arcs carry one latency
-  for both checks. When you time the sample bus against a model at
-  ss_100C_1v60, add 15 ps to its hold requirement in fast mode and to its
-  setup requirement in slow mode.
-* The late clock to output of m_axis_* (5.2 ps) and ring_out_* (10.3 ps)
-  comes out later in the model than flat. The model's late arcs already lie
-  above flat timing at their own table points (6.147 against 6.137 ns for
-  ring_out_data[4] with no load and an ideal clock), while the router's timer
-  and the open timer agree on flat timing to 0.3 ps. The model therefore errs
-  on the safe side for setup at the top, and its early arcs, which hold
-  depends on, are within 4 ps.
+The model follows the router's timer, while the read-back uses a plain timer.
+For m_axis_tready the router puts the clk_host tree 2.7 ps later than the
+plain timer does, which lowers the model's setup requirement. The driving cell
+on the clock port adds to this. In flat timing it drives the routed port wire,
+and in the model a lumped pin capacitance, which gives the model's clock pin a
+slower edge (0.209 against 0.205 ns at ss_100C_1v60 on run 15).
+
+The late clock to output of ring_out_* and m_axis_* comes out later in the
+model than flat. The ring_out_* tables hold clock transitions of 0, 0.63 and
+0.75 ns only, and between those points the model lies above the router's own
+timing (7.9 ps for ring_out_data[3] at a 0.21 ns clock edge and 10 fF, against
+2.1 ps at the table's first point). The slower clock edge at the model's pin
+adds to this. The model errs on the safe side for setup at the top, and its
+early arcs, which hold depends on, are within 5 ps.
+
+Comparison tables
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` ends by printing the comparison tables as reStructuredText,
+and ``make handoff-check`` writes them to ``build/handoff/check/tables.rst``.
+Before them it prints every model difference above 5 ps with the bound it was
+held to. Each table names the layout that it comes from by the first twelve
+digits of the SHA-256 of its DEF, as the sign-off report records it, so a
+table copied into this guide names its run by the same digits.
+
+The slack table gives each SDC's worst setup and hold slack in ns beside the
+sign-off report's. The model tables give, for each port group and corner, the
+worst figure of the model and of flat timing in ns, and the largest difference
+of any single port in the group, model less flat.
 
 Checking the pin order
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -419,8 +352,7 @@ Checks and their spoiled inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-check`` runs every check below, and ``make handoff-check-bad``
-runs each one on a spoiled input, where it must fail. Both passed on run 11's
-views.
+runs each one on a spoiled input, where it must fail.
 
 .. list-table::
    :header-rows: 1
@@ -428,6 +360,12 @@ views.
    * - Target
      - What it holds
      - Spoiled input that it fails on
+   * - handoff-check-report
+     - The sign-off report records the handed-off DEF and GDS by their SHA-256
+       and gives setup and hold slack for every mode and corner, whose worst
+       are its setup_slack_ns and hold_slack_ns
+     - No report, a copy that records a DEF one line shorter, and a copy
+       without the shift mode's hold slack at ff_n40C_1v95
    * - handoff-check-gds
      - One top cell, no empty cell, both SRAMs drawn with their devices and
        placed as often as in the DEF (nine and one)
@@ -437,18 +375,27 @@ views.
        met5, and the same 169 signal pins in the abstract and each model
      - A met5 obstruction added to a copy of the abstract
    * - handoff-check-slack
-     - Each SDC alone in a plain timer against run 11's sign-off slack, and the
-       frozen DEF against the one that the sign-off run read
-     - A copy of abha_sdm_fast.sdc without its reference pins (hold at
-       ss_100C_1v60 reads -2.813 ns), and one that sources the sign-off
-       command's own SDC procedures
+     - Each SDC alone in a plain timer against the sign-off report of the same
+       DEF
+     - A copy of abha_sdm_fast.sdc without its reference pins, one that
+       sources the sign-off command's own SDC procedures, and the copy of the
+       report that records another DEF
    * - handoff-check-ports
      - Each model's port timing against flat timing
-     - The ff_n40C_1v95 model read as the ss_100C_1v60 one (up to 1.5 ns off)
+     - The ff_n40C_1v95 model read as the ss_100C_1v60 one
    * - handoff-check-pins
      - The pin order of the layout against the interface document
      - A copy of the DEF with clk_kfast and clk_kslow traded
+   * - handoff-tables
+     - A result for every mode and corner, and every listed model difference
+       needed by the layout
+     - The results without the shift mode's slack at ff_n40C_1v95, and with
+       the model equal to flat timing wherever the first listed difference
+       applies
 
-The GDS and the LEF were not compared with each other, and the models were
-compared only at the 10 fF load and the buf_4 driver of the hand-off SDCs. DRC, LVS and IR drop were not run again, since the GDS is
-the one that the sign-off run checked.
+The sign-off report's own verdict is printed but does not stop the hand-off,
+because the views are compared with the report's figures, not with its other
+checks. Read it before you release the views. The GDS and the LEF are not
+compared with each other, and the models are compared only at the 10 fF load
+and the buf_4 driver of the hand-off SDCs. DRC, LVS and IR drop are not run
+again, since the GDS is the one that the sign-off run checked.
