@@ -50,9 +50,12 @@ equiv: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) job.yaml > run.log 2>&1; status=$$?; \
 	  grep 'Verdict' run.log; echo "equiv: exit $$status"; exit $$status
 
-# Spoil one gate of a copy and see the proof fail
+# Spoil one gate of the correlator's control in a copy and see the proof fail
+# A spoiled gate deep in the combiner's adder leaves the checker undecided
+# (exit 2), so the spoil goes to a gate whose difference reaches a register.
 equiv-bad: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v
-	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(EQUIV_DIR)/in/net.v > $(EQUIV_DIR)/in/bad.v
+	sed '0,/sky130_fd_sc_hd__nand2_1 \\u_corr\./s//sky130_fd_sc_hd__nor2_1 \\u_corr./' $(EQUIV_DIR)/in/net.v > $(EQUIV_DIR)/in/bad.v
+	@cmp -s $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/bad.v && { echo "equiv-bad: no correlator nand2_1 to spoil"; exit 1; } || true
 	$(call equiv_job,bad.v,bad)
 	@cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) bad.yaml > bad_run.log 2>&1; status=$$?; \
 	  grep 'Verdict' bad_run.log; \
