@@ -1,16 +1,18 @@
 Layout runs
 ===========
 
-Each row is one run of the layout flow on the full netlist (29,676 cells after
-synthesis, ten SRAMs), with 8 threads. Setup and hold are the worst slacks in
+Each row is one run of the layout flow on the full netlist, with 8 threads.
+Runs 1 to 14 are on the frozen RTL (29,429 cells by the synthesis log's count,
+7,436 registers), run 15 on the RTL with the clock gates split (29,598 cells,
+7,436 registers; routed, 42,032 standard cells without taps and fill, of which
+3,643 are clock buffers and inverters and 120 antenna diodes). Setup and hold are the worst slacks in
 nanoseconds. Rows from placement and the tree stage are the flow's own
 estimates with the flow constraints (fast mode, scan enable free). Rows of
 routed layouts give each sign-off mode on wires extracted with the kit's
 rules (max at ss, min at ff) by ``make timing``. Overflow is what global
 routing left above the capacity that its layer adjustments allow, in tracks,
-and DRC is the router's count. Only runs 8 and 10 have been through the
-sign-off command's timing checks, and no row through the rest of it, the KLayout DRC
-deck, LVS or the IR-drop analysis yet.
+and DRC is the router's count. Runs 11 and 15 went through the whole
+sign-off command; the slack of runs 8 and 10 through its timing checks alone.
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +137,14 @@ deck, LVS or the IR-drop analysis yet.
      - 4,315 on 2,990 edges
      - 0
      - 3,276,370 um2 (50%)
+   * - 15, clock gates split, clkbuf_16 and clkinv_16 tree, early leaves held back (`clock_gates_split.rst`_)
+     - eco, GDS, whole sign-off FAIL (clocks, electrical, record)
+     - +0.814 fast ss
+     - 0
+     - +0.035 shift ff
+     - not recorded
+     - 0
+     - 3,284,919 um2 (50%)
 
 Run 11 is the flow as it stands, at commit b064b91, and the whole sign-off
 command passed on it. Its slack figures are the sign-off command's, and
@@ -183,3 +193,9 @@ CI
 `ci_time.rst`_ records CI's run time on a clean clone.
 
 .. _ci_time.rst: ci_time.rst
+
+Run 15 is the flow as it stands. It meets clk_core insertion (3.458 and
+3.437 ns, skew 0.532 ns) and fails the sign-off command's clock-pin slew at tt
+and three electrical slews, which stand in signoff/pending.
+
+.. _clock_gates_split.rst: clock_gates_split.rst
