@@ -84,6 +84,10 @@ set clock_max_slew 0.6
 set clock_cluster_size 40
 set clock_cluster_diameter 120
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+# A gate's edge at its registers, at ss on the placed wires, above which the
+# gate gets a leaf buffer: 0.26 ns routed at ss was 0.16 ns at tt, over the
+# 0.15 ns that the registers' clock pins allow there.
+set clock_gate_slew 0.2
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_clock_lead 0.0
@@ -96,6 +100,7 @@ set switch_gates {u_join u_fast_gate u_slow_gate u_test_gate}
 set setup_margin 0.05
 set hold_margin 0.1
 set eco_hold_margin 0.05
+set eco_slew_margin 20
 
 # Global route
 # These adjustments belong to the global-route stage alone. The placer reads

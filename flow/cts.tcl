@@ -26,9 +26,50 @@ if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
 }
 puts "cts: trees built in [expr {[clock seconds] - $start}] s"
 
+# Buffer each clock gate that drives its registers over a slow edge
+# The tree builder aims at its slew limit below a gate too, and a gate that
+# drives 9 to 32 registers then gives them edges up to 0.34 ns at tt, where the
+# registers' clock pins allow 0.15 ns. Such a gate gets a strong clock buffer at
+# its registers' centre, so that the gate drives only the buffer's input.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_pins [get_full_name $pin] 1
+}
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach cell [get_cells -hierarchical *] {
+  if {![string match *dlclkp* [get_property $cell ref_name]]} {
+    continue
+  }
+  set output [get_pins [get_full_name $cell]/GCLK]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+  set registers 0
+  set slew 0.0
+  set x 0.0
+  set y 0.0
+  foreach pin $loads {
+    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {[dict exists $register_pins [get_full_name $pin]]} {
+      incr registers
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  if {$registers > 0 && $slew > $clock_gate_slew} {
+    set count [llength $loads]
+    insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $loads -buffer_name clock_gate_leaf \
+      -net_name clock_gate_leaf -location [list [expr {$x / double($count * $dbu)}] [expr {$y / double($count * $dbu)}]]
+    puts [format "cts: %s drives %d registers at %.3f ns and gets a leaf buffer" [get_full_name $cell] $registers $slew]
+    incr buffered
+  }
+}
+puts "cts: $buffered clock gates buffered"
+
 # Give each k-clock one buffer ahead of the switch's own flops
 # The switch gates take the port net as it is, so clk_core gains no delay.
-set dbu [$block getDbUnitsPerMicron]
 foreach port {clk_kfast clk_kslow} {
   set sinks {}
   set x 0.0

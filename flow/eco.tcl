@@ -24,11 +24,13 @@ foreach inst [$block getInsts] {
 
 # Repair slew, then pad the hold paths, with setup held in all modes by the slack left
 # The test ports are freed while slew is repaired, because repair passes over
-# the nets that they hold constant, and sign-off does not.
+# the nets that they hold constant, and sign-off does not. Repair aims 20% under
+# the slew limit: on run 15 it judged its new nets on the incremental global
+# route, and three of their pins came out at 0.83 ns against 0.75 ns once routed.
 set start [clock seconds]
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design
+repair_design -slew_margin $eco_slew_margin
 set_case_analysis 1 [get_ports {scan_mode scan_en}]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
