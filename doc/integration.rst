@@ -5,60 +5,57 @@ Abha-SDM is delivered to the chip as one hardened sky130hd block, ``abha_sdm``,
 of 2,040 x 3,270 um. It contains ten SRAM macros and runs on five clocks. This
 page tells you what the hand-off views are and what the top must provide.
 
-Views
------
+What the top receives
+---------------------
 
-``make handoff`` writes the views into ``build/handoff/`` from the final routed
-database, then reads the abstract and every timing model back and times them.
+``make handoff`` builds the views from the final routed database after the
+whole sign-off run on it (section Hand-off views): the merged GDS, an abstract
+LEF, the powered netlist, SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+one SDC for each of the fast, slow and shift modes that reads on its own, a
+Liberty model for each functional mode at each corner, and the pin order. The
+figures on this page come from run 16 (the layout whose DEF has the SHA-256
+that starts c9507d37a9a7), unless a figure names another run.
 
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Contents
-   * - abha_sdm.gds
-     - Final layout, with the cell and SRAM layouts merged and the pin shapes on the drawing layers as well as the pin layers
-   * - abha_sdm.lef
-     - Abstract. Signal pins are on met3 (east edge) and met2 (south edge), VDD and VSS on met5, and obstructions cover met1 to met4 over the whole die.
-   * - abha_sdm.v
-     - Routed netlist with the VDD and VSS connections of every cell and SRAM. Fill cells are left out because they contain no devices.
-   * - abha_sdm_ss_100C_1v60.lib, abha_sdm_tt_025C_1v80.lib, abha_sdm_ff_n40C_1v95.lib
-     - Timing model of the block in fast mode at each corner
-   * - abha_sdm_ss_100C_1v60.spef, abha_sdm_tt_025C_1v80.spef, abha_sdm_ff_n40C_1v95.spef
-     - Parasitics of the routed block, extracted with the PDK's max, nominal and min rules
-   * - abha_sdm_fast.sdc, abha_sdm_slow.sdc, abha_sdm_shift.sdc
-     - Constraints of each mode, with abha_sdm_functional.tcl and abha_sdm_common.tcl, which they source
-
-Each timing model was written in a session with its own corner alone, from the
-fast-mode constraints without the input driving cell, so that no arc carries
-the block's own assumption about what drives it. The arcs include the block's
-clock trees. They do not include the 5% on-chip variation derate that the
-block's constraints apply (at ss the model gives 3.385 ns from clk_host to
-m_axis_tvalid, and the flat netlist 3.553 ns), so apply your own derate to the
-block's cell.
-
-The models cover fast mode only. To time slow or shift mode at the top, read
-``abha_sdm.v`` with the corner's SPEF and the mode's SDC instead.
-
-Pins and supplies
------------------
+Pins, supplies and keep-outs
+----------------------------
 
 The ports and their order along the east and south edges are given in Abha-SDM
-interface, sections Ports and Pin order. Every output is driven from a
-register.
+interface, sections Ports and Pin order. The east pins are on met3 and the
+south pins on met2. Every output is driven from a register, and every input
+goes to registers of one clock domain, apart from the resets and the test
+ports listed below.
 
 VDD and VSS are the met5 straps, 1.6 um wide at a pitch of 27.2 um, running
 east to west across the die. Each strap is pin along its whole length, and
-there are no supply pins on lower layers. Connect your grid to every strap.
-The block's own static IR drop, measured with the grid fed at all of its met5
-pins, is 0.065% (1.2 mV) per rail, against the block's limit of 3%. The drops
-of the two levels add, so count the block's share into the chip's budget.
+there are no supply pins on lower layers. Connect your grid to every strap,
+on met5 only.
 
-Clocks and resets
------------------
+The block's static IR drop, computed by the sign-off run with the grid fed at
+its met5 pins and every SRAM at 8 mW, is 0.065% of the supply (1.16 mV, on
+VSS; 0.061% on VDD) on run 16, against the block's limit of 3%. That is the
+block's share alone: the drop of the chip's grid down to the straps adds to
+it, so hold the chip's share at the straps to the chip budget less 0.065%. The
+block's power on the sign-off workload is 174.2 mW in fast mode at
+tt_025C_1v80 on run 16, of which 128.5 mW are the SRAMs' typical-only
+estimate.
 
-The top must provide these clocks. The k-clocks are asynchronous to each other
-and to clk_host and clk_ring, and both must run in both functional modes.
+Keep-outs, as the abstract gives them:
+
+- met1 to met4 are obstructed over the whole die, so the top routes nothing
+  across the block below met5.
+- met5 holds the supply straps, 1.6 um wide with 25.6 um between them. The
+  top may cross the block on met5 only between the straps and with met5's
+  spacing to them, and nothing of the block's timing allows for such wires.
+- The pins sit on the east and south edges. Leave room outside those edges for
+  the top's wires to reach every pin on its own layer. The west and north
+  edges have no pins.
+
+Clocks
+------
+
+The top must provide these clocks at the ports. The k-clocks are asynchronous
+to each other and to clk_host and clk_ring, and both must run in both
+functional modes, since the switch that makes clk_core from them runs on both.
 
 .. list-table::
    :header-rows: 1
@@ -82,26 +79,373 @@ and to clk_host and clk_ring, and both must run in both functional modes.
      - 40 ns (25 MHz)
      - Every register in scan shift, only while scan_mode is 1
 
-The three resets are active low and asynchronous, and each is synchronized
-inside the block. All three must be asserted together at power-up, and each
-must be held for at least its minimum length.
+Latencies that the top balances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample bus is captured on clk_core, which the switch makes from the active
+k-clock beside the east clock pins, so the sample bus's registers see that
+k-clock after clk_core's tree. The stream ports see clk_host after its tree,
+the ring ports clk_ring after its tree, and in shift mode every register sees
+clk_scan through the switch's test gate and clk_core's tree. The table gives
+the mean arrival of each clock at its registers, counted from the clock port,
+as the sign-off run of run 16 computed it with 5% derate. The rows for
+clk_kfast and clk_kslow are the switch's own flops; the k-clocks reach no
+other register. Balance the top's launch and capture clocks at each port
+against these figures.
+
+.. list-table:: Mean clock arrival at the registers, ns, layout c9507d37a9a7
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - From
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - fast
+     - clk_kfast
+     - clk_kfast port, the switch's own flops
+     - 0.434
+     - 0.243
+     - 0.164
+   * - fast
+     - clk_kslow
+     - clk_kslow port, the switch's own flops
+     - 0.386
+     - 0.216
+     - 0.145
+   * - fast
+     - clk_core
+     - clk_kfast port through the switch
+     - 3.090
+     - 1.741
+     - 1.169
+   * - fast
+     - clk_host
+     - clk_host port
+     - 1.563
+     - 0.885
+     - 0.602
+   * - fast
+     - clk_ring
+     - clk_ring port
+     - 3.230
+     - 1.799
+     - 1.225
+   * - slow
+     - clk_kfast
+     - clk_kfast port, the switch's own flops
+     - 0.434
+     - 0.243
+     - 0.164
+   * - slow
+     - clk_kslow
+     - clk_kslow port, the switch's own flops
+     - 0.386
+     - 0.216
+     - 0.145
+   * - slow
+     - clk_core
+     - clk_kslow port through the switch
+     - 3.057
+     - 1.726
+     - 1.162
+   * - slow
+     - clk_host
+     - clk_host port
+     - 1.563
+     - 0.885
+     - 0.602
+   * - slow
+     - clk_ring
+     - clk_ring port
+     - 3.230
+     - 1.799
+     - 1.225
+   * - shift
+     - clk_kfast
+     - clk_kfast port, the switch's own flops
+     - 0.434
+     - 0.243
+     - 0.164
+   * - shift
+     - clk_kslow
+     - clk_kslow port, the switch's own flops
+     - 0.386
+     - 0.216
+     - 0.145
+   * - shift
+     - clk_core
+     - clk_scan port through the switch's test gate
+     - 5.521
+     - 3.086
+     - 2.038
+   * - shift
+     - clk_scan
+     - clk_scan port, the registers behind the scan ports
+     - 4.017
+     - 2.219
+     - 1.469
+
+The port budgets count from the mean arrival of the port's clock at the
+registers behind that port (section Port budgets). The table below gives that
+mean for each clock's port registers, the latest of them and the spread, as
+the sign-off run's port_skew item computed them on run 16. Use the spread as
+the part of the block's clock that a top balanced to the mean does not see.
+
+.. list-table:: Arrival at the port registers about their mean, ns, layout c9507d37a9a7
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Corner
+     - Registers
+     - Mean
+     - Farthest
+     - Spread
+     - Limit
+   * - fast
+     - clk_core
+     - ss_100C_1v60
+     - 65
+     - 3.090
+     - 2.901
+     - 0.188
+     - 0.50
+   * - fast
+     - clk_host
+     - ss_100C_1v60
+     - 78
+     - 1.563
+     - 1.572
+     - 0.009
+     - 0.50
+   * - fast
+     - clk_ring
+     - ss_100C_1v60
+     - 18
+     - 3.230
+     - 3.138
+     - 0.092
+     - 1.50
+   * - fast
+     - clk_core
+     - tt_025C_1v80
+     - 65
+     - 1.741
+     - 1.624
+     - 0.117
+     - 0.50
+   * - fast
+     - clk_host
+     - tt_025C_1v80
+     - 78
+     - 0.885
+     - 0.891
+     - 0.006
+     - 0.50
+   * - fast
+     - clk_ring
+     - tt_025C_1v80
+     - 18
+     - 1.799
+     - 1.758
+     - 0.041
+     - 1.50
+   * - fast
+     - clk_core
+     - ff_n40C_1v95
+     - 65
+     - 1.169
+     - 1.094
+     - 0.074
+     - 0.50
+   * - fast
+     - clk_host
+     - ff_n40C_1v95
+     - 78
+     - 0.602
+     - 0.597
+     - 0.005
+     - 0.50
+   * - fast
+     - clk_ring
+     - ff_n40C_1v95
+     - 18
+     - 1.225
+     - 1.199
+     - 0.026
+     - 1.50
+   * - slow
+     - clk_core
+     - ss_100C_1v60
+     - 65
+     - 3.057
+     - 2.869
+     - 0.188
+     - 0.50
+   * - slow
+     - clk_host
+     - ss_100C_1v60
+     - 78
+     - 1.563
+     - 1.572
+     - 0.009
+     - 0.50
+   * - slow
+     - clk_ring
+     - ss_100C_1v60
+     - 18
+     - 3.230
+     - 3.138
+     - 0.092
+     - 1.50
+   * - slow
+     - clk_core
+     - tt_025C_1v80
+     - 65
+     - 1.726
+     - 1.609
+     - 0.117
+     - 0.50
+   * - slow
+     - clk_host
+     - tt_025C_1v80
+     - 78
+     - 0.885
+     - 0.891
+     - 0.006
+     - 0.50
+   * - slow
+     - clk_ring
+     - tt_025C_1v80
+     - 18
+     - 1.799
+     - 1.758
+     - 0.041
+     - 1.50
+   * - slow
+     - clk_core
+     - ff_n40C_1v95
+     - 65
+     - 1.162
+     - 1.088
+     - 0.074
+     - 0.50
+   * - slow
+     - clk_host
+     - ff_n40C_1v95
+     - 78
+     - 0.602
+     - 0.597
+     - 0.005
+     - 0.50
+   * - slow
+     - clk_ring
+     - ff_n40C_1v95
+     - 18
+     - 1.225
+     - 1.199
+     - 0.026
+     - 1.50
+   * - shift
+     - clk_core
+     - ss_100C_1v60
+     - 72
+     - 5.521
+     - 5.333
+     - 0.188
+     - 1.20
+   * - shift
+     - clk_scan
+     - ss_100C_1v60
+     - 96
+     - 4.017
+     - 3.814
+     - 0.203
+     - 1.20
+   * - shift
+     - clk_core
+     - tt_025C_1v80
+     - 72
+     - 3.086
+     - 2.969
+     - 0.117
+     - 1.20
+   * - shift
+     - clk_scan
+     - tt_025C_1v80
+     - 96
+     - 2.219
+     - 2.120
+     - 0.100
+     - 1.20
+   * - shift
+     - clk_core
+     - ff_n40C_1v95
+     - 72
+     - 2.038
+     - 1.964
+     - 0.074
+     - 1.20
+   * - shift
+     - clk_scan
+     - ff_n40C_1v95
+     - 96
+     - 1.469
+     - 1.391
+     - 0.079
+     - 1.20
+
+clk_core's insertion from the k-clock port to the latest register or SRAM
+clock pin, the project's clock check on the router's extraction at
+ss_100C_1v60, is 3.412 ns in fast mode and 3.390 ns in slow mode on run 16,
+with 0.455 ns between the earliest and the latest sink (limits 3.5 and 0.6
+ns).
+
+Resets
+------
+
+The three resets are active low and asynchronous at the ports, and each is
+synchronized inside the block, so the top may assert them at any time and
+release them at any time once their minimum length has passed. All three must
+be asserted together at power-up. The constraints bound each reset port's
+path to every synchronizer by 11.111 ns with the clock latency left out, so
+drive each from a register or a reset controller of the top with a short
+path, and leave hold to the synchronizers.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Minimum length
+     - What it clears
    * - rst_core_n
      - 24 periods of clk_kslow (400 ns)
+     - The switch returns to fast. Every core register (CTRL, counters, MATRIX,
+       the sequence number) and every unit's state. The ring-to-core queues.
+       A ring request that meets it gets exactly one response (Abha-SDM
+       interface, section Core reset during a request).
    * - rst_host_n
      - 16 periods of clk_host (213 ns)
+     - The output buffer's pointers on both sides and the valid and last bits
+       of the AXI4-Stream output register. The stored words and m_axis_tdata
+       keep their values.
    * - rst_ring_n
      - 8 periods of clk_ring (400 ns)
+     - The ring node and the ring-to-core and core-to-ring queues.
 
-In the functional modes scan_mode and scan_en must be held at 0.
+The minimum length of rst_core_n covers its synchronization into the k-clocks,
+the switch's return to fast and the four-stage clk_core chain; the reset
+simulation of Abha-SDM netlist simulation checks the three minimum lengths on
+the routed netlist. In the functional modes scan_mode and scan_en must be held
+at 0. In shift mode scan_mode holds every register's reset inactive.
 
-Constraints by mode
--------------------
+Port budgets
+------------
+
+Each budget is the time outside the block, counted from the mean arrival of
+the port's clock at the registers behind the port.
 
 .. list-table::
    :header-rows: 1
@@ -109,30 +453,66 @@ Constraints by mode
    * - Mode
      - SDC
      - clk_core from
-     - Port budgets
+     - Sample bus (smp_*)
+     - Stream (m_axis_*)
+     - Ring (ring_*)
+     - Scan ports
    * - Fast
      - abha_sdm_fast.sdc
      - clk_kfast
-     - Sample bus 5.0 ns input delay, stream 6.0 ns, ring 20.0 ns
+     - 5.0 ns input delay
+     - 6.0 ns output delay, m_axis_tready 6.0 ns input delay
+     - 20.0 ns each way
+     - scan_in 2.0 ns on the clock of the register it meets
    * - Slow
      - abha_sdm_slow.sdc
      - clk_kslow
-     - Sample bus 6.7 ns input delay, stream 6.0 ns, ring 20.0 ns
+     - 6.7 ns input delay
+     - As in fast mode
+     - As in fast mode
+     - As in fast mode
    * - Shift
      - abha_sdm_shift.sdc
      - clk_scan
-     - Scan ports 10.0 ns, functional ports as in fast mode
+     - As in fast mode
+     - As in fast mode
+     - As in fast mode
+     - 10.0 ns on clk_scan
 
-The budgets count from the mean arrival of the port's clock at the registers
-behind the port. The SDCs compute that arrival with at_mean_arrival, a
-procedure of the sign-off tool that they source from its installed place, so
-your timing session needs that tool installed. Set ``::clock_tree_built`` to 1 before you read
-them on the routed netlist, or the budgets count from the ideal clock edge.
-Each exception in the SDCs carries its reason above it.
+Every minimum delay is 0.0 ns, so each input must hold to the edge of its clock
+at the registers. The hand-off SDCs carry these budgets as plain delays with
+``-reference_pin`` on a register that lies at the mean (section Using the
+constraints).
+
+Crossings at the boundary
+-------------------------
+
+Each data port belongs to one clock: the sample bus to the active k-clock
+through clk_core, the stream ports to clk_host and the ring ports to clk_ring.
+In shift mode scan_in and scan_out belong to clk_scan; in the functional modes
+each scan_in is timed against the clock of the register that it meets. The
+top times each port against its own clock and needs no synchronizer for the
+block's data. The crossings between the domains are inside the block, with
+Gray-coded pointers and two-flop synchronizers (Abha-SDM specification,
+Clock-domain crossings). At the boundary:
+
+- rst_core_n, rst_host_n and rst_ring_n are asynchronous and synchronized
+  inside the block, as above.
+- scan_mode and scan_en are static in the functional modes (held at 0) and
+  are set by case analysis in each mode's SDC, not timed as data between
+  domains.
+- The clock select is a register bit (CTRL.clk_sel), written over the ring;
+  the top switches no clock of the block.
+
+Estimates
+---------
 
 The SRAM macros have a typical timing view only. The ss and ff views that the
-models and the SPEF-based timing use are copies of it, derated by 10% in the
-SDCs, so every path into or out of an SRAM is an estimate at those corners.
+layout, the models and the SPEF-based timing use are copies of it, derated by
+10% in the SDCs, so every path into or out of an SRAM, and the SRAMs' share of
+the power, is an estimate at every corner. The SRAM clock pins are sinks of
+clk_core's tree, so the latencies above include them with the same caveat.
+The static IR drop assumes 8 mW in each SRAM.
 
 Hand-off views
 --------------
