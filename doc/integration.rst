@@ -680,6 +680,13 @@ column when you time against a model.
      - 9 ps
      - Model above flat
      - None
+   * - Fast and slow
+     - ss_100C_1v60
+     - m_axis_*
+     - Clock to output, early
+     - 7 ps
+     - Model above flat
+     - 7 ps to the hold requirement at the receiving register
 
 Flat timing takes clk_core's late latency for a hold check and its early
 latency for a setup check. The switch gates that join the k-clocks pass the
@@ -700,8 +707,11 @@ model than flat. The ring_out_* tables hold clock transitions of 0, 0.63 and
 0.75 ns only, and between those points the model lies above the router's own
 timing (7.9 ps for ring_out_data[3] at a 0.21 ns clock edge and 10 fF, against
 2.1 ps at the table's first point). The slower clock edge at the model's pin
-adds to this. The model errs on the safe side for setup at the top, and its
-early arcs, which hold depends on, are within 5 ps.
+adds to this. The model errs on the safe side for setup at the top. Its early
+arcs, which hold depends on, are within 5 ps apart from m_axis_* at
+ss_100C_1v60, where the slower clock edge at the model's pin makes the early
+clock to output 5.1 ps later than flat timing on run 16: add the margin of the
+table there.
 
 Comparison tables
 ~~~~~~~~~~~~~~~~~
