@@ -234,6 +234,73 @@ that unequal rise and fall delays narrow is not seen here. Each run times one
 switch in each direction at the phase relation that its seed gives, so the
 figures are samples, not a bound over all phases.
 
+On the final layout
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs the switch simulation on the netlist written from the
+final routed database, as the hand-off's switch simulation. On its own, after
+``make eco``::
+
+   make SIM_DB=build/flow/7_eco.odb switch-sim
+
+On run 16 (the clean ``make signoff`` from a fresh clone at commit d7fb74f,
+seed 1) it passed with these figures:
+
+.. list-table:: Switch simulation on the routed netlist of run 16
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Limit
+   * - Switch to slow, clk_kslow periods
+     - 3.96
+     - 8
+   * - Switch to fast, clk_kslow periods
+     - 3.92
+     - 8
+   * - Shortest clk_core high and low phase from clk_kfast
+     - 5.556 ns
+     - 5.0 ns
+   * - Shortest clk_core high and low phase from clk_kslow
+     - 8.334 ns
+     - 5.0 ns
+   * - Longest clk_core low phase, during a switch
+     - 39.227 ns
+     -
+   * - clk_core pulses measured
+     - 84,988 (67,613 from clk_kfast, 17,375 from clk_kslow)
+     -
+   * - Output words compared with the model
+     - 96 of 96 equal
+     - all
+   * - SWEEPS_DONE, SWEEPS_DROPPED, SWEEPS_ABORTED, HOST_DROPPED
+     - 6, 0, 0, 0
+     - 6, 0, 0, 0
+
+An excerpt of its trace, from the switch to slow to the switch back to fast
+(build/sim/switch-sim.log)::
+
+   switch-sim: offering sweep 1 on clk_kfast at 308.0 us
+   switch-sim: switching to slow at 313.7 us
+   switch-sim: switch to slow: clk_sel at 315484.281 ns, enable at 315542.954 ns, first new pulse at 315550.288 ns, 3.96 clk_kslow cycles
+   switch-sim: STATUS 00000002 after 1 reads
+   switch-sim: sweep 0 delivered at 321.6 us
+   switch-sim: offering sweep 2 on clk_kslow at 451.4 us
+   switch-sim: sweep 1 delivered at 536.6 us
+   switch-sim: offering sweep 3 on clk_kslow at 594.8 us
+   switch-sim: switching to fast at 603.3 us
+   switch-sim: switch to fast: clk_sel at 605107.784 ns, enable at 605168.565 ns, first new pulse at 605173.121 ns, 3.92 clk_kslow cycles
+   switch-sim: STATUS 00000000 after 1 reads
+   ...
+   switch-sim: 96 words matched the model
+   switch-sim: from clk_kfast: 67613 clk_core pulses, shortest high 5.556 ns, shortest low 5.556 ns
+   switch-sim: from clk_kslow: 17375 clk_core pulses, shortest high 8.334 ns, shortest low 8.334 ns
+   switch-sim: longest clk_core low phase 39.227 ns
+   switch-sim: PASS
+
+The figures equal run 15's. The cells have no delay in this simulation, so the
+leaf buffers that run 16 added to the clock trees do not move them.
+
 Spoiled inputs
 --------------
 

@@ -3,15 +3,17 @@ Layout runs
 
 Each row is one run of the layout flow on the full netlist, with 8 threads.
 Runs 1 to 14 are on the frozen RTL (29,429 cells by the synthesis log's count,
-7,436 registers), run 15 on the RTL with the clock gates split (29,598 cells,
-7,436 registers; routed, 42,032 standard cells without taps and fill, of which
-3,643 are clock buffers and inverters and 120 antenna diodes). Setup and hold are the worst slacks in
+7,436 registers), runs 15 and 16 on the RTL with the clock gates split (29,598
+cells by the synthesis log's count and 29,588 by the sign-off command's,
+7,436 registers). Routed, run 15 has 42,032 standard cells without taps and
+fill, of which 3,643 are clock buffers and inverters and 120 antenna diodes,
+and run 16 has 41,288 by the sign-off command's count. Setup and hold are the worst slacks in
 nanoseconds. Rows from placement and the tree stage are the flow's own
 estimates with the flow constraints (fast mode, scan enable free). Rows of
 routed layouts give each sign-off mode on wires extracted with the kit's
 rules (max at ss, min at ff) by ``make timing``. Overflow is what global
 routing left above the capacity that its layer adjustments allow, in tracks,
-and DRC is the router's count. Runs 11 and 15 went through the whole
+and DRC is the router's count. Runs 11, 15 and 16 went through the whole
 sign-off command; the slack of runs 8 and 10 through its timing checks alone.
 
 .. list-table::
@@ -145,11 +147,19 @@ sign-off command; the slack of runs 8 and 10 through its timing checks alone.
      - not recorded
      - 0
      - 3,284,919 um2 (50%)
+   * - 16, a leaf buffer behind every clock gate that drives registers over a slow edge, ECO slew repair with margin (`clock_gate_leaves.rst`_)
+     - eco, GDS, whole sign-off PASS
+     - +0.656 fast ss
+     - 0
+     - +0.085 shift ff
+     - not recorded
+     - 0
+     - 3,271,847 um2 (49%)
 
-Run 11 is the flow as it stands, at commit b064b91, and the whole sign-off
-command passed on it. Its slack figures are the sign-off command's, and
+Run 11, at commit b064b91, was the first layout on which the whole sign-off
+command passed. Its slack figures are the sign-off command's, and
 ``make check-clock`` on it gave clk_core insertion of 4.18 ns against 3.5 ns,
-which stays open. Run 12 was a trial of tree settings that
+which runs 15 and 16 brought within the limit. Run 12 was a trial of tree settings that
 still missed the insertion limit, and the flow does not carry them. Run 13 was a trunk built by script along the
 middle band with trees below its taps, and it was judged at placement (4.58 ns
 and 1.84 ns of skew at best, against 3.90 ns for the tree builder alone in the
@@ -194,8 +204,10 @@ CI
 
 .. _ci_time.rst: ci_time.rst
 
-Run 15 is the flow as it stands. It meets clk_core insertion (3.458 and
-3.437 ns, skew 0.532 ns) and fails the sign-off command's clock-pin slew at tt
-and three electrical slews, which stand in signoff/pending.
+Run 16 is the flow as it stands, and the release layout. It meets clk_core
+insertion (3.412 and 3.390 ns, skew 0.455 ns), and the whole sign-off command
+passed on it from a fresh clone (`clock_gate_leaves.rst`_). Run 15, which it
+replaces, failed clock-pin slew at tt and three electrical slews.
 
 .. _clock_gates_split.rst: clock_gates_split.rst
+.. _clock_gate_leaves.rst: clock_gate_leaves.rst
