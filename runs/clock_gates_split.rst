@@ -321,3 +321,7 @@ insertion: run 11's tree with a slew aim of 0.4 ns gave 88 ps there and
 4.18 ns of insertion. A tree that meets both, and the three repair nets over
 the electrical slew limit, are the next work. The run 11 layout, which passed
 the whole sign-off, is no longer what the flow builds.
+
+Run 16 (runs/clock_gate_leaves.rst) removed both causes: a leaf buffer behind
+every clock gate that drove its registers over a slow edge, and a slew margin
+in the ECO's repair. Its clean sign-off passed.
