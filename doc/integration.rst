@@ -728,6 +728,194 @@ sign-off report's. The model tables give, for each port group and corner, the
 worst figure of the model and of flat timing in ns, and the largest difference
 of any single port in the group, model less flat.
 
+The tables below are those of the release layout, run 16 (layout
+c9507d37a9a7), as ``make handoff`` printed them in a fresh clone at commit
+520a673 after its clean ``make signoff``. Every SDC gives the sign-off slack
+within 2.6 ps (slow-mode setup at ss_100C_1v60), and the rest within 0.05 ps
+apart from shift-mode hold at tt_025C_1v80 (1.9 ps).
+
+.. list-table:: Worst slack in ns from the hand-off SDCs against the sign-off run, layout c9507d37a9a7
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Setup at sign-off
+     - Hold
+     - Hold at sign-off
+   * - Fast
+     - ss_100C_1v60
+     - +1.0007
+     - +1.0007
+     - +0.3115
+     - +0.3115
+   * - Fast
+     - tt_025C_1v80
+     - +3.6164
+     - +3.6164
+     - +0.1520
+     - +0.1520
+   * - Fast
+     - ff_n40C_1v95
+     - +4.0569
+     - +4.0569
+     - +0.0907
+     - +0.0907
+   * - Slow
+     - ss_100C_1v60
+     - +2.5802
+     - +2.5777
+     - +0.3115
+     - +0.3115
+   * - Slow
+     - tt_025C_1v80
+     - +4.5005
+     - +4.5005
+     - +0.1520
+     - +0.1520
+   * - Slow
+     - ff_n40C_1v95
+     - +4.7641
+     - +4.7641
+     - +0.0907
+     - +0.0907
+   * - Shift
+     - ss_100C_1v60
+     - +3.7653
+     - +3.7653
+     - +0.4775
+     - +0.4775
+   * - Shift
+     - tt_025C_1v80
+     - +4.5005
+     - +4.5005
+     - +0.2039
+     - +0.2058
+   * - Shift
+     - ff_n40C_1v95
+     - +4.7641
+     - +4.7641
+     - +0.1002
+     - +0.1002
+
+.. list-table:: Fast mode, model / flat timing in ns with the largest difference of one port, layout c9507d37a9a7
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - smp_*
+     - Setup requirement
+     - -0.963 / -0.961, -3.0 ps
+     - -0.718 / -0.717, -0.9 ps
+     - -0.509 / -0.510, +0.9 ps
+   * - smp_*
+     - Hold requirement
+     - 1.725 / 1.739, -14.7 ps
+     - 1.051 / 1.060, -8.9 ps
+     - 0.748 / 0.754, -5.3 ps
+   * - m_axis_tready
+     - Setup requirement
+     - 2.462 / 2.468, -6.0 ps
+     - 1.126 / 1.128, -1.9 ps
+     - 0.622 / 0.623, -1.1 ps
+   * - m_axis_tready
+     - Hold requirement
+     - 0.276 / 0.273, +3.6 ps
+     - 0.277 / 0.276, +1.4 ps
+     - 0.223 / 0.222, +0.8 ps
+   * - ring_in_*
+     - Setup requirement
+     - -1.181 / -1.178, -3.1 ps
+     - -0.840 / -0.837, -3.2 ps
+     - -0.616 / -0.614, -2.0 ps
+   * - ring_in_*
+     - Hold requirement
+     - 2.096 / 2.094, +2.6 ps
+     - 1.244 / 1.242, +2.7 ps
+     - 0.884 / 0.882, +1.9 ps
+   * - m_axis_*
+     - Clock to output, late
+     - 3.543 / 3.538, +7.1 ps
+     - 1.904 / 1.902, +3.1 ps
+     - 1.227 / 1.225, +1.8 ps
+   * - m_axis_*
+     - Clock to output, early
+     - 2.529 / 2.524, +5.1 ps
+     - 1.377 / 1.376, +1.6 ps
+     - 0.920 / 0.918, +1.4 ps
+   * - ring_out_*
+     - Clock to output, late
+     - 6.655 / 6.645, +10.2 ps
+     - 3.599 / 3.594, +5.0 ps
+     - 2.366 / 2.363, +3.6 ps
+   * - ring_out_*
+     - Clock to output, early
+     - 4.936 / 4.934, +3.1 ps
+     - 2.694 / 2.692, +2.1 ps
+     - 1.806 / 1.805, +1.3 ps
+
+.. list-table:: Slow mode, model / flat timing in ns with the largest difference of one port, layout c9507d37a9a7
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - smp_*
+     - Setup requirement
+     - -0.942 / -0.928, -14.0 ps
+     - -0.709 / -0.702, -7.3 ps
+     - -0.507 / -0.503, -4.1 ps
+   * - smp_*
+     - Hold requirement
+     - 1.707 / 1.706, +1.3 ps
+     - 1.044 / 1.045, -0.9 ps
+     - 0.746 / 0.748, -1.1 ps
+   * - m_axis_tready
+     - Setup requirement
+     - 2.462 / 2.468, -6.0 ps
+     - 1.126 / 1.128, -1.9 ps
+     - 0.622 / 0.623, -1.1 ps
+   * - m_axis_tready
+     - Hold requirement
+     - 0.276 / 0.273, +3.6 ps
+     - 0.277 / 0.276, +1.4 ps
+     - 0.223 / 0.222, +0.8 ps
+   * - ring_in_*
+     - Setup requirement
+     - -1.181 / -1.178, -3.1 ps
+     - -0.840 / -0.837, -3.2 ps
+     - -0.616 / -0.614, -2.0 ps
+   * - ring_in_*
+     - Hold requirement
+     - 2.096 / 2.094, +2.6 ps
+     - 1.244 / 1.242, +2.7 ps
+     - 0.884 / 0.882, +1.9 ps
+   * - m_axis_*
+     - Clock to output, late
+     - 3.543 / 3.538, +7.1 ps
+     - 1.904 / 1.902, +3.1 ps
+     - 1.227 / 1.225, +1.8 ps
+   * - m_axis_*
+     - Clock to output, early
+     - 2.529 / 2.524, +5.1 ps
+     - 1.377 / 1.376, +1.6 ps
+     - 0.920 / 0.918, +1.4 ps
+   * - ring_out_*
+     - Clock to output, late
+     - 6.655 / 6.645, +10.2 ps
+     - 3.599 / 3.594, +5.0 ps
+     - 2.366 / 2.363, +3.6 ps
+   * - ring_out_*
+     - Clock to output, early
+     - 4.936 / 4.934, +3.1 ps
+     - 2.694 / 2.692, +2.1 ps
+     - 1.806 / 1.805, +1.3 ps
+
 Checking the pin order
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -188,6 +188,27 @@ global-route logs were not kept.
 .. _clock_floorplan_trunk.rst: clock_floorplan_trunk.rst
 .. _signoff_run11.rst: signoff_run11.rst
 
+Release 1.0
+-----------
+
+Release 1.0 is the commit tagged ``v1.0``, on the layout of run 16
+(`clock_gate_leaves.rst`_). In a fresh clone at commit d7fb74f, after its clean
+``make signoff`` (SIGNOFF PASS), the sign-off command with ``--release`` gave:
+
+::
+
+   PASS  slack        78 of 78 items passed, 299 s
+   PASS  clocks       30 of 30 items passed, 554 s
+   PASS  lvs          11 of 11 items passed, 843 s
+   PASS  drc          3 of 3 items passed, 1521 s
+   PASS  gatesim      24 of 24 items passed, 2204 s
+   PASS  mutants      2 of 2 items passed, 2278 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS abha_sdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make handoff`` in the same clone, updated to commit 520a673, built and
+checked every hand-off view in 2 min 25 s.
+
 RTL freeze
 ----------
 
