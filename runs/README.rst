@@ -191,7 +191,7 @@ global-route logs were not kept.
 Release 1.0
 -----------
 
-Release 1.0 is the commit tagged ``v1.0``, on the layout of run 16
+Release 1.0 is commit 8502834, on the layout of run 16
 (`clock_gate_leaves.rst`_). In a fresh clone at commit d7fb74f, after its clean
 ``make signoff`` (SIGNOFF PASS), the sign-off command with ``--release`` gave:
 
