@@ -65,7 +65,7 @@ the pin counts and the scan chain lengths were checked and found sound.
      - With the clock pins mid-way along the east edge, a bank in the south-west corner is 3.3 to 3.7 mm away, and a clkbuf_16 tree reaches 3.8 to 4.3 ns, over the 3.5 ns insertion limit.
      - serious
      - Sinks stay within about 3.0 mm of the clock pins. The bank groups hug a 600 um middle band, SRAMs have their clock pins at the nearer corners, the west corners hold no sink, and a stage budget of 3.1 ns is set.
-     - The insertion and skew script on the routed layout in both functional modes, counted to every flop and SRAM clock pin. On run 11 the skew is 0.453 ns and the insertion 4.18 ns, which is still open.
+     - The insertion and skew script on the routed layout in both functional modes, counted to every flop and SRAM clock pin. On run 11 the skew was 0.453 ns and the insertion 4.18 ns. Run 15 first met the limit (3.458 and 3.437 ns, skew 0.532 ns) but failed the whole sign-off (clock-pin slew at tt, three slews at ss and the recorded power), and run 16 closed it with the whole sign-off passing (flow commit 51c74f5; runs/clock_gates_split.rst and runs/clock_gate_leaves.rst): 3.412 ns fast and 3.390 ns slow against 3.5 ns, skew 0.455 ns. What closed it: the clk_core clock gates split so that each drives one register group (commit df01b88), the correlator's array gate of 1,055 registers among them; run 14's tree settings carried into the flow (slew aim 0.6 ns, leaf clusters of 40 within 120 um, switch gates held, early SRAM clock pins held back; commit 94cf943); a tree of clkbuf_16 and clkinv_16 only with an inverter at the root, with every leaf that the tree reaches more than 0.4 ns before the latest sink held back (commit 7a3aa97); and a clkbuf_16 leaf buffer behind each clock gate that drove its registers over a slow edge, 26 gates (commit 51c74f5).
    * - DR-10
      - A bank group drawn 1,450 x 920 um left 24 to 27 um beside two macros and a channel, while the corner bank had pins facing the die edge on two sides.
      - moderate
