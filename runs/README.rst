@@ -230,5 +230,13 @@ insertion (3.412 and 3.390 ns, skew 0.455 ns), and the whole sign-off command
 passed on it from a fresh clone (`clock_gate_leaves.rst`_). Run 15, which it
 replaces, failed clock-pin slew at tt and three electrical slews.
 
+The slow mode's worst setup at ss, +2.578 ns on run 16, is the path from
+m_axis_tready to u_host.read_pointer[3]. `host_input_path.rst`_ reads it on
+run 11 (+3.811 ns) and run 16 and names what grew: the data path by 0.95 ns
+(the port buffer, a delay cell since run 16's ECO, and the gates that
+synthesis of the split clock gate RTL gives) and the setup time by 0.35 ns,
+while clk_host's earlier tree moved the budget and the capture edge together.
+
 .. _clock_gates_split.rst: clock_gates_split.rst
 .. _clock_gate_leaves.rst: clock_gate_leaves.rst
+.. _host_input_path.rst: host_input_path.rst

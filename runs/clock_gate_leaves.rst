@@ -192,8 +192,11 @@ equal to the model). ``make timing`` on the router's extraction:
 
 ``make timing`` reads setup at ss 0.35 ns under the sign-off command on the
 router's own extraction, as on run 15 (0.814 against 1.021 ns). Slow-mode
-setup at ss fell from +3.188 ns on run 15 to +2.578 ns; it was not traced,
-since it is far from its limit.
+setup at ss fell from +3.188 ns on run 15 to +2.578 ns, on the same path from
+m_axis_tready to u_host.read_pointer[3]: its data path grew 0.61 ns, 0.22 ns
+in the port buffer, which the ECO's hold repair made a delay cell, and
+0.39 ns in the gates behind it, whose fan-out the tree stage's repair
+buffered again (runs/host_input_path.rst).
 
 .. image:: run16_routed.png
    :width: 240
