@@ -171,7 +171,9 @@ the SRAMs' estimate), static IR drop 0.061% on VDD and 0.065% on VSS, 0 DRC
 violations, 0 router violations, clock-pin slew at tt 136 ps. Cells: 29,588
 after synthesis by the sign-off command's count, 41,288 routed without taps,
 fill and decap, of which 2,916 are clkbuf and clkinv cells and 105 antenna
-diodes (counted from the routed DEF). Utilization 49.5%.
+diodes (counted from the routed DEF). Utilization 48.5% of the core by
+``make check-layout``, the project's measure; 49.5% is the sign-off
+command's own figure.
 
 The project's own checks in the same run passed: the layout check (8 chains
 of 927 to 928 flops, 7,422 in all, two lockup latches), the clock check (the
