@@ -4,11 +4,11 @@ Layout runs
 Each row is one run of the layout flow on the full netlist, with 8 threads.
 Runs 1 to 14 are on the frozen RTL (29,429 cells by the synthesis log's count,
 7,436 registers), runs 15 and 16 on the RTL with the clock gates split (29,598
-cells by the synthesis log's count and 29,588 by the sign-off command's,
-7,436 registers). Routed, run 15 has 42,032 standard cells without taps and
-fill, of which 3,643 are clock buffers and inverters and 120 antenna diodes,
-and run 16 has 41,288 by the sign-off command's count. Setup and hold are the worst slacks in
-nanoseconds. Rows from placement and the tree stage are the flow's own
+cells by the synthesis log's count and 29,588 by the sign-off command's
+synth_cells, 7,436 registers). Routed, run 15 has 42,032 standard cells
+without taps and fill, of which 3,643 are clock buffers and inverters and 120
+antenna diodes, and run 16 has 41,288 by the sign-off command's count. Setup
+and hold are the worst slacks in nanoseconds. Rows from placement and the tree stage are the flow's own
 estimates with the flow constraints (fast mode, scan enable free). Rows of
 routed layouts give each sign-off mode on wires extracted with the kit's
 rules (max at ss, min at ff) by ``make timing``. Overflow is what global

@@ -169,9 +169,9 @@ Its figures, by mode, at the worst corner:
 Power 174.2 mW on the workload in fast mode at tt_025C_1v80 (128.5 mW of it
 the SRAMs' estimate), static IR drop 0.061% on VDD and 0.065% on VSS, 0 DRC
 violations, 0 router violations, clock-pin slew at tt 136 ps. Cells: 29,588
-after synthesis by the sign-off command's count, 41,288 routed without taps,
-fill and decap, of which 2,916 are clkbuf and clkinv cells and 105 antenna
-diodes (counted from the routed DEF). Utilization 48.5% of the core by
+after synthesis by the sign-off command's synth_cells, 41,288 routed without
+taps, fill and decap, of which 2,916 are clkbuf and clkinv cells and 105
+antenna diodes (counted from the routed DEF). Utilization 48.5% of the core by
 ``make check-layout``, the project's measure; 49.5% is the sign-off
 command's own figure.
 
