@@ -39,7 +39,7 @@ export PNR_DIR = $(FLOW_DIR)
 export VIEWS_DIR = $(KIT_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route final gds eco handoff picture check-floorplan check-floorplan-bad check-layout check-clock check-clock-bad timing clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route final gds eco handoff picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad timing clean-flow FORCE
 
 all: place
 
@@ -84,7 +84,7 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 
 # Global placement, scan stitching and legalization
 $(FLOW_DIR)/2_place.sha: FORCE $(FLOW_DIR)/1_floorplan.odb
-	$(call stamp,$@,$(FLOW_DIR)/1_floorplan.sha $(SDC_SOURCES) $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl,$(PLACE_TIMING) $(PLACE_REPAIR))
+	$(call stamp,$@,$(FLOW_DIR)/1_floorplan.sha $(SDC_SOURCES) $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl flow/spares.tcl,$(PLACE_TIMING) $(PLACE_REPAIR))
 
 $(FLOW_DIR)/2_place.odb: $(FLOW_DIR)/2_place.sha
 	$(PNR) -log $(FLOW_DIR)/2_place.log flow/place.tcl > /dev/null || { tail -20 $(FLOW_DIR)/2_place.log; exit 1; }
@@ -192,6 +192,24 @@ timing: $(FLOW_DIR)/7_eco.odb
 	    || { tail -5 $(FLOW_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
 	  grep -E '^timing:.*wns' $(FLOW_DIR)/timing_$${mode}_$$corner.log; done; done
 
+# Spare groups on the placed and on the final layout
+check-spares: $(FLOW_DIR)/2_place.odb
+	CHECK_DB=$(FLOW_DIR)/2_place.odb $(PNR) -log $(FLOW_DIR)/check_spares.log scripts/check_spares.tcl > /dev/null; \
+	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_spares.log; exit $$status
+
+check-spares-layout: $(FLOW_DIR)/7_eco.odb
+	CHECK_DB=$(FLOW_DIR)/7_eco.odb $(PNR) -log $(FLOW_DIR)/check_spares_layout.log scripts/check_spares.tcl > /dev/null; \
+	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_spares_layout.log; exit $$status
+
+# Remove one spare group in a copy of the placed design and see the check fail on it
+check-spares-bad: $(FLOW_DIR)/2_place.odb
+	BAD_DB=$(FLOW_DIR)/spares_bad.odb $(PNR) -log $(FLOW_DIR)/spares_bad.log tests/cases/spares_bad.tcl > /dev/null || { tail -20 $(FLOW_DIR)/spares_bad.log; exit 1; }
+	@grep -E '^bad:' $(FLOW_DIR)/spares_bad.log
+	@if CHECK_DB=$(FLOW_DIR)/spares_bad.odb $(PNR) -log $(FLOW_DIR)/check_spares_bad.log scripts/check_spares.tcl > /dev/null; then \
+	  echo "check-spares-bad: the check passed a layout with a group removed"; exit 1; fi
+	@grep -E '^check:.*FAIL' $(FLOW_DIR)/check_spares_bad.log
+	@echo "check-spares-bad: the check failed with a group removed, as it must"
+
 # Spoil a copy of the placed design and see the check fail on it
 check-floorplan-bad: $(FLOW_DIR)/2_place.odb
 	BAD_DB=$(FLOW_DIR)/bad.odb $(PNR) -log $(FLOW_DIR)/bad.log tests/cases/floorplan_bad.tcl > /dev/null || { tail -20 $(FLOW_DIR)/bad.log; exit 1; }
@@ -228,7 +246,7 @@ early: $(FLOW_DIR)/2_place.def
 signoff: eco
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
-	  for target in check-layout check-clock check-clock-bad timing; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	  for target in check-layout check-spares-layout check-clock check-clock-bad timing; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	  for target in scan-sim reset-sim switch-sim; do $(MAKE) --no-print-directory SIM_DB=$(FLOW_DIR)/7_eco.odb $$target || status=1; done; \
 	  echo "signoff: exit $$status"; exit $$status
 

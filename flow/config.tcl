@@ -64,6 +64,17 @@ set place_density 0.55
 set place_timing_driven [expr {[info exists ::env(PLACE_TIMING)] ? $::env(PLACE_TIMING) : 1}]
 set place_repair [expr {[info exists ::env(PLACE_REPAIR)] ? $::env(PLACE_REPAIR) : 1}]
 
+# Spare cells
+# Each group takes the gates that the netlist uses most, a delay cell for hold,
+# the tie cell and one reset flop of the status logic's kind.
+set spare_gates {nand2_2 nand2_2 nor2_2 nor2_2 inv_2 inv_2 a21oi_1 o21ai_1 a22o_1 xor2_1 mux2_1 buf_4 dlygate4sd3_1}
+set spare_tie conb_1
+set spare_flop sdfrtp_1
+set spare_pitch 200.0
+set spare_reach 180.0
+set spare_limit 200.0
+set spare_neighbours 16
+
 # Port buffers
 set port_buffer sky130_fd_sc_hd__buf_4
 
@@ -93,6 +104,8 @@ set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_clock_lead 0.0
 set clock_leaf_spread 0.4
 set clock_leaf_rounds 3
+# A spare flop may come no later than this before its clock's latest other sink
+set spare_clock_margin 0.02
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set switch_gates {u_join u_fast_gate u_slow_gate u_test_gate}
 

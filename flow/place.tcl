@@ -4,6 +4,7 @@ set stage place
 set previous 1_floorplan
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 # Spread the cells, against timing where the stage asks for it
 set start [clock seconds]
@@ -14,11 +15,33 @@ if {$place_timing_driven} {
 }
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
-# Stitch the chains by place
-scan_stitch $scan_chains $scan_lockup $scan_gate $scan_band
-
-# Put a buffer on every port that switches
+# Put a buffer on every port that switches, and repair, with the scan ports held
+# The chains are not stitched yet, and the spares go in after this repair so
+# that its buffers are counted where the groups are placed.
+set scan_ports [get_ports {scan_en scan_in*}]
+set_case_analysis 0 $scan_ports
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+if {$place_repair} {
+  estimate_parasitics -placement
+  repair_design
+}
+unset_case_analysis $scan_ports
+
+# Legalize, so that the spares are placed by where the logic will stand
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+detailed_placement
+set legal [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set legal [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# Add the spare groups where the logic lies
+spare_create
+
+# Stitch the chains by place, spare flops included
+scan_stitch $scan_chains $scan_lockup $scan_gate $scan_band
 
 # Buffer by hand the ports that buffer_ports passes over
 # It leaves out inputs under case analysis and outputs that the flow's mode
@@ -49,7 +72,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $buffered ports buffered by hand"
 
-# Buffer and size where the stage asks for it
+# Repair the chains and the hand-placed buffers
 if {$place_repair} {
   estimate_parasitics -placement
   repair_design
@@ -59,9 +82,26 @@ if {$place_repair} {
 # Pad tie cells and and2_0 by a site, because either beside some cells
 # (o21ai_0 and o21ai_1 among them) breaks npc.2 in the DRC deck.
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+# Only the spares and the cells added or resized since the first legalization
+# move, so that the spares take free sites and leave the logic where it stood.
+set locked 0
+dict for {name master} $legal {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
 set start [clock seconds]
 detailed_placement
+dict for {name master} $legal {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement
+puts "place: $locked cells held in place"
 puts "place: detailed placement took [expr {[clock seconds] - $start}] s"
 
 # Report timing at the slow corner

@@ -55,8 +55,11 @@ proc scan_excluded {inst} {
 
 # Follow a register's clock back through buffers, inverters and clock gates
 proc scan_clock_root {inst} {
-  set iterm [scan_clock_pin $inst]
-  set net [$iterm getNet]
+  return [scan_net_root [[scan_clock_pin $inst] getNet]]
+}
+
+# Follow a clock net back through buffers, inverters and clock gates
+proc scan_net_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} {
       return ""

@@ -1,0 +1,313 @@
+# Spare cells
+
+# Name the cells that count as placed logic
+# Taps, fill, decap, clock buffers and inverters and the spares themselves
+# are left out.
+proc spare_logic_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match spare_* [$inst getName]]} {
+    return 0
+  }
+  return [expr {![regexp {__(tapvpwrvgnd|fill|decap|clkbuf|clkinv|clkdlybuf)} [$master getName]]}]
+}
+
+# Return the boxes where no group may stand: macros with their halos, the
+# channel mouths at every macro corner and the clock switch region
+proc spare_keepouts {block} {
+  global macro_halo mouth_depth
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / $dbu}]
+    set y1 [expr {[$box yMin] / $dbu}]
+    set x2 [expr {[$box xMax] / $dbu}]
+    set y2 [expr {[$box yMax] / $dbu}]
+    lappend boxes [list macro [expr {$x1 - $macro_halo}] [expr {$y1 - $macro_halo}] [expr {$x2 + $macro_halo}] [expr {$y2 + $macro_halo}]]
+    foreach {cx cy sx sy} [list $x1 $y1 -1 -1 $x2 $y1 1 -1 $x1 $y2 -1 1 $x2 $y2 1 1] {
+      set mx [expr {$cx + $sx * $mouth_depth}]
+      set my [expr {$cy + $sy * $mouth_depth}]
+      lappend boxes [list mouth [expr {min($cx, $mx)}] [expr {min($cy, $my)}] [expr {max($cx, $mx)}] [expr {max($cy, $my)}]]
+    }
+  }
+  set region [$block findRegion clock_switch]
+  if {$region eq "NULL"} {
+    error "spares: no clock_switch region"
+  }
+  foreach box [$region getBoundaries] {
+    lappend boxes [list switch [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+  }
+  return $boxes
+}
+
+# Name the keep-out that holds a point, with a margin, or return an empty string
+proc spare_keepout_at {boxes x y margin} {
+  foreach box $boxes {
+    lassign $box kind x1 y1 x2 y2
+    if {$x > $x1 - $margin && $x < $x2 + $margin && $y > $y1 - $margin && $y < $y2 + $margin} {
+      return $kind
+    }
+  }
+  return ""
+}
+
+# Find the free point nearest a point, stepping out of the keep-outs that hold it
+proc spare_free_point {boxes x y margin core} {
+  lassign $core core_x1 core_y1 core_x2 core_y2
+  set points [list [list [expr {min(max($x, $core_x1), $core_x2)}] [expr {min(max($y, $core_y1), $core_y2)}]]]
+  for {set step 0} {$step < 4} {incr step} {
+    set best ""
+    set best_distance 1e9
+    set next {}
+    foreach point $points {
+      lassign $point px py
+      if {$px < $core_x1 || $px > $core_x2 || $py < $core_y1 || $py > $core_y2} {
+        continue
+      }
+      if {[spare_keepout_at $boxes $px $py $margin] eq ""} {
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+          set best $point
+          set best_distance $distance
+        }
+        continue
+      }
+      foreach box $boxes {
+        lassign $box kind x1 y1 x2 y2
+        if {$px > $x1 - $margin && $px < $x2 + $margin && $py > $y1 - $margin && $py < $y2 + $margin} {
+          lappend next [list [expr {$x1 - $margin - 1.0}] $py] [list [expr {$x2 + $margin + 1.0}] $py] \
+            [list $px [expr {$y1 - $margin - 1.0}]] [list $px [expr {$y2 + $margin + 1.0}]]
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+    set points $next
+  }
+  return ""
+}
+
+# Return the centre of an instance in microns
+proc spare_centre {inst dbu} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]]
+}
+
+# Find the spare groups of a design: a dict from group number to its cells
+proc spare_groups {block} {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+      dict lappend groups $group $inst
+    }
+  }
+  return $groups
+}
+
+# Create the spare groups where logic is placed
+proc spare_create {} {
+  global spare_gates spare_tie spare_flop spare_pitch spare_reach spare_neighbours
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set keepouts [spare_keepouts $block]
+  set margin 15.0
+
+  # Collect the placed logic and the scan flops with their clock roots
+  set logic {}
+  set free {}
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![spare_logic_cell $inst]} {
+      continue
+    }
+    lassign [spare_centre $inst $dbu] x y
+    lappend logic [list $x $y]
+    if {[spare_keepout_at $keepouts $x $y $margin] eq ""} {
+      lappend free [list $x $y]
+    }
+    if {[$inst findITerm SCE] ne "NULL" && ![string match *dlclkp* [[$inst getMaster] getName]]} {
+      lappend flops [list $x $y [scan_clock_root $inst]]
+    }
+  }
+  if {[llength $free] == 0 || [llength $flops] == 0} {
+    error "spares: no placed logic or no scan flops to place groups by"
+  }
+
+  set core [$block getCoreArea]
+
+  # Take one site for each point of a diagonal lattice that has logic nearest
+  # it, at the free place nearest that point
+  # Diamonds of the reach about the lattice points tile the core, so a site on
+  # each point leaves no logic farther than the reach.
+  set x0 [expr {[$core xMin] / $dbu}]
+  set y0 [expr {[$core yMin] / $dbu}]
+  set core_box [list [expr {$x0 + $margin}] [expr {$y0 + $margin}] [expr {[$core xMax] / $dbu - $margin}] [expr {[$core yMax] / $dbu - $margin}]]
+  set points [dict create]
+  foreach point $logic {
+    lassign $point x y
+    set u [expr {($x - $x0) / $spare_reach}]
+    set v [expr {($y - $y0) / $spare_reach}]
+    set i [expr {round(($u + $v) / 2.0)}]
+    set j [expr {round(($u - $v) / 2.0)}]
+    dict set points "$i $j" 1
+  }
+  set sites {}
+  foreach point [lsort -dictionary [dict keys $points]] {
+    lassign $point i j
+    set site [spare_free_point $keepouts [expr {$x0 + $spare_reach * ($i + $j)}] [expr {$y0 + $spare_reach * ($i - $j)}] $margin $core_box]
+    if {$site ne ""} {
+      lappend sites $site
+    }
+  }
+  puts "spares: [llength $sites] sites on a diagonal lattice of $spare_reach um"
+
+  # Add a site at the free logic cell nearest the farthest logic, until every
+  # logic cell lies within reach
+  set nearest {}
+  foreach point $logic {
+    lassign $point x y
+    set distance 1e9
+    foreach site $sites {
+      set distance [expr {min($distance, abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]))}]
+    }
+    lappend nearest $distance
+  }
+  while {1} {
+    set worst [tcl::mathfunc::max {*}$nearest]
+    if {$worst <= $spare_reach} {
+      break
+    }
+    lassign [lindex $logic [lsearch -exact -real $nearest $worst]] fx fy
+    set best [spare_free_point $keepouts $fx $fy $margin $core_box]
+    if {$best eq "" || abs([lindex $best 0] - $fx) + abs([lindex $best 1] - $fy) > $spare_reach} {
+      error [format "spares: no free place within %.0f um of the logic at (%.0f, %.0f)" $spare_reach $fx $fy]
+    }
+    lappend sites $best
+    lassign $best sx sy
+    set nearest [lmap distance $nearest point $logic {
+      expr {min($distance, abs([lindex $point 0] - $sx) + abs([lindex $point 1] - $sy))}
+    }]
+    puts [format "spares: logic at (%.0f, %.0f) lay %.0f um from a site, site added at (%.0f, %.0f)" $fx $fy $worst $sx $sy]
+  }
+  puts [format "spares: %d sites, every logic cell within %.0f um" [llength $sites] [tcl::mathfunc::max {*}$nearest]]
+
+  # Clock each site's flop from the tree that most flops around it are on
+  set site_roots {}
+  set site_votes {}
+  foreach site $sites {
+    lassign $site sx sy
+    set around [lsort -real -index 0 [lmap entry $flops {
+      list [expr {abs([lindex $entry 0] - $sx) + abs([lindex $entry 1] - $sy)}] [lindex $entry 2]
+    }]]
+    set votes [dict create]
+    foreach entry [lrange $around 0 [expr {$spare_neighbours - 1}]] {
+      dict incr votes [lindex $entry 1]
+    }
+    lappend site_roots [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    lappend site_votes $votes
+  }
+
+  # Give a tree that won no site the site where it has the most flops around
+  foreach root [lsort -unique [lmap entry $flops {lindex $entry 2}]] {
+    if {$root in $site_roots} {
+      continue
+    }
+    set best -1
+    set best_votes 0
+    foreach votes $site_votes index [lsearch -all $site_roots *] {
+      if {[dict exists $votes $root] && [dict get $votes $root] > $best_votes} {
+        set best $index
+        set best_votes [dict get $votes $root]
+      }
+    }
+    if {$best < 0} {
+      error "spares: no site has a flop of the tree from $root around it"
+    }
+    lset site_roots $best $root
+    puts "spares: site $best takes the tree from $root, $best_votes of its $spare_neighbours nearest flops"
+  }
+
+  # Build each group at its site
+  set group 0
+  set roots [dict create]
+  foreach site $sites {
+    lassign $site sx sy
+
+    # Tie cell with one net for each level
+    set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$spare_tie] spare_${group}_tie]
+    set low [odb::dbNet_create $block spare_${group}_low]
+    set high [odb::dbNet_create $block spare_${group}_high]
+    [$tie findITerm LO] connect $low
+    [$tie findITerm HI] connect $high
+    set members [list $tie]
+
+    # Gates with every input held low and the outputs open
+    set index 0
+    foreach gate $spare_gates {
+      set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$gate] spare_${group}_${gate}_$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $low
+        }
+      }
+      $inst setDoNotTouch 1
+      lappend members $inst
+      incr index
+    }
+    $tie setDoNotTouch 1
+
+    # Flop out of reset, on the tree of the flops around it
+    # Its scan input and enable are left to the chain stitching.
+    set flop [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$spare_flop] spare_${group}_flop]
+    [$flop findITerm D] connect $low
+    [$flop findITerm RESET_B] connect $high
+    set root [lindex $site_roots $group]
+    set bterm [$block findBTerm $root]
+    set clock [expr {$bterm ne "NULL" ? [$bterm getNet] : [$block findNet $root]}]
+    if {$clock eq "NULL"} {
+      error "spares: no clock net $root for group $group"
+    }
+    [$flop findITerm CLK] connect $clock
+    $low setDoNotTouch 1
+    $high setDoNotTouch 1
+    lappend members $flop
+    dict incr roots $root
+
+    # Place the group in three short rows about its site and keep it in the site's region
+    set row_height [expr {[[[lindex $members 0] getMaster] getHeight] / $dbu}]
+    foreach row {0 1 2} {
+      set cells [lrange $members [expr {$row * 5}] [expr {$row * 5 + 4}]]
+      set width 0.0
+      foreach inst $cells {
+        set width [expr {$width + [[$inst getMaster] getWidth] / $dbu}]
+      }
+      set x [expr {$sx - $width / 2.0}]
+      set y [expr {$sy + ($row - 1) * $row_height}]
+      foreach inst $cells {
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [[$inst getMaster] getWidth] / $dbu}]
+      }
+    }
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$sx >= [$box xMin] / $dbu && $sx <= [$box xMax] / $dbu && $sy >= [$box yMin] / $dbu && $sy <= [$box yMax] / $dbu} {
+          foreach inst $members {
+            $region addInst $inst
+          }
+        }
+      }
+    }
+    incr group
+  }
+  global_connect
+  dict for {root count} $roots {
+    puts "spares: $count flops on the tree from $root"
+  }
+  puts "spares: $group groups of [expr {[llength $spare_gates] + 2}] cells"
+}
