@@ -16,6 +16,19 @@ foreach name $switch_gates {
   set_dont_touch [get_cells u_clk.u_switch.$name.u_cell]
 }
 
+# Take the spare flops off their trees while the trees are built
+# Spread over the whole die, they would change the clusters of every tree, so
+# each joins the leaf of its nearest flop once the trees stand.
+set spare_clocks [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    set iterm [$inst findITerm CLK]
+    dict set spare_clocks $inst [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+puts "cts: [dict size $spare_clocks] spare flops held off the trees"
+
 # Build the trees from clock buffers, with every SRAM clock pin a sink
 set start [clock seconds]
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
@@ -25,6 +38,7 @@ if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
   source $::env(CTS_HOOK)
 }
 puts "cts: trees built in [expr {[clock seconds] - $start}] s"
+
 
 # Buffer each clock gate that drives its registers over a slow edge
 # The tree builder aims at its slew limit below a gate too, and a gate that
@@ -148,7 +162,9 @@ for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
   dict for {driver arrivals} $leaves {
     set cell [get_cells -of_objects [get_pins $driver]]
     set master [get_property $cell ref_name]
-    if {[string match *dlclkp* $master]} {
+    if {[[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+      continue
+    } elseif {[string match *dlclkp* $master]} {
       set input [get_pins [get_full_name $cell]/CLK]
     } elseif {[string match *clkbuf* $master] || [string match *clkinv* $master]} {
       set input [get_pins [get_full_name $cell]/A]
@@ -168,6 +184,96 @@ for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
     break
   }
 }
+
+# Hang each spare flop on the leaf of the nearest flop of its tree
+# The flop that lends its leaf must reach the root through buffers and
+# inverters alone, so that no spare lies behind a clock gate.
+proc free_leaf_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set root [free_leaf_root $iterm]
+  lassign [$inst getLocation] x y
+  dict lappend leaves $root [list $x $y [$iterm getNet] [$inst getName]]
+}
+
+# Take the leaf of the nearest flop, then move each spare that comes later
+# than its clock's latest other sink to the earliest leaf of the sixteen
+# nearest flops within three times the nearest distance, in rounds
+proc spare_candidates {leaves root inst} {
+  lassign [$inst getLocation] sx sy
+  set near [lrange [lsort -integer -index 0 [lmap leaf [dict get $leaves $root] {
+    list [expr {abs([lindex $leaf 0] - $sx) + abs([lindex $leaf 1] - $sy)}] [lindex $leaf 2] [lindex $leaf 3]
+  }]] 0 15]
+  set reach [expr {3 * [lindex $near 0 0] + 20000}]
+  return [lmap candidate $near {expr {[lindex $candidate 0] <= $reach ? $candidate : [continue]}}]
+}
+dict for {inst root} $spare_clocks {
+  if {![dict exists $leaves $root]} {
+    error "cts: no free leaf of the tree from $root for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect [lindex [spare_candidates $leaves $root $inst] 0 1]
+}
+for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach clock {clk_core clk_host clk_ring} {
+    set latest 0.0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {![string match spare_* [get_full_name $pin]]} {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+    }
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {![string match spare_* [get_full_name $pin]] || [get_property $pin arrival_max_rise] <= $latest - $spare_clock_margin} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      set best ""
+      set best_arrival 1e9
+      foreach candidate [spare_candidates $leaves [dict get $spare_clocks $inst] $inst] {
+        lassign $candidate distance net name
+        set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+        if {$net ne [$iterm getNet] && $arrival < $best_arrival} {
+          set best $net
+          set best_arrival $arrival
+        }
+      }
+      if {$best ne "" && $best_arrival < $latest - 2 * $spare_clock_margin} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+  puts "cts: round $round moved $moved late spare flops to earlier leaves"
+  if {$moved == 0} {
+    break
+  }
+}
+puts "cts: [dict size $spare_clocks] spare flops hung on the leaves of their trees"
 
 # Time against the built trees, with the port budgets at their mean arrival
 set ::clock_tree_built 1

@@ -103,6 +103,24 @@ if {[llength $missing] == 0 && $latest >= 0} {
     [format "%.3f ns, from %.3f ns at %s to %.3f ns, limit %.1f ns" [expr {$latest - $earliest}] $earliest $earliest_pin $latest $skew_limit]
 }
 
+# Hold each tree's spare flops to the arrival of its latest other sink
+foreach clock {clk_core clk_host clk_ring} {
+  set spare_latest -1e9
+  set other_latest -1e9
+  set spares 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match spare_* [get_full_name $pin]]} {
+      set spare_latest [expr {max($spare_latest, $arrival)}]
+      incr spares
+    } else {
+      set other_latest [expr {max($other_latest, $arrival)}]
+    }
+  }
+  result [expr {$spares > 0 && $spare_latest <= $other_latest}] ${mode}_${clock}_spares \
+    [format "latest of %d spare flops %.3f ns, latest other sink %.3f ns" $spares $spare_latest $other_latest]
+}
+
 # Report the two clock pins of each SRAM, the later one first
 foreach inst [lsort [lmap pin $sram_pins {get_name [get_cells -of_objects $pin]}]] {
   if {[info exists reported($inst)]} {
