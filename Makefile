@@ -94,7 +94,7 @@ place: $(FLOW_DIR)/2_place.odb
 
 # Clock trees and timing repair at both corners
 $(FLOW_DIR)/3_cts.sha: FORCE $(FLOW_DIR)/2_place.odb
-	$(call stamp,$@,$(FLOW_DIR)/2_place.sha $(SDC_SOURCES) $(FLOW_SCRIPTS) flow/cts.tcl $(CTS_HOOK),)
+	$(call stamp,$@,$(FLOW_DIR)/2_place.sha $(SDC_SOURCES) $(FLOW_SCRIPTS) flow/cts.tcl flow/reset_tree.tcl flow/reset_procs.tcl $(CTS_HOOK),)
 
 $(FLOW_DIR)/3_cts.odb: $(FLOW_DIR)/3_cts.sha
 	$(PNR) -log $(FLOW_DIR)/3_cts.log flow/cts.tcl > /dev/null || { tail -20 $(FLOW_DIR)/3_cts.log; exit 1; }

@@ -96,6 +96,18 @@ set clock_leaf_rounds 3
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set switch_gates {u_join u_fast_gate u_slow_gate u_test_gate}
 
+# Core reset tree
+# Levels from the leaves up: the cell, the most loads that it drives and the
+# widest span of those loads in um. The last level is one buffer beside the
+# driver.
+set reset_synchronizer {u_clk.u_core_reset.stage[1]*}
+set reset_tree_levels {
+  sky130_fd_sc_hd__buf_8 24 300
+  sky130_fd_sc_hd__buf_12 6 800
+  sky130_fd_sc_hd__buf_16 6 2000
+  sky130_fd_sc_hd__buf_16 6 3300
+}
+
 # Timing repair
 set setup_margin 0.05
 set hold_margin 0.1

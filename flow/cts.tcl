@@ -169,6 +169,9 @@ for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
   }
 }
 
+# Build the core reset's tree
+source flow/reset_tree.tcl
+
 # Time against the built trees, with the port budgets at their mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
