@@ -86,6 +86,10 @@ report_worst_slack -min
 report_tns -min
 report_design_area
 
+# Check that the core reset tree is still the one that was built
+source flow/reset_procs.tcl
+puts "eco: core reset tree by level, loads last: [core_reset_tree_check $reset_synchronizer], as built"
+
 # Write the changed database, DEF and netlist
 write_db $pnr_dir/7_eco.odb
 write_def $pnr_dir/7_eco.def
