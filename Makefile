@@ -39,7 +39,7 @@ export PNR_DIR = $(FLOW_DIR)
 export VIEWS_DIR = $(KIT_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route final gds eco handoff picture check-floorplan check-floorplan-bad check-layout check-clock check-clock-bad timing clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route final gds eco handoff picture check-floorplan check-floorplan-bad check-layout check-clock check-clock-bad timing reset-report clean-flow FORCE
 
 all: place
 
@@ -191,6 +191,13 @@ timing: $(FLOW_DIR)/7_eco.odb
 	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(FLOW_DIR)/7_eco.odb $(PNR) -log $(FLOW_DIR)/timing_$${mode}_$$corner.log scripts/report_timing.tcl > /dev/null \
 	    || { tail -5 $(FLOW_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
 	  grep -E '^timing:.*wns' $(FLOW_DIR)/timing_$${mode}_$$corner.log; done; done
+
+# Core reset recovery and removal of each mode at every corner on extracted wires
+reset-report: $(FLOW_DIR)/7_eco.odb
+	@for mode in fast slow shift; do for corner in slow typical fast; do \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(FLOW_DIR)/7_eco.odb $(PNR) -log $(FLOW_DIR)/reset_$${mode}_$$corner.log scripts/report_reset.tcl > /dev/null \
+	    || { tail -5 $(FLOW_DIR)/reset_$${mode}_$$corner.log; exit 1; }; \
+	  grep -E "^reset: $$mode " $(FLOW_DIR)/reset_$${mode}_$$corner.log; done; done
 
 # Spoil a copy of the placed design and see the check fail on it
 check-floorplan-bad: $(FLOW_DIR)/2_place.odb
