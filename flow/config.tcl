@@ -102,7 +102,7 @@ set switch_gates {u_join u_fast_gate u_slow_gate u_test_gate}
 # driver.
 set reset_synchronizer {u_clk.u_core_reset.stage[1]*}
 set reset_tree_levels {
-  sky130_fd_sc_hd__buf_8 24 300
+  sky130_fd_sc_hd__buf_8 20 250
   sky130_fd_sc_hd__buf_12 6 800
   sky130_fd_sc_hd__buf_16 6 2000
   sky130_fd_sc_hd__buf_16 6 3300
