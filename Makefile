@@ -39,7 +39,7 @@ export PNR_DIR = $(FLOW_DIR)
 export VIEWS_DIR = $(KIT_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route final gds eco handoff picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad timing clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route final gds eco handoff picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad timing reset-report clean-flow FORCE
 
 all: place
 
@@ -94,7 +94,7 @@ place: $(FLOW_DIR)/2_place.odb
 
 # Clock trees and timing repair at both corners
 $(FLOW_DIR)/3_cts.sha: FORCE $(FLOW_DIR)/2_place.odb
-	$(call stamp,$@,$(FLOW_DIR)/2_place.sha $(SDC_SOURCES) $(FLOW_SCRIPTS) flow/cts.tcl $(CTS_HOOK),)
+	$(call stamp,$@,$(FLOW_DIR)/2_place.sha $(SDC_SOURCES) $(FLOW_SCRIPTS) flow/cts.tcl flow/reset_tree.tcl flow/reset_procs.tcl $(CTS_HOOK),)
 
 $(FLOW_DIR)/3_cts.odb: $(FLOW_DIR)/3_cts.sha
 	$(PNR) -log $(FLOW_DIR)/3_cts.log flow/cts.tcl > /dev/null || { tail -20 $(FLOW_DIR)/3_cts.log; exit 1; }
@@ -141,7 +141,7 @@ gds: $(FLOW_DIR)/6_final.gds
 
 # Scripted change on the routed design for the last violations
 $(FLOW_DIR)/7_eco.sha: FORCE $(FLOW_DIR)/6_final.odb
-	$(call stamp,$@,$(FLOW_DIR)/6_final.sha $(SDC_SOURCES) constraints/$(DESIGN)_shift.sdc $(FLOW_SCRIPTS) flow/eco.tcl,)
+	$(call stamp,$@,$(FLOW_DIR)/6_final.sha $(SDC_SOURCES) constraints/$(DESIGN)_shift.sdc $(FLOW_SCRIPTS) flow/eco.tcl flow/reset_procs.tcl,)
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.sha
 	$(PNR) -log $(FLOW_DIR)/7_eco.log flow/eco.tcl > /dev/null || { tail -20 $(FLOW_DIR)/7_eco.log; exit 1; }
@@ -209,6 +209,13 @@ check-spares-bad: $(FLOW_DIR)/2_place.odb
 	  echo "check-spares-bad: the check passed a layout with a group removed"; exit 1; fi
 	@grep -E '^check:.*FAIL' $(FLOW_DIR)/check_spares_bad.log
 	@echo "check-spares-bad: the check failed with a group removed, as it must"
+
+# Core reset recovery and removal of each mode at every corner on extracted wires
+reset-report: $(FLOW_DIR)/7_eco.odb
+	@for mode in fast slow shift; do for corner in slow typical fast; do \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(FLOW_DIR)/7_eco.odb $(PNR) -log $(FLOW_DIR)/reset_$${mode}_$$corner.log scripts/report_reset.tcl > /dev/null \
+	    || { tail -5 $(FLOW_DIR)/reset_$${mode}_$$corner.log; exit 1; }; \
+	  grep -E "^reset: $$mode " $(FLOW_DIR)/reset_$${mode}_$$corner.log; done; done
 
 # Spoil a copy of the placed design and see the check fail on it
 check-floorplan-bad: $(FLOW_DIR)/2_place.odb

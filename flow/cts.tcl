@@ -275,6 +275,9 @@ for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
 }
 puts "cts: [dict size $spare_clocks] spare flops hung on the leaves of their trees"
 
+# Build the core reset's tree
+source flow/reset_tree.tcl
+
 # Time against the built trees, with the port budgets at their mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
