@@ -82,6 +82,9 @@ if {$place_repair} {
 # Pad tie cells and and2_0 by a site, because either beside some cells
 # (o21ai_0 and o21ai_1 among them) breaks npc.2 in the DRC deck.
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+# Cover what that repair placed beyond reach of the groups
+spare_top_up
+
 # Only the spares and the cells added or resized since the first legalization
 # move, so that the spares take free sites and leave the logic where it stood.
 set locked 0

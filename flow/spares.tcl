@@ -108,6 +108,79 @@ proc spare_groups {block} {
   return $groups
 }
 
+# Build one spare group about a site, its flop on the tree from a root net
+proc spare_build {group sx sy root} {
+  global spare_gates spare_tie spare_flop
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+  # Tie cell with one net for each level
+  set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$spare_tie] spare_${group}_tie]
+  set low [odb::dbNet_create $block spare_${group}_low]
+  set high [odb::dbNet_create $block spare_${group}_high]
+  [$tie findITerm LO] connect $low
+  [$tie findITerm HI] connect $high
+  set members [list $tie]
+
+  # Gates with every input held low and the outputs open
+  set index 0
+  foreach gate $spare_gates {
+    set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$gate] spare_${group}_${gate}_$index]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $low
+      }
+    }
+    $inst setDoNotTouch 1
+    lappend members $inst
+    incr index
+  }
+  $tie setDoNotTouch 1
+
+  # Flop out of reset, on the tree of the flops around it
+  # Its scan input and enable are left to the chain stitching.
+  set flop [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$spare_flop] spare_${group}_flop]
+  [$flop findITerm D] connect $low
+  [$flop findITerm RESET_B] connect $high
+  set bterm [$block findBTerm $root]
+  set clock [expr {$bterm ne "NULL" ? [$bterm getNet] : [$block findNet $root]}]
+  if {$clock eq "NULL"} {
+    error "spares: no clock net $root for group $group"
+  }
+  [$flop findITerm CLK] connect $clock
+  $low setDoNotTouch 1
+  $high setDoNotTouch 1
+  lappend members $flop
+
+  # Place the group in three short rows about its site and keep it in the site's region
+  set row_height [expr {[[[lindex $members 0] getMaster] getHeight] / $dbu}]
+  foreach row {0 1 2} {
+    set cells [lrange $members [expr {$row * 5}] [expr {$row * 5 + 4}]]
+    set width 0.0
+    foreach inst $cells {
+      set width [expr {$width + [[$inst getMaster] getWidth] / $dbu}]
+    }
+    set x [expr {$sx - $width / 2.0}]
+    set y [expr {$sy + ($row - 1) * $row_height}]
+    foreach inst $cells {
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + [[$inst getMaster] getWidth] / $dbu}]
+    }
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$sx >= [$box xMin] / $dbu && $sx <= [$box xMax] / $dbu && $sy >= [$box yMin] / $dbu && $sy <= [$box yMax] / $dbu} {
+        foreach inst $members {
+          $region addInst $inst
+        }
+      }
+    }
+  }
+  return $flop
+}
+
 # Create the spare groups where logic is placed
 proc spare_create {} {
   global spare_gates spare_tie spare_flop spare_pitch spare_reach spare_neighbours
@@ -237,72 +310,9 @@ proc spare_create {} {
   set roots [dict create]
   foreach site $sites {
     lassign $site sx sy
-
-    # Tie cell with one net for each level
-    set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$spare_tie] spare_${group}_tie]
-    set low [odb::dbNet_create $block spare_${group}_low]
-    set high [odb::dbNet_create $block spare_${group}_high]
-    [$tie findITerm LO] connect $low
-    [$tie findITerm HI] connect $high
-    set members [list $tie]
-
-    # Gates with every input held low and the outputs open
-    set index 0
-    foreach gate $spare_gates {
-      set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$gate] spare_${group}_${gate}_$index]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $low
-        }
-      }
-      $inst setDoNotTouch 1
-      lappend members $inst
-      incr index
-    }
-    $tie setDoNotTouch 1
-
-    # Flop out of reset, on the tree of the flops around it
-    # Its scan input and enable are left to the chain stitching.
-    set flop [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$spare_flop] spare_${group}_flop]
-    [$flop findITerm D] connect $low
-    [$flop findITerm RESET_B] connect $high
     set root [lindex $site_roots $group]
-    set bterm [$block findBTerm $root]
-    set clock [expr {$bterm ne "NULL" ? [$bterm getNet] : [$block findNet $root]}]
-    if {$clock eq "NULL"} {
-      error "spares: no clock net $root for group $group"
-    }
-    [$flop findITerm CLK] connect $clock
-    $low setDoNotTouch 1
-    $high setDoNotTouch 1
-    lappend members $flop
+    spare_build $group $sx $sy $root
     dict incr roots $root
-
-    # Place the group in three short rows about its site and keep it in the site's region
-    set row_height [expr {[[[lindex $members 0] getMaster] getHeight] / $dbu}]
-    foreach row {0 1 2} {
-      set cells [lrange $members [expr {$row * 5}] [expr {$row * 5 + 4}]]
-      set width 0.0
-      foreach inst $cells {
-        set width [expr {$width + [[$inst getMaster] getWidth] / $dbu}]
-      }
-      set x [expr {$sx - $width / 2.0}]
-      set y [expr {$sy + ($row - 1) * $row_height}]
-      foreach inst $cells {
-        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        $inst setPlacementStatus PLACED
-        set x [expr {$x + [[$inst getMaster] getWidth] / $dbu}]
-      }
-    }
-    foreach region [$block getRegions] {
-      foreach box [$region getBoundaries] {
-        if {$sx >= [$box xMin] / $dbu && $sx <= [$box xMax] / $dbu && $sy >= [$box yMin] / $dbu && $sy <= [$box yMax] / $dbu} {
-          foreach inst $members {
-            $region addInst $inst
-          }
-        }
-      }
-    }
     incr group
   }
   global_connect
@@ -310,4 +320,161 @@ proc spare_create {} {
     puts "spares: $count flops on the tree from $root"
   }
   puts "spares: $group groups of [expr {[llength $spare_gates] + 2}] cells"
+}
+
+# Find the next element of a scan chain behind a net, through buffers and inverters
+proc spare_chain_next {net} {
+  global scan_lockup
+  set nets [list $net]
+  while {[llength $nets] > 0 && [llength $nets] < 1000} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      set kind [[$inst getMaster] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && $kind eq $scan_lockup)} {
+        return $inst
+      } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|bufbuf|dlygate\w*|inv|clkinv|bufinv)_\d+$} $kind]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Map each chained flop to its chain, and count each chain's flops
+proc spare_chains {} {
+  global scan_chains
+  set block [ord::get_db_block]
+  set members [dict create]
+  set lengths [dict create]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    dict set lengths $chain 0
+    set inst [spare_chain_next [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    while {$inst ne ""} {
+      if {[$inst findITerm SCD] ne "NULL"} {
+        dict set members [$inst getName] $chain
+        dict incr lengths $chain
+      }
+      set inst [spare_chain_next [[$inst findITerm Q] getNet]]
+    }
+  }
+  return [list $members $lengths]
+}
+
+# Add groups for logic that repair placed beyond reach of every group
+# Each new flop goes into a chain just ahead of the nearest chained flop of its
+# tree, so that no lockup latch is needed.
+proc spare_top_up {} {
+  global spare_reach spare_neighbours
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set keepouts [spare_keepouts $block]
+  set margin 15.0
+  set core [$block getCoreArea]
+  set core_box [list [expr {[$core xMin] / $dbu + $margin}] [expr {[$core yMin] / $dbu + $margin}] \
+    [expr {[$core xMax] / $dbu - $margin}] [expr {[$core yMax] / $dbu - $margin}]]
+
+  # Collect the groups, the logic and the chained flops
+  set groups [spare_groups $block]
+  set centres {}
+  dict for {group members} $groups {
+    lappend centres [spare_centre [lindex $members 0] $dbu]
+  }
+  set next [expr {[tcl::mathfunc::max {*}[dict keys $groups]] + 1}]
+  set logic {}
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![spare_logic_cell $inst]} {
+      continue
+    }
+    lappend logic [spare_centre $inst $dbu]
+    set input [$inst findITerm SCD]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      lappend flops [concat [spare_centre $inst $dbu] [list [scan_clock_root $inst] $inst]]
+    }
+  }
+
+  lassign [spare_chains] chain_of lengths
+
+  # Cover the farthest logic until every cell lies within reach
+  set added 0
+  while {1} {
+    set worst 0.0
+    foreach point $logic {
+      lassign $point x y
+      set nearest 1e9
+      foreach centre $centres {
+        set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set far $point
+      }
+    }
+    if {$worst <= $spare_reach} {
+      break
+    }
+    lassign $far fx fy
+    set site [spare_free_point $keepouts $fx $fy $margin $core_box]
+    if {$site eq "" || abs([lindex $site 0] - $fx) + abs([lindex $site 1] - $fy) > $spare_reach} {
+      error [format "spares: no free place within %.0f um of the logic at (%.0f, %.0f)" $spare_reach $fx $fy]
+    }
+    lassign $site sx sy
+
+    # Take the tree of the nearest flops and the nearest chained flop on it
+    set around [lsort -real -index 0 [lmap entry $flops {
+      list [expr {abs([lindex $entry 0] - $sx) + abs([lindex $entry 1] - $sy)}] [lindex $entry 2] [lindex $entry 3]
+    }]]
+    set votes [dict create]
+    foreach entry [lrange $around 0 [expr {$spare_neighbours - 1}]] {
+      dict incr votes [lindex $entry 1]
+    }
+
+    # Keep the chains within two flops of each other, on the tree with the most
+    # flops around that still has a flop in a short chain
+    set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
+    set after ""
+    foreach {root count} [lsort -stride 2 -index 1 -integer -decreasing $votes] {
+      foreach entry $around {
+        set name [[lindex $entry 2] getName]
+        if {[lindex $entry 1] eq $root && [dict exists $chain_of $name] && [dict get $lengths [dict get $chain_of $name]] <= $shortest + 1} {
+          set after [lindex $entry 2]
+          break
+        }
+      }
+      if {$after ne ""} {
+        break
+      }
+    }
+    if {$after eq ""} {
+      error "spares: no chained flop in a short chain near ($sx, $sy)"
+    }
+    dict incr lengths [dict get $chain_of [$after getName]]
+    set flop [spare_build $next $sx $sy $root]
+
+    # Put the flop into the chain ahead of that flop
+    set input [$after findITerm SCD]
+    set previous [$input getNet]
+    set link [odb::dbNet_create $block spare_${next}_flop_scan_q]
+    $input disconnect
+    $input connect $link
+    [$flop findITerm Q] connect $link
+    [$flop findITerm SCD] connect $previous
+    [$flop findITerm SCE] connect [[$after findITerm SCE] getNet]
+    puts [format "spares: logic at (%.0f, %.0f) lay %.0f um from a group, group %d added at (%.0f, %.0f), its flop ahead of %s" \
+      $fx $fy $worst $next $sx $sy [$after getName]]
+    lappend centres $site
+    incr next
+    incr added
+  }
+  global_connect
+  puts "spares: $added groups added after repair"
 }
