@@ -221,6 +221,27 @@ foreach inst [$block getInsts] {
 # Take the leaf of the nearest flop, then move each spare that comes later
 # than its clock's latest other sink to the earliest leaf of the sixteen
 # nearest flops within three times the nearest distance, in rounds
+# Return the clock net one stage of equal polarity above a net
+proc spare_parent_net {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+      return ""
+    }
+    incr inversions [expr {$kind eq "inv"}]
+    set net [[$driver findITerm A] getNet]
+    if {$inversions % 2 == 0} {
+      return $net
+    }
+  }
+  return ""
+}
 proc spare_candidates {leaves root inst} {
   lassign [$inst getLocation] sx sy
   set near [lrange [lsort -integer -index 0 [lmap leaf [dict get $leaves $root] {
@@ -261,10 +282,21 @@ for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
           set best_arrival $arrival
         }
       }
-      if {$best ne "" && $best_arrival < $latest - 2 * $spare_clock_margin} {
+      if {$best ne "" && $best_arrival < $latest - 5 * $spare_clock_margin} {
         $iterm disconnect
         $iterm connect $best
         incr moved
+      } elseif {$clock ne "clk_core"} {
+        # On the small host and ring trees, where every leaf comes within a few
+        # ps of the latest, the spare takes the net one stage of equal
+        # polarity up. clk_core's upper nets are long trunks, and a branch
+        # to a spare slows every sink below them.
+        set parent [spare_parent_net [$iterm getNet]]
+        if {$parent ne ""} {
+          $iterm disconnect
+          $iterm connect $parent
+          incr moved
+        }
       }
     }
   }
