@@ -62,10 +62,10 @@ proc buffered_source {net} {
         set driver [$candidate getInst]
       }
     }
-    if {$driver eq "" || ![regexp {__(clk)?(buf|bufbuf|inv)_} [[$driver getMaster] getName] -> clock kind]} {
+    if {$driver eq "" || ![regexp {__(clk)?(bufinv|bufbuf|buf|inv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_} [[$driver getMaster] getName] -> clock kind]} {
       return ""
     }
-    incr inversions [expr {$kind eq "inv"}]
+    incr inversions [expr {$kind in {inv bufinv}}]
     set net [[$driver findITerm A] getNet]
   }
   return ""
