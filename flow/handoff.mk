@@ -19,8 +19,9 @@ HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).
 HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
 HANDOFF_MODELS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_PINS = $(HANDOFF_DIR)/$(DESIGN)_pins.txt
+HANDOFF_SPARES = $(HANDOFF_DIR)/$(DESIGN)_spares.csv
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
-  $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF_PINS)
+  $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF_SPARES)
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
@@ -48,6 +49,11 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_DIR)/inputs.sha
 $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v &: $(HANDOFF_DIR)/inputs.sha flow/handoff_abstract.tcl flow/config.tcl
 	$(PNR) -log $(HANDOFF_DIR)/abstract.log flow/handoff_abstract.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
 	@grep -E '^handoff:' $(HANDOFF_DIR)/abstract.log
+
+# Spare cells with their clocks, groups and places, for a later change in metal
+$(HANDOFF_SPARES): $(HANDOFF_DIR)/inputs.sha flow/handoff_spares.tcl flow/spares.tcl flow/config.tcl
+	$(PNR) -log $(HANDOFF_DIR)/spares.log flow/handoff_spares.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/spares.log; exit 1; }
+	@grep -E '^handoff:' $(HANDOFF_DIR)/spares.log
 
 # Parasitics of each corner, extracted from the DEF as the sign-off run does
 # The router's own extraction with the same rules put fast-mode setup at ss
