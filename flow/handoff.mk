@@ -30,7 +30,7 @@ export HANDOFF_DIR HANDOFF_DB HANDOFF_DEF HANDOFF_GDS HANDOFF_SIGNOFF_REPORT HAN
 
 .PHONY: handoff handoff-views handoff-check handoff-check-report handoff-check-gds handoff-check-abstract handoff-check-pins \
   handoff-check-slack handoff-check-ports handoff-tables handoff-check-bad handoff-report-bad handoff-gds-bad handoff-abstract-bad \
-  handoff-pins-bad handoff-slack-bad handoff-ports-bad handoff-tables-bad \
+  handoff-pins-bad handoff-check-spares handoff-spares-bad handoff-slack-bad handoff-ports-bad handoff-tables-bad \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),handoff-slack-$(mode)-$(corner))) \
   $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),handoff-ports-$(mode)-$(corner)))
 
@@ -164,7 +164,7 @@ handoff-tables: handoff-check-slack handoff-check-ports
 	@tclsh flow/handoff_tables.tcl
 
 # Every read-back and comparison
-handoff-check: $(HANDOFF_VIEWS) handoff-check-report handoff-check-gds handoff-check-abstract handoff-check-pins \
+handoff-check: $(HANDOFF_VIEWS) handoff-check-report handoff-check-gds handoff-check-abstract handoff-check-pins handoff-check-spares \
   handoff-check-slack handoff-check-ports handoff-tables
 
 # Read a missing report, one of another layout and one without a figure,
@@ -216,6 +216,19 @@ handoff-pins-bad: $(HANDOFF_DIR)/inputs.sha scripts/pin_order.py
 	@grep -E '^pins: FAIL east edge place' $(HANDOFF_BAD)/pins.log
 	@echo "handoff-pins-bad: the check failed on the traded pins, as it must"
 
+# Spare list against the DEF and the groups' mix
+handoff-check-spares: $(HANDOFF_SPARES) scripts/spare_list.py
+	$(PYTHON_EXE) scripts/spare_list.py $(HANDOFF_SPARES) $(HANDOFF_DEF) flow/config.tcl
+
+# Drop one spare gate from a copy of the list and see the check fail
+handoff-spares-bad: $(HANDOFF_SPARES) scripts/spare_list.py
+	@mkdir -p $(HANDOFF_BAD)
+	grep -v '_nand2_2_0,' $(HANDOFF_SPARES) > $(HANDOFF_BAD)/spares.csv
+	@if $(PYTHON_EXE) scripts/spare_list.py $(HANDOFF_BAD)/spares.csv $(HANDOFF_DEF) flow/config.tcl > $(HANDOFF_BAD)/spares.log; then \
+	  cat $(HANDOFF_BAD)/spares.log; echo "handoff-spares-bad: the check passed a list without a spare"; exit 1; fi
+	@grep -E '^spares: FAIL' $(HANDOFF_BAD)/spares.log
+	@echo "handoff-spares-bad: the check failed on the shortened list, as it must"
+
 # Drop the budgets' reference pins, or source the sign-off command's SDC
 # procedures, in copies of the fast constraints, and see the slack check fail
 # on each
@@ -255,5 +268,5 @@ handoff-tables-bad: handoff-tables
 	@echo "handoff-tables-bad: the tables failed on both spoiled results, as they must"
 
 # Every check on a spoiled input
-handoff-check-bad: handoff-report-bad handoff-gds-bad handoff-abstract-bad handoff-pins-bad handoff-slack-bad handoff-ports-bad \
+handoff-check-bad: handoff-report-bad handoff-gds-bad handoff-abstract-bad handoff-pins-bad handoff-spares-bad handoff-slack-bad handoff-ports-bad \
   handoff-tables-bad
