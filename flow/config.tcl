@@ -74,6 +74,7 @@ set spare_pitch 200.0
 set spare_reach 180.0
 set spare_limit 200.0
 set spare_neighbours 16
+set spare_clock_buffer sky130_fd_sc_hd__clkbuf_2
 
 # Port buffers
 set port_buffer sky130_fd_sc_hd__buf_4

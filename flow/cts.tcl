@@ -3,6 +3,8 @@
 set stage cts
 set previous 2_place
 source flow/setup.tcl
+source flow/scan.tcl
+source flow/spares.tcl
 
 # Leave the k-clock port nets to the switch
 # A tree there would add to every clk_core latency, while the switch sits in
@@ -188,73 +190,21 @@ for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
 # Hang each spare flop on the leaf of the nearest flop of its tree
 # The flop that lends its leaf must reach the root through buffers and
 # inverters alone, so that no spare lies behind a clock gate.
-proc free_leaf_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
-set leaves [dict create]
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
-    continue
-  }
-  set root [free_leaf_root $iterm]
-  lassign [$inst getLocation] x y
-  dict lappend leaves $root [list $x $y [$iterm getNet] [$inst getName]]
-}
+set leaves [spare_leaves]
 
-# Take the leaf of the nearest flop, then move each spare that comes later
-# than its clock's latest other sink to the earliest leaf of the sixteen
-# nearest flops within three times the nearest distance, in rounds
-# Return the clock net one stage of equal polarity above a net
-proc spare_parent_net {net} {
-  set inversions 0
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
-      return ""
-    }
-    incr inversions [expr {$kind eq "inv"}]
-    set net [[$driver findITerm A] getNet]
-    if {$inversions % 2 == 0} {
-      return $net
-    }
-  }
-  return ""
-}
-proc spare_candidates {leaves root inst} {
-  lassign [$inst getLocation] sx sy
-  set near [lrange [lsort -integer -index 0 [lmap leaf [dict get $leaves $root] {
-    list [expr {abs([lindex $leaf 0] - $sx) + abs([lindex $leaf 1] - $sy)}] [lindex $leaf 2] [lindex $leaf 3]
-  }]] 0 15]
-  set reach [expr {3 * [lindex $near 0 0] + 20000}]
-  return [lmap candidate $near {expr {[lindex $candidate 0] <= $reach ? $candidate : [continue]}}]
-}
+# Hang each spare on the earliest leaf of the flops near it, through a clock
+# buffer of its own, then move each spare that comes later than its clock's
+# latest other sink one stage of equal polarity up its tree, in rounds
+# The moved spare's buffer stands beside the leaf's driver, so that the net
+# above gains only a short branch.
 dict for {inst root} $spare_clocks {
   if {![dict exists $leaves $root]} {
     error "cts: no free leaf of the tree from $root for [$inst getName]"
   }
-  [$inst findITerm CLK] connect [lindex [spare_candidates $leaves $root $inst] 0 1]
+  spare_hang $leaves $inst $root
 }
 for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
   estimate_parasitics -placement
@@ -270,37 +220,23 @@ for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
       if {![string match spare_* [get_full_name $pin]] || [get_property $pin arrival_max_rise] <= $latest - $spare_clock_margin} {
         continue
       }
-      set iterm [sta::sta_to_db_pin $pin]
-      set inst [$iterm getInst]
-      set best ""
-      set best_arrival 1e9
-      foreach candidate [spare_candidates $leaves [dict get $spare_clocks $inst] $inst] {
-        lassign $candidate distance net name
-        set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-        if {$net ne [$iterm getNet] && $arrival < $best_arrival} {
-          set best $net
-          set best_arrival $arrival
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set net [spare_clock_net $inst]
+      set parent [spare_parent_net $net]
+      if {$parent eq ""} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getName]
         }
       }
-      if {$best ne "" && $best_arrival < $latest - 5 * $spare_clock_margin} {
-        $iterm disconnect
-        $iterm connect $best
-        incr moved
-      } elseif {$clock ne "clk_core"} {
-        # On the small host and ring trees, where every leaf comes within a few
-        # ps of the latest, the spare takes the net one stage of equal
-        # polarity up. clk_core's upper nets are long trunks, and a branch
-        # to a spare slows every sink below them.
-        set parent [spare_parent_net [$iterm getNet]]
-        if {$parent ne ""} {
-          $iterm disconnect
-          $iterm connect $parent
-          incr moved
-        }
-      }
+      spare_attach $inst $parent $driver
+      incr moved
     }
   }
-  puts "cts: round $round moved $moved late spare flops to earlier leaves"
+  puts "cts: round $round moved $moved late spare flops up their trees"
   if {$moved == 0} {
     break
   }
@@ -325,6 +261,12 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "cts: repair took [expr {[clock seconds] - $start}] s"
+
+# Cover what repair placed beyond reach of the spare groups, each new flop on
+# the earliest leaf near it
+foreach {inst root} [spare_top_up] {
+  spare_hang $leaves $inst $root
+}
 
 # Legalize what repair added
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1

@@ -6,6 +6,8 @@ set stage eco
 set previous 6_final
 set stage_sdc constraints/abha_sdm_shift.sdc
 source flow/setup.tcl
+source flow/scan.tcl
+source flow/spares.tcl
 
 # Time the routed wires
 remove_fillers
@@ -62,6 +64,46 @@ puts "eco: repair touched [dict size $changed] nets in [expr {[clock seconds] - 
 # Route the touched nets and repair antennas on them
 set start [clock seconds]
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+
+# Cover the cells that this stage added beyond reach of the spare groups,
+# each new flop on the earliest leaf near it, and free the wires of every net
+# on a new or moved cell
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+set leaves [spare_leaves]
+global_route -start_incremental
+set added [spare_top_up]
+foreach {inst root} $added {
+  spare_hang $leaves $inst $root
+}
+if {[llength $added] > 0} {
+  detailed_placement
+  check_placement
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+global_route -end_incremental
+if {[llength $added] > 0} {
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+}
 detailed_route -output_drc $pnr_dir/7_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 set markers 0
 if {[file exists $pnr_dir/7_eco_drc.rpt]} {

@@ -3,6 +3,8 @@
 set stage groute
 set previous 3_cts
 source flow/setup.tcl
+source flow/scan.tcl
+source flow/spares.tcl
 
 # Route globally with this stage's own layer adjustments
 foreach {layer adjustment} $route_adjustments {
@@ -31,6 +33,18 @@ set start [clock seconds]
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 check_placement
 puts "groute: antenna repair took [expr {[clock seconds] - $start}] s"
+
+# Cover what repair placed beyond reach of the spare groups, each new flop on
+# the earliest leaf near it, and route the new nets
+set leaves [spare_leaves]
+global_route -start_incremental
+foreach {inst root} [spare_top_up] {
+  spare_hang $leaves $inst $root
+}
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+detailed_placement
+global_route -end_incremental
+check_placement
 
 # Report timing at every corner
 estimate_parasitics -global_routing

@@ -213,6 +213,25 @@ proc spare_create {} {
 
   set core [$block getCoreArea]
 
+  # Count the free core south of the bank rows as logic too
+  # Repair in later stages puts buffers there on long nets to the south pins,
+  # where no logic stands yet. Groups north of the rows, counted the same way,
+  # made the clk_core tree 0.4 ns later.
+  set rows_low 1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set rows_low [expr {min($rows_low, [[$inst getBBox] yMin] / $dbu)}]
+    }
+  }
+  set lattice [expr {$spare_pitch / 4.0}]
+  for {set x [expr {[$core xMin] / $dbu + $lattice / 2.0}]} {$x < [$core xMax] / $dbu} {set x [expr {$x + $lattice}]} {
+    for {set y [expr {[$core yMin] / $dbu + $lattice / 2.0}]} {$y < $rows_low} {set y [expr {$y + $lattice}]} {
+      if {[spare_keepout_at $keepouts $x $y 0.0] eq ""} {
+        lappend logic [list $x $y]
+      }
+    }
+  }
+
   # Take one site for each point of a diagonal lattice that has logic nearest
   # it, at the free place nearest that point
   # Diamonds of the reach about the lattice points tile the core, so a site on
@@ -406,6 +425,7 @@ proc spare_top_up {} {
 
   # Cover the farthest logic until every cell lies within reach
   set added 0
+  set new_flops {}
   while {1} {
     set worst 0.0
     foreach point $logic {
@@ -472,9 +492,142 @@ proc spare_top_up {} {
     puts [format "spares: logic at (%.0f, %.0f) lay %.0f um from a group, group %d added at (%.0f, %.0f), its flop ahead of %s" \
       $fx $fy $worst $next $sx $sy [$after getName]]
     lappend centres $site
+    lappend new_flops $flop $root
     incr next
     incr added
   }
   global_connect
   puts "spares: $added groups added after repair"
+  return $new_flops
+}
+
+# Find a spare flop's leaf: walk a clock pin back through clock buffers and
+# inverters alone, so that no spare lies behind a clock gate
+proc free_leaf_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Collect the leaves of every tree: the clock nets of its flops, by tree root
+proc spare_leaves {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend leaves [free_leaf_root $iterm] [list $x $y [$iterm getNet] [$inst getName]]
+  }
+  return $leaves
+}
+
+# Return the clock net one stage of equal polarity above a net
+proc spare_parent_net {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+      return ""
+    }
+    incr inversions [expr {$kind eq "inv"}]
+    set net [[$driver findITerm A] getNet]
+    if {$inversions % 2 == 0} {
+      return $net
+    }
+  }
+  return ""
+}
+
+# List the leaves of the sixteen nearest flops of a tree within three times
+# the nearest distance
+proc spare_candidates {leaves root inst} {
+  lassign [$inst getLocation] sx sy
+  set near [lrange [lsort -integer -index 0 [lmap leaf [dict get $leaves $root] {
+    list [expr {abs([lindex $leaf 0] - $sx) + abs([lindex $leaf 1] - $sy)}] [lindex $leaf 2] [lindex $leaf 3]
+  }]] 0 15]
+  set reach [expr {3 * [lindex $near 0 0] + 20000}]
+  return [lmap candidate $near {expr {[lindex $candidate 0] <= $reach ? $candidate : [continue]}}]
+}
+
+# Drive a spare flop's clock from a net through a buffer of its own, placed
+# beside a flop of that net
+# The buffer keeps the wire to the spare off the leaf, whose other clock pins
+# would otherwise see a slower edge.
+proc spare_attach {inst net beside} {
+  global spare_clock_buffer
+  set block [ord::get_db_block]
+  set clock [$inst findITerm CLK]
+  set buffer ""
+  if {[$clock getNet] ne "NULL"} {
+    foreach iterm [[$clock getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match clock_spare_* [[$iterm getInst] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+  }
+  if {$buffer eq ""} {
+    regexp {^spare_(\d+)_} [$inst getName] -> group
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_buffer] clock_spare_$group]
+    set output [odb::dbNet_create $block clock_spare_$group]
+    $output setSigType CLOCK
+    if {[$clock getNet] ne "NULL"} {
+      $clock disconnect
+    }
+    $clock connect $output
+    [$buffer findITerm X] connect $output
+  } else {
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect $net
+  set flop [$block findInst $beside]
+  if {$flop ne "NULL"} {
+    $buffer setLocation {*}[$flop getLocation]
+  }
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Return the net that drives a spare flop's clock buffer
+proc spare_clock_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clock_spare_* [[$iterm getInst] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
+# Hang a spare flop on the earliest of the leaves near it
+proc spare_hang {leaves inst root} {
+  set best ""
+  set best_arrival 1e9
+  foreach candidate [spare_candidates $leaves $root $inst] {
+    lassign $candidate distance net name
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {$arrival < $best_arrival} {
+      set best [list $net $name]
+      set best_arrival $arrival
+    }
+  }
+  spare_attach $inst {*}$best
 }
