@@ -169,9 +169,6 @@ for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
   }
 }
 
-# Build the core reset's tree
-source flow/reset_tree.tcl
-
 # Time against the built trees, with the port budgets at their mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -187,6 +184,12 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "cts: repair took [expr {[clock seconds] - $start}] s"
+
+# Build the core reset's tree once timing is repaired
+# Built ahead of repair, the tree changed the course of setup repair, which then
+# took out no buffers and rebuilt no logic, and in five trials that cost
+# clk_core insertion, clock-pin slew or setup after routing.
+source flow/reset_tree.tcl
 
 # Legalize what repair added
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
