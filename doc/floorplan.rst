@@ -277,6 +277,140 @@ joins the legs and the scan leg), and the tree adds seven stages of about
 assumes a hand-placed trunk and one stage behind each gate. The records in
 ``runs/`` give the trials.
 
+Core reset distribution
+-----------------------
+
+The core reset leaves the core reset synchronizer in the middle band, at about
+(925, 1380) um, through the gate that holds it inactive in scan mode and an
+inverter. It reaches 623 loads: 605 RESET_B and 15 SET_B pins and three logic
+inputs. Most of them lie in the band between x 600 and 1,800 um, and about
+twenty registers at the banks lie up to 1,300 um north and 800 um south of it.
+
+The clock tree stage gives the reset a buffer tree of its own
+(``flow/reset_tree.tcl``) once setup and hold are repaired. It first takes out
+the buffers that repair put below the gate and the copies that repair made of
+the inverter, so that one inverter drives every load. The tree is then built
+from the leaves up. At each level the loads are split at the median of the
+longer side of their box until a group meets the level's fanout and span, and
+the group's buffer goes to the member nearest the group's centre. Median
+bisection was chosen because it keeps the groups of a level near one size and
+puts every load behind the same number of buffers, so the arrival differs
+between the pins only by their wires. One buffer beside the inverter is the
+top. Each buffer is then pulled to the mean of its parent and its loads, so
+that the way out to an outlying register is shared between the levels instead
+of lying in one long wire.
+
+.. list-table:: Tree levels (``make eco`` at commit ddd30f0)
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Count
+     - Fanout
+     - Span of the loads (um)
+     - Longest routed net (um)
+   * - 1 (top)
+     - buf_16
+     - 1
+     - 4
+     - 687
+     - 1,128
+   * - 2
+     - buf_16
+     - 4
+     - 4 to 5
+     - 794
+     - 1,566
+   * - 3
+     - buf_16
+     - 18
+     - 2 to 5
+     - 600
+     - 894
+   * - 4 (leaves)
+     - buf_8
+     - 70
+     - 1 to 20
+     - 249
+     - 435
+
+A leaf drives up to 20 pins of 3.2 fF and up to about 450 um of wire. In a
+trial with leaves of 24 pins within 300 um, a buf_4 gave a 0.59 ns edge at ss
+on the placed wires and a buf_8 0.34 ns. The upper levels carry the wires out to the banks, up to 1.6 mm, so
+they use buf_16. The registers at the banks lie apart, so 28 of the 70 leaves
+drive one or two pins. The settings are in the core reset part of the clock
+tree settings in ``flow/config.tcl``.
+
+The tree's buffers and nets are held with dont_touch, and the stage records the
+count of each level in the database. The ECO stage walks the tree from the
+inverter again and stops if a level, a count or the number of loads differs.
+Because repair cannot reach the tree, its edges must meet the slew limit by the
+settings alone: the routed tree gives 0.57 ns at ss at a buffer input and
+0.35 ns at the reset pins, against 0.6 ns, the ECO stage's aim 20% under the
+limit. Check the slews that the stage prints when you change the settings.
+
+Note that the tree is built after repair on purpose. Built ahead of repair,
+it sent setup repair down another course (no buffers removed and no logic
+rebuilt), and in five trials that cost clk_core insertion (up to 3.518 ns),
+clock-pin slew at tt (up to 148.9 ps) or setup after routing. The
+router's repair checks whether switching neighbours could flip a net ahead of
+a reset pin, and it cannot cure a tree net. On this layout it flags one
+level-3 net (0.62 of the supply) on the global routes and none on the routed
+wires of the ECO stage. No sign-off check covers crosstalk, so you should look
+for this warning in the stage logs after a change.
+
+``make reset-report`` runs ``scripts/report_reset.tcl`` on the routed database
+in each mode at ss, tt and ff, on wires extracted with the corner's rules. It
+checks the tree against the record, then gives the worst recovery and removal
+slack over the reset pins, the latest arrival and the tree's share of it. It
+fails on a database without the record, on a tree that differs from it, when
+it finds no reset pin, and when a pin that case analysis does not hold has no
+recovery or removal slack. In shift mode scan_mode holds every reset pin
+inactive, so there is no check to read.
+
+.. list-table:: Core reset timing (``make reset-report``), release layout against the tree at commit ddd30f0
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Recovery, fast mode, release
+     - +2.941 ns
+     - +6.619 ns
+     - +8.073 ns
+   * - Recovery, fast mode, tree
+     - +7.147 ns
+     - +8.819 ns
+     - +9.490 ns
+   * - Recovery, slow mode, tree
+     - +12.537 ns
+     - +14.208 ns
+     - +14.879 ns
+   * - Removal, fast and slow mode, release
+     - +0.764 ns
+     - +0.412 ns
+     - +0.268 ns
+   * - Removal, fast and slow mode, tree
+     - +1.784 ns
+     - +0.978 ns
+     - +0.641 ns
+   * - Latest arrival, fast mode, release
+     - 11.120 ns
+     - 5.977 ns
+     - 3.910 ns
+   * - Latest arrival, fast mode, tree
+     - 6.879 ns
+     - 3.766 ns
+     - 2.487 ns
+
+The tree's layout has DEF SHA-256 dd7a5d46ee7e..., and the release layout
+(c9507d37a9a7..., rebuilt from commit 8502834) was read with the same
+constraints and extraction by a script that is not part of the repository,
+because the report needs the record of a tree. There the worst recovery path at ss ran
+through 25 buffers and the inverter after the gate, and on the tree it runs
+through the inverter and four buffers.
+
 Routing and finish
 ------------------
 
