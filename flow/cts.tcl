@@ -187,9 +187,7 @@ for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
   }
 }
 
-# Hang each spare flop on the leaf of the nearest flop of its tree
-# The flop that lends its leaf must reach the root through buffers and
-# inverters alone, so that no spare lies behind a clock gate.
+# Time the built trees for the spare flops
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
@@ -243,9 +241,6 @@ for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
 }
 puts "cts: [dict size $spare_clocks] spare flops hung on the leaves of their trees"
 
-# Build the core reset's tree
-source flow/reset_tree.tcl
-
 # Time against the built trees, with the port budgets at their mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -261,6 +256,12 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "cts: repair took [expr {[clock seconds] - $start}] s"
+
+# Build the core reset's tree once timing is repaired
+# Built ahead of repair, the tree changed the course of setup repair, which then
+# took out no buffers and rebuilt no logic, and in five trials that cost
+# clk_core insertion, clock-pin slew or setup after routing.
+source flow/reset_tree.tcl
 
 # Cover what repair placed beyond reach of the spare groups, each new flop on
 # the earliest leaf near it
