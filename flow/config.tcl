@@ -74,7 +74,6 @@ set spare_pitch 200.0
 set spare_reach 180.0
 set spare_limit 200.0
 set spare_neighbours 16
-set spare_clock_buffer sky130_fd_sc_hd__clkbuf_2
 
 # Port buffers
 set port_buffer sky130_fd_sc_hd__buf_4
@@ -113,15 +112,14 @@ set switch_gates {u_join u_fast_gate u_slow_gate u_test_gate}
 # Core reset tree
 # Levels from the leaves up: the cell, the most loads that it drives and the
 # widest span of those loads in um. The last level is one buffer beside the
-# driver. Each buffer is then pulled toward its parent in a few rounds.
+# driver.
 set reset_synchronizer {u_clk.u_core_reset.stage[1]*}
 set reset_tree_levels {
   sky130_fd_sc_hd__buf_8 20 250
-  sky130_fd_sc_hd__buf_16 6 600
+  sky130_fd_sc_hd__buf_12 6 800
   sky130_fd_sc_hd__buf_16 6 2000
   sky130_fd_sc_hd__buf_16 6 3300
 }
-set reset_tree_rounds 4
 
 # Timing repair
 set setup_margin 0.05

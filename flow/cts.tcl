@@ -187,22 +187,22 @@ for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
   }
 }
 
-# Time the built trees for the spare flops
+# Hang each spare flop on the leaf of the nearest flop of its tree
+# The flop that lends its leaf must reach the root through buffers and
+# inverters alone, so that no spare lies behind a clock gate.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 set leaves [spare_leaves]
 
-# Hang each spare on the earliest leaf of the flops near it, through a clock
-# buffer of its own, then move each spare that comes later than its clock's
-# latest other sink one stage of equal polarity up its tree, in rounds
-# The moved spare's buffer stands beside the leaf's driver, so that the net
-# above gains only a short branch.
+# Take the leaf of the nearest flop, then move each spare that comes later
+# than its clock's latest other sink to the earliest leaf of the sixteen
+# nearest flops within three times the nearest distance, in rounds
 dict for {inst root} $spare_clocks {
   if {![dict exists $leaves $root]} {
     error "cts: no free leaf of the tree from $root for [$inst getName]"
   }
-  spare_hang $leaves $inst $root
+  [$inst findITerm CLK] connect [lindex [spare_candidates $leaves $root $inst] 0 1]
 }
 for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
   estimate_parasitics -placement
@@ -218,28 +218,45 @@ for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
       if {![string match spare_* [get_full_name $pin]] || [get_property $pin arrival_max_rise] <= $latest - $spare_clock_margin} {
         continue
       }
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      set net [spare_clock_net $inst]
-      set parent [spare_parent_net $net]
-      if {$parent eq ""} {
-        continue
-      }
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [[$iterm getInst] getName]
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      set best ""
+      set best_arrival 1e9
+      foreach candidate [spare_candidates $leaves [dict get $spare_clocks $inst] $inst] {
+        lassign $candidate distance net name
+        set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+        if {$net ne [$iterm getNet] && $arrival < $best_arrival} {
+          set best $net
+          set best_arrival $arrival
         }
       }
-      spare_attach $inst $parent $driver
-      incr moved
+      if {$best ne "" && $best_arrival < $latest - 5 * $spare_clock_margin} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      } elseif {$clock ne "clk_core"} {
+        # On the small host and ring trees, where every leaf comes within a few
+        # ps of the latest, the spare takes the net one stage of equal
+        # polarity up. clk_core's upper nets are long trunks, and a branch
+        # to a spare slows every sink below them.
+        set parent [spare_parent_net [$iterm getNet]]
+        if {$parent ne ""} {
+          $iterm disconnect
+          $iterm connect $parent
+          incr moved
+        }
+      }
     }
   }
-  puts "cts: round $round moved $moved late spare flops up their trees"
+  puts "cts: round $round moved $moved late spare flops to earlier leaves"
   if {$moved == 0} {
     break
   }
 }
 puts "cts: [dict size $spare_clocks] spare flops hung on the leaves of their trees"
+
+# Build the core reset's tree
+source flow/reset_tree.tcl
 
 # Time against the built trees, with the port budgets at their mean arrival
 set ::clock_tree_built 1
@@ -256,12 +273,6 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "cts: repair took [expr {[clock seconds] - $start}] s"
-
-# Build the core reset's tree once timing is repaired
-# Built ahead of repair, the tree changed the course of setup repair, which then
-# took out no buffers and rebuilt no logic, and in five trials that cost
-# clk_core insertion, clock-pin slew or setup after routing.
-source flow/reset_tree.tcl
 
 # Cover what repair placed beyond reach of the spare groups, each new flop on
 # the earliest leaf near it

@@ -121,49 +121,6 @@ foreach {cell fanout span} $reset_tree_levels {
   incr depth -1
 }
 
-# Pull each buffer toward its parent
-# A group far from the rest keeps its buffers on top of each other at every
-# level, and its whole way back to the driver then lies in one long wire, which
-# switching neighbours can flip. Each buffer goes to the mean of its parent and
-# its loads, so the way is shared out between the levels, and a place on an
-# SRAM or its halo moves to the nearest edge of the halo.
-set dbu [$block getDbUnitsPerMicron]
-set keep_out [expr {$macro_halo + 2.0}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - $keep_out}] [expr {[$box yMin] / double($dbu) - $keep_out}] \
-      [expr {[$box xMax] / double($dbu) + $keep_out}] [expr {[$box yMax] / double($dbu) + $keep_out}]]
-  }
-}
-for {set round 0} {$round < $reset_tree_rounds} {incr round} {
-  foreach pins [lrange [core_reset_level_pins $reset_driver] 1 end-1] {
-    foreach pin $pins {
-      set buffer [get_cells -of_objects $pin]
-      set parent [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
-      lassign [cell_place $parent] x y
-      set loads [net_loads [get_nets -of_objects [cell_output $buffer]]]
-      foreach load $loads {
-        lassign [pin_place $load] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-      }
-      set x [expr {$x / ([llength $loads] + 1)}]
-      set y [expr {$y / ([llength $loads] + 1)}]
-      foreach box $macro_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-          set edges [list [expr {$x - $x0}] x $x0 [expr {$x1 - $x}] x $x1 [expr {$y - $y0}] y $y0 [expr {$y1 - $y}] y $y1]
-          lassign [lsort -real -stride 3 -index 0 $edges] distance axis edge
-          set $axis $edge
-        }
-      }
-      [$block findInst [get_full_name $buffer]] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    }
-  }
-}
-
 # Keep repair off the tree
 # insert_buffer refuses loads on a cell under dont_touch, so the tree is
 # marked only once every level stands.

@@ -356,7 +356,7 @@ proc spare_chain_next {net} {
       set kind [[$inst getMaster] getName]
       if {$pin eq "SCD" || ($pin eq "D" && $kind eq $scan_lockup)} {
         return $inst
-      } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|bufbuf|dlygate\w*|inv|clkinv|bufinv)_\d+$} $kind]} {
+      } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|bufinv)_\d+$} $kind]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]
@@ -475,6 +475,16 @@ proc spare_top_up {} {
       }
     }
     if {$after eq ""} {
+      foreach entry $around {
+        set name [[lindex $entry 2] getName]
+        if {[dict exists $chain_of $name] && [dict get $lengths [dict get $chain_of $name]] <= $shortest + 1} {
+          set root [lindex $entry 1]
+          set after [lindex $entry 2]
+          break
+        }
+      }
+    }
+    if {$after eq ""} {
       error "spares: no chained flop in a short chain near ($sx, $sy)"
     }
     dict incr lengths [dict get $chain_of [$after getName]]
@@ -568,55 +578,6 @@ proc spare_candidates {leaves root inst} {
   return [lmap candidate $near {expr {[lindex $candidate 0] <= $reach ? $candidate : [continue]}}]
 }
 
-# Drive a spare flop's clock from a net through a buffer of its own, placed
-# beside a flop of that net
-# The buffer keeps the wire to the spare off the leaf, whose other clock pins
-# would otherwise see a slower edge.
-proc spare_attach {inst net beside} {
-  global spare_clock_buffer
-  set block [ord::get_db_block]
-  set clock [$inst findITerm CLK]
-  set buffer ""
-  if {[$clock getNet] ne "NULL"} {
-    foreach iterm [[$clock getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match clock_spare_* [[$iterm getInst] getName]]} {
-        set buffer [$iterm getInst]
-      }
-    }
-  }
-  if {$buffer eq ""} {
-    regexp {^spare_(\d+)_} [$inst getName] -> group
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_buffer] clock_spare_$group]
-    set output [odb::dbNet_create $block clock_spare_$group]
-    $output setSigType CLOCK
-    if {[$clock getNet] ne "NULL"} {
-      $clock disconnect
-    }
-    $clock connect $output
-    [$buffer findITerm X] connect $output
-  } else {
-    [$buffer findITerm A] disconnect
-  }
-  [$buffer findITerm A] connect $net
-  set flop [$block findInst $beside]
-  if {$flop ne "NULL"} {
-    $buffer setLocation {*}[$flop getLocation]
-  }
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-# Return the net that drives a spare flop's clock buffer
-proc spare_clock_net {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match clock_spare_* [[$iterm getInst] getName]]} {
-      return [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  return $net
-}
-
 # Hang a spare flop on the earliest of the leaves near it
 proc spare_hang {leaves inst root} {
   set best ""
@@ -625,9 +586,11 @@ proc spare_hang {leaves inst root} {
     lassign $candidate distance net name
     set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
     if {$arrival < $best_arrival} {
-      set best [list $net $name]
+      set best $net
       set best_arrival $arrival
     }
   }
-  spare_attach $inst {*}$best
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect $best
 }
