@@ -287,20 +287,18 @@ inputs. Most of them lie in the band between x 600 and 1,800 um, and about
 twenty registers at the banks lie up to 1,300 um north and 800 um south of it.
 
 The clock tree stage gives the reset a buffer tree of its own
-(``flow/reset_tree.tcl``) once setup and hold are repaired. It first takes out
-the buffers that repair put below the gate and the copies that repair made of
-the inverter, so that one inverter drives every load. The tree is then built
-from the leaves up. At each level the loads are split at the median of the
-longer side of their box until a group meets the level's fanout and span, and
-the group's buffer goes to the member nearest the group's centre. Median
-bisection was chosen because it keeps the groups of a level near one size and
-puts every load behind the same number of buffers, so the arrival differs
-between the pins only by their wires. One buffer beside the inverter is the
-top. Each buffer is then pulled to the mean of its parent and its loads, so
-that the way out to an outlying register is shared between the levels instead
-of lying in one long wire.
+(``flow/reset_tree.tcl``) once the clock trees stand, ahead of timing repair.
+It first takes out the buffers that placement repair put below the gate and the
+copies that repair made of the inverter, so that one inverter drives every
+load. The tree is then built from the leaves up. At each level the loads are
+split at the median of the longer side of their box until a group meets the
+level's fanout and span, and the group's buffer goes to the member nearest the
+group's centre, because the centre itself can fall on an SRAM. Median bisection
+keeps the groups of a level near one size and puts every load behind the same
+number of buffers, so the arrival differs between the pins only by their
+wires. One buffer beside the inverter is the top.
 
-.. list-table:: Tree levels (``make eco`` at commit ddd30f0)
+.. list-table:: Tree levels (run 17, layout DEF c32ed104b65c)
    :header-rows: 1
 
    * - Level
@@ -308,56 +306,47 @@ of lying in one long wire.
      - Count
      - Fanout
      - Span of the loads (um)
-     - Longest routed net (um)
+     - Slowest input edge at ss, placed wires (ns)
    * - 1 (top)
      - buf_16
      - 1
      - 4
-     - 687
-     - 1,128
+     - 465
+     - 0.319
    * - 2
      - buf_16
      - 4
-     - 4 to 5
-     - 794
-     - 1,566
+     - 4
+     - 783
+     - 0.322
    * - 3
-     - buf_16
-     - 18
-     - 2 to 5
-     - 600
-     - 894
+     - buf_12
+     - 16
+     - 4 to 5
+     - 675
+     - 0.525
    * - 4 (leaves)
      - buf_8
-     - 70
+     - 71
      - 1 to 20
-     - 249
-     - 435
+     - 248
+     - 0.433
 
-A leaf drives up to 20 pins of 3.2 fF and up to about 450 um of wire. In a
-trial with leaves of 24 pins within 300 um, a buf_4 gave a 0.59 ns edge at ss
-on the placed wires and a buf_8 0.34 ns. The upper levels carry the wires out to the banks, up to 1.6 mm, so
-they use buf_16. The registers at the banks lie apart, so 28 of the 70 leaves
-drive one or two pins. The settings are in the core reset part of the clock
+A leaf drives up to 20 pins of 3.2 fF within 250 um. In a trial with leaves of
+24 pins within 300 um, a buf_4 gave a 0.59 ns edge at ss on the placed wires
+and a buf_8 0.34 ns. The upper levels carry the wires out to the banks, so they
+use buf_12 and buf_16. The settings are in the core reset part of the clock
 tree settings in ``flow/config.tcl``.
 
 The tree's buffers and nets are held with dont_touch, and the stage records the
 count of each level in the database. The ECO stage walks the tree from the
 inverter again and stops if a level, a count or the number of loads differs.
 Because repair cannot reach the tree, its edges must meet the slew limit by the
-settings alone: the routed tree gives 0.57 ns at ss at a buffer input and
-0.35 ns at the reset pins, against 0.6 ns, the ECO stage's aim 20% under the
-limit. Check the slews that the stage prints when you change the settings.
-
-Note that the tree is built after repair on purpose. Built ahead of repair,
-it sent setup repair down another course (no buffers removed and no logic
-rebuilt), and in five trials that cost clk_core insertion (up to 3.518 ns),
-clock-pin slew at tt (up to 148.9 ps) or setup after routing. The
-router's repair checks whether switching neighbours could flip a net ahead of
-a reset pin, and it cannot cure a tree net. On this layout it flags one
-level-3 net (0.62 of the supply) on the global routes and none on the routed
-wires of the ECO stage. No sign-off check covers crosstalk, so you should look
-for this warning in the stage logs after a change.
+settings alone. Check the slews that the stage prints when you change the
+settings. A trial that built the tree after the clock stage's repair, with
+each buffer pulled toward its parent, gave similar reset figures, but on the
+layout with the spare cells it moved clk_core insertion to 3.54 ns and the
+utilization to 49.0%, so the flow builds it ahead of repair.
 
 ``make reset-report`` runs ``scripts/report_reset.tcl`` on the routed database
 in each mode at ss, tt and ff, on wires extracted with the corner's rules. It
@@ -368,48 +357,153 @@ it finds no reset pin, and when a pin that case analysis does not hold has no
 recovery or removal slack. In shift mode scan_mode holds every reset pin
 inactive, so there is no check to read.
 
-.. list-table:: Core reset timing (``make reset-report``), release layout against the tree at commit ddd30f0
+.. list-table:: Core reset timing (``make reset-report``, run 17), against release 1.0 (commit 8502834)
    :header-rows: 1
 
    * - Figure
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - Recovery, fast mode, release
+   * - Recovery, fast mode, release 1.0
      - +2.941 ns
      - +6.619 ns
      - +8.073 ns
-   * - Recovery, fast mode, tree
-     - +7.147 ns
-     - +8.819 ns
-     - +9.490 ns
-   * - Recovery, slow mode, tree
-     - +12.537 ns
-     - +14.208 ns
-     - +14.879 ns
-   * - Removal, fast and slow mode, release
+   * - Recovery, fast mode, run 17
+     - +7.576 ns
+     - +9.065 ns
+     - +9.680 ns
+   * - Recovery, slow mode, run 17
+     - +12.965 ns
+     - +14.455 ns
+     - +15.069 ns
+   * - Removal, fast and slow mode, release 1.0
      - +0.764 ns
      - +0.412 ns
      - +0.268 ns
-   * - Removal, fast and slow mode, tree
-     - +1.784 ns
-     - +0.978 ns
-     - +0.641 ns
-   * - Latest arrival, fast mode, release
+   * - Removal, fast and slow mode, run 17
+     - +1.499 ns
+     - +0.775 ns
+     - +0.482 ns
+   * - Latest arrival, fast mode, release 1.0
      - 11.120 ns
      - 5.977 ns
      - 3.910 ns
-   * - Latest arrival, fast mode, tree
-     - 6.879 ns
-     - 3.766 ns
-     - 2.487 ns
+   * - Latest arrival, fast mode, run 17
+     - 6.316 ns
+     - 3.439 ns
+     - 2.241 ns
+   * - The tree's share of that arrival, run 17
+     - 2.048 ns
+     - 1.111 ns
+     - 0.707 ns
 
-The tree's layout has DEF SHA-256 dd7a5d46ee7e..., and the release layout
-(c9507d37a9a7..., rebuilt from commit 8502834) was read with the same
-constraints and extraction by a script that is not part of the repository,
-because the report needs the record of a tree. There the worst recovery path at ss ran
-through 25 buffers and the inverter after the gate, and on the tree it runs
-through the inverter and four buffers.
+Release 1.0's layout (c9507d37a9a7..., rebuilt from commit 8502834) was read
+with the same constraints and extraction by a script that is not part of the
+repository, because the report needs the record of a tree. There the worst
+recovery path at ss ran through 25 buffers and the inverter after the gate,
+and on the tree it runs through the inverter and four buffers.
+
+Spare cells
+-----------
+
+The layout carries groups of spare cells, so that a late change in function
+can be made in the metal layers alone. Each group holds the gates that the
+netlist uses most, a delay cell for hold, a tie cell and one reset flop of the
+kind that the status logic uses. The flow creates them by
+``flow/spares.tcl`` and holds them to the rules below by ``make check-spares``
+(placed) and ``make check-spares-layout`` (final).
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Instances of that kind in the synthesized netlist
+   * - nand2_2
+     - 2
+     - 3,228 nand2
+   * - nor2_2
+     - 2
+     - 1,487 nor2
+   * - inv_2
+     - 2
+     - 1,835 inv
+   * - a21oi_1, o21ai_1, a22o_1, xor2_1
+     - 1 each
+     - 1,186, 1,770, 1,658 and 1,024
+   * - mux2_1, buf_4
+     - 1 each
+     - a select and a rebuffered net
+   * - dlygate4sd3_1
+     - 1
+     - hold repair on new paths
+   * - conb_1
+     - 1
+     - ties the group
+   * - sdfrtp_1
+     - 1
+     - 739 dfrtp, the status counters' flops
+
+The placement stage legalizes the design once, then takes one site for each
+point of a diagonal lattice of 180 um that has logic nearest it, at the
+nearest place outside the SRAM halos, the channel mouths and the clock switch
+region, and adds a site at the logic that still lies farther than 180 um. The
+free core south of the bank rows counts as logic, because repair later puts
+buffers on the long nets to the south pins there. Sites inside a bank group's
+channels stand beside the bank registers, and sites in a region guide join it.
+The logic placed before the spares stays locked while they legalize. After
+each later repair (clock trees, global route, ECO), a group is added at logic
+that lies more than 180 um from every group. The band north of the bank rows
+is not counted as logic: groups placed there made the clk_core tree 0.4 ns
+later in two trials.
+
+The tie cell's LO output ties every gate input and the flop's D, and its HI
+output ties the flop's RESET_B, so the flop is out of reset. Gate outputs stay
+open. The gates, the tie cell and the tie nets are dont_touch. The flops are
+not, because dont_touch stops the tree builder. They stay because each is a
+member of a scan chain, no stage removes a flop, and the spare check fails on
+a group that lacks one.
+
+Each spare flop is on the tree of the flops around it: the tree that most of
+its sixteen nearest scan flops are on. Its scan input and enable are stitched
+into that tree's part of a chain with the other flops, so no lockup latch is
+added. A group added after the chains are stitched puts its flop ahead of the
+nearest flop of its tree in a chain that is at most one flop longer than the
+shortest. The flops are taken off their trees while the tree builder runs,
+because over the whole die they changed the clusters of every tree. Once the
+trees stand each takes the leaf of its nearest flop that reaches the root
+through clock buffers alone, and a spare that comes after its tree's latest
+other sink moves to an earlier leaf nearby.
+
+.. list-table:: Spare cells on run 17 (layout DEF c32ed104b65c)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Groups
+     - 117: 105 placed, then 3, 7, 1 and 1 after the repairs of placement, clock trees, global route and ECO
+   * - Spare cells
+     - 1,755, 5.9% of the 29,588 synthesized cells
+   * - Spare flops
+     - 117 (99 on clk_core, 17 on clk_ring, 1 on clk_host)
+   * - Worst distance from a logic cell to its group
+     - 185.4 um (Manhattan), limit 200 um
+   * - Utilization by ``make check-layout``
+     - 48.8% of the core
+
+The spare check counts as logic every placed standard cell except taps, fill,
+decap, clock buffers and inverters and the spares, and measures the Manhattan
+distance from its centre to the mean place of the nearest group. It also holds
+every group to the mix, the ties, open outputs and dont_touch, keeps every
+spare out of the halos, mouths and switch region, and needs every tree to have
+a spare flop that reaches it through buffers alone. ``make check-spares-bad``
+removes the group whose logic lies farthest from the next group in a copy of
+the placed design and sees the check fail. ``make check-clock`` also holds
+every spare flop to its tree's latest other sink.
+
+``make handoff`` writes the spare list, ``abha_sdm_spares.csv`` (instance,
+cell, clock, group and place, with the worst distance in its header), from the
+final DEF by ``flow/handoff_spares.tcl``, and checks it against the DEF.
 
 Routing and finish
 ------------------
