@@ -101,3 +101,34 @@ the pin counts and the scan chain lengths were checked and found sound.
      - moderate
      - Every request gets exactly one response, and a request queued before a core reset is never executed after it ends. The node queues nothing while it sees the core reset, answers NOT_READY for a request it is receiving or that waits for its response when it starts to see it, and drops core responses that no request waits for. The core side executes nothing and empties its queue while the core reset is active in clk_core, which the node sees later on both edges.
      - Bench run ring_core_reset: a CTRL write of run and a CTRL read with the last byte in each ring cycle from 12 before to 20 after the fall of a 400 ns core reset, twice per cycle, each with a fresh reset. One response each, its status and timing within the interface's limits, and CTRL after the reset.
+
+Spare cells
+-----------
+
+A review of the spare-cell plan for the release after 1.0 added the cases ER-1
+to ER-3, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Test or run that covers it
+   * - ER-1
+     - Spare groups only in the middle band and the regions east of the bank groups leave the bank registers in the channels 500 to 1,490 um from the nearest group, and u_ring at the south end in no region, against a group within about 200 um of every logic cell.
+     - moderate
+     - Groups wherever logic is placed, inside the bank groups' channels beside the bank registers too, away from the mouths, and beside u_ring. The spare list records the worst distance measured.
+     - ``make check-spares`` and ``make check-spares-layout`` (worst distance from any logic cell to a group, 185.4 um on run 17), seen failing by ``make check-spares-bad`` on a placement with a group removed, and the hand-off's spare list.
+   * - ER-2
+     - With every spare flop on clk_core, a fix in u_host (clk_host) or u_ring (clk_ring) has no usable flop: moving a flop to another tree changes two trees' sinks, and leaving it on clk_core makes an unsynchronized crossing.
+     - moderate
+     - Each spare flop is on the tree of the logic around it and stitched into that tree's part of a chain. The switch region gets no group.
+     - The spare check's tree rule and the spare list's clock column (run 17: 99 on clk_core, 17 on clk_ring, 1 on clk_host), check-clock's rule that no spare flop comes after its tree's latest other sink, and the scan shift simulation on the routed run 17 netlist. The sign-off run of run 17 is recorded in runs/spare_cells.rst.
+   * - ER-3
+     - One tie cell whose LO output ties the whole group also ties the spare sdfrtp_1's active-low RESET_B, so each spare flop sits in reset and shifts zeros from itself onward, and every chain fails the scan shift.
+     - moderate
+     - LO ties the gate inputs and the flop's D, HI ties RESET_B, SCD and SCE are stitched, CLK comes from the tree, and the flop is not dont_touch.
+     - The spare check's tie rule, and the scan shift simulation through every chain on the routed run 17 netlist.
