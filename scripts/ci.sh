@@ -34,6 +34,8 @@ function_group=$!
   step place make place
   step floorplan make check-floorplan
   step floorplan_bad make check-floorplan-bad
+  step spares make check-spares
+  step spares_bad make check-spares-bad
   step early make early
   step equiv make equiv
 ) &
