@@ -3,7 +3,7 @@ Layout runs
 
 Each row is one run of the layout flow on the full netlist, with 8 threads.
 Runs 1 to 14 are on the frozen RTL (29,429 cells by the synthesis log's count,
-7,436 registers), runs 15 and 16 on the RTL with the clock gates split (29,598
+7,436 registers), runs 15 to 17 on the RTL with the clock gates split (29,598
 cells by the synthesis log's count and 29,588 by the sign-off command's
 synth_cells, 7,436 registers). Routed, run 15 has 42,032 standard cells
 without taps and fill, of which 3,643 are clock buffers and inverters and 120
@@ -13,7 +13,7 @@ estimates with the flow constraints (fast mode, scan enable free). Rows of
 routed layouts give each sign-off mode on wires extracted with the kit's
 rules (max at ss, min at ff) by ``make timing``. Overflow is what global
 routing left above the capacity that its layer adjustments allow, in tracks,
-and DRC is the router's count. Runs 11, 15 and 16 went through the whole
+and DRC is the router's count. Runs 11, 15, 16 and 17 went through the whole
 sign-off command; the slack of runs 8 and 10 through its timing checks alone.
 
 .. list-table::
@@ -155,6 +155,14 @@ sign-off command; the slack of runs 8 and 10 through its timing checks alone.
      - not recorded
      - 0
      - 3,271,847 um2 (49%)
+   * - 17, spare cell groups and the core reset tree (`spare_cells.rst`_)
+     - eco, GDS, whole sign-off FAIL (clock-pin slew at tt)
+     - +0.720 fast ss
+     - 0
+     - +0.102 shift ff
+     - 4,408 tracks on 2,985 edges
+     - 0
+     - 3,289,392 um2 (50%)
 
 Run 11, at commit b064b91, was the first layout on which the whole sign-off
 command passed. Its slack figures are the sign-off command's, and
@@ -240,3 +248,4 @@ while clk_host's earlier tree moved the budget and the capture edge together.
 .. _clock_gates_split.rst: clock_gates_split.rst
 .. _clock_gate_leaves.rst: clock_gate_leaves.rst
 .. _host_input_path.rst: host_input_path.rst
+.. _spare_cells.rst: spare_cells.rst
