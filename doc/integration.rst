@@ -575,6 +575,13 @@ that layout::
        south edge (west to east), with its layer and the position of its
        centre in um
      - Listed from the pins of the final DEF
+   * - abha_sdm_spares.csv
+     - Every spare cell with its cell, clock, group and the position of its
+       centre in um, and the worst distance from a logic cell to a group in
+       its header (doc/floorplan.rst, section Spare cells)
+     - Written from the final DEF and checked against it and the groups' mix.
+       Release 1.0's layout has no spare cells, so the view is made from the
+       flow's later layouts only
 
 Using the constraints
 ~~~~~~~~~~~~~~~~~~~~~
