@@ -1,0 +1,153 @@
+Run 17: spare cells and the core reset tree
+===========================================
+
+Run 17 adds spare cell groups to the base layers and gives the core reset a
+buffer tree of its own. The flow is that of commit a882ffa, and its layout has
+DEF SHA-256 c32ed104b65c.... It is not a release: the whole sign-off run on it
+fails the clock-pin slew at tt, on the branches to the spare flops, and the
+electrical slew and load limits on one chain net of a spare flop, as below.
+
+What changed
+------------
+
+- Spare groups (commits 7f2896a, 766c7a3, a882ffa, doc/floorplan.rst section
+  Spare cells): 117 groups of 15 cells, placed on a diagonal lattice of 180 um
+  over the logic and the free core south of the bank rows, and topped up after
+  each repair. The logic placed before the spares stays locked while they
+  legalize.
+- Spare flops: off their trees while the tree builder runs, then on the leaf
+  of their nearest flop, moved to an earlier leaf where one came after its
+  tree's latest other sink (commits 998ed07, 7aa4533).
+- Core reset tree (commit 7868b12 and the reset procedures): the 73 buffers
+  that repair had chained below the reset gate are taken out and a four-level
+  tree by region is built ahead of the clock stage's repair.
+- Checks: ``make check-spares``, ``check-spares-layout`` and
+  ``check-spares-bad``, the spare rule of ``make check-clock``,
+  ``make reset-report`` and the hand-off's spare list with its check.
+
+Results
+-------
+
+.. list-table:: Run 16 (release 1.0) against run 17
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Run 17
+   * - Standard cells routed, taps, fill and decap aside
+     - 41,288
+     - 42,987 (3,047 clock buffers and inverters, 95 diodes)
+   * - Spare cells
+     - none
+     - 1,755 in 117 groups, 117 flops (99 clk_core, 17 clk_ring, 1 clk_host)
+   * - Worst distance from a logic cell to a group
+     -
+     - 185.4 um (limit 200 um)
+   * - Utilization, ``make check-layout``
+     - 48.5%
+     - 48.8%
+   * - clk_core insertion, fast / slow, ``make check-clock``
+     - 3.412 / 3.390 ns
+     - 3.285 / 3.314 ns
+   * - Latest spare flop against latest other sink, clk_core
+     -
+     - 3.250 against 3.285 ns
+   * - Setup, fast mode at ss, ``make timing``
+     - +0.656 ns
+     - +0.720 ns
+   * - Hold, shift mode at ff, ``make timing``
+     - +0.085 ns
+     - +0.102 ns
+   * - Core reset recovery, fast mode at ss, ``make reset-report``
+     - +2.941 ns
+     - +7.576 ns
+   * - Core reset removal at ff
+     - +0.268 ns
+     - +0.482 ns
+   * - Scan shift and reset simulations on the routed netlist
+     - pass
+     - pass (eight chains of 941 to 943 flops, two lockup latches)
+
+Causes of the sign-off failures
+-------------------------------
+
+The whole sign-off run on this layout (the excerpt below, ``signoff run
+signoff/abha_sdm.toml -j 6`` in the working folder, 1,991 s) gives SIGNOFF
+FAIL with 27 checks passed and three failed:
+
+- clocks: the clock pins' slew at tt exceeds 150 ps on 194 of 7,555 pins, the
+  worst at spare_0_flop (312.8 ps). A spare flop hung straight on a leaf of
+  the tree adds a branch to that leaf, and where the nearest flop lies far from
+  the group, as for group 0 in the south-west corner, the branch is long and
+  slows the edge at every pin of the leaf. Release 1.0 had 14 ps of margin on
+  this limit.
+- electrical: 13 pins over the 0.75 ns slew limit at ss (worst 2.381 ns at
+  spare_116_flop/SCD) and two outputs over their load limit. Group 116 was
+  added by the ECO stage for an antenna load buffer north of the bank rows,
+  after that stage's repair, and its flop went into the chain ahead of a flop
+  of u_host, the nearest in a chain short enough, so that a long new chain net
+  was left unrepaired. The top-up of the ECO stage must come ahead of its
+  repair, or take a nearer place in the chains.
+- record: cell area (+3.8%) and wire length (+3.9%) moved more than 2% from
+  runs/signoff.csv, which holds release 1.0's figures and was not renewed on a
+  layout that fails.
+
+Tried and not carried
+---------------------
+
+Each of these was run through the whole flow and the project's checks:
+
+- Spare flops as sinks of the tree builder: clk_core insertion 4.19 ns.
+- A clock buffer of its own for each spare flop (clkbuf_2, clkbuf_4 or
+  clkbuf_16), beside the leaf's nearest flop or beside the leaf's driver one
+  stage up, with or without rounds that moved late spares: spares came 0.2 to
+  1 ns after their tree's latest other sink, and insertion was 3.54 to 4.5 ns.
+  Moving a spare onto an upper net of clk_core slowed every sink below it.
+- Groups also north of the bank rows: the tree builder made a clk_core tree
+  0.4 ns later in two trials.
+- The core reset tree built after the clock stage's repair: utilization 49.0%
+  and clk_core insertion 3.54 ns with the spares.
+- At most one spare flop on each leaf: the sign-off clock check on that layout
+  still found 164 pins over 150 ps at tt, the worst 374.5 ps at a spare flop
+  whose nearest leaf lies far, and spares came up to 27 ps after their tree's
+  latest other sink.
+
+On run 17 the pins over the limit sit on twelve nets: ten clk_core leaves that
+carry two to seven spare flops each (the rounds that move late spares to the
+earliest leaf near them gather them on a few early leaves), and two level
+nets of the clk_ring tree that took seven and eight spares moved up one stage.
+Read with the sign-off command's tt parasitics, the worst leaf reaches 257 ps
+and the worst ring net 312 ps.
+
+The next step is a spare flop's own branch matched to its leaf's delay, such
+as a buffer whose input shares the leaf driver's input with a delay chosen by
+the routed arrival, or groups placed so that each flop has a flop of its tree
+within a few tens of microns.
+
+Sign-off excerpt
+----------------
+
+::
+
+    PASS  equiv        6 of 6 items passed, 66 s
+    PASS  crossings    10 of 10 items passed, 117 s
+    PASS  antenna      1 of 1 items passed, 385 s
+    FAIL  electrical   16 of 28 items passed, 897 s
+            fail slew/fast/ss_100C_1v60: 13 pins over; worst spare_116_flop/SCD 2.381 ns (at most 0.75), u_host._2940_/A1 2.378 ns (at most 0.75)
+            fail capacitance/fast/ss_100C_1v60: 2 pins over; worst u_host.g_entry[1].stored_high[14]$_DFF_P_/Q 163.3 fF (at most 102.5), spare_116_flop/Q 161.2 fF (at most 115.4)
+    PASS  slack        78 of 78 items passed, 898 s
+    PASS  drc          3 of 3 items passed, 1267 s
+    PASS  lvs          11 of 11 items passed, 1356 s
+    PASS  power        7 of 7 items passed, 1512 s
+    FAIL  clocks       27 of 30 items passed, 1614 s
+            fail slew/fast/tt_025C_1v80: 312.84 ps (at most 150), spare_0_flop/CLK; 194 of 7555 pins over
+    PASS  ir           2 of 2 items passed, 1633 s
+    PASS  gatesim      24 of 24 items passed, 1930 s
+    FAIL  record       15 of 17 items passed, 0 s
+            fail cell_area_um2: 4.7519e+05, recorded as 4.5765e+05 (within 9.15e+03)
+            fail wire_length_um: 2.7494e+06, recorded as 2.6451e+06 (within 5.29e+04)
+    SIGNOFF FAIL abha_sdm (not signed off): 27 passed; failed: clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The run's figures: setup +0.957 ns in fast mode and +2.849 ns in slow mode at
+ss, +3.763 ns in shift; hold +0.090 ns at ff; power 174.9 mW; IR drop 0.065%;
+42,987 placed cells.
