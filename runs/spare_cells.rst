@@ -148,6 +148,11 @@ Sign-off excerpt
             fail wire_length_um: 2.7494e+06, recorded as 2.6451e+06 (within 5.29e+04)
     SIGNOFF FAIL abha_sdm (not signed off): 27 passed; failed: clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
 
+``make handoff`` on this layout, after that run, built and checked every view
+(exit 0), the spare list among them: 1,755 cells in 117 groups, as in the DEF,
+worst distance 185.4 um. ``make handoff-spares-bad`` failed on a copy of the
+list without one gate, as it must.
+
 The run's figures: setup +0.957 ns in fast mode and +2.849 ns in slow mode at
 ss, +3.763 ns in shift; hold +0.090 ns at ff; power 174.9 mW; IR drop 0.065%;
 42,987 placed cells.
