@@ -73,7 +73,16 @@ set spare_flop sdfrtp_1
 set spare_pitch 200.0
 set spare_reach 180.0
 set spare_limit 200.0
-set spare_neighbours 16
+# A spare flop stands beside a sink of a leaf within this reach of its group
+# (widened twice if none has room), on a leaf whose edge at ss on the placed
+# wires is within the slew given: on run 17, leaves within 0.15 ns there came
+# to at most 113 ps at tt once routed, against the clock pins' 150 ps.
+set spare_move 60.0
+set spare_leaf_slew 0.15
+# Each spare flop beside a sink raised its leaf's edge there by about 5 ps on
+# run 18's ring tree; a leaf takes at most four
+set spare_leaf_step 0.005
+set spare_leaf_spares 4
 
 # Port buffers
 set port_buffer sky130_fd_sc_hd__buf_4
@@ -99,13 +108,18 @@ set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 # gate gets a leaf buffer: 0.26 ns routed at ss was 0.16 ns at tt, over the
 # 0.15 ns that the registers' clock pins allow there.
 set clock_gate_slew 0.2
+# A leaf whose edge at ss on the placed wires exceeds this is split: on
+# run 18, leaves up to 0.18 ns there came to at most 139 ps at tt once routed,
+# and those above it to 148 to 181 ps, against the clock pins' 150 ps
+set clock_leaf_slew 0.18
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_clock_lead 0.0
 set clock_leaf_spread 0.4
 set clock_leaf_rounds 3
-# A spare flop may come no later than this before its clock's latest other sink
-set spare_clock_margin 0.02
+# The sink that a spare flop stands beside comes at least this before its
+# tree's latest sink
+set spare_clock_margin 0.01
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set switch_gates {u_join u_fast_gate u_slow_gate u_test_gate}
 

@@ -84,6 +84,96 @@ foreach cell [get_cells -hierarchical *] {
 }
 puts "cts: $buffered clock gates buffered"
 
+# Split each leaf whose edge is slow
+# The tree builder's clusters and the gates' leaf buffers leave some leaves
+# of registers whose clock pins see an edge over the 0.15 ns that their clock pins allow at
+# tt. Such a leaf gets a twin of its driver, on the driver's own input, for the
+# half of its sinks farther from the driver, split across the longer side of
+# their box; each half then comes a little earlier, and the rounds below hold
+# back what comes early. Two passes, for a half that is still slow.
+set split 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -placement
+  set slow_leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set slew 0.0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lappend sinks $iterm
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      incr registers [dict exists $register_pins [get_full_name $pin]]
+    }
+    if {$driver ne "" && $registers > 1 && $slew > $clock_leaf_slew && [regexp {__clk(buf|inv)_} [[$driver getMaster] getName]]
+        && ![$driver isDoNotTouch]} {
+      lappend slow_leaves [list $net $driver $sinks $slew]
+    }
+  }
+  foreach leaf $slow_leaves {
+    lassign $leaf net driver sinks slew
+    set points {}
+    set x1 1e12
+    set y1 1e12
+    set x2 -1e12
+    set y2 -1e12
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y $iterm]
+      set x1 [expr {min($x1, $x)}]
+      set y1 [expr {min($y1, $y)}]
+      set x2 [expr {max($x2, $x)}]
+      set y2 [expr {max($y2, $y)}]
+    }
+    set points [lsort -real -index [expr {$x2 - $x1 >= $y2 - $y1 ? 0 : 1}] $points]
+    set half [expr {[llength $points] / 2}]
+    set halves [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+    set centres {}
+    foreach part $halves {
+      set x 0.0
+      set y 0.0
+      foreach point $part {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      lappend centres [list [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]]
+    }
+    lassign [$driver getLocation] dx dy
+    set far [expr {abs([lindex $centres 0 0] - $dx) + abs([lindex $centres 0 1] - $dy) >
+                   abs([lindex $centres 1 0] - $dx) + abs([lindex $centres 1 1] - $dy) ? 0 : 1}]
+    set twin [odb::dbInst_create $block [$driver getMaster] clock_leaf_split_$split]
+    set twin_net [odb::dbNet_create $block clock_leaf_split_net_$split]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    foreach iterm [$twin getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $twin_net
+      }
+    }
+    foreach point [lindex $halves $far] {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    lassign [lindex $centres $far] x y
+    $twin setLocation [expr {round($x)}] [expr {round($y)}]
+    $twin setPlacementStatus PLACED
+    puts [format "cts: %s drove %d sinks at %.3f ns and gives %d to %s" [$net getName] [llength $sinks] $slew \
+      [llength [lindex $halves $far]] [$twin getName]]
+    incr split
+  }
+}
+global_connect
+puts "cts: $split slow leaves split"
+
 # Give each k-clock one buffer ahead of the switch's own flops
 # The switch gates take the port net as it is, so clk_core gains no delay.
 foreach port {clk_kfast clk_kslow} {
@@ -187,71 +277,33 @@ for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
   }
 }
 
-# Hang each spare flop on the leaf of the nearest flop of its tree
-# The flop that lends its leaf must reach the root through buffers and
-# inverters alone, so that no spare lies behind a clock gate.
+# Hang each spare flop on a leaf of its tree, beside one of that leaf's sinks
+# Hung where its group stands, a flop far from the leaf's sinks draws a long
+# branch that slows the edge at every pin of the leaf, and the tree builder's
+# leaves have little room left at tt. So each flop takes the nearest leaf that
+# has room, carries no other spare and comes well before its tree's latest
+# sink, and stands beside that leaf's sink, within reach of its group. The
+# flop lends no sink a gate: the leaves come through buffers and inverters.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set dbu [$block getDbUnitsPerMicron]
 set leaves [spare_leaves]
-
-# Take the leaf of the nearest flop, then move each spare that comes later
-# than its clock's latest other sink to the earliest leaf of the sixteen
-# nearest flops within three times the nearest distance, in rounds
+set figures [spare_leaf_figures $leaves]
 dict for {inst root} $spare_clocks {
-  if {![dict exists $leaves $root]} {
-    error "cts: no free leaf of the tree from $root for [$inst getName]"
-  }
-  [$inst findITerm CLK] connect [lindex [spare_candidates $leaves $root $inst] 0 1]
+  puts "cts: [spare_attach $leaves figures $inst $root]"
 }
-for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
-  estimate_parasitics -placement
-  set moved 0
-  foreach clock {clk_core clk_host clk_ring} {
-    set latest 0.0
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      if {![string match spare_* [get_full_name $pin]]} {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-      }
-    }
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      if {![string match spare_* [get_full_name $pin]] || [get_property $pin arrival_max_rise] <= $latest - $spare_clock_margin} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      set inst [$iterm getInst]
-      set best ""
-      set best_arrival 1e9
-      foreach candidate [spare_candidates $leaves [dict get $spare_clocks $inst] $inst] {
-        lassign $candidate distance net name
-        set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-        if {$net ne [$iterm getNet] && $arrival < $best_arrival} {
-          set best $net
-          set best_arrival $arrival
-        }
-      }
-      if {$best ne "" && $best_arrival < $latest - 5 * $spare_clock_margin} {
-        $iterm disconnect
-        $iterm connect $best
-        incr moved
-      } elseif {$clock ne "clk_core"} {
-        # On the small host and ring trees, where every leaf comes within a few
-        # ps of the latest, the spare takes the net one stage of equal
-        # polarity up. clk_core's upper nets are long trunks, and a branch
-        # to a spare slows every sink below them.
-        set parent [spare_parent_net [$iterm getNet]]
-        if {$parent ne ""} {
-          $iterm disconnect
-          $iterm connect $parent
-          incr moved
-        }
-      }
+estimate_parasitics -placement
+foreach clock {clk_core clk_host clk_ring} {
+  set latest 0.0
+  set latest_spare 0.0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match spare_* [get_full_name $pin]]} {
+      set latest_spare [expr {max($latest_spare, $arrival)}]
+    } else {
+      set latest [expr {max($latest, $arrival)}]
     }
   }
-  puts "cts: round $round moved $moved late spare flops to earlier leaves"
-  if {$moved == 0} {
-    break
-  }
+  puts [format "cts: %s latest spare flop %.3f ns, latest other sink %.3f ns" $clock $latest_spare $latest]
 }
 puts "cts: [dict size $spare_clocks] spare flops hung on the leaves of their trees"
 
@@ -274,10 +326,13 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "cts: repair took [expr {[clock seconds] - $start}] s"
 
-# Cover what repair placed beyond reach of the spare groups, each new flop on
-# the earliest leaf near it
+# Cover what repair placed beyond reach of the spare groups, each new flop
+# beside a sink of a leaf with room
+estimate_parasitics -placement
+set leaves [spare_leaves]
+set figures [spare_leaf_figures $leaves]
 foreach {inst root} [spare_top_up] {
-  spare_hang $leaves $inst $root
+  puts "cts: [spare_attach $leaves figures $inst $root]"
 }
 
 # Legalize what repair added

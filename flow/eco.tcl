@@ -18,6 +18,33 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
+# Cover the cells that repair placed beyond reach of the spare groups
+# Each new group's flop stands beside a sink of a leaf with room and joins a
+# chain, and the repair that follows buffers that chain's new net and pads its
+# hold, before anything is routed. Repair may place cells beyond reach again,
+# so this goes in rounds.
+proc eco_cover {} {
+  global eco_slew_margin eco_hold_margin
+  set groups 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set leaves [spare_leaves]
+    set figures [spare_leaf_figures $leaves]
+    set added [spare_top_up]
+    foreach {inst root} $added {
+      puts "eco: [spare_attach $leaves figures $inst $root]"
+    }
+    if {[llength $added] == 0} {
+      return $groups
+    }
+    incr groups [expr {[llength $added] / 2}]
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    repair_design -slew_margin $eco_slew_margin
+    set_case_analysis 1 [get_ports {scan_mode scan_en}]
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  error "eco: logic still lies beyond reach of the spare groups after three rounds"
+}
+
 # Note each cell's place, so that only new and moved cells lose their wires
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -35,6 +62,7 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 1 [get_ports {scan_mode scan_en}]
 repair_timing -hold -hold_margin $eco_hold_margin
+puts "eco: [eco_cover] spare groups added after repair"
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 check_placement
@@ -65,20 +93,17 @@ puts "eco: repair touched [dict size $changed] nets in [expr {[clock seconds] - 
 set start [clock seconds]
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 
-# Cover the cells that this stage added beyond reach of the spare groups,
-# each new flop on the earliest leaf near it, and free the wires of every net
-# on a new or moved cell
+# Cover the diodes that antenna repair placed beyond reach of the spare
+# groups, repair what that adds, and free the wires of every net on a new or
+# moved cell
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
-set leaves [spare_leaves]
 global_route -start_incremental
-set added [spare_top_up]
-foreach {inst root} $added {
-  spare_hang $leaves $inst $root
-}
-if {[llength $added] > 0} {
+set added [eco_cover]
+puts "eco: $added spare groups added after antenna repair"
+if {$added > 0} {
   detailed_placement
   check_placement
   set changed [dict create]
@@ -101,7 +126,7 @@ if {[llength $added] > 0} {
   }
 }
 global_route -end_incremental
-if {[llength $added] > 0} {
+if {$added > 0} {
   repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 }
 detailed_route -output_drc $pnr_dir/7_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1

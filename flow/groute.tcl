@@ -34,12 +34,14 @@ repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 check_placement
 puts "groute: antenna repair took [expr {[clock seconds] - $start}] s"
 
-# Cover what repair placed beyond reach of the spare groups, each new flop on
-# the earliest leaf near it, and route the new nets
+# Cover what repair placed beyond reach of the spare groups, each new flop
+# beside a sink of a leaf with room, and route the new nets
+estimate_parasitics -global_routing
 set leaves [spare_leaves]
+set figures [spare_leaf_figures $leaves]
 global_route -start_incremental
 foreach {inst root} [spare_top_up] {
-  spare_hang $leaves $inst $root
+  puts "groute: [spare_attach $leaves figures $inst $root]"
 }
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement

@@ -181,9 +181,35 @@ proc spare_build {group sx sy root} {
   return $flop
 }
 
+# Set a spare flop beside another cell, in its row and its region, for the
+# legalizer to settle
+proc spare_beside {inst other} {
+  lassign [$other getLocation] x y
+  $inst setOrient [$other getOrient]
+  $inst setLocation [expr {$x + [[$other getMaster] getWidth]}] $y
+  $inst setPlacementStatus PLACED
+  if {[$inst getRegion] ne "NULL"} {
+    [$inst getRegion] removeInst $inst
+  }
+  if {[$other getRegion] ne "NULL"} {
+    [$other getRegion] addInst $inst
+  }
+}
+
+# Name a tree root's net
+proc spare_root_net {root} {
+  set bterm [[ord::get_db_block] findBTerm $root]
+  return [expr {$bterm ne "NULL" ? [[$bterm getNet] getName] : $root}]
+}
+
+# Tell whether a flop's tree reaches it through buffers and inverters alone
+proc spare_free_flop {inst root} {
+  return [expr {[free_leaf_root [$inst findITerm CLK]] eq [spare_root_net $root]}]
+}
+
 # Create the spare groups where logic is placed
 proc spare_create {} {
-  global spare_gates spare_tie spare_flop spare_pitch spare_reach spare_neighbours
+  global spare_gates spare_tie spare_flop spare_pitch spare_reach
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -204,7 +230,10 @@ proc spare_create {} {
       lappend free [list $x $y]
     }
     if {[$inst findITerm SCE] ne "NULL" && ![string match *dlclkp* [[$inst getMaster] getName]]} {
-      lappend flops [list $x $y [scan_clock_root $inst]]
+      set root [scan_clock_root $inst]
+      if {[spare_free_flop $inst $root] && [spare_keepout_at $keepouts $x $y 0.0] eq ""} {
+        lappend flops [list $x $y $root $inst]
+      }
     }
   }
   if {[llength $free] == 0 || [llength $flops] == 0} {
@@ -288,52 +317,62 @@ proc spare_create {} {
   }
   puts [format "spares: %d sites, every logic cell within %.0f um" [llength $sites] [tcl::mathfunc::max {*}$nearest]]
 
-  # Clock each site's flop from the tree that most flops around it are on
-  set site_roots {}
-  set site_votes {}
+  # Clock each site's flop from the tree of the nearest flop that a tree
+  # reaches without a gate, and set it beside that flop
+  # Most registers of the bank groups' channels and of the transform lie
+  # behind clock gates, so a flop of the free part of a tree may lie far from
+  # a site; there the flop stands apart from its group, and the chains are
+  # stitched through it where it stands.
+  set site_flops {}
   foreach site $sites {
     lassign $site sx sy
-    set around [lsort -real -index 0 [lmap entry $flops {
-      list [expr {abs([lindex $entry 0] - $sx) + abs([lindex $entry 1] - $sy)}] [lindex $entry 2]
-    }]]
-    set votes [dict create]
-    foreach entry [lrange $around 0 [expr {$spare_neighbours - 1}]] {
-      dict incr votes [lindex $entry 1]
-    }
-    lappend site_roots [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-    lappend site_votes $votes
-  }
-
-  # Give a tree that won no site the site where it has the most flops around
-  foreach root [lsort -unique [lmap entry $flops {lindex $entry 2}]] {
-    if {$root in $site_roots} {
-      continue
-    }
-    set best -1
-    set best_votes 0
-    foreach votes $site_votes index [lsearch -all $site_roots *] {
-      if {[dict exists $votes $root] && [dict get $votes $root] > $best_votes} {
-        set best $index
-        set best_votes [dict get $votes $root]
+    set best ""
+    set best_distance 1e9
+    foreach entry $flops {
+      set distance [expr {abs([lindex $entry 0] - $sx) + abs([lindex $entry 1] - $sy)}]
+      if {$distance < $best_distance} {
+        set best $entry
+        set best_distance $distance
       }
     }
-    if {$best < 0} {
-      error "spares: no site has a flop of the tree from $root around it"
+    lappend site_flops [list $best_distance {*}$best]
+  }
+
+  # Give a tree that won no site the site nearest a flop of its free part
+  foreach root [lsort -unique [lmap entry $flops {lindex $entry 2}]] {
+    if {$root in [lmap entry $site_flops {lindex $entry 3}]} {
+      continue
     }
-    lset site_roots $best $root
-    puts "spares: site $best takes the tree from $root, $best_votes of its $spare_neighbours nearest flops"
+    set best ""
+    set best_distance 1e9
+    foreach site $sites index [lsearch -all $sites *] {
+      lassign $site sx sy
+      foreach entry $flops {
+        set distance [expr {abs([lindex $entry 0] - $sx) + abs([lindex $entry 1] - $sy)}]
+        if {[lindex $entry 2] eq $root && $distance < $best_distance} {
+          set best [list $index [list $distance {*}$entry]]
+          set best_distance $distance
+        }
+      }
+    }
+    lset site_flops {*}$best
+    puts [format "spares: site %d takes the tree from %s, a flop of it %.0f um away" [lindex $best 0] $root $best_distance]
   }
 
   # Build each group at its site
   set group 0
   set roots [dict create]
-  foreach site $sites {
+  set farthest 0.0
+  foreach site $sites entry $site_flops {
     lassign $site sx sy
-    set root [lindex $site_roots $group]
-    spare_build $group $sx $sy $root
+    lassign $entry distance x y root neighbour
+    set flop [spare_build $group $sx $sy $root]
+    spare_beside $flop $neighbour
+    set farthest [expr {max($farthest, $distance)}]
     dict incr roots $root
     incr group
   }
+  puts [format "spares: each flop beside the nearest flop of the free part of a tree, the farthest %.0f um from its site" $farthest]
   global_connect
   dict for {root count} $roots {
     puts "spares: $count flops on the tree from $root"
@@ -389,10 +428,11 @@ proc spare_chains {} {
 }
 
 # Add groups for logic that repair placed beyond reach of every group
-# Each new flop goes into a chain just ahead of the nearest chained flop of its
-# tree, so that no lockup latch is needed.
+# Each new flop stands beside the nearest chained flop of the free part of a
+# tree and goes into the chain just ahead of it, on its tree, so that no
+# lockup latch is needed.
 proc spare_top_up {} {
-  global spare_reach spare_neighbours
+  global spare_reach
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set keepouts [spare_keepouts $block]
@@ -405,7 +445,7 @@ proc spare_top_up {} {
   set groups [spare_groups $block]
   set centres {}
   dict for {group members} $groups {
-    lappend centres [spare_centre [lindex $members 0] $dbu]
+    lappend centres [spare_centre [$block findInst spare_${group}_tie] $dbu]
   }
   set next [expr {[tcl::mathfunc::max {*}[dict keys $groups]] + 1}]
   set logic {}
@@ -417,7 +457,10 @@ proc spare_top_up {} {
     lappend logic [spare_centre $inst $dbu]
     set input [$inst findITerm SCD]
     if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-      lappend flops [concat [spare_centre $inst $dbu] [list [scan_clock_root $inst] $inst]]
+      set root [scan_clock_root $inst]
+      if {[spare_free_flop $inst $root]} {
+        lappend flops [concat [spare_centre $inst $dbu] [list $root $inst]]
+      }
     }
   }
 
@@ -449,39 +492,19 @@ proc spare_top_up {} {
     }
     lassign $site sx sy
 
-    # Take the tree of the nearest flops and the nearest chained flop on it
-    set around [lsort -real -index 0 [lmap entry $flops {
-      list [expr {abs([lindex $entry 0] - $sx) + abs([lindex $entry 1] - $sy)}] [lindex $entry 2] [lindex $entry 3]
-    }]]
-    set votes [dict create]
-    foreach entry [lrange $around 0 [expr {$spare_neighbours - 1}]] {
-      dict incr votes [lindex $entry 1]
-    }
-
-    # Keep the chains within two flops of each other, on the tree with the most
-    # flops around that still has a flop in a short chain
+    # Take the nearest chained flop of the free part of a tree, in a chain
+    # short enough to keep the chains within two flops of each other
     set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
     set after ""
-    foreach {root count} [lsort -stride 2 -index 1 -integer -decreasing $votes] {
-      foreach entry $around {
-        set name [[lindex $entry 2] getName]
-        if {[lindex $entry 1] eq $root && [dict exists $chain_of $name] && [dict get $lengths [dict get $chain_of $name]] <= $shortest + 1} {
-          set after [lindex $entry 2]
-          break
-        }
-      }
-      if {$after ne ""} {
-        break
-      }
-    }
-    if {$after eq ""} {
-      foreach entry $around {
-        set name [[lindex $entry 2] getName]
-        if {[dict exists $chain_of $name] && [dict get $lengths [dict get $chain_of $name]] <= $shortest + 1} {
-          set root [lindex $entry 1]
-          set after [lindex $entry 2]
-          break
-        }
+    set best_distance 1e9
+    foreach entry $flops {
+      lassign $entry x y candidate_root candidate
+      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      set name [$candidate getName]
+      if {$distance < $best_distance && [dict exists $chain_of $name] && [dict get $lengths [dict get $chain_of $name]] <= $shortest + 1} {
+        set after $candidate
+        set root $candidate_root
+        set best_distance $distance
       }
     }
     if {$after eq ""} {
@@ -489,6 +512,7 @@ proc spare_top_up {} {
     }
     dict incr lengths [dict get $chain_of [$after getName]]
     set flop [spare_build $next $sx $sy $root]
+    spare_beside $flop $after
 
     # Put the flop into the chain ahead of that flop
     set input [$after findITerm SCD]
@@ -545,52 +569,116 @@ proc spare_leaves {} {
   return $leaves
 }
 
-# Return the clock net one stage of equal polarity above a net
-proc spare_parent_net {net} {
-  set inversions 0
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
+# Measure each free leaf of the trees on the present wires: the worst slew at
+# its sinks, its driver with the arrival of the edge there, and how many spare
+# flops hang on it already; and the latest and earliest sink of each tree
+proc spare_leaf_figures {leaves} {
+  set slews [dict create]
+  set drivers [dict create]
+  set spans [dict create]
+  dict for {root sinks} $leaves {
+    set latest 0.0
+    set earliest 1e9
+    foreach sink $sinks {
+      lassign $sink x y net name
+      set pin [get_pins $name/CLK]
+      set arrival [get_property $pin arrival_max_rise]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set latest [expr {max($latest, $arrival)}]
+      set earliest [expr {min($earliest, $arrival)}]
+      set key [$net getName]
+      if {![dict exists $slews $key] || [dict get $slews $key] < $slew} {
+        dict set slews $key $slew
+      }
+      if {![dict exists $drivers $key]} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            set output [get_pins "[$driver getName]/[[$iterm getMTerm] getName]"]
+            dict set drivers $key [list $root $net $driver [get_property $output arrival_max_rise]]
+          }
+        }
       }
     }
-    if {$driver eq "" || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
-      return ""
-    }
-    incr inversions [expr {$kind eq "inv"}]
-    set net [[$driver findITerm A] getNet]
-    if {$inversions % 2 == 0} {
-      return $net
+    dict set spans $root [list $earliest $latest]
+  }
+  set taken [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      dict incr taken [[[$inst findITerm CLK] getNet] getName]
     }
   }
-  return ""
+  return [list $slews $drivers $spans $taken]
 }
 
-# List the leaves of the sixteen nearest flops of a tree within three times
-# the nearest distance
-proc spare_candidates {leaves root inst} {
-  lassign [$inst getLocation] sx sy
-  set near [lrange [lsort -integer -index 0 [lmap leaf [dict get $leaves $root] {
-    list [expr {abs([lindex $leaf 0] - $sx) + abs([lindex $leaf 1] - $sy)}] [lindex $leaf 2] [lindex $leaf 3]
-  }]] 0 15]
-  set reach [expr {3 * [lindex $near 0 0] + 20000}]
-  return [lmap candidate $near {expr {[lindex $candidate 0] <= $reach ? $candidate : [continue]}}]
+# Count the spare flops on a leaf
+proc spare_taken {taken net} {
+  return [expr {[dict exists $taken [$net getName]] ? [dict get $taken [$net getName]] : 0}]
 }
 
-# Hang a spare flop on the earliest of the leaves near it
-proc spare_hang {leaves inst root} {
+# Hang a spare flop on a leaf of its tree and set it beside that leaf's driver
+# The leaf is the one with the earliest edge at its driver among those whose
+# driver lies within reach of the flop, that carry fewer spares than the limit
+# and whose edge at the slow corner stays within the limit with a step for each
+# spare. Its driver's edge must come before the tree's latest sink by the
+# margin, or by half the tree's spread where that is less, as on the host and
+# ring trees, whose sinks come within a few ps of each other. Beside the driver
+# the flop adds a pin and a few microns to the leaf at its start, so it comes
+# before every sink of that leaf. The search widens from the reach by doubling
+# until it finds one.
+proc spare_attach {leaves figures_name inst root} {
+  upvar $figures_name figures
+  global spare_move spare_leaf_slew spare_leaf_step spare_clock_margin spare_leaf_spares
+  lassign $figures slews drivers spans taken
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set keepouts [spare_keepouts $block]
+  if {![dict exists $spans $root]} {
+    error "spares: no free leaf of the tree from $root for [$inst getName]"
+  }
+  lassign [$inst getLocation] fx fy
+  lassign [dict get $spans $root] earliest latest
+  set limit [expr {$latest - min($spare_clock_margin, ($latest - $earliest) / 2.0)}]
   set best ""
-  set best_arrival 1e9
-  foreach candidate [spare_candidates $leaves $root $inst] {
-    lassign $candidate distance net name
-    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-    if {$arrival < $best_arrival} {
-      set best $net
+  for {set reach $spare_move} {$reach <= 64 * $spare_move} {set reach [expr {2 * $reach}]} {
+    set best_arrival 1e9
+    dict for {key entry} $drivers {
+      lassign $entry leaf_root net driver arrival
+      if {$leaf_root ne $root} {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      set distance [expr {(abs($x - $fx) + abs($y - $fy)) / $dbu}]
+      if {$distance > $reach || $arrival >= $best_arrival || $arrival > $limit
+          || [dict get $slews $key] + $spare_leaf_step * ([spare_taken $taken $net] + 1) > $spare_leaf_slew
+          || [spare_taken $taken $net] >= $spare_leaf_spares} {
+        continue
+      }
+      lassign [spare_centre $driver $dbu] cx cy
+      if {[spare_keepout_at $keepouts $cx $cy 0.0] ne ""} {
+        continue
+      }
+      set best $driver
+      set best_net $net
+      set best_distance $distance
       set best_arrival $arrival
     }
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    error [format "spares: no leaf with room within %.0f um of %s on the tree from %s" [expr {64 * $spare_move}] [$inst getName] $root]
   }
   set iterm [$inst findITerm CLK]
-  $iterm disconnect
-  $iterm connect $best
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $best_net
+  dict incr taken [$best_net getName]
+  set figures [list $slews $drivers $spans $taken]
+
+  spare_beside $inst $best
+  return [format "%s on %s beside %s, moved %.1f um, leaf edge %.3f ns, driver's edge at %.3f ns, latest sink %.3f ns" \
+    [$inst getName] [$best_net getName] [$best getName] $best_distance [dict get $slews [$best_net getName]] $best_arrival $latest]
 }

@@ -158,17 +158,25 @@ dict for {group members} $groups {
 result [expr {[llength $misplaced] == 0}] keepouts \
   "spares in a halo, a channel mouth or the switch region: [llength $misplaced] {[lrange $misplaced 0 3]}"
 
-# Distance from every logic cell to its nearest group
+# Distance from every logic cell to its nearest group, at the centre of the
+# group's gates and tie; the flop stands beside a flop of its tree
 set centres {}
 dict for {group members} $groups {
   set x 0.0
   set y 0.0
+  set count 0
   foreach inst $members {
+    if {[$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
     lassign [spare_centre $inst $dbu] cx cy
     set x [expr {$x + $cx}]
     set y [expr {$y + $cy}]
+    incr count
   }
-  lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  if {$count > 0} {
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}]]
+  }
 }
 set worst 0.0
 set worst_cell ""
