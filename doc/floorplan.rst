@@ -239,43 +239,57 @@ there adds to every clk_core latency, while the switch sits within 60 um of the
 port. After the trees are built, each k-clock gets one clkbuf_4 ahead of the
 switch's six flops alone, and the switch's gates still take the port net.
 
-The tree is built with clkbuf_4 to clkbuf_16, a skew limit of 0.3 ns and a
-slew aim of 0.4 ns. The sinks are grouped into clusters of at most 20 within
-60 um, each driven by a clkbuf_16. Sign-off judges clock-pin slew at
-tt_025C_1v80 against 150 ps. The builder's stock clusters of about 30 sinks
-under a clkbuf_4 gave 319 ps there, and these settings give 88 ps. Clock nets
-are routed on met3 and met4 (98% of the trunk wire). clk_scan reaches the switch's scan leg and the two test multiplexers as a buffered
-signal net, and in shift mode it drives the same three trees.
+The tree is built with clkbuf_16 and clkinv_16 alone, a clkinv_16 at each
+root, a skew limit of 0.3 ns and a slew aim of 0.6 ns, with the sinks grouped
+into clusters of at most 40 within 120 um, each driven by a clkbuf_16. At ss a
+weaker buffer on a long clk_core wire took 0.7 ns a stage. Clock nets are
+routed on met3 and met4. clk_scan reaches the switch's scan leg and the two
+test multiplexers as a buffered signal net, and in shift mode it drives the
+same three trees.
 
-The tree builder balances the SRAM clock pins coarsely, and a pin that it
-reaches well before every flop takes up the skew limit on its own. Each SRAM
-clock pin that the placed estimate puts more than 0.1 ns ahead of the earliest
-flop of clk_core therefore gets a clkbuf_4 beside the pin, held with
-dont_touch.
+Sign-off judges the registers' clock-pin slew at tt_025C_1v80 against 150 ps,
+and the tree builder aims at its own slew limit, so the stage corrects the
+leaves that it leaves slow, in this order:
 
-After the tree the constraints are read again with ``clock_tree_built`` set,
-so that the port budgets count from the mean clock arrival, and setup and hold
-are repaired at the slow and fast corners with a hold margin of 0.1 ns.
+- A clock gate whose registers see an edge over 0.2 ns at ss on the placed
+  wires gets a clkbuf_16 at its registers' centre, so that the gate drives
+  only that buffer.
+- A leaf of registers whose edge at ss on the placed wires exceeds 0.18 ns
+  gets a twin of its driver on the driver's own input, which takes the half of
+  the sinks farther from the driver, split across the longer side of their
+  box; two passes. On run 18 the leaves up to 0.18 ns there came to at most
+  139 ps at tt once routed, and the ten above it to 148 to 181 ps; after the
+  split the worst register clock pin at tt was 134.3 ps on the flow's
+  extraction.
+- Each SRAM clock pin that the placed estimate puts ahead of the earliest flop
+  of clk_core gets a clkbuf_4 beside the pin, held with dont_touch, because an
+  early pin takes up the skew limit on its own.
+- In up to three rounds, a leaf driver whose sinks all come more than 0.4 ns
+  before the latest sink of clk_core gets a clkbuf_2 ahead of it, because the
+  tree builder balances the gated leaves against the free ones coarsely.
 
-.. list-table:: clk_core at ss_100C_1v60 on extracted wires (``make check-clock``)
+Then the spare flops are hung on their leaves (section Spare cells), the core
+reset tree is built, and the constraints are read again with
+``clock_tree_built`` set, so that the port budgets count from the mean clock
+arrival; setup and hold are repaired at the slow and fast corners with a hold
+margin of 0.1 ns.
+
+.. list-table:: clk_core at ss_100C_1v60 on extracted wires, run 18 (``make check-clock``)
    :header-rows: 1
 
    * - Mode
      - Insertion, latest sink
      - Skew
    * - fast
-     - 4.28 ns (limit 3.5)
-     - 0.45 ns (limit 0.6)
+     - 3.396 ns (limit 3.5)
+     - 0.448 ns (limit 0.6)
    * - slow
-     - 4.31 ns (limit 3.5)
-     - 0.45 ns (limit 0.6)
+     - 3.375 ns (limit 3.5)
+     - 0.448 ns (limit 0.6)
 
-The insertion delay is over the specification's limit. About 0.5 ns passes
-before the tree's root (port, the leg's NAND gate and the three-input NAND that
-joins the legs and the scan leg), and the tree adds seven stages of about
-0.5 ns on the way to the latest sink. The stage budget of the specification
-assumes a hand-placed trunk and one stage behind each gate. The records in
-``runs/`` give the trials.
+About 0.5 ns passes before the tree's root (port, the leg's NAND gate and the
+three-input NAND that joins the legs and the scan leg). The records in
+``runs/`` give the trials that brought the insertion under the limit.
 
 Core reset distribution
 -----------------------
@@ -451,9 +465,7 @@ region, and adds a site at the logic that still lies farther than 180 um. The
 free core south of the bank rows counts as logic, because repair later puts
 buffers on the long nets to the south pins there. Sites inside a bank group's
 channels stand beside the bank registers, and sites in a region guide join it.
-The logic placed before the spares stays locked while they legalize. After
-each later repair (clock trees, global route, ECO), a group is added at logic
-that lies more than 180 um from every group. The band north of the bank rows
+The logic placed before the spares stays locked while they legalize. The band north of the bank rows
 is not counted as logic: groups placed there made the clk_core tree 0.4 ns
 later in two trials.
 
@@ -464,36 +476,58 @@ not, because dont_touch stops the tree builder. They stay because each is a
 member of a scan chain, no stage removes a flop, and the spare check fails on
 a group that lacks one.
 
-Each spare flop is on the tree of the flops around it: the tree that most of
-its sixteen nearest scan flops are on. Its scan input and enable are stitched
-into that tree's part of a chain with the other flops, so no lockup latch is
-added. A group added after the chains are stitched puts its flop ahead of the
-nearest flop of its tree in a chain that is at most one flop longer than the
-shortest. The flops are taken off their trees while the tree builder runs,
-because over the whole die they changed the clusters of every tree. Once the
-trees stand each takes the leaf of its nearest flop that reaches the root
-through clock buffers alone, and a spare that comes after its tree's latest
-other sink moves to an earlier leaf nearby.
+Each spare flop is on the free part of a tree: its clock comes from the root
+through clock buffers and inverters alone, never through a clock gate. Most
+registers in the bank groups' channels, the transform and the register file
+lie behind clock gates, so a group's flop does not stand in its group. When
+the groups are made, each flop takes the tree of the flop nearest its site
+that a tree reaches without a gate, and stands beside that flop; every tree
+gets at least one. Its scan input and enable are then stitched into that
+tree's part of a chain with the other flops, where it stands, so no lockup
+latch is added. A group added after the chains are stitched sets its flop
+beside the nearest chained flop of the free part of a tree, in a chain that is
+at most one flop longer than the shortest, and puts it into the chain just
+ahead of that flop.
 
-.. list-table:: Spare cells on run 17 (layout DEF c32ed104b65c)
+The flops are taken off their trees while the tree builder runs, because over
+the whole die they changed the clusters of every tree. Once the trees stand,
+each flop is hung on a leaf and set beside that leaf's driver: the leaf whose
+driver lies within 60 um of the flop (the reach doubles until one is found)
+with the earliest edge at the driver, among the leaves that carry fewer than
+four spares and whose edge at ss on the placed wires stays within 0.15 ns with
+5 ps for each spare. The driver's edge must come 10 ps before the tree's latest
+sink, or half the tree's spread where that is less (the host and ring trees
+spread over a few ps). Beside the driver a flop adds a pin and a few microns at
+the start of the leaf, so it comes before every sink of that leaf and barely
+slows its edge. On run 17 the flops were hung where their groups stood, and
+the long branches to them broke the tt clock-pin slew on 194 pins
+(``runs/spare_cells.rst``).
+
+After each later repair (clock trees, global route, ECO), groups are added at
+logic that lies more than 180 um from every group. In the ECO stage this comes
+before the stage's slew and hold repair, in up to three rounds, so that the
+new flop's chain nets are repaired with the rest.
+
+.. list-table:: Spare cells on run 18 (layout DEF 82eb34433c61)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Groups
-     - 117: 105 placed, then 3, 7, 1 and 1 after the repairs of placement, clock trees, global route and ECO
+     - 113: 105 placed, then 3 and 5 after the repairs of placement and clock trees, none after global route and ECO
    * - Spare cells
-     - 1,755, 5.9% of the 29,588 synthesized cells
+     - 1,695, 5.7% of the 29,588 synthesized cells
    * - Spare flops
-     - 117 (99 on clk_core, 17 on clk_ring, 1 on clk_host)
+     - 113 (93 on clk_core, 15 on clk_ring, 5 on clk_host)
    * - Worst distance from a logic cell to its group
-     - 185.4 um (Manhattan), limit 200 um
+     - 187.1 um (Manhattan), limit 200 um
    * - Utilization by ``make check-layout``
      - 48.8% of the core
 
 The spare check counts as logic every placed standard cell except taps, fill,
 decap, clock buffers and inverters and the spares, and measures the Manhattan
-distance from its centre to the mean place of the nearest group. It also holds
+distance from its centre to the nearest group, at the mean place of the
+group's gates and tie. It also holds
 every group to the mix, the ties, open outputs and dont_touch, keeps every
 spare out of the halos, mouths and switch region, and needs every tree to have
 a spare flop that reaches it through buffers alone. ``make check-spares-bad``

@@ -3,7 +3,7 @@ Layout runs
 
 Each row is one run of the layout flow on the full netlist, with 8 threads.
 Runs 1 to 14 are on the frozen RTL (29,429 cells by the synthesis log's count,
-7,436 registers), runs 15 to 17 on the RTL with the clock gates split (29,598
+7,436 registers), runs 15 to 18 on the RTL with the clock gates split (29,598
 cells by the synthesis log's count and 29,588 by the sign-off command's
 synth_cells, 7,436 registers). Routed, run 15 has 42,032 standard cells
 without taps and fill, of which 3,643 are clock buffers and inverters and 120
@@ -13,7 +13,7 @@ estimates with the flow constraints (fast mode, scan enable free). Rows of
 routed layouts give each sign-off mode on wires extracted with the kit's
 rules (max at ss, min at ff) by ``make timing``. Overflow is what global
 routing left above the capacity that its layer adjustments allow, in tracks,
-and DRC is the router's count. Runs 11, 15, 16 and 17 went through the whole
+and DRC is the router's count. Runs 11, 15, 16, 17 and 18 went through the whole
 sign-off command; the slack of runs 8 and 10 through its timing checks alone.
 
 .. list-table::
@@ -163,6 +163,14 @@ sign-off command; the slack of runs 8 and 10 through its timing checks alone.
      - 4,408 tracks on 2,985 edges
      - 0
      - 3,289,392 um2 (50%)
+   * - 18, spare flops beside their leaves' drivers, slow leaves split (`spare_cells.rst`_)
+     - eco, GDS, whole sign-off PASS
+     - +1.218 fast ss
+     - 0
+     - +0.066 shift ff
+     - 3,757 tracks on 2,538 edges
+     - 0
+     - 3,287,569 um2 (50%)
 
 Run 11, at commit b064b91, was the first layout on which the whole sign-off
 command passed. Its slack figures are the sign-off command's, and
@@ -233,7 +241,13 @@ CI
 
 .. _ci_time.rst: ci_time.rst
 
-Run 16 is the flow as it stands, and the release layout. It meets clk_core
+Run 18 is the flow as it stands (commit 73f93e8, DEF SHA-256 82eb34433c61...).
+It adds 113 spare groups and the core reset tree to the layout, and the whole
+sign-off command passed on it in the working folder with ``--record``, which
+renewed runs/signoff.csv (`spare_cells.rst`_). Run 17, the first layout with
+spares, failed clock-pin slew at tt, the slew on one chain net and the record.
+
+Run 16 is the layout of release 1.0. It meets clk_core
 insertion (3.412 and 3.390 ns, skew 0.455 ns), and the whole sign-off command
 passed on it from a fresh clone (`clock_gate_leaves.rst`_). Run 15, which it
 replaces, failed clock-pin slew at tt and three electrical slews.

@@ -1,5 +1,11 @@
-Run 17: spare cells and the core reset tree
-===========================================
+Runs 17 and 18: spare cells and the core reset tree
+===================================================
+
+Run 18, at the end of this record, is the one that passes the whole sign-off
+command; run 17 is kept above it for what it showed.
+
+Run 17
+------
 
 Run 17 adds spare cell groups to the base layers and gives the core reset a
 buffer tree of its own. The flow is that of commit a882ffa, and its layout has
@@ -8,7 +14,7 @@ fails the clock-pin slew at tt, on the branches to the spare flops, and the
 electrical slew and load limits on one chain net of a spare flop, as below.
 
 What changed
-------------
+~~~~~~~~~~~~
 
 - Spare groups (commits 7f2896a, 766c7a3, a882ffa, doc/floorplan.rst section
   Spare cells): 117 groups of 15 cells, placed on a diagonal lattice of 180 um
@@ -26,7 +32,7 @@ What changed
   ``make reset-report`` and the hand-off's spare list with its check.
 
 Results
--------
+~~~~~~~
 
 .. list-table:: Run 16 (release 1.0) against run 17
    :header-rows: 1
@@ -69,7 +75,7 @@ Results
      - pass (eight chains of 941 to 943 flops, two lockup latches)
 
 Causes of the sign-off failures
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole sign-off run on this layout (the excerpt below, ``signoff run
 signoff/abha_sdm.toml -j 6`` in the working folder, 1,991 s) gives SIGNOFF
@@ -93,7 +99,7 @@ FAIL with 27 checks passed and three failed:
   layout that fails.
 
 Tried and not carried
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Each of these was run through the whole flow and the project's checks:
 
@@ -125,7 +131,7 @@ the routed arrival, or groups placed so that each flop has a flop of its tree
 within a few tens of microns.
 
 Sign-off excerpt
-----------------
+~~~~~~~~~~~~~~~~
 
 ::
 
@@ -156,3 +162,137 @@ list without one gate, as it must.
 The run's figures: setup +0.957 ns in fast mode and +2.849 ns in slow mode at
 ss, +3.763 ns in shift; hold +0.090 ns at ff; power 174.9 mW; IR drop 0.065%;
 42,987 placed cells.
+
+Run 18
+------
+
+Run 18 is the flow of commit 73f93e8, and its layout has DEF SHA-256
+82eb34433c61.... A second build of that commit from the placed stage on, in a
+separate folder, gave the same DEF.
+
+What changed
+~~~~~~~~~~~~
+
+- Spare flops (flow/spares.tcl, flow/cts.tcl): when the groups are made, each
+  flop stands beside the nearest flop of the free part of a tree (reached
+  through buffers and inverters alone) and the chains are stitched through it
+  there. After the trees are built it hangs on the leaf with the earliest
+  driver within 60 um (the reach doubles until one is found) that carries
+  fewer than four spares and whose edge at ss on the placed wires stays within
+  0.15 ns with 5 ps for each spare, and whose driver's edge comes 10 ps before
+  the tree's latest sink, or half the tree's spread where that is less. It
+  stands beside that driver.
+- Slow leaves (flow/cts.tcl): a leaf of registers whose edge at ss on the
+  placed wires exceeds 0.18 ns gets a twin of its driver for its far half. Ten
+  leaves were split on run 18, four of the tree builder's and six of the
+  clock gates' leaf buffers.
+- ECO stage (flow/eco.tcl): groups for logic beyond reach are added before
+  that stage's slew and hold repair, in rounds, so that a new flop's chain
+  nets are repaired.
+
+Three trials led there, each through the whole flow: the flop beside the
+nearest flop of its tree alone (1,139 um from its group at worst, and the
+tree builder's own leaves then reached 181 ps at tt); with the split added,
+the flop beside a sink of a leaf with room (no pin over at tt, but the host and
+ring spares came 1 ps after their trees' latest sinks); and the flop beside
+the leaf's driver, which is run 18.
+
+Results
+~~~~~~~
+
+.. list-table:: Run 17 against run 18
+   :header-rows: 1
+
+   * - Figure
+     - Run 17
+     - Run 18
+   * - Standard cells routed, taps, fill and decap aside
+     - 42,987 (3,047 clock buffers and inverters, 95 diodes)
+     - 43,001 (2,818 clock buffers and inverters, 102 diodes)
+   * - Spare cells
+     - 1,755 in 117 groups
+     - 1,695 in 113 groups, 5.7% of the 29,588 synthesized cells
+   * - Spare flops
+     - 117 (99 clk_core, 17 clk_ring, 1 clk_host)
+     - 113 (93 clk_core, 15 clk_ring, 5 clk_host)
+   * - Worst distance from a logic cell to a group, ``make check-spares-layout``
+     - 185.4 um
+     - 187.1 um (limit 200 um)
+   * - Utilization, ``make check-layout``
+     - 48.8%
+     - 48.8%
+   * - clk_core insertion, fast / slow, ``make check-clock``
+     - 3.285 / 3.314 ns
+     - 3.396 / 3.375 ns, skew 0.448 ns
+   * - Latest spare flop against latest other sink, fast mode
+     - clk_core 3.250 against 3.285 ns
+     - clk_core 3.259 against 3.396 ns, clk_host 1.610 against 1.611 ns,
+       clk_ring 3.112 against 3.113 ns
+   * - Clock-pin slew at tt, sign-off command
+     - 312.8 ps, 194 pins over 150 ps
+     - 124.4 ps, none over
+   * - Slew at ss, sign-off command
+     - 2.381 ns, 13 pins over 0.75 ns
+     - 0.620 ns (an SRAM address pin), none over
+   * - Setup at ss, sign-off command: fast, slow, shift
+     - +0.957, +2.849, +3.763 ns
+     - +1.485, +2.179, +3.765 ns
+   * - Hold, sign-off command
+     - +0.090 ns
+     - +0.091 ns
+   * - Core reset recovery, fast mode, ss / tt / ff, ``make reset-report``
+     - +7.576 / +9.065 / +9.680 ns
+     - +7.634 / +9.076 / +9.674 ns
+   * - Core reset removal, fast mode, ss / tt / ff
+     - +1.499 / +0.775 / +0.482 ns
+     - +1.251 / +0.703 / +0.462 ns
+   * - Latest core reset arrival at ss, fast mode
+     - 6.316 ns
+     - 6.454 ns
+   * - Global route overflow
+     - 4,408 tracks on 2,985 edges
+     - 3,757 tracks on 2,538 edges
+   * - Power on the workload, IR drop
+     - 174.9 mW, 0.065%
+     - 174.7 mW, 0.065%
+
+``make check-spares``, ``check-spares-layout``, ``check-layout``,
+``check-floorplan`` and ``check-clock`` pass on run 18, and ``scan-sim``
+(eight chains of 941 to 943 flops, two lockup latches), ``reset-sim`` and
+``switch-sim`` (3.96 and 3.92 clk_kslow cycles, 96 of 96 words) pass on its
+routed netlist. The core reset tree keeps the levels 1, 4, 16 and 71.
+
+The slow mode's worst setup moved from +2.849 to +2.179 ns, on the path from
+m_axis_tready to u_host.m_axis_tlast, which ``runs/host_input_path.rst``
+describes; it was not traced further. The clk_host and clk_ring spares come
+within 1 ps of their trees' latest sinks, which the project's rule allows (no
+later than the latest), with no margin.
+
+Sign-off excerpt
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/abha_sdm.toml -j 6 --record`` in the working folder,
+which renewed runs/signoff.csv from this layout (1,917 s):
+
+::
+
+    PASS  electrical   28 of 28 items passed, 518 s
+    PASS  slack        78 of 78 items passed, 518 s
+    PASS  ir           2 of 2 items passed, 822 s
+    PASS  lvs          11 of 11 items passed, 943 s
+    PASS  clocks       30 of 30 items passed, 1095 s
+    PASS  drc          3 of 3 items passed, 1173 s
+    PASS  gatesim      24 of 24 items passed, 1882 s
+    PASS  mutants      2 of 2 items passed, 1917 s
+    SIGNOFF PASS abha_sdm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    clocks slew/fast/tt_025C_1v80: 124.41 ps (at most 150), u_ingest.g_stage3[2].word[14]$_DFF_P_/CLK; 0 of 7551 pins over
+    electrical slew/fast/ss_100C_1v60: 0 pins over; worst u_store.g_bank[3].u_bank.u_macro/addr0[3] 0.6203 ns (at most 0.75)
+    slack setup/fast/ss_100C_1v60: 1.4849 ns, u_ingest.negative2$_DFF_P_/Q to u_ingest.g_stage3[1].word[12]$_DFF_P_/D
+    slack setup/slow/ss_100C_1v60: 2.1794 ns, m_axis_tready to u_host.m_axis_tlast$_DFFE_PP0P_/D
+    slack hold/fast/ff_n40C_1v95: 0.091212 ns, u_fft.g_butterfly[0].u_bfly.pass5[0]$_DFF_P_/Q to u_fft.g_butterfly[0].u_bfly.pass6[0]$_DFF_P_/D
+
+.. image:: run18_routed.png
+   :width: 240
+   :alt: Routed run 18
+

@@ -11,18 +11,23 @@ read_db $pnr_dir/2_place.odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# Find each group's centre
+# Find each group's centre, at its gates and tie as the check takes it
 set groups [spare_groups $block]
 set centres [dict create]
 dict for {group members} $groups {
   set x 0.0
   set y 0.0
+  set count 0
   foreach inst $members {
+    if {[$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
     lassign [spare_centre $inst $dbu] cx cy
     set x [expr {$x + $cx}]
     set y [expr {$y + $cy}]
+    incr count
   }
-  dict set centres $group [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  dict set centres $group [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
 # Find the group whose logic lies farthest from the next group
