@@ -29,7 +29,8 @@ foreach clock {clk_core clk_host clk_ring} {
   }
 }
 
-# Measure the worst distance from the logic to a group
+# Measure the worst distance from the logic to a group, at the group's gates
+# and tie, since its flop stands beside a flop of its tree
 set groups [spare_groups $block]
 if {[dict size $groups] == 0} {
   error "handoff: no spare groups in $::env(HANDOFF_DEF)"
@@ -38,12 +39,17 @@ set centres {}
 dict for {group members} $groups {
   set x 0.0
   set y 0.0
+  set count 0
   foreach inst $members {
+    if {[$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
     lassign [spare_centre $inst $dbu] cx cy
     set x [expr {$x + $cx}]
     set y [expr {$y + $cy}]
+    incr count
   }
-  lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  lappend centres [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 set worst 0.0
 foreach inst [$block getInsts] {
