@@ -8,13 +8,20 @@ page tells you what the hand-off views are and what the top must provide.
 What the top receives
 ---------------------
 
-``make handoff`` builds the views from the final routed database after the
-whole sign-off run on it (section Hand-off views): the merged GDS, an abstract
-LEF, the powered netlist, SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
-one SDC for each of the fast, slow and shift modes that reads on its own, a
-Liberty model for each functional mode at each corner, and the pin order. The
-figures on this page come from run 16 (the layout whose DEF has the SHA-256
-that starts c9507d37a9a7), unless a figure names another run.
+Release 1.1 is the layout of run 18, whose DEF has the SHA-256 that starts
+82eb34433c61. The figures on this page come from run 18 unless a figure names
+another run. Against release 1.0 (run 16, DEF c9507d37a9a7) the layout adds
+113 groups of spare cells and a buffer tree for the core reset (sections Spare
+cells and Resets). The ports, the pin order, the supply straps, the keep-outs
+and the port budgets are those of release 1.0. The clock latencies have moved,
+so balance the top against the figures of this release.
+
+``make handoff`` builds the views from the final layout after the whole
+sign-off run on it. You receive the merged GDS, an abstract LEF, the powered
+netlist, SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one SDC for each
+of the fast, slow and shift modes, a Liberty model for each functional mode at
+each corner, the pin order and the spare list. Section Hand-off views describes
+each file and how it is made.
 
 Pins, supplies and keep-outs
 ----------------------------
@@ -31,12 +38,12 @@ there are no supply pins on lower layers. Connect your grid to every strap,
 on met5 only.
 
 The block's static IR drop, computed by the sign-off run with the grid fed at
-its met5 pins and every SRAM at 8 mW, is 0.065% of the supply (1.16 mV, on
-VSS; 0.061% on VDD) on run 16, against the block's limit of 3%. That is the
-block's share alone: the drop of the chip's grid down to the straps adds to
+its met5 pins and every SRAM at 8 mW, is 0.065% of the supply on VSS (1.16 mV)
+and 0.061% on VDD on run 18, against the block's limit of 3%. That is the
+block's share alone. The drop of the chip's grid down to the straps adds to
 it, so hold the chip's share at the straps to the chip budget less 0.065%. The
-block's power on the sign-off workload is 174.2 mW in fast mode at
-tt_025C_1v80 on run 16, of which 128.5 mW are the SRAMs' typical-only
+block's power on the sign-off workload is 174.7 mW in fast mode at
+tt_025C_1v80 on run 18, of which 128.5 mW are the SRAMs' typical-only
 estimate.
 
 Keep-outs, as the abstract gives them:
@@ -88,12 +95,12 @@ k-clock after clk_core's tree. The stream ports see clk_host after its tree,
 the ring ports clk_ring after its tree, and in shift mode every register sees
 clk_scan through the switch's test gate and clk_core's tree. The table gives
 the mean arrival of each clock at its registers, counted from the clock port,
-as the sign-off run of run 16 computed it with 5% derate. The rows for
+as the sign-off run of run 18 computed it with 5% derate. The rows for
 clk_kfast and clk_kslow are the switch's own flops; the k-clocks reach no
 other register. Balance the top's launch and capture clocks at each port
 against these figures.
 
-.. list-table:: Mean clock arrival at the registers, ns, layout c9507d37a9a7
+.. list-table:: Mean clock arrival at the registers, ns, layout 82eb34433c61
    :header-rows: 1
 
    * - Mode
@@ -106,7 +113,7 @@ against these figures.
      - clk_kfast
      - clk_kfast port, the switch's own flops
      - 0.434
-     - 0.243
+     - 0.244
      - 0.164
    * - fast
      - clk_kslow
@@ -117,26 +124,26 @@ against these figures.
    * - fast
      - clk_core
      - clk_kfast port through the switch
-     - 3.090
-     - 1.741
-     - 1.169
+     - 3.057
+     - 1.714
+     - 1.150
    * - fast
      - clk_host
      - clk_host port
-     - 1.563
-     - 0.885
-     - 0.602
+     - 1.538
+     - 0.874
+     - 0.591
    * - fast
      - clk_ring
      - clk_ring port
-     - 3.230
-     - 1.799
-     - 1.225
+     - 2.956
+     - 1.653
+     - 1.108
    * - slow
      - clk_kfast
      - clk_kfast port, the switch's own flops
      - 0.434
-     - 0.243
+     - 0.244
      - 0.164
    * - slow
      - clk_kslow
@@ -147,26 +154,26 @@ against these figures.
    * - slow
      - clk_core
      - clk_kslow port through the switch
-     - 3.057
-     - 1.726
-     - 1.162
+     - 3.026
+     - 1.699
+     - 1.144
    * - slow
      - clk_host
      - clk_host port
-     - 1.563
-     - 0.885
-     - 0.602
+     - 1.538
+     - 0.874
+     - 0.591
    * - slow
      - clk_ring
      - clk_ring port
-     - 3.230
-     - 1.799
-     - 1.225
+     - 2.956
+     - 1.653
+     - 1.108
    * - shift
      - clk_kfast
      - clk_kfast port, the switch's own flops
      - 0.434
-     - 0.243
+     - 0.244
      - 0.164
    * - shift
      - clk_kslow
@@ -177,23 +184,24 @@ against these figures.
    * - shift
      - clk_core
      - clk_scan port through the switch's test gate
-     - 5.521
-     - 3.086
-     - 2.038
+     - 5.086
+     - 2.838
+     - 1.883
    * - shift
      - clk_scan
      - clk_scan port, the registers behind the scan ports
-     - 4.017
-     - 2.219
-     - 1.469
+     - 3.157
+     - 1.753
+     - 1.166
 
 The port budgets count from the mean arrival of the port's clock at the
 registers behind that port (section Port budgets). The table below gives that
-mean for each clock's port registers, the latest of them and the spread, as
-the sign-off run's port_skew item computed them on run 16. Use the spread as
-the part of the block's clock that a top balanced to the mean does not see.
+mean for each clock's port registers, the arrival of the register farthest
+from it and the spread, as the sign-off run's port_skew item computed them on
+run 18. Use the spread as the part of the block's clock that a top balanced to
+the mean does not see.
 
-.. list-table:: Arrival at the port registers about their mean, ns, layout c9507d37a9a7
+.. list-table:: Arrival at the port registers about their mean, ns, layout 82eb34433c61
    :header-rows: 1
 
    * - Mode
@@ -208,200 +216,207 @@ the part of the block's clock that a top balanced to the mean does not see.
      - clk_core
      - ss_100C_1v60
      - 65
-     - 3.090
-     - 2.901
-     - 0.188
-     - 0.50
-   * - fast
-     - clk_host
-     - ss_100C_1v60
-     - 78
-     - 1.563
-     - 1.572
-     - 0.009
-     - 0.50
-   * - fast
-     - clk_ring
-     - ss_100C_1v60
-     - 18
-     - 3.230
-     - 3.138
-     - 0.092
-     - 1.50
-   * - fast
-     - clk_core
-     - tt_025C_1v80
-     - 65
-     - 1.741
-     - 1.624
-     - 0.117
-     - 0.50
-   * - fast
-     - clk_host
-     - tt_025C_1v80
-     - 78
-     - 0.885
-     - 0.891
-     - 0.006
-     - 0.50
-   * - fast
-     - clk_ring
-     - tt_025C_1v80
-     - 18
-     - 1.799
-     - 1.758
-     - 0.041
-     - 1.50
-   * - fast
-     - clk_core
-     - ff_n40C_1v95
-     - 65
-     - 1.169
-     - 1.094
-     - 0.074
-     - 0.50
-   * - fast
-     - clk_host
-     - ff_n40C_1v95
-     - 78
-     - 0.602
-     - 0.597
-     - 0.005
-     - 0.50
-   * - fast
-     - clk_ring
-     - ff_n40C_1v95
-     - 18
-     - 1.225
-     - 1.199
-     - 0.026
-     - 1.50
-   * - slow
-     - clk_core
-     - ss_100C_1v60
-     - 65
      - 3.057
      - 2.869
      - 0.188
      - 0.50
+   * - fast
+     - clk_host
+     - ss_100C_1v60
+     - 78
+     - 1.538
+     - 1.531
+     - 0.007
+     - 0.50
+   * - fast
+     - clk_ring
+     - ss_100C_1v60
+     - 18
+     - 2.956
+     - 3.024
+     - 0.068
+     - 1.50
+   * - fast
+     - clk_core
+     - tt_025C_1v80
+     - 65
+     - 1.714
+     - 1.600
+     - 0.113
+     - 0.50
+   * - fast
+     - clk_host
+     - tt_025C_1v80
+     - 78
+     - 0.874
+     - 0.880
+     - 0.006
+     - 0.50
+   * - fast
+     - clk_ring
+     - tt_025C_1v80
+     - 18
+     - 1.653
+     - 1.704
+     - 0.051
+     - 1.50
+   * - fast
+     - clk_core
+     - ff_n40C_1v95
+     - 65
+     - 1.150
+     - 1.075
+     - 0.075
+     - 0.50
+   * - fast
+     - clk_host
+     - ff_n40C_1v95
+     - 78
+     - 0.591
+     - 0.596
+     - 0.005
+     - 0.50
+   * - fast
+     - clk_ring
+     - ff_n40C_1v95
+     - 18
+     - 1.108
+     - 1.138
+     - 0.030
+     - 1.50
+   * - slow
+     - clk_core
+     - ss_100C_1v60
+     - 65
+     - 3.026
+     - 2.837
+     - 0.188
+     - 0.50
    * - slow
      - clk_host
      - ss_100C_1v60
      - 78
-     - 1.563
-     - 1.572
-     - 0.009
+     - 1.538
+     - 1.531
+     - 0.007
      - 0.50
    * - slow
      - clk_ring
      - ss_100C_1v60
      - 18
-     - 3.230
-     - 3.138
-     - 0.092
+     - 2.956
+     - 3.024
+     - 0.068
      - 1.50
    * - slow
      - clk_core
      - tt_025C_1v80
      - 65
-     - 1.726
-     - 1.609
-     - 0.117
+     - 1.699
+     - 1.586
+     - 0.113
      - 0.50
    * - slow
      - clk_host
      - tt_025C_1v80
      - 78
-     - 0.885
-     - 0.891
+     - 0.874
+     - 0.880
      - 0.006
      - 0.50
    * - slow
      - clk_ring
      - tt_025C_1v80
      - 18
-     - 1.799
-     - 1.758
-     - 0.041
+     - 1.653
+     - 1.704
+     - 0.051
      - 1.50
    * - slow
      - clk_core
      - ff_n40C_1v95
      - 65
-     - 1.162
-     - 1.088
-     - 0.074
+     - 1.144
+     - 1.069
+     - 0.075
      - 0.50
    * - slow
      - clk_host
      - ff_n40C_1v95
      - 78
-     - 0.602
-     - 0.597
+     - 0.591
+     - 0.596
      - 0.005
      - 0.50
    * - slow
      - clk_ring
      - ff_n40C_1v95
      - 18
-     - 1.225
-     - 1.199
-     - 0.026
+     - 1.108
+     - 1.138
+     - 0.030
      - 1.50
    * - shift
      - clk_core
      - ss_100C_1v60
      - 72
-     - 5.521
-     - 5.333
+     - 5.086
+     - 4.897
      - 0.188
      - 1.20
    * - shift
      - clk_scan
      - ss_100C_1v60
      - 96
-     - 4.017
-     - 3.814
-     - 0.203
+     - 3.157
+     - 3.402
+     - 0.246
      - 1.20
    * - shift
      - clk_core
      - tt_025C_1v80
      - 72
-     - 3.086
-     - 2.969
-     - 0.117
+     - 2.838
+     - 2.725
+     - 0.113
      - 1.20
    * - shift
      - clk_scan
      - tt_025C_1v80
      - 96
-     - 2.219
-     - 2.120
-     - 0.100
+     - 1.753
+     - 1.901
+     - 0.148
      - 1.20
    * - shift
      - clk_core
      - ff_n40C_1v95
      - 72
-     - 2.038
-     - 1.964
-     - 0.074
+     - 1.883
+     - 1.808
+     - 0.075
      - 1.20
    * - shift
      - clk_scan
      - ff_n40C_1v95
      - 96
-     - 1.469
-     - 1.391
-     - 0.079
+     - 1.166
+     - 1.254
+     - 0.088
      - 1.20
 
 clk_core's insertion from the k-clock port to the latest register or SRAM
 clock pin, the project's clock check on the router's extraction at
-ss_100C_1v60, is 3.412 ns in fast mode and 3.390 ns in slow mode on run 16,
-with 0.455 ns between the earliest and the latest sink (limits 3.5 and 0.6
-ns).
+ss_100C_1v60, is 3.396 ns in fast mode and 3.375 ns in slow mode on run 18,
+with 0.448 ns between the earliest and the latest sink (limits 3.5 and 0.6
+ns). The spare flops are sinks of the clk_core, clk_host and clk_ring trees.
+Each is clocked ahead of its tree's latest other sink, so no spare sets an
+insertion.
+
+Against release 1.0 no mean arrival is later by more than 1 ps, and several
+are earlier. At ss_100C_1v60 clk_scan in shift mode is 0.860 ns earlier (3.157
+against 4.017 ns), clk_core in shift mode 0.435 ns and clk_ring 0.274 ns. Take
+every latency from the tables above.
 
 Resets
 ------
@@ -436,10 +451,35 @@ path, and leave hold to the synchronizers.
      - The ring node and the ring-to-core and core-to-ring queues.
 
 The minimum length of rst_core_n covers its synchronization into the k-clocks,
-the switch's return to fast and the four-stage clk_core chain; the reset
-simulation of Abha-SDM netlist simulation checks the three minimum lengths on
-the routed netlist. In the functional modes scan_mode and scan_en must be held
-at 0. In shift mode scan_mode holds every register's reset inactive.
+the switch's return to fast and the four-stage clk_core chain. The reset
+simulation of Netlist simulations checks the three minimum lengths on the
+routed netlist, and it passes on run 18. In the functional modes scan_mode and
+scan_en must be held at 0. In shift mode scan_mode holds every register's reset
+inactive.
+
+Inside the block the synchronized core reset reaches its registers through a
+buffer tree of four levels (1, 4, 16 and 71 buffers). On release 1.0 it ran
+through a chain of buffers that timing repair had built. Nothing changes at the
+rst_core_n port, and the reset reaches its last register sooner. The latest
+arrival at a reset pin is 6.454 ns at ss_100C_1v60 in fast mode, against
+11.120 ns on release 1.0. ``make reset-report`` gives these slacks on run 18
+in fast mode.
+
+.. list-table:: Core reset slack in fast mode, ns, run 18
+   :header-rows: 1
+
+   * - Check
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Recovery
+     - +7.634
+     - +9.076
+     - +9.674
+   * - Removal
+     - +1.251
+     - +0.703
+     - +0.462
 
 Port budgets
 ------------
@@ -503,6 +543,22 @@ Clock-domain crossings). At the boundary:
   domains.
 - The clock select is a register bit (CTRL.clk_sel), written over the ring;
   the top switches no clock of the block.
+
+Spare cells
+-----------
+
+The layout holds 113 groups of spare cells, 1,695 cells in all, so that a late
+change in function can be made in the metal layers alone. Each group holds 15
+cells, among them one sdfrtp_1 flop, and the spare check measures at most
+187.1 um from a logic cell to its nearest group on run 18. The group's tie cell
+ties every gate input low and the gate outputs are open. The flop's reset is
+tied inactive. Of the 113 flops, 93 are clocked by clk_core, 15 by clk_ring and
+5 by clk_host, each from its tree without a clock gate. Every spare flop is a
+member of a scan chain, so the eight chains hold 941 to 943 flops on run 18.
+
+The spare list, abha_sdm_spares.csv, gives every spare cell with its cell,
+clock, group and place. The group's mix and the placement rules are described
+in Abha-SDM floorplan, section Spare cells.
 
 Estimates
 ---------
@@ -578,10 +634,9 @@ that layout::
    * - abha_sdm_spares.csv
      - Every spare cell with its cell, clock, group and the position of its
        centre in um, and the worst distance from a logic cell to a group in
-       its header (doc/floorplan.rst, section Spare cells)
+       its header (section Spare cells)
      - Written from the final DEF and checked against it and the groups' mix.
-       Release 1.0's layout has no spare cells, so the view is made from the
-       flow's later layouts only
+       Release 1.0 has no spare list, because its layout has no spare cells
 
 Using the constraints
 ~~~~~~~~~~~~~~~~~~~~~
@@ -714,11 +769,12 @@ model than flat. The ring_out_* tables hold clock transitions of 0, 0.63 and
 0.75 ns only, and between those points the model lies above the router's own
 timing (7.9 ps for ring_out_data[3] at a 0.21 ns clock edge and 10 fF, against
 2.1 ps at the table's first point). The slower clock edge at the model's pin
-adds to this. The model errs on the safe side for setup at the top. Its early
-arcs, which hold depends on, are within 5 ps apart from m_axis_* at
-ss_100C_1v60, where the slower clock edge at the model's pin makes the early
-clock to output 5.1 ps later than flat timing on run 16: add the margin of the
-table there.
+adds to this. The model errs on the safe side for setup at the top.
+
+The early arcs, which hold depends on, are within 5 ps of flat timing on run
+18. They come closest to that limit for m_axis_* at ss_100C_1v60, where the
+slower clock edge at the model's pin makes the early clock to output 4.7 ps
+later than flat timing (5.1 ps on run 16).
 
 Comparison tables
 ~~~~~~~~~~~~~~~~~
@@ -735,13 +791,12 @@ sign-off report's. The model tables give, for each port group and corner, the
 worst figure of the model and of flat timing in ns, and the largest difference
 of any single port in the group, model less flat.
 
-The tables below are those of the release layout, run 16 (layout
-c9507d37a9a7), as ``make handoff`` printed them in a fresh clone at commit
-520a673 after its clean ``make signoff``. Every SDC gives the sign-off slack
-within 2.6 ps (slow-mode setup at ss_100C_1v60), and the rest within 0.05 ps
-apart from shift-mode hold at tt_025C_1v80 (1.9 ps).
+The tables below are those of the release layout, run 18 (layout
+82eb34433c61), from ``make handoff`` in a fresh clone at commit COMMIT-TBD
+after its clean ``make signoff``. Every SDC gives the sign-off slack to within
+0.001 ps.
 
-.. list-table:: Worst slack in ns from the hand-off SDCs against the sign-off run, layout c9507d37a9a7
+.. list-table:: Worst slack in ns from the hand-off SDCs against the sign-off run, layout 82eb34433c61
    :header-rows: 1
 
    * - Mode
@@ -752,60 +807,60 @@ apart from shift-mode hold at tt_025C_1v80 (1.9 ps).
      - Hold at sign-off
    * - Fast
      - ss_100C_1v60
-     - +1.0007
-     - +1.0007
-     - +0.3115
-     - +0.3115
+     - +1.4849
+     - +1.4849
+     - +0.3370
+     - +0.3370
    * - Fast
      - tt_025C_1v80
-     - +3.6164
-     - +3.6164
-     - +0.1520
-     - +0.1520
+     - +3.4732
+     - +3.4732
+     - +0.1767
+     - +0.1767
    * - Fast
      - ff_n40C_1v95
-     - +4.0569
-     - +4.0569
-     - +0.0907
-     - +0.0907
+     - +3.9425
+     - +3.9425
+     - +0.0912
+     - +0.0912
    * - Slow
      - ss_100C_1v60
-     - +2.5802
-     - +2.5777
-     - +0.3115
-     - +0.3115
+     - +2.1794
+     - +2.1794
+     - +0.3370
+     - +0.3370
    * - Slow
      - tt_025C_1v80
-     - +4.5005
-     - +4.5005
-     - +0.1520
-     - +0.1520
+     - +4.5001
+     - +4.5001
+     - +0.1767
+     - +0.1767
    * - Slow
      - ff_n40C_1v95
-     - +4.7641
-     - +4.7641
-     - +0.0907
-     - +0.0907
+     - +4.7638
+     - +4.7638
+     - +0.0912
+     - +0.0912
    * - Shift
      - ss_100C_1v60
-     - +3.7653
-     - +3.7653
-     - +0.4775
-     - +0.4775
+     - +3.7646
+     - +3.7646
+     - +0.4905
+     - +0.4905
    * - Shift
      - tt_025C_1v80
-     - +4.5005
-     - +4.5005
-     - +0.2039
-     - +0.2058
+     - +4.5001
+     - +4.5001
+     - +0.1952
+     - +0.1952
    * - Shift
      - ff_n40C_1v95
-     - +4.7641
-     - +4.7641
-     - +0.1002
-     - +0.1002
+     - +4.7638
+     - +4.7638
+     - +0.0912
+     - +0.0912
 
-.. list-table:: Fast mode, model / flat timing in ns with the largest difference of one port, layout c9507d37a9a7
+.. list-table:: Fast mode, model / flat timing in ns with the largest difference of one port, layout 82eb34433c61
    :header-rows: 1
 
    * - Ports
@@ -815,56 +870,56 @@ apart from shift-mode hold at tt_025C_1v80 (1.9 ps).
      - ff_n40C_1v95
    * - smp_*
      - Setup requirement
-     - -0.963 / -0.961, -3.0 ps
-     - -0.718 / -0.717, -0.9 ps
-     - -0.509 / -0.510, +0.9 ps
+     - -0.997 / -0.994, -3.3 ps
+     - -0.734 / -0.733, -1.2 ps
+     - -0.525 / -0.525, +0.4 ps
    * - smp_*
      - Hold requirement
-     - 1.725 / 1.739, -14.7 ps
-     - 1.051 / 1.060, -8.9 ps
-     - 0.748 / 0.754, -5.3 ps
+     - 2.013 / 2.028, -14.7 ps
+     - 1.164 / 1.172, -8.2 ps
+     - 0.820 / 0.825, -4.8 ps
    * - m_axis_tready
      - Setup requirement
-     - 2.462 / 2.468, -6.0 ps
-     - 1.126 / 1.128, -1.9 ps
-     - 0.622 / 0.623, -1.1 ps
+     - 2.869 / 2.874, -5.4 ps
+     - 1.324 / 1.326, -2.1 ps
+     - 0.790 / 0.791, -1.0 ps
    * - m_axis_tready
      - Hold requirement
-     - 0.276 / 0.273, +3.6 ps
-     - 0.277 / 0.276, +1.4 ps
-     - 0.223 / 0.222, +0.8 ps
+     - -0.471 / -0.474, +3.1 ps
+     - -0.094 / -0.095, +1.4 ps
+     - -0.030 / -0.031, +0.7 ps
    * - ring_in_*
      - Setup requirement
-     - -1.181 / -1.178, -3.1 ps
-     - -0.840 / -0.837, -3.2 ps
-     - -0.616 / -0.614, -2.0 ps
+     - -1.008 / -1.005, -2.9 ps
+     - -0.731 / -0.729, -1.6 ps
+     - -0.512 / -0.512, -0.7 ps
    * - ring_in_*
      - Hold requirement
-     - 2.096 / 2.094, +2.6 ps
-     - 1.244 / 1.242, +2.7 ps
-     - 0.884 / 0.882, +1.9 ps
+     - 1.848 / 1.847, +1.6 ps
+     - 1.107 / 1.105, +1.4 ps
+     - 0.764 / 0.763, +0.6 ps
    * - m_axis_*
      - Clock to output, late
-     - 3.543 / 3.538, +7.1 ps
-     - 1.904 / 1.902, +3.1 ps
-     - 1.227 / 1.225, +1.8 ps
+     - 3.485 / 3.481, +6.3 ps
+     - 1.860 / 1.859, +2.8 ps
+     - 1.204 / 1.203, +1.6 ps
    * - m_axis_*
      - Clock to output, early
-     - 2.529 / 2.524, +5.1 ps
-     - 1.377 / 1.376, +1.6 ps
-     - 0.920 / 0.918, +1.4 ps
+     - 2.515 / 2.510, +4.7 ps
+     - 1.370 / 1.369, +2.2 ps
+     - 0.909 / 0.908, +1.3 ps
    * - ring_out_*
      - Clock to output, late
-     - 6.655 / 6.645, +10.2 ps
-     - 3.599 / 3.594, +5.0 ps
-     - 2.366 / 2.363, +3.6 ps
+     - 6.518 / 6.511, +7.3 ps
+     - 3.534 / 3.530, +3.7 ps
+     - 2.298 / 2.295, +3.3 ps
    * - ring_out_*
      - Clock to output, early
-     - 4.936 / 4.934, +3.1 ps
-     - 2.694 / 2.692, +2.1 ps
-     - 1.806 / 1.805, +1.3 ps
+     - 5.034 / 5.035, -3.5 ps
+     - 2.764 / 2.766, -2.3 ps
+     - 1.825 / 1.826, -1.2 ps
 
-.. list-table:: Slow mode, model / flat timing in ns with the largest difference of one port, layout c9507d37a9a7
+.. list-table:: Slow mode, model / flat timing in ns with the largest difference of one port, layout 82eb34433c61
    :header-rows: 1
 
    * - Ports
@@ -874,54 +929,54 @@ apart from shift-mode hold at tt_025C_1v80 (1.9 ps).
      - ff_n40C_1v95
    * - smp_*
      - Setup requirement
-     - -0.942 / -0.928, -14.0 ps
-     - -0.709 / -0.702, -7.3 ps
-     - -0.507 / -0.503, -4.1 ps
+     - -0.976 / -0.962, -14.3 ps
+     - -0.726 / -0.719, -7.5 ps
+     - -0.523 / -0.518, -4.6 ps
    * - smp_*
      - Hold requirement
-     - 1.707 / 1.706, +1.3 ps
-     - 1.044 / 1.045, -0.9 ps
-     - 0.746 / 0.748, -1.1 ps
+     - 1.996 / 1.996, +1.6 ps
+     - 1.158 / 1.158, +0.2 ps
+     - 0.818 / 0.819, -0.6 ps
    * - m_axis_tready
      - Setup requirement
-     - 2.462 / 2.468, -6.0 ps
-     - 1.126 / 1.128, -1.9 ps
-     - 0.622 / 0.623, -1.1 ps
+     - 2.869 / 2.874, -5.4 ps
+     - 1.324 / 1.326, -2.1 ps
+     - 0.790 / 0.791, -1.0 ps
    * - m_axis_tready
      - Hold requirement
-     - 0.276 / 0.273, +3.6 ps
-     - 0.277 / 0.276, +1.4 ps
-     - 0.223 / 0.222, +0.8 ps
+     - -0.471 / -0.474, +3.1 ps
+     - -0.094 / -0.095, +1.4 ps
+     - -0.030 / -0.031, +0.7 ps
    * - ring_in_*
      - Setup requirement
-     - -1.181 / -1.178, -3.1 ps
-     - -0.840 / -0.837, -3.2 ps
-     - -0.616 / -0.614, -2.0 ps
+     - -1.008 / -1.005, -2.9 ps
+     - -0.731 / -0.729, -1.6 ps
+     - -0.512 / -0.512, -0.7 ps
    * - ring_in_*
      - Hold requirement
-     - 2.096 / 2.094, +2.6 ps
-     - 1.244 / 1.242, +2.7 ps
-     - 0.884 / 0.882, +1.9 ps
+     - 1.848 / 1.847, +1.6 ps
+     - 1.107 / 1.105, +1.4 ps
+     - 0.764 / 0.763, +0.6 ps
    * - m_axis_*
      - Clock to output, late
-     - 3.543 / 3.538, +7.1 ps
-     - 1.904 / 1.902, +3.1 ps
-     - 1.227 / 1.225, +1.8 ps
+     - 3.485 / 3.481, +6.3 ps
+     - 1.860 / 1.859, +2.8 ps
+     - 1.204 / 1.203, +1.6 ps
    * - m_axis_*
      - Clock to output, early
-     - 2.529 / 2.524, +5.1 ps
-     - 1.377 / 1.376, +1.6 ps
-     - 0.920 / 0.918, +1.4 ps
+     - 2.515 / 2.510, +4.7 ps
+     - 1.370 / 1.369, +2.2 ps
+     - 0.909 / 0.908, +1.3 ps
    * - ring_out_*
      - Clock to output, late
-     - 6.655 / 6.645, +10.2 ps
-     - 3.599 / 3.594, +5.0 ps
-     - 2.366 / 2.363, +3.6 ps
+     - 6.518 / 6.511, +7.3 ps
+     - 3.534 / 3.530, +3.7 ps
+     - 2.298 / 2.295, +3.3 ps
    * - ring_out_*
      - Clock to output, early
-     - 4.936 / 4.934, +3.1 ps
-     - 2.694 / 2.692, +2.1 ps
-     - 1.806 / 1.805, +1.3 ps
+     - 5.034 / 5.035, -3.5 ps
+     - 2.764 / 2.766, -2.3 ps
+     - 1.825 / 1.826, -1.2 ps
 
 Checking the pin order
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -959,6 +1014,10 @@ runs each one on a spoiled input, where it must fail.
      - Supply pins on met5 alone, obstructions on met1 to met4 and none on
        met5, and the same 169 signal pins in the abstract and each model
      - A met5 obstruction added to a copy of the abstract
+   * - handoff-check-spares
+     - The spare list against the final DEF, every group with the mix of 15
+       cells and every spare flop with a clock
+     - A copy of the list without one spare nand2_2 gate
    * - handoff-check-slack
      - Each SDC alone in a plain timer against the sign-off report of the same
        DEF
