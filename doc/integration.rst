@@ -742,13 +742,6 @@ column when you time against a model.
      - 9 ps
      - Model above flat
      - None
-   * - Fast and slow
-     - ss_100C_1v60
-     - m_axis_*
-     - Clock to output, early
-     - 7 ps
-     - Model above flat
-     - 7 ps to the hold requirement at the receiving register
 
 Flat timing takes clk_core's late latency for a hold check and its early
 latency for a setup check. The switch gates that join the k-clocks pass the
@@ -772,9 +765,10 @@ timing (7.9 ps for ring_out_data[3] at a 0.21 ns clock edge and 10 fF, against
 adds to this. The model errs on the safe side for setup at the top.
 
 The early arcs, which hold depends on, are within 5 ps of flat timing on run
-18. They come closest to that limit for m_axis_* at ss_100C_1v60, where the
-slower clock edge at the model's pin makes the early clock to output 4.7 ps
-later than flat timing (5.1 ps on run 16).
+18, so they need no margin. They come closest to that limit for m_axis_* at
+ss_100C_1v60, where the slower clock edge at the model's pin makes the early
+clock to output 4.7 ps later than flat timing. Release 1.0 needed a bound of
+7 ps there (5.1 ps on run 16).
 
 Comparison tables
 ~~~~~~~~~~~~~~~~~
