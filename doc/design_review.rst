@@ -121,14 +121,14 @@ to ER-3, in the same form.
      - Spare groups only in the middle band and the regions east of the bank groups leave the bank registers in the channels 500 to 1,490 um from the nearest group, and u_ring at the south end in no region, against a group within about 200 um of every logic cell.
      - moderate
      - Groups wherever logic is placed, inside the bank groups' channels beside the bank registers too, away from the mouths, and beside u_ring. The spare list records the worst distance measured.
-     - ``make check-spares`` and ``make check-spares-layout`` (worst distance from any logic cell to a group, 185.4 um on run 17), seen failing by ``make check-spares-bad`` on a placement with a group removed, and the hand-off's spare list.
+     - ``make check-spares`` and ``make check-spares-layout`` (worst distance from any logic cell to a group, 187.1 um on run 18, release 1.1), seen failing by ``make check-spares-bad`` on a placement with a group removed, and the hand-off's spare list.
    * - ER-2
      - With every spare flop on clk_core, a fix in u_host (clk_host) or u_ring (clk_ring) has no usable flop: moving a flop to another tree changes two trees' sinks, and leaving it on clk_core makes an unsynchronized crossing.
      - moderate
-     - Each spare flop is on the tree of the logic around it and stitched into that tree's part of a chain. The switch region gets no group.
-     - The spare check's tree rule and the spare list's clock column (run 17: 99 on clk_core, 17 on clk_ring, 1 on clk_host), check-clock's rule that no spare flop comes after its tree's latest other sink, and the scan shift simulation on the routed run 17 netlist. The sign-off run of run 17 is recorded in runs/spare_cells.rst.
+     - Each spare flop is on the free part of the tree of the flops around it, beside a leaf driver of that tree, and stitched into that tree's part of a chain. The switch region gets no group.
+     - The spare check's tree rule and the spare list's clock column (run 18: 93 on clk_core, 15 on clk_ring, 5 on clk_host), check-clock's rule that no spare flop comes after its tree's latest other sink, and the scan shift simulation on the routed run 18 netlist. The sign-off runs of runs 17 (failed) and 18 (passed) are recorded in runs/spare_cells.rst.
    * - ER-3
      - One tie cell whose LO output ties the whole group also ties the spare sdfrtp_1's active-low RESET_B, so each spare flop sits in reset and shifts zeros from itself onward, and every chain fails the scan shift.
      - moderate
      - LO ties the gate inputs and the flop's D, HI ties RESET_B, SCD and SCE are stitched, CLK comes from the tree, and the flop is not dont_touch.
-     - The spare check's tie rule, and the scan shift simulation through every chain on the routed run 17 netlist.
+     - The spare check's tie rule, and the scan shift simulation through every chain on the routed run 18 netlist.

@@ -583,8 +583,9 @@ sign-off run on that layout. Run both targets from a clean checkout::
 ``build/signoff/full/report.json`` was made on this layout, then builds every
 view into ``build/handoff``, runs ``make handoff-check`` on them, lists them,
 and prints the comparison tables of this section. The views and the tables
-are not kept in the repository. From an empty folder the target takes about
-two minutes with the command above.
+are not kept in the repository. In the fresh clone of release 1.1, plain
+``make handoff`` (8 threads, one job) took 13 minutes beside a whole sign-off
+run on the same machine.
 
 To build the views of a frozen copy of a layout, name the copy, the folder of
 its SRAM views (``kit`` below it), an output folder and the sign-off report of
@@ -786,7 +787,7 @@ worst figure of the model and of flat timing in ns, and the largest difference
 of any single port in the group, model less flat.
 
 The tables below are those of the release layout, run 18 (layout
-82eb34433c61), from ``make handoff`` in a fresh clone at commit COMMIT-TBD
+82eb34433c61), from ``make handoff`` in a fresh clone at commit 996fdac
 after its clean ``make signoff``. Every SDC gives the sign-off slack to within
 0.001 ps.
 

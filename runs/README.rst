@@ -241,10 +241,11 @@ CI
 
 .. _ci_time.rst: ci_time.rst
 
-Run 18 is the flow as it stands (commit 73f93e8, DEF SHA-256 82eb34433c61...).
-It adds 113 spare groups and the core reset tree to the layout, and the whole
-sign-off command passed on it in the working folder with ``--record``, which
-renewed runs/signoff.csv (`spare_cells.rst`_). Run 17, the first layout with
+Run 18 is the flow as it stands and the layout of release 1.1 (commit
+996fdac, DEF SHA-256 82eb34433c61...). It adds 113 spare groups and the core
+reset tree to the layout. The whole sign-off command passed on it in the
+working folder with ``--record``, which renewed runs/signoff.csv, and again
+from a fresh clone of 996fdac, with ``--release`` too (`spare_cells.rst`_). Run 17, the first layout with
 spares, failed clock-pin slew at tt, the slew on one chain net and the record.
 
 Run 16 is the layout of release 1.0. It meets clk_core

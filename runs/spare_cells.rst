@@ -292,6 +292,44 @@ which renewed runs/signoff.csv from this layout (1,917 s):
     slack setup/slow/ss_100C_1v60: 2.1794 ns, m_axis_tready to u_host.m_axis_tlast$_DFFE_PP0P_/D
     slack hold/fast/ff_n40C_1v95: 0.091212 ns, u_fft.g_butterfly[0].u_bfly.pass5[0]$_DFF_P_/Q to u_fft.g_butterfly[0].u_bfly.pass6[0]$_DFF_P_/D
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is commit 996fdac, whose flow builds run 18. Two commits after
+the record above changed only the hand-off: the spare list's header now
+measures the worst distance at each group's gates and tie, as the spare check
+does (it read 233.5 um with the flops counted in), and a listed model
+difference that run 18 does not need was dropped, because the hand-off's
+tables check failed on it. A fresh clone of 996fdac with an empty build
+folder and HOME ran ``make signoff``: it rebuilt the DEF with SHA-256
+82eb34433c611f25..., the sign-off command gave SIGNOFF PASS with the record
+check passing against runs/signoff.csv, and every own check passed.
+``make reset-report`` there gave the figures above. In the same clone
+``signoff run signoff/abha_sdm.toml --release`` then gave SIGNOFF PASS with
+the release bars (2,406 s), and ``make handoff`` built and checked every view,
+the spare list with 1,695 cells in 113 groups and a worst distance of
+187.1 um among them.
+
+::
+
+    PASS  slack        78 of 78 items passed, 701 s
+    PASS  lvs          11 of 11 items passed, 1398 s
+    PASS  drc          3 of 3 items passed, 1462 s
+    PASS  clocks       30 of 30 items passed, 1537 s
+    PASS  gatesim      24 of 24 items passed, 2246 s
+    PASS  mutants      2 of 2 items passed, 2292 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS abha_sdm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+    check: PASS distance: worst distance from 38422 logic cells to a group 187.1 um (Manhattan), limit 200 um
+    check: PASS fast_insertion: latest 3.396 ns at u_ingest.g_stage3[2].word[12]$_DFF_P_/CLK, limit 3.5 ns
+    check: PASS fast_skew: 0.448 ns, from 2.948 ns to 3.396 ns, limit 0.6 ns
+    signoff: exit 0
+
+The lock check is not applicable in a clone outside the project's working
+folder, where the specification's limits file is not at hand; the working
+folder's run above passed it.
+
 .. image:: run18_routed.png
    :width: 240
    :alt: Routed run 18
