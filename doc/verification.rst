@@ -7,7 +7,7 @@ specification and the Abha-SDM interface, not from the RTL, and the stimulus and
 expected results are the model's cases in tests/cases. Each run checks one area
 of the design and covers one or more cases of the design review. The sign-off
 command's bench check takes at most twelve entries, so ring_core_reset runs
-after core_reset in one entry and the thirteen runs fill twelve.
+after core_reset and loss after ring_reset, and the fourteen runs fill twelve.
 
 Testbench
 ---------
@@ -99,7 +99,7 @@ Checks
    * - Shift-mode clocking
      - With scan_mode 1, scan_en 0 and the functional clocks stopped high, ID and CTRL reads over the ring, clocked by clk_scan alone, are answered OK with the right values. After scan_mode returns to 0 and all three resets, STATUS, the counters and a sweep are as after power-up.
    * - Registers
-     - ID, CTRL, STATUS, the four sweep counters and CORR_BUSY as each run states, and every table word read back.
+     - ID, CTRL, STATUS, the four sweep counters, CORR_BUSY and LOSS as each run states, and every table word read back.
 
 The stream is sampled on the falling edge of clk_host and a word is taken on the
 next rising edge, and the ring on the falling edge of clk_ring.
@@ -209,6 +209,9 @@ Runs
    * - rect_edge
      - The rect case (window bypass), the edge case (peaks at lags -7 and +7, edge flags, saturated outputs) and the overload case (saturating range and inverse transforms), with tables reloaded between them while the block is idle.
      - SR-3
+   * - loss
+     - Runs after ring_reset in the same simulation. ID reads 0xAB5D0101, and writes to LOSS answer OK with run 0 and 1. Each LOSS bit is set by its own event (an early smp_sweep and clearing run for the abort, an smp_sweep while both halves are busy, a third sweep into an output buffer that two sweeps fill with TREADY 0), whose counter counts once. LOSS then reads exactly that bit, a write of 0 and a write of 1 to the other bits leave it, and a write of 1 clears it. For each bit the event is moved against a timed clearing write, one kfast cycle at a time by bisection, until its count is cleared at one offset and kept at the next. That count was made in the write's own cycle and must be sampled before the write's response starts. The clk_ring edge that takes each timed write's last byte lies 0.05 to 0.43 of a kfast period before the next clk_kfast edge, which keeps the write's execution cycle fixed from trial to trial. Writes of 0 that meet the event, or come one cycle after it, leave the bit. A 400 ns core reset with all three bits set and a sweep in processing clears LOSS, read from the first ring cycle after the release, and the two committed sweeps arrive.
+     - None beyond the LOSS register
 
 Results
 -------
@@ -383,7 +386,10 @@ scan_mode is 1, and the clock switch's pulse widths and completion time, which
 it sees only through STATUS reads. Of the requests that meet a core reset, it
 checks only single-word CTRL writes and reads in fast mode. A multi-word or
 table write cut by the reset, a frame for another node forwarded during it, and
-a core reset in slow mode during a request are not run.
+a core reset in slow mode during a request are not run. The loss run cannot
+tell a block in which the clearing write wins over a count in its own cycle
+from one whose write executes a cycle later, because the write's execution
+cycle is not seen at the ports.
 
 On commit df01b88 the coverage check passed its three items with 99.717% of
 lines and 99.62% of branches, the same figures as before the split, and the
