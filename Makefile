@@ -4,7 +4,9 @@ include tools/tools.mk
 
 DESIGN = abha_sdm
 PYTHON_EXE ?= python3
-RTL_LIST ?= rtl/files.f
+# The layout's base layers are release 1.1's, so synthesis for the layout reads
+# release 1.1's u_regs; rtl/files.f is the RTL of the design as it stands
+RTL_LIST ?= rtl/files_1_1.f
 SDC_FILE ?= constraints/$(DESIGN)_flow.sdc
 SDC_SOURCES = $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.tcl))
 
