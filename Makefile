@@ -41,7 +41,7 @@ export PNR_DIR = $(FLOW_DIR)
 export VIEWS_DIR = $(KIT_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route final gds eco handoff picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad timing reset-report clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route final gds eco base patch patch-report reference handoff picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad timing reset-report clean-flow FORCE
 
 all: place
 
@@ -155,6 +155,68 @@ $(FLOW_DIR)/7_eco.gds: $(FLOW_DIR)/7_eco.odb scripts/stream_gds.py
 
 eco: $(FLOW_DIR)/7_eco.gds
 
+# Release 1.1 layout, the base of the metal-only change
+base: eco
+
+# Release 1.2: the LOSS register in metal on the release 1.1 layout
+PATCH_DIR = build/patch
+BASE_DEF = $(FLOW_DIR)/7_eco.def
+BASE_DEF_SHA256 = 82eb34433c611f254a93808f08c23b231e07323f54d83d7b06b38273cc37d816
+PATCH_SCRIPTS = flow/config.tcl flow/handoff_spares.tcl flow/spares.tcl flow/patch.tcl flow/patch_route.tcl flow/patch_final.tcl scripts/patch_splice.py
+
+# Stop unless the rebuilt base is release 1.1's layout
+$(PATCH_DIR)/base.sha: $(FLOW_DIR)/7_eco.odb
+	@mkdir -p $(PATCH_DIR)
+	@sha256sum $(BASE_DEF) | cut -d' ' -f1 > $@.new
+	@if [ "$$(cat $@.new)" != $(BASE_DEF_SHA256) ]; then \
+	  echo "patch: FAIL the rebuilt base DEF hashes to $$(cat $@.new), not release 1.1's $(BASE_DEF_SHA256)"; rm -f $@.new; exit 1; fi
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+	@echo "patch: the rebuilt base DEF is release 1.1's, $(BASE_DEF_SHA256)"
+
+$(PATCH_DIR)/inputs.sha: FORCE $(PATCH_DIR)/base.sha
+	$(call stamp,$@,$(PATCH_DIR)/base.sha $(PATCH_SCRIPTS) $(SRAM_VIEWS),)
+
+# Spare list of the base, then the edit, the route of the changed nets and the splice
+$(PATCH_DIR)/$(DESIGN).def: $(PATCH_DIR)/inputs.sha
+	HANDOFF_DIR=$(PATCH_DIR) HANDOFF_DEF=$(BASE_DEF) $(PNR) -log $(PATCH_DIR)/spares.log flow/handoff_spares.tcl > /dev/null \
+	  || { tail -20 $(PATCH_DIR)/spares.log; exit 1; }
+	PATCH_DIR=$(PATCH_DIR) PATCH_BASE_DEF=$(BASE_DEF) $(PNR) -log $(PATCH_DIR)/edit.log flow/patch.tcl > /dev/null \
+	  || { tail -20 $(PATCH_DIR)/edit.log; exit 1; }
+	@grep -E '^patch:' $(PATCH_DIR)/edit.log
+	PATCH_DIR=$(PATCH_DIR) $(PNR) -log $(PATCH_DIR)/route.log flow/patch_route.tcl > /dev/null \
+	  || { tail -20 $(PATCH_DIR)/route.log; exit 1; }
+	@grep -E '^patch:|Number of violations|ANT-000[12]' $(PATCH_DIR)/route.log | tail -4
+	@test ! -s $(PATCH_DIR)/route_drc.rpt || { echo "patch: FAIL the router left violations in $(PATCH_DIR)/route_drc.rpt"; exit 1; }
+	python3 scripts/patch_splice.py $(BASE_DEF) $(PATCH_DIR)/1_edit.def $(PATCH_DIR)/2_route.def $(PATCH_DIR)/changed_nets.txt $@
+
+$(PATCH_DIR)/$(DESIGN).odb: $(PATCH_DIR)/$(DESIGN).def
+	PATCH_DIR=$(PATCH_DIR) $(PNR) -log $(PATCH_DIR)/final.log flow/patch_final.tcl > /dev/null || { tail -20 $(PATCH_DIR)/final.log; exit 1; }
+	@grep -E '^patch:' $(PATCH_DIR)/final.log
+
+$(PATCH_DIR)/$(DESIGN).gds: $(PATCH_DIR)/$(DESIGN).odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(PATCH_DIR)/$(DESIGN).def $@ > $(PATCH_DIR)/gds.log 2>&1 || { tail -20 $(PATCH_DIR)/gds.log; exit 1; }
+	@cat $(PATCH_DIR)/gds.log
+
+patch: $(PATCH_DIR)/$(DESIGN).gds
+
+# Reference netlist of the RTL as it stands, for the equivalence of the patched layout
+REFERENCE_DIR = build/reference
+reference:
+	$(MAKE) --no-print-directory SYNTH_DIR=$(REFERENCE_DIR) RTL_LIST=rtl/files.f $(REFERENCE_DIR)/$(DESIGN).v
+
+# Layout that the checks and simulations read: the patched layout, or
+# LAYOUT=base for release 1.1's
+LAYOUT ?= patch
+ifeq ($(LAYOUT),base)
+LAYOUT_DB = $(FLOW_DIR)/7_eco.odb
+LAYOUT_IDENTIFIER = AB5D0100
+LAYOUT_RTL_LIST = rtl/files_1_1.f
+else
+LAYOUT_DB = $(PATCH_DIR)/$(DESIGN).odb
+LAYOUT_IDENTIFIER = AB5D0101
+LAYOUT_RTL_LIST = rtl/files.f
+endif
+
 # Layout picture of the placed design
 $(FLOW_DIR)/2_place.png: $(FLOW_DIR)/2_place.odb scripts/picture.py
 	$(PYTHON_EXE) scripts/picture.py $(FLOW_DIR)/2_place.def $@ > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
@@ -168,19 +230,19 @@ check-floorplan: $(FLOW_DIR)/2_place.odb
 	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_floorplan.log; exit $$status
 
 # Hold the routed layout to the floorplan, scan and layer targets
-check-layout: $(FLOW_DIR)/7_eco.odb
-	CHECK_DB=$(FLOW_DIR)/7_eco.odb $(PNR) -log $(FLOW_DIR)/check_layout.log scripts/check_floorplan.tcl > /dev/null; \
+check-layout: $(LAYOUT_DB)
+	CHECK_DB=$(LAYOUT_DB) $(PNR) -log $(FLOW_DIR)/check_layout.log scripts/check_floorplan.tcl > /dev/null; \
 	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_layout.log; exit $$status
 
 # Insertion delay and skew of clk_core in both functional modes, at ss on extracted wires
-check-clock: $(FLOW_DIR)/7_eco.odb
+check-clock: $(LAYOUT_DB)
 	@status=0; for mode in fast slow; do \
-	  CHECK_MODE=$$mode CHECK_DB=$(FLOW_DIR)/7_eco.odb $(PNR) -log $(FLOW_DIR)/check_clock_$$mode.log scripts/check_clock.tcl > /dev/null || status=1; \
+	  CHECK_MODE=$$mode CHECK_DB=$(LAYOUT_DB) $(PNR) -log $(FLOW_DIR)/check_clock_$$mode.log scripts/check_clock.tcl > /dev/null || status=1; \
 	  grep -E '^(check|sram):' $(FLOW_DIR)/check_clock_$$mode.log; done; exit $$status
 
 # Delay one SRAM clock pin in a copy of the routed design and see the check fail on it
-check-clock-bad: $(FLOW_DIR)/7_eco.odb
-	BAD_DB=$(FLOW_DIR)/clock_bad.odb $(PNR) -log $(FLOW_DIR)/clock_bad.log tests/cases/clock_bad.tcl > /dev/null || { tail -20 $(FLOW_DIR)/clock_bad.log; exit 1; }
+check-clock-bad: $(LAYOUT_DB)
+	SOURCE_DB=$(LAYOUT_DB) BAD_DB=$(FLOW_DIR)/clock_bad.odb $(PNR) -log $(FLOW_DIR)/clock_bad.log tests/cases/clock_bad.tcl > /dev/null || { tail -20 $(FLOW_DIR)/clock_bad.log; exit 1; }
 	@grep -E '^bad:' $(FLOW_DIR)/clock_bad.log
 	@if CHECK_MODE=fast CHECK_DB=$(FLOW_DIR)/clock_bad.odb $(PNR) -log $(FLOW_DIR)/check_clock_bad.log scripts/check_clock.tcl > /dev/null; then \
 	  echo "check-clock-bad: the check passed a spoiled tree"; exit 1; fi
@@ -188,19 +250,28 @@ check-clock-bad: $(FLOW_DIR)/7_eco.odb
 	@echo "check-clock-bad: the check failed on the spoiled tree, as it must"
 
 # Timing of each mode at the slow and fast corners on extracted wires
-timing: $(FLOW_DIR)/7_eco.odb
+timing: $(LAYOUT_DB)
 	@for mode in fast slow shift; do for corner in slow fast; do \
-	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(FLOW_DIR)/7_eco.odb $(PNR) -log $(FLOW_DIR)/timing_$${mode}_$$corner.log scripts/report_timing.tcl > /dev/null \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(LAYOUT_DB) $(PNR) -log $(FLOW_DIR)/timing_$${mode}_$$corner.log scripts/report_timing.tcl > /dev/null \
 	    || { tail -5 $(FLOW_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
 	  grep -E '^timing:.*wns' $(FLOW_DIR)/timing_$${mode}_$$corner.log; done; done
+
+# Timing through the patch, and of the strobe path that LOSS bit 0 shares,
+# in each mode at the slow and fast corners
+patch-report: $(LAYOUT_DB)
+	@for mode in fast slow shift; do for corner in slow fast; do \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(LAYOUT_DB) $(if $(filter patch,$(LAYOUT)),PATCH_SPARES=$(PATCH_DIR)/used_spares.txt) \
+	    $(PNR) -log $(dir $(LAYOUT_DB))patch_$${mode}_$$corner.log scripts/report_patch.tcl > /dev/null \
+	    || { tail -5 $(dir $(LAYOUT_DB))patch_$${mode}_$$corner.log; exit 1; }; \
+	  grep -E '^patch-timing:.*(strobe|worst)' $(dir $(LAYOUT_DB))patch_$${mode}_$$corner.log; done; done
 
 # Spare groups on the placed and on the final layout
 check-spares: $(FLOW_DIR)/2_place.odb
 	CHECK_DB=$(FLOW_DIR)/2_place.odb $(PNR) -log $(FLOW_DIR)/check_spares.log scripts/check_spares.tcl > /dev/null; \
 	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_spares.log; exit $$status
 
-check-spares-layout: $(FLOW_DIR)/7_eco.odb
-	CHECK_DB=$(FLOW_DIR)/7_eco.odb $(PNR) -log $(FLOW_DIR)/check_spares_layout.log scripts/check_spares.tcl > /dev/null; \
+check-spares-layout: $(LAYOUT_DB)
+	CHECK_DB=$(LAYOUT_DB) $(PNR) -log $(FLOW_DIR)/check_spares_layout.log scripts/check_spares.tcl > /dev/null; \
 	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_spares_layout.log; exit $$status
 
 # Remove one spare group in a copy of the placed design and see the check fail on it
@@ -213,9 +284,9 @@ check-spares-bad: $(FLOW_DIR)/2_place.odb
 	@echo "check-spares-bad: the check failed with a group removed, as it must"
 
 # Core reset recovery and removal of each mode at every corner on extracted wires
-reset-report: $(FLOW_DIR)/7_eco.odb
+reset-report: $(LAYOUT_DB)
 	@for mode in fast slow shift; do for corner in slow typical fast; do \
-	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(FLOW_DIR)/7_eco.odb $(PNR) -log $(FLOW_DIR)/reset_$${mode}_$$corner.log scripts/report_reset.tcl > /dev/null \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(LAYOUT_DB) $(PNR) -log $(FLOW_DIR)/reset_$${mode}_$$corner.log scripts/report_reset.tcl > /dev/null \
 	    || { tail -5 $(FLOW_DIR)/reset_$${mode}_$$corner.log; exit 1; }; \
 	  grep -E "^reset: $$mode " $(FLOW_DIR)/reset_$${mode}_$$corner.log; done; done
 
@@ -252,11 +323,11 @@ early: $(FLOW_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # The whole sign-off on the final layout, then the project's own checks
-signoff: eco
+signoff: patch reference
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	  for target in check-layout check-spares-layout check-clock check-clock-bad timing; do $(MAKE) --no-print-directory $$target || status=1; done; \
-	  for target in scan-sim reset-sim switch-sim; do $(MAKE) --no-print-directory SIM_DB=$(FLOW_DIR)/7_eco.odb $$target || status=1; done; \
+	  for target in scan-sim reset-sim switch-sim; do $(MAKE) --no-print-directory SIM_DB=$(LAYOUT_DB) $$target || status=1; done; \
 	  echo "signoff: exit $$status"; exit $$status
 
 ci:

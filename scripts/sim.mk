@@ -7,6 +7,9 @@ SIM_DB ?= $(FLOW_DIR)/2_place.odb
 SIM_NETLIST = $(SIM_DIR)/netlist.v
 SIM_CASE ?= tests/cases/stream
 SIM_SWEEPS ?= 6
+# The RTL and ID of the layout under simulation
+SIM_RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(LAYOUT_RTL_LIST) 2>/dev/null | grep -v '^[-+]')
+SIM_IDENTIFIER = +identifier=$(LAYOUT_IDENTIFIER)
 SIM_MEMORIES = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 .PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad switch-sim switch-sim-bad
@@ -59,20 +62,20 @@ scan-sim-bad: $(SIM_DIR)/scan_chains.svh
 
 # Four-state reset of the RTL and of the netlist
 reset-sim: $(SIM_NETLIST)
-	@printf '%s\n' tb/netlist/sdm_reset_tb.sv $(RTL_FILES) $(SIM_MEMORIES) > $(SIM_DIR)/reset_rtl.f
-	$(call sim_check,reset-sim-rtl,sdm_reset_tb,$(SIM_DIR)/reset_rtl.f)
+	@printf '%s\n' tb/netlist/sdm_reset_tb.sv $(SIM_RTL_FILES) $(SIM_MEMORIES) > $(SIM_DIR)/reset_rtl.f
+	$(call sim_check,reset-sim-rtl,sdm_reset_tb,$(SIM_DIR)/reset_rtl.f,,,$(SIM_IDENTIFIER))
 	@printf '%s\n' tb/netlist/sdm_reset_tb.sv $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/reset_netlist.f
-	$(call sim_check,reset-sim-netlist,sdm_reset_tb,$(SIM_DIR)/reset_netlist.f)
+	$(call sim_check,reset-sim-netlist,sdm_reset_tb,$(SIM_DIR)/reset_netlist.f,,,$(SIM_IDENTIFIER))
 
 # Drop the reset of m_axis_tlast from a copy of the RTL and see the reset simulation fail
 reset-sim-bad:
 	@mkdir -p $(SIM_DIR)
-	python3 scripts/sim_spoil.py reset $(RTL_LIST) $(SIM_DIR)/reset_bad
+	python3 scripts/sim_spoil.py reset $(LAYOUT_RTL_LIST) $(SIM_DIR)/reset_bad
 	@printf '%s\n' tb/netlist/sdm_reset_tb.sv $$(cat $(SIM_DIR)/reset_bad/files.f) $(SIM_MEMORIES) > $(SIM_DIR)/reset_bad.f
-	$(call sim_check_fails,reset-sim-bad,sdm_reset_tb,$(SIM_DIR)/reset_bad.f)
+	$(call sim_check_fails,reset-sim-bad,sdm_reset_tb,$(SIM_DIR)/reset_bad.f,,,$(SIM_IDENTIFIER))
 
 # Switch fast, slow, fast under the stream case
-SWITCH_PLUSARGS = +case=$(SIM_CASE) +sweeps=$(SIM_SWEEPS)
+SWITCH_PLUSARGS = +case=$(SIM_CASE) +sweeps=$(SIM_SWEEPS) $(SIM_IDENTIFIER)
 
 switch-sim: $(SIM_DIR)/scan_chains.svh
 	@printf '%s\n' tb/netlist/sdm_switch_tb.sv $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/switch.f

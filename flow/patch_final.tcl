@@ -1,0 +1,41 @@
+# Release 1.2 in metal: database of the patched layout
+
+source flow/config.tcl
+set_thread_count $::env(THREADS)
+set patch_dir $::env(PATCH_DIR)
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+  read_lef $views/$master.lef
+}
+read_def $patch_dir/$design.def
+set block [ord::get_db_block]
+
+# Hold every net with pins to exactly one driver
+set undriven 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    }
+  }
+  if {$drivers != 1} {
+    puts "patch: net [$net getName] has $drivers drivers"
+    incr undriven
+  }
+}
+if {$undriven > 0} {
+  error "patch: $undriven nets without exactly one driver"
+}
+puts "patch: every net has one driver"
+write_db $patch_dir/$design.odb
