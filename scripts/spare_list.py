@@ -26,6 +26,7 @@ def read_def_spares(path):
 
 def main():
     list_path, def_path, config_path = sys.argv[1:4]
+    used_path = sys.argv[4] if len(sys.argv) > 4 else None
     config = open(config_path).read()
     gates = re.search(r"set spare_gates \{([^}]*)\}", config).group(1).split()
     tie = re.search(r"set spare_tie (\S+)", config).group(1)
@@ -60,6 +61,19 @@ def main():
                 failures.append(f"{member['instance']} has clock '{member['clock']}'")
             float(member["x_um"])
             float(member["y_um"])
+            if member.get("use") not in ("spare", "patch"):
+                failures.append(f"{member['instance']} has use '{member.get('use')}'")
+
+    # Hold the marks of the spares in use to the patch's own list
+    in_use = sorted(row["instance"] for row in rows if row.get("use") == "patch")
+    if used_path:
+        with open(used_path) as handle:
+            used = sorted(handle.read().split())
+        if in_use != used:
+            failures.append(f"{len(in_use)} spares marked in use, but the patch took {len(used)}: "
+                            f"{sorted(set(in_use) ^ set(used))[:3]} differ")
+    elif in_use:
+        failures.append(f"{len(in_use)} spares marked in use, with no list of the patch's spares to hold them to")
     for failure in failures[:10]:
         print(f"spares: FAIL {failure}")
     if failures:
@@ -68,7 +82,8 @@ def main():
     for row in rows:
         if row["clock"]:
             clocks[row["clock"]] += 1
-    print(f"spares: PASS {len(groups)} groups of {len(mix)} cells, flops by clock {dict(sorted(clocks.items()))}, as in the DEF")
+    print(f"spares: PASS {len(groups)} groups of {len(mix)} cells, flops by clock {dict(sorted(clocks.items()))}, "
+          f"{len(in_use)} in use, as in the DEF")
 
 
 if __name__ == "__main__":
