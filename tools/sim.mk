@@ -1,4 +1,4 @@
-# Simulator commands for the netlist simulations
+# Simulator commands
 
 SIM_THREADS = 4
 SIM_SEED ?= 1
@@ -11,3 +11,11 @@ SIM_CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sim_run = $(SIM) --threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps \
   -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 $(addprefix -D,$(4)) $(addprefix -I,$(3)) \
   --top $(1) -f $(2) -v $(SIM_CELL_MODELS)/primitives.v -v $(SIM_CELL_MODELS)/sky130_fd_sc_hd.v $(5)
+
+# Run the RTL testbench with one simulation and one build thread, so that
+# two runs can go side by side within four threads. The kit's clock gate
+# models get no unit delay, as in the testbench guide's build.
+# Arguments: top, file list, plusargs.
+bench_run = $(SIM) --threads 1 --build-threads 1 --seed $(SIM_SEED) --timescale 1ns/1ps \
+  -DFUNCTIONAL -DUNIT_DELAY=\#0 --top $(1) -f $(2) \
+  -v $(SIM_CELL_MODELS)/primitives.v -v $(SIM_CELL_MODELS)/sky130_fd_sc_hd.v $(3)
