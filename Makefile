@@ -265,6 +265,7 @@ ci:
 .PHONY: model-test cases check-cases function early signoff ci
 
 include scripts/sim.mk
+include scripts/mutants.mk
 include tools/equiv/equiv.mk
 include flow/handoff.mk
 

@@ -1,0 +1,15 @@
+# Targeted mutants of the LOSS register
+
+MUTANT_DIR = build/mutants
+MUTANT_JOBS ?= 2
+MUTANT_RUNS ?=
+
+.PHONY: mutants-loss bench-run
+
+mutants-loss:
+	python3 scripts/mutants_loss.py --out $(MUTANT_DIR) --jobs $(MUTANT_JOBS) $(if $(MUTANT_RUNS),--runs '$(MUTANT_RUNS)')
+
+# One run of the RTL testbench on a file list
+bench-run:
+	@test -f '$(BENCH_LIST)' || { echo "bench-run: no file list '$(BENCH_LIST)'"; exit 2; }
+	$(call bench_run,abha_sdm_tb,$(BENCH_LIST),$(BENCH_PLUSARGS))
