@@ -9,7 +9,9 @@ MUTANT_RUNS ?=
 mutants-loss:
 	python3 scripts/mutants_loss.py --out $(MUTANT_DIR) --jobs $(MUTANT_JOBS) $(if $(MUTANT_RUNS),--runs '$(MUTANT_RUNS)')
 
-# One run of the RTL testbench on a file list
+# One run of a testbench on a file list
+BENCH_TOP ?= abha_sdm_tb
+
 bench-run:
 	@test -f '$(BENCH_LIST)' || { echo "bench-run: no file list '$(BENCH_LIST)'"; exit 2; }
-	$(call bench_run,abha_sdm_tb,$(BENCH_LIST),$(BENCH_PLUSARGS))
+	$(call bench_run,$(BENCH_TOP),$(BENCH_LIST),$(BENCH_PLUSARGS))

@@ -16,7 +16,9 @@ from dataclasses import dataclass, field
 
 RTL = "rtl/sdm_regs.sv"
 PREVIOUS = "rtl/release_1_1/sdm_regs.sv"
-DEFAULT_RUNS = "+test=ring_reset,loss;+test=tables"
+UNIT_BENCH = "tb/sdm_regs_tb.sv"
+DEFAULT_TOP = "abha_sdm_tb"
+DEFAULT_RUNS = "+test=ring_reset,loss;+test=tables;sdm_regs_tb +test=loss_edge"
 
 # Lines of release 1.2 that carry logic, each found once among the lines
 # added or changed since release 1.1
@@ -221,14 +223,18 @@ def file_list(mutant_rtl):
     rtl = [mutant_rtl if path == RTL else path for path in design["files"]]
     if RTL not in design["files"]:
         raise SystemExit(f"mutants: {RTL} is not in design.json")
-    return models + rtl + design["bench"]["files"]
+    return models + rtl + design["bench"]["files"] + [UNIT_BENCH]
 
 
-def run_bench(folder, name, plusargs, timeout):
-    # Run the bench once through make and judge the log
-    log = os.path.join(folder, name + ".log")
-    command = ["make", "--no-print-directory", "-s", "bench-run",
-               f"BENCH_LIST={os.path.join(folder, 'files.f')}", f"BENCH_PLUSARGS={plusargs}"]
+def run_bench(folder, run, timeout):
+    # Run a bench once through make and judge the log. A run names its top first where it is not the chip's.
+    words = run.split()
+    top = DEFAULT_TOP
+    if words and not words[0].startswith("+"):
+        top = words.pop(0)
+    log = os.path.join(folder, run_name(run) + ".log")
+    command = ["make", "--no-print-directory", "-s", "bench-run", f"BENCH_TOP={top}",
+               f"BENCH_LIST={os.path.join(folder, 'files.f')}", f"BENCH_PLUSARGS={' '.join(words)}"]
     with open(log, "w") as handle:
         try:
             code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout).returncode
@@ -242,7 +248,7 @@ def judge(log, code):
         return "error", "no log"
     with open(log, errors="replace") as handle:
         text = handle.read()
-    if not re.search(r"^\[[0-9.]+ us\] run \S+, seed", text, re.M):
+    if not re.search(r"^\[[0-9.]+ us\] run \S+,", text, re.M):
         return "error", f"the bench did not start (exit {code})"
     ends = re.findall(r"^BENCH (PASS|FAIL)\s*$", text, re.M)
     if ends and ends[-1] == "PASS" and code == 0:
@@ -284,7 +290,7 @@ def main():
     parser = argparse.ArgumentParser(description="Targeted mutants of the LOSS register")
     parser.add_argument("--out", default="build/mutants")
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--runs", default=DEFAULT_RUNS, help="bench plusargs of each run, runs separated by ';'")
+    parser.add_argument("--runs", default=DEFAULT_RUNS, help="plusargs of each run, after the top where it is not the chip's, runs separated by ';'")
     parser.add_argument("--only", default="", help="mutant numbers, separated by commas")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
     parser.add_argument("--list", action="store_true", help="print the mutants and stop")
@@ -328,7 +334,7 @@ def main():
     clean = os.path.join(arguments.out, "clean")
     prepare(clean, None)
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {run: pool.submit(run_bench, clean, run_name(run), run, arguments.timeout) for run in runs}
+        futures = {run: pool.submit(run_bench, clean, run, arguments.timeout) for run in runs}
         clean_results = {run: future.result() for run, future in futures.items()}
     for run, (outcome, reason) in clean_results.items():
         print(f"mutants: unchanged RTL, {run}: {outcome} {reason}".rstrip())
@@ -347,7 +353,7 @@ def main():
         for mutant in mutants:
             folder = os.path.join(arguments.out, f"m{mutant.number:03d}")
             for run in runs:
-                future = pool.submit(run_bench, folder, run_name(run), run, arguments.timeout)
+                future = pool.submit(run_bench, folder, run, arguments.timeout)
                 futures[future] = (mutant.number, run)
         for future in as_completed(futures):
             number, run = futures[future]
