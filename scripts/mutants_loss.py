@@ -7,6 +7,7 @@ import difflib
 import json
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -17,7 +18,6 @@ from dataclasses import dataclass, field
 RTL = "rtl/sdm_regs.sv"
 PREVIOUS = "rtl/release_1_1/sdm_regs.sv"
 UNIT_BENCH = "tb/sdm_regs_tb.sv"
-DEFAULT_TOP = "abha_sdm_tb"
 DEFAULT_RUNS = "+test=ring_reset,loss;+test=tables;sdm_regs_tb +test=loss_edge"
 
 # Lines of release 1.2 that carry logic, each found once among the lines
@@ -229,16 +229,21 @@ def file_list(mutant_rtl):
 def run_bench(folder, run, timeout):
     # Run a bench once through make and judge the log. A run names its top first where it is not the chip's.
     words = run.split()
-    top = DEFAULT_TOP
+    with open("design.json") as handle:
+        top = json.load(handle)["bench"]["top"]
     if words and not words[0].startswith("+"):
         top = words.pop(0)
     log = os.path.join(folder, run_name(run) + ".log")
     command = ["make", "--no-print-directory", "-s", "bench-run", f"BENCH_TOP={top}",
                f"BENCH_LIST={os.path.join(folder, 'files.f')}", f"BENCH_PLUSARGS={' '.join(words)}"]
     with open(log, "w") as handle:
+        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
         try:
-            code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout).returncode
+            code = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
+            # Stop the simulator too, which make leaves running when only make is killed
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             return "error", f"no end within {timeout} s"
     return judge(log, code)
 
