@@ -25,6 +25,8 @@ Testbench
      - Register addresses, ring status codes, table sizes and the result word's fields
    * - tb/sdm_tb_if.sv
      - The signals between the class and the block
+   * - tb/sdm_regs_tb.sv
+     - Unit bench ``sdm_regs_tb``: u_regs alone, with its request queue and counter strobes driven by the bench
 
 You build the bench with Verilator from the repository root, with the RTL in
 the order of rtl/files.f, the SRAM models in tb/models and the kit's cell
@@ -50,6 +52,10 @@ bench reads files but writes none.
 The build takes about 15 seconds. Every procedure is a method of one class that
 reaches the block through a virtual interface, because a simulator that inlines
 tasks at each call would otherwise compile the bench for many minutes.
+
+The unit bench is built the same way with ``--top-module sdm_regs_tb``, from
+the same RTL, tb/sdm_tb_pkg.sv and tb/sdm_regs_tb.sv. It has one run,
+loss_edge, and the sign-off command's bench check does not run it.
 
 Stimulus
 --------
@@ -210,8 +216,17 @@ Runs
      - The rect case (window bypass), the edge case (peaks at lags -7 and +7, edge flags, saturated outputs) and the overload case (saturating range and inverse transforms), with tables reloaded between them while the block is idle.
      - SR-3
    * - loss
-     - Runs after ring_reset in the same simulation. ID reads 0xAB5D0101, and writes to LOSS answer OK with run 0 and 1. Each LOSS bit is set by its own event (an early smp_sweep and clearing run for the abort, an smp_sweep while both halves are busy, a third sweep into an output buffer that two sweeps fill with TREADY 0), whose counter counts once. LOSS then reads exactly that bit, a write of 0 and a write of 1 to the other bits leave it, and a write of 1 clears it. For each bit the event is moved against a timed clearing write, one kfast cycle at a time by bisection, until its count is cleared at one offset and kept at the next. That count was made in the write's own cycle and must be sampled before the write's response starts. The clk_ring edge that takes each timed write's last byte lies 0.05 to 0.43 of a kfast period before the next clk_kfast edge, which keeps the write's execution cycle fixed from trial to trial. Writes of 0 that meet the event, or come one cycle after it, leave the bit. A 400 ns core reset with all three bits set and a sweep in processing clears LOSS, read from the first ring cycle after the release, and the two committed sweeps arrive.
+     - Runs after ring_reset in the same simulation. ID reads 0xAB5D0101, and writes to LOSS answer OK with run 0 and 1. Each LOSS bit is set by its own event (an early smp_sweep and clearing run for the abort, an smp_sweep while both halves are busy, a third sweep into an output buffer that two sweeps fill with TREADY 0), whose counter counts once. LOSS then reads exactly that bit, a write of 0 and a write of 1 to the other bits leave it, and a write of 1 clears it. For each bit the event is moved against a timed clearing write, one kfast cycle at a time by bisection, until its count is cleared at one offset and kept at the next. That count was made in the write's own cycle and must be sampled before the write's response starts. The clk_ring edge that takes each timed write's last byte lies 0.05 to 0.43 of a kfast period before the next clk_kfast edge, which keeps the write's execution cycle fixed from trial to trial. Writes of 0 that meet the event, or come one cycle after it, leave the bit. With all three bits set, writes of FFFFFFFF to CORR_BUSY and 0009 (BAD_ADDRESS) and to MATRIX (REFUSED), a CTRL write that changes clk_sel (REFUSED) and a CTRL write of its own value (OK) leave LOSS at 7. A 400 ns core reset with all three bits set and a sweep in processing clears LOSS, read from the first ring cycle after the release, and the two committed sweeps arrive.
      - None beyond the LOSS register
+
+The unit bench's loss_edge run first writes CTRL to find the edge on which a
+word takes effect, counted from the edge on which u_regs takes it from the
+queue. For each LOSS bit it then pulses the bit's counter strobe on each edge
+from two before that edge to two after, once against a write of 1 to the bit
+and once against a write of 0 to it and 1 to the others. A count before the
+write's edge must be cleared, and a count on it or after must be kept. The run
+assumes that a LOSS word takes effect on the same edge as a CTRL word that
+leaves the queue at the same time.
 
 Results
 -------
@@ -389,7 +404,8 @@ table write cut by the reset, a frame for another node forwarded during it, and
 a core reset in slow mode during a request are not run. The loss run cannot
 tell a block in which the clearing write wins over a count in its own cycle
 from one whose write executes a cycle later, because the write's execution
-cycle is not seen at the ports.
+cycle is not seen at the ports. The unit bench's loss_edge run covers that
+case at the boundary of u_regs, where the edge of a write is seen on run.
 
 On commit df01b88 the coverage check passed its three items with 99.717% of
 lines and 99.62% of branches, the same figures as before the split, and the
@@ -398,3 +414,93 @@ check (``--only gatesim -j 4``) passed all twelve runs on the synthesized and
 on the final netlist, from three random start states and from all ones, in
 1,386 seconds. That was on commit 2d79a8e, before ring_core_reset was added and
 the clock gates were split.
+
+Targeted mutants of the LOSS register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command draws its mutants over the whole design, and none of them
+fell on the lines that release 1.2 added to u_regs. ``make mutants-loss``
+mutates those lines alone. It finds them by comparing rtl/sdm_regs.sv with
+release 1.1's copy in rtl/release_1_1, and it stops if a changed line that
+carries logic has no mutant. Each mutant is a copy of sdm_regs.sv in
+build/mutants, simulated in place of the original with the rest of the RTL of
+design.json.
+
+Every mutant is run in ring_reset,loss and tables of the chip bench and in
+loss_edge of the unit bench. The three runs are first made on the unchanged
+RTL, and the target fails unless all of them pass there. A mutant is caught
+when a run prints ``BENCH FAIL``, ends without ``BENCH PASS`` or exits non-zero
+once the bench has started. A run that never starts, or is still going after
+300 s, cannot be judged, and the target then fails as it does on a survivor.
+The table is written to build/mutants/loss_mutants.csv.
+
+You can give other runs with ``MUTANT_RUNS``, separated by ``;`` and with
+``sdm_regs_tb`` before the plusargs of a unit bench run. ``MUTANT_JOBS`` sets
+how many runs go side by side (2 by default, because each simulation takes two
+threads).
+
+.. list-table:: Mutants of release 1.2's lines in u_regs
+   :header-rows: 1
+
+   * - Line
+     - Mutants
+     - Count
+   * - IDENTIFIER
+     - Bit 0 inverted, which gives release 1.1's value
+     - 1
+   * - Decode of is_loss
+     - Each of the 16 address bits inverted, ``==`` made ``!=``, is_loss stuck at 0 and at 1
+     - 19
+   * - Write status of a LOSS word
+     - Branch condition stuck at 0, at 1 and inverted, each status bit inverted and both
+     - 6
+   * - Read of LOSS
+     - Each bit of the case label inverted, each of bits 31 to 3 at 1, each LOSS bit stuck at 0, at 1 and inverted
+     - 43
+   * - loss_clear
+     - execute_word and is_loss each stuck at 0, at 1 and inverted, each ``&`` made ``|``, each data bit stuck at 0, at 1 and inverted, data bits in reverse order
+     - 18
+   * - Reset of loss
+     - Each bit reset to 1, each bit kept through the reset, the reset removed
+     - 7
+   * - Next state of loss
+     - Hold term of each bit stuck at 0 and at 1, clear term of each bit and of all inverted, each operator swapped, each counter strobe stuck at 0, at 1 and inverted, each pair of strobes swapped, a clear that wins over a count in its own cycle
+     - 25
+   * - Total
+     -
+     - 119
+
+On commit e1e4446 all 119 mutants were caught, in 245 s with two jobs. None
+was proved equivalent.
+
+.. list-table:: Mutants caught by each run
+   :header-rows: 1
+
+   * - Run
+     - Caught
+   * - ring_reset,loss
+     - 118
+   * - tables
+     - 8
+   * - loss_edge (unit bench)
+     - 108
+   * - Only loss_edge
+     - 1 (a clear that wins over a count in its own cycle)
+
+The first full run, on commit 3090f35 with ring_reset,loss and tables alone
+and the loss run before its writes to other registers, caught 117 of the 119:
+
+.. list-table:: Mutants that survived the first run
+   :header-rows: 1
+
+   * - Mutant
+     - Now
+   * - loss_clear with is_loss stuck at 1, so a write of 1s to any address clears LOSS
+     - Caught by ring_reset,loss: ``LOSS after writes of 1s to other registers reads 00000000, expected 00000007``
+   * - A clear that wins over a count in its own cycle
+     - Caught by loss_edge: ``LOSS write of 1 with bit 0 counted at offset 1: LOSS reads 00000000, expected 00000001``, and the same for bits 1 and 2. The chip bench found each meeting offset one cycle later (20 and not 19 for the abort) and passed.
+
+The target was also run with ``MUTANT_RUNS='+test=abort'``, a run that neither
+reads nor writes LOSS. It caught only the IDENTIFIER mutant, because every run
+reads ID after power-up. The other 118 survived and the target exited
+non-zero, in 107 s.
