@@ -84,14 +84,6 @@ set spare_leaf_slew 0.15
 set spare_leaf_step 0.005
 set spare_leaf_spares 4
 
-# Metal-only change
-# Spares that the change must not take: with every other wire of release 1.1
-# held, the router found no access to these pins (DRT-0073).
-set patch_avoid {spare_41_nand2_2_1}
-# Target edge at ss for the changed nets, estimated from the placement, against
-# the 0.75 ns limit
-set patch_slew_target 0.5
-
 # Port buffers
 set port_buffer sky130_fd_sc_hd__buf_4
 

@@ -4,6 +4,10 @@ source flow/config.tcl
 set_thread_count $::env(THREADS)
 set patch_dir $::env(PATCH_DIR)
 
+# Spares that the change must not take: with every other wire of release 1.1
+# held, the router found no access to these pins (DRT-0073)
+set patch_avoid {spare_41_nand2_2_1}
+
 # Read the release 1.1 layout from its checked DEF
 read_lef $tech_lef
 read_lef $cell_lef
