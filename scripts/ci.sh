@@ -26,6 +26,7 @@ step() {
   step model make model-test
   step cases make check-cases
   step function make function
+  step mutants_loss make mutants-loss
 ) &
 function_group=$!
 
