@@ -41,7 +41,7 @@ export PNR_DIR = $(FLOW_DIR)
 export VIEWS_DIR = $(KIT_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route final gds eco base patch patch-report reference handoff picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad timing reset-report clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route final gds eco base patch patch-picture patch-report reference handoff picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad timing reset-report clean-flow FORCE
 
 all: place
 
@@ -198,6 +198,14 @@ $(PATCH_DIR)/$(DESIGN).gds: $(PATCH_DIR)/$(DESIGN).odb scripts/stream_gds.py
 	@cat $(PATCH_DIR)/gds.log
 
 patch: $(PATCH_DIR)/$(DESIGN).gds
+
+# Picture of the changed nets' wires and the taken spares
+$(PATCH_DIR)/patch.png: $(PATCH_DIR)/$(DESIGN).def scripts/patch_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/patch_picture.py $< $(PATCH_DIR)/changed_nets.txt $(PATCH_DIR)/used_spares.txt $@ \
+	  > $(PATCH_DIR)/picture.log 2>&1 || { tail -20 $(PATCH_DIR)/picture.log; exit 1; }
+	@grep '^patch-picture:' $(PATCH_DIR)/picture.log
+
+patch-picture: $(PATCH_DIR)/patch.png
 
 # Reference netlist of the RTL as it stands, for the equivalence of the patched layout
 REFERENCE_DIR = build/reference
