@@ -279,7 +279,7 @@ check-spares: $(FLOW_DIR)/2_place.odb
 	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_spares.log; exit $$status
 
 check-spares-layout: $(LAYOUT_DB)
-	CHECK_DB=$(LAYOUT_DB) $(PNR) -log $(FLOW_DIR)/check_spares_layout.log scripts/check_spares.tcl > /dev/null; \
+	CHECK_DB=$(LAYOUT_DB) CHECK_USED=$(HANDOFF_USED) $(PNR) -log $(FLOW_DIR)/check_spares_layout.log scripts/check_spares.tcl > /dev/null; \
 	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_spares_layout.log; exit $$status
 
 # Remove one spare group in a copy of the placed design and see the check fail on it

@@ -12,6 +12,19 @@ foreach master $macro_masters {
 read_def $patch_dir/$design.def
 set block [ord::get_db_block]
 
+# Protect the spare gates, ties and tie nets again, as in the base's database,
+# since DEF carries no dont_touch
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] eq "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^spare_\d+_(low|high)$} [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # Hold every net with pins to exactly one driver
 set undriven 0
 foreach net [$block getNets] {

@@ -85,6 +85,19 @@ result [expr {[dict size $groups] > 0 && [llength $wrong_mix] == 0}] mix \
   "[dict size $groups] groups of [llength $expected] cells, groups with another mix: {[lrange $wrong_mix 0 5]}"
 
 # Ties, outputs and protection
+# Spares that a metal-only change took into use are listed; they keep their
+# protection and chain but not their ties and open outputs
+set taken [dict create]
+if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
+  set list_file [open $::env(CHECK_USED)]
+  foreach name [split [string trim [read $list_file]] \n] {
+    if {[$block findInst $name] eq "NULL"} {
+      error "check: taken spare $name is not in the design"
+    }
+    dict set taken $name 1
+  }
+  close $list_file
+}
 set bad_ties {}
 set flops {}
 dict for {group members} $groups {
@@ -115,6 +128,9 @@ dict for {group members} $groups {
         lappend bad_ties "$name: SCE not on scan_en"
       }
       foreach {pin net} [list D $low RESET_B $high] {
+        if {[dict exists $taken $name]} {
+          break
+        }
         if {$net eq "NULL" || [[$inst findITerm $pin] getNet] ne $net} {
           lappend bad_ties "$name: $pin not on [expr {$net eq "NULL" ? "NULL" : [$net getName]}]"
         }
@@ -129,6 +145,9 @@ dict for {group members} $groups {
       continue
     }
     foreach iterm [$inst getITerms] {
+      if {[dict exists $taken $name]} {
+        break
+      }
       if {[$iterm isInputSignal] && [$iterm getNet] ne $low} {
         lappend bad_ties "$name: [[$iterm getMTerm] getName] not tied low"
       }
@@ -141,7 +160,7 @@ dict for {group members} $groups {
     }
   }
 }
-result [expr {[llength $bad_ties] == 0}] ties "[llength $bad_ties] faults: {[lrange $bad_ties 0 5]}"
+result [expr {[llength $bad_ties] == 0}] ties "[llength $bad_ties] faults: {[lrange $bad_ties 0 5]}, [dict size $taken] spares taken into use"
 
 # Keep-outs
 set keepouts [spare_keepouts $block]
