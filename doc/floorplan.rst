@@ -536,8 +536,12 @@ the placed design and sees the check fail. ``make check-clock`` also holds
 every spare flop to its tree's latest other sink.
 
 ``make handoff`` writes the spare list, ``abha_sdm_spares.csv`` (instance,
-cell, clock, group and place, with the worst distance in its header), from the
-final DEF by ``flow/handoff_spares.tcl``, and checks it against the DEF.
+cell, clock, group, place and use, with the worst distance in its header),
+from the final DEF by ``flow/handoff_spares.tcl``, and checks it against the
+DEF. The use column reads ``patch`` for a spare that the metal-only change
+took (a gate that drives a net, or a flop whose D comes from logic) and
+``spare`` for the rest, and on the patched layout the check holds those marks
+to the patch stage's own list of taken spares.
 
 Routing and finish
 ------------------
@@ -632,3 +636,70 @@ must see the check fail.
 
 ``make timing`` reports each of the fast, slow and shift modes at ss and ff on
 extracted wires (``scripts/report_timing.tcl``).
+
+Metal-only change
+-----------------
+
+Release 1.2 adds the register LOSS on release 1.1's layout in the metal
+layers alone. ``make base`` builds release 1.1's layout through the flow
+(``make eco``), and ``make patch`` then stops unless the DEF hashes to release
+1.1's, 82eb34433c611f25.... The stage writes the base's spare list and
+changes the netlist with spares only (``flow/patch.tcl``). Every object is
+found by query: each register and each gate of release 1.1 that the change
+reads is looked up by name and held to its cell type, copies of a net are
+found by following the buffers and inverter pairs on it, and each cluster of
+new logic takes the nearest group, by its gates' mean place, that still has
+the cells it needs, measured from the nets that the cluster joins. A taken
+spare leaves its tie and is wired to the functional nets. No cell is added,
+moved, resized or removed, and no other pin of release 1.1 moves, apart from
+the D pins of the status and response flops and the B1 pins of two response
+gates.
+
+The router then routes the changed nets alone (``flow/patch_route.tcl``).
+In a session read from the edited DEF, every other net is made special and its
+wires become special wires, which the router leaves as they are and routes
+around. Its changed nets' wires are spliced into the edited DEF
+(``scripts/patch_splice.py``), which fails if any other net differs from the
+base's, and ``flow/patch_final.tcl`` writes the database and holds every net
+to one driver. ``make patch`` also streams the GDS. One spare (in
+``flow/patch.tcl``) is not taken, because with the wires around it held the
+router found no access to its output pin.
+
+The weak gates of release 1.1 that the change reads feed spares beside them
+only, and a net that runs far starts at a buffer, an inverter or a two-drive
+gate, because the first patch, with the decode's nor3_1, the response's
+o21ai_1 cells and the strobe flops driving wires of 200 to 900 um, left 66
+pins over the 0.75 ns slew limit and missed setup by 1.1 ns
+(``runs/loss_patch.rst``).
+
+.. list-table:: The change, by spare group
+   :header-rows: 1
+
+   * - Group
+     - Function
+     - Cells taken
+   * - 31, beside the decode
+     - word_address[9:4] == 0, word_address[2:0] == 0, execute_read gated by
+       it, and the status flops, which keep their value on a write to LOSS
+     - o21ai_1, nand2_2 (2), inv_2 (2), nor2_2, a21oi_1, buf_4, mux2_1, a22o_1
+   * - 93
+     - is_loss, write_loss, read_loss, and the three clears from the copies of
+       word_data there
+     - nor2_2 (2), nand2_2 (2), a21oi_1, o21ai_1, inv_2 (2), mux2_1, a22o_1, buf_4
+   * - 48
+     - a buffer for SWEEPS_DROPPED's strobe, whose copy already runs far
+     - buf_4
+   * - 42, 41 and 104
+     - the flags of bits 0, 1 and 2, each with its next state and a buffer to
+       the response
+     - sdfrtp_1, a22o_1 and buf_4 each
+   * - 30, beside the response register
+     - LOSS and ID bit 0 into the response: bits 0 and 1 through the B1 input
+       of their last gate, bit 2 ORed at the flop
+     - inv_2, nand2_2 (2), nor2_2, a21oi_1, mux2_1, a22o_1
+
+Each flag's flop is clocked by clk_core on its leaf and stays on its scan
+chain, and its RESET_B moves from its tie to the core reset net of the nearest
+register of u_regs. ``make patch-report`` times the paths through every taken
+spare in each mode at ss and ff, and the strobe path into
+``sweeps_dropped[30]``, and ``make patch-picture`` draws the changed wires.
