@@ -60,6 +60,13 @@ Running them
 
 Logs and the traced chains are written to ``build/sim``.
 
+The reset and switch simulations read ID and hold it to the layout's release:
+0xAB5D0101 for release 1.2's patched layout, and 0xAB5D0100 with
+``LAYOUT=base`` for release 1.1's. The reset simulation's RTL run takes the
+RTL of the same release (``rtl/files.f`` or ``rtl/files_1_1.f``). Run on the
+patched netlist with release 1.1's ID, the RTL run failed with "the ID read did
+not return ab5d0100 with status OK".
+
 Scan shift
 ----------
 
@@ -238,10 +245,14 @@ On the final layout
 ~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` runs the switch simulation on the netlist written from the
-final routed database, as the hand-off's switch simulation. On its own, after
-``make eco``::
+patched layout's database, as the hand-off's switch simulation. On its own,
+after ``make patch``::
 
-   make SIM_DB=build/flow/7_eco.odb switch-sim
+   make SIM_DB=build/patch/abha_sdm.odb switch-sim
+
+and for release 1.1's layout, after ``make base``::
+
+   make LAYOUT=base SIM_DB=build/flow/7_eco.odb switch-sim
 
 On run 16 (the clean ``make signoff`` from a fresh clone at commit d7fb74f,
 seed 1) it passed with these figures:
