@@ -13,7 +13,7 @@ estimates with the flow constraints (fast mode, scan enable free). Rows of
 routed layouts give each sign-off mode on wires extracted with the kit's
 rules (max at ss, min at ff) by ``make timing``. Overflow is what global
 routing left above the capacity that its layer adjustments allow, in tracks,
-and DRC is the router's count. Runs 11, 15, 16, 17 and 18 went through the whole
+and DRC is the router's count. Runs 11, 15, 16, 17, 18 and 19 went through the whole
 sign-off command; the slack of runs 8 and 10 through its timing checks alone.
 
 .. list-table::
@@ -171,6 +171,14 @@ sign-off command; the slack of runs 8 and 10 through its timing checks alone.
      - 3,757 tracks on 2,538 edges
      - 0
      - 3,287,569 um2 (50%)
+   * - 19, run 18 with LOSS in metal from spare cells (`loss_patch.rst`_)
+     - patch, GDS, whole sign-off PASS
+     - +1.015 fast ss
+     - 0
+     - +0.070 shift ff
+     - none on the 77 changed nets
+     - 0
+     - 3,287,569 um2 (50%), as run 18
 
 Run 11, at commit b064b91, was the first layout on which the whole sign-off
 command passed. Its slack figures are the sign-off command's, and
@@ -240,6 +248,15 @@ CI
 `ci_time.rst`_ records CI's run time on a clean clone.
 
 .. _ci_time.rst: ci_time.rst
+
+Run 19 is the layout of release 1.2: run 18 changed in metal alone by
+``make patch``, which adds the register LOSS from 38 spare cells and reroutes
+77 nets with every other wire held (DEF SHA-256 c36fdb07bc4a...). The whole
+sign-off command passed on it in the working folder with ``--record``, which
+renewed runs/signoff.csv (`loss_patch.rst`_). The first patch failed the slew
+limits and missed setup by 1.1 ns, because weak cells drove the new wires.
+
+.. _loss_patch.rst: loss_patch.rst
 
 Run 18 is the flow as it stands and the layout of release 1.1 (commit
 996fdac, DEF SHA-256 82eb34433c61...). It adds 113 spare groups and the core
