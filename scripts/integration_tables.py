@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 # Print the clock tables of the integration guide from a sign-off report
 #
-# Usage: integration_tables.py REPORT.json
+# Usage: integration_tables.py REPORT.json [DEF]
+# DEF names the layout where the report records more than one, such as the
+# start of a metal-only change beside the changed layout.
 # Prints reStructuredText: the mean clock arrival at the registers of each clock
 # port in every mode and corner, and each port group's spread about that mean.
 # It fails, printing nothing, on a report without a figure or item that a
@@ -45,15 +47,16 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 2:
-        fail("usage: integration_tables.py REPORT.json")
+    if len(sys.argv) not in (2, 3):
+        fail("usage: integration_tables.py REPORT.json [DEF]")
     with open(sys.argv[1]) as handle:
         report = json.load(handle)
     figures = report.get("figures", {})
     inputs = report.get("inputs", {})
-    defs = [digest for path, digest in inputs.items() if path.endswith(".def")]
+    defs = [digest for path, digest in inputs.items()
+            if path.endswith(".def") and (len(sys.argv) == 2 or path == sys.argv[2])]
     if len(defs) != 1:
-        fail(f"the report records {len(defs)} DEF files, not one")
+        fail(f"the report records {len(defs)} DEF files{' at ' + sys.argv[2] if len(sys.argv) == 3 else ''}, not one")
     layout = defs[0][:12]
 
     def figure(name):
