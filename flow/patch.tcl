@@ -18,6 +18,15 @@ read_def $::env(PATCH_BASE_DEF)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
+# Count the core reset tree of the base by level, loads last
+source flow/reset_procs.tcl
+read_liberty $cells/lib/sky130_fd_sc_hd__[dict get $corners slow].lib
+foreach master $macro_masters {
+  read_liberty $views/${master}__[dict get $corners slow].lib
+}
+set reset_levels [core_reset_levels [core_reset_driver [core_reset_gate $reset_synchronizer]]]
+puts "patch: core reset tree of the base by level, loads last: $reset_levels"
+
 # Read the spare list
 set spares [dict create]
 set fields {}
@@ -485,6 +494,7 @@ set strobe(2) [lindex [patch_copies $strobe_flop(2)] end]
 set flag_anchor(0) [list $keep(0)]
 set flag_anchor(1) [list $keep(1) $strobe(1)]
 set flag_anchor(2) [list $keep(2)]
+set reset_loads 0
 foreach bit {1 0 2} {
   set group [patch_group [patch_anchor $flag_anchor($bit)] {a22o_1 buf_4} clk_core]
   puts "patch: strobe $bit from net [$strobe($bit) getName]"
@@ -526,6 +536,7 @@ foreach bit {1 0 2} {
   }
   puts [format "patch: flag %d resets from %s, %.1f um away" $bit [[$nearest getNet] getName] $nearest_distance]
   patch_hook $flop RESET_B [$nearest getNet]
+  incr reset_loads
 }
 
 # Read LOSS and the new ID bit, beside the response register
@@ -581,6 +592,11 @@ foreach name [lsort [dict keys $changed]] {
 }
 set out [open $patch_dir/changed_nets.txt w]
 puts $out [join [lsort [dict keys $changed]] \n]
+close $out
+# Note the tree that the patched layout must have: the base's, with the flags
+# as new loads
+set out [open $patch_dir/reset_tree.txt w]
+puts $out [lreplace $reset_levels end end [expr {[lindex $reset_levels end] + $reset_loads}]]
 close $out
 set out [open $patch_dir/used_spares.txt w]
 dict for {name group} $used {

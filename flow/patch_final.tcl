@@ -51,4 +51,21 @@ if {$undriven > 0} {
   error "patch: $undriven nets without exactly one driver"
 }
 puts "patch: every net has one driver"
+# Hold the core reset tree to the base's with the flags added, and record it
+# for the reset report, as the clock tree stage records the base's
+source flow/reset_procs.tcl
+read_liberty $cells/lib/sky130_fd_sc_hd__[dict get $corners slow].lib
+foreach master $macro_masters {
+  read_liberty $views/${master}__[dict get $corners slow].lib
+}
+set list_file [open $patch_dir/reset_tree.txt]
+set expected [string trim [read $list_file]]
+close $list_file
+set found [core_reset_levels [core_reset_driver [core_reset_gate $reset_synchronizer]]]
+if {$found ne $expected} {
+  error "patch: the core reset tree has $found by level, loads last, against $expected"
+}
+odb::dbStringProperty_create $block core_reset_tree $found
+puts "patch: core reset tree by level, loads last: $found"
+
 write_db $patch_dir/$design.odb
