@@ -8,13 +8,17 @@ page tells you what the hand-off views are and what the top must provide.
 What the top receives
 ---------------------
 
-Release 1.1 is the layout of run 18, whose DEF has the SHA-256 that starts
-82eb34433c61. The figures on this page come from run 18 unless a figure names
-another run. Against release 1.0 (run 16, DEF c9507d37a9a7) the layout adds
+Release 1.2 is the layout of run 19, whose DEF has the SHA-256 that starts
+c36fdb07bc4a. It is release 1.1's layout (run 18, DEF 82eb34433c61) changed
+in the metal layers alone: it adds the register LOSS from 38 spare cells and
+reads ID as 0xAB5D0101. The base layers, the pins, the pin order, the outline
+and the clock trees are release 1.1's, as the sign-off command's frozen check
+holds them. The figures on this page come from run 19 unless a figure names
+another run. Against release 1.0 (run 16, DEF c9507d37a9a7) release 1.1 added
 113 groups of spare cells and a buffer tree for the core reset (sections Spare
-cells and Resets). The ports, the pin order, the supply straps, the keep-outs
-and the port budgets are those of release 1.0. The clock latencies have moved,
-so balance the top against the figures of this release.
+cells and Resets). The ports, the supply straps, the keep-outs and the port
+budgets are those of release 1.0. The clock latencies moved by up to 4 ps
+from release 1.1, so balance the top against the figures of this release.
 
 ``make handoff`` builds the views from the final layout after the whole
 sign-off run on it. You receive the merged GDS, an abstract LEF, the powered
@@ -39,11 +43,11 @@ on met5 only.
 
 The block's static IR drop, computed by the sign-off run with the grid fed at
 its met5 pins and every SRAM at 8 mW, is 0.065% of the supply on VSS (1.16 mV)
-and 0.061% on VDD on run 18, against the block's limit of 3%. That is the
+on run 19, against the block's limit of 3%. That is the
 block's share alone. The drop of the chip's grid down to the straps adds to
 it, so hold the chip's share at the straps to the chip budget less 0.065%. The
 block's power on the sign-off workload is 174.7 mW in fast mode at
-tt_025C_1v80 on run 18, of which 128.5 mW are the SRAMs' typical-only
+tt_025C_1v80 on run 19, of which 128.5 mW are the SRAMs' typical-only
 estimate.
 
 Keep-outs, as the abstract gives them:
@@ -95,12 +99,12 @@ k-clock after clk_core's tree. The stream ports see clk_host after its tree,
 the ring ports clk_ring after its tree, and in shift mode every register sees
 clk_scan through the switch's test gate and clk_core's tree. The table gives
 the mean arrival of each clock at its registers, counted from the clock port,
-as the sign-off run of run 18 computed it with 5% derate. The rows for
+as the sign-off run of run 19 computed it with 5% derate. The rows for
 clk_kfast and clk_kslow are the switch's own flops; the k-clocks reach no
 other register. Balance the top's launch and capture clocks at each port
 against these figures.
 
-.. list-table:: Mean clock arrival at the registers, ns, layout 82eb34433c61
+.. list-table:: Mean clock arrival at the registers, ns, layout c36fdb07bc4a
    :header-rows: 1
 
    * - Mode
@@ -124,9 +128,9 @@ against these figures.
    * - fast
      - clk_core
      - clk_kfast port through the switch
-     - 3.057
-     - 1.714
-     - 1.150
+     - 3.061
+     - 1.716
+     - 1.151
    * - fast
      - clk_host
      - clk_host port
@@ -154,9 +158,9 @@ against these figures.
    * - slow
      - clk_core
      - clk_kslow port through the switch
-     - 3.026
-     - 1.699
-     - 1.144
+     - 3.029
+     - 1.701
+     - 1.145
    * - slow
      - clk_host
      - clk_host port
@@ -184,9 +188,9 @@ against these figures.
    * - shift
      - clk_core
      - clk_scan port through the switch's test gate
-     - 5.086
-     - 2.838
-     - 1.883
+     - 5.089
+     - 2.840
+     - 1.884
    * - shift
      - clk_scan
      - clk_scan port, the registers behind the scan ports
@@ -198,10 +202,10 @@ The port budgets count from the mean arrival of the port's clock at the
 registers behind that port (section Port budgets). The table below gives that
 mean for each clock's port registers, the arrival of the register farthest
 from it and the spread, as the sign-off run's port_skew item computed them on
-run 18. Use the spread as the part of the block's clock that a top balanced to
+run 19. Use the spread as the part of the block's clock that a top balanced to
 the mean does not see.
 
-.. list-table:: Arrival at the port registers about their mean, ns, layout 82eb34433c61
+.. list-table:: Arrival at the port registers about their mean, ns, layout c36fdb07bc4a
    :header-rows: 1
 
    * - Mode
@@ -216,9 +220,9 @@ the mean does not see.
      - clk_core
      - ss_100C_1v60
      - 65
-     - 3.057
+     - 3.061
      - 2.869
-     - 0.188
+     - 0.192
      - 0.50
    * - fast
      - clk_host
@@ -240,9 +244,9 @@ the mean does not see.
      - clk_core
      - tt_025C_1v80
      - 65
-     - 1.714
-     - 1.600
-     - 0.113
+     - 1.716
+     - 1.601
+     - 0.115
      - 0.50
    * - fast
      - clk_host
@@ -264,9 +268,9 @@ the mean does not see.
      - clk_core
      - ff_n40C_1v95
      - 65
-     - 1.150
+     - 1.151
      - 1.075
-     - 0.075
+     - 0.076
      - 0.50
    * - fast
      - clk_host
@@ -288,9 +292,9 @@ the mean does not see.
      - clk_core
      - ss_100C_1v60
      - 65
-     - 3.026
+     - 3.029
      - 2.837
-     - 0.188
+     - 0.192
      - 0.50
    * - slow
      - clk_host
@@ -312,9 +316,9 @@ the mean does not see.
      - clk_core
      - tt_025C_1v80
      - 65
-     - 1.699
+     - 1.701
      - 1.586
-     - 0.113
+     - 0.115
      - 0.50
    * - slow
      - clk_host
@@ -336,9 +340,9 @@ the mean does not see.
      - clk_core
      - ff_n40C_1v95
      - 65
-     - 1.144
+     - 1.145
      - 1.069
-     - 0.075
+     - 0.076
      - 0.50
    * - slow
      - clk_host
@@ -360,9 +364,9 @@ the mean does not see.
      - clk_core
      - ss_100C_1v60
      - 72
-     - 5.086
+     - 5.089
      - 4.897
-     - 0.188
+     - 0.192
      - 1.20
    * - shift
      - clk_scan
@@ -376,9 +380,9 @@ the mean does not see.
      - clk_core
      - tt_025C_1v80
      - 72
-     - 2.838
+     - 2.840
      - 2.725
-     - 0.113
+     - 0.115
      - 1.20
    * - shift
      - clk_scan
@@ -392,9 +396,9 @@ the mean does not see.
      - clk_core
      - ff_n40C_1v95
      - 72
-     - 1.883
+     - 1.884
      - 1.808
-     - 0.075
+     - 0.076
      - 1.20
    * - shift
      - clk_scan
@@ -407,8 +411,8 @@ the mean does not see.
 
 clk_core's insertion from the k-clock port to the latest register or SRAM
 clock pin, the project's clock check on the router's extraction at
-ss_100C_1v60, is 3.396 ns in fast mode and 3.375 ns in slow mode on run 18,
-with 0.448 ns between the earliest and the latest sink (limits 3.5 and 0.6
+ss_100C_1v60, is 3.408 ns in fast mode and 3.386 ns in slow mode on run 19,
+with 0.456 ns between the earliest and the latest sink (limits 3.5 and 0.6
 ns). The spare flops are sinks of the clk_core, clk_host and clk_ring trees.
 Each is clocked ahead of its tree's latest other sink, so no spare sets an
 insertion.
@@ -453,7 +457,7 @@ path, and leave hold to the synchronizers.
 The minimum length of rst_core_n covers its synchronization into the k-clocks,
 the switch's return to fast and the four-stage clk_core chain. The reset
 simulation of Netlist simulations checks the three minimum lengths on the
-routed netlist, and it passes on run 18. In the functional modes scan_mode and
+routed netlist, and it passes on run 19. In the functional modes scan_mode and
 scan_en must be held at 0. In shift mode scan_mode holds every register's reset
 inactive.
 
@@ -548,16 +552,17 @@ Spare cells
 -----------
 
 The layout holds 113 groups of spare cells, 1,695 cells in all, so that a late
-change in function can be made in the metal layers alone. Each group holds 15
-cells, among them one sdfrtp_1 flop, and the spare check measures at most
-187.1 um from a logic cell to its nearest group on run 18. The group's tie cell
+change in function can be made in the metal layers alone. Release 1.2 took 38
+of them for LOSS, among them three flops, and 1,657 are left. Each group holds
+15 cells, among them one sdfrtp_1 flop, and the spare check measures at most
+187.1 um from a logic cell to its nearest group on run 19. The group's tie cell
 ties every gate input low and the gate outputs are open. The flop's reset is
 tied inactive. Of the 113 flops, 93 are clocked by clk_core, 15 by clk_ring and
 5 by clk_host, each from its tree without a clock gate. Every spare flop is a
-member of a scan chain, so the eight chains hold 941 to 943 flops on run 18.
+member of a scan chain, so the eight chains hold 941 to 943 flops on run 19.
 
 The spare list, abha_sdm_spares.csv, gives every spare cell with its cell,
-clock, group and place. The group's mix and the placement rules are described
+clock, group, place and use (``patch`` for the 38 that release 1.2 took). The group's mix and the placement rules are described
 in Abha-SDM floorplan, section Spare cells.
 
 Estimates
@@ -573,8 +578,9 @@ The static IR drop assumes 8 mW in each SRAM.
 Hand-off views
 --------------
 
-The views are built from the final layout in ``build/flow`` after the whole
-sign-off run on that layout. Run both targets from a clean checkout::
+The views are built from the patched layout in ``build/patch`` after the
+whole sign-off run on that layout (``LAYOUT=base`` builds them from release
+1.1's layout in ``build/flow``). Run both targets from a clean checkout::
 
    make signoff
    make -j4 THREADS=4 handoff
@@ -786,12 +792,12 @@ sign-off report's. The model tables give, for each port group and corner, the
 worst figure of the model and of flat timing in ns, and the largest difference
 of any single port in the group, model less flat.
 
-The tables below are those of the release layout, run 18 (layout
-82eb34433c61), from ``make handoff`` in a fresh clone at commit 996fdac
+The tables below are those of the release layout, run 19 (layout
+c36fdb07bc4a), from ``make handoff`` in a fresh clone at commit b26dfbe
 after its clean ``make signoff``. Every SDC gives the sign-off slack to within
-0.001 ps.
+0.05 ps, the check's printed resolution.
 
-.. list-table:: Worst slack in ns from the hand-off SDCs against the sign-off run, layout 82eb34433c61
+.. list-table:: Worst slack in ns from the hand-off SDCs against the sign-off run, layout c36fdb07bc4a
    :header-rows: 1
 
    * - Mode
@@ -802,20 +808,20 @@ after its clean ``make signoff``. Every SDC gives the sign-off slack to within
      - Hold at sign-off
    * - Fast
      - ss_100C_1v60
-     - +1.4849
-     - +1.4849
+     - +1.0917
+     - +1.0917
      - +0.3370
      - +0.3370
    * - Fast
      - tt_025C_1v80
-     - +3.4732
-     - +3.4732
+     - +3.1841
+     - +3.1841
      - +0.1767
      - +0.1767
    * - Fast
      - ff_n40C_1v95
-     - +3.9425
-     - +3.9425
+     - +3.8171
+     - +3.8171
      - +0.0912
      - +0.0912
    * - Slow
@@ -855,7 +861,7 @@ after its clean ``make signoff``. Every SDC gives the sign-off slack to within
      - +0.0912
      - +0.0912
 
-.. list-table:: Fast mode, model / flat timing in ns with the largest difference of one port, layout 82eb34433c61
+.. list-table:: Fast mode, model / flat timing in ns with the largest difference of one port, layout c36fdb07bc4a
    :header-rows: 1
 
    * - Ports
@@ -865,14 +871,14 @@ after its clean ``make signoff``. Every SDC gives the sign-off slack to within
      - ff_n40C_1v95
    * - smp_*
      - Setup requirement
-     - -0.997 / -0.994, -3.3 ps
+     - -0.997 / -0.994, -3.4 ps
      - -0.734 / -0.733, -1.2 ps
      - -0.525 / -0.525, +0.4 ps
    * - smp_*
      - Hold requirement
      - 2.013 / 2.028, -14.7 ps
      - 1.164 / 1.172, -8.2 ps
-     - 0.820 / 0.825, -4.8 ps
+     - 0.820 / 0.825, -4.9 ps
    * - m_axis_tready
      - Setup requirement
      - 2.869 / 2.874, -5.4 ps
@@ -905,16 +911,16 @@ after its clean ``make signoff``. Every SDC gives the sign-off slack to within
      - 0.909 / 0.908, +1.3 ps
    * - ring_out_*
      - Clock to output, late
-     - 6.518 / 6.511, +7.3 ps
-     - 3.534 / 3.530, +3.7 ps
-     - 2.298 / 2.295, +3.3 ps
+     - 6.521 / 6.514, +7.3 ps
+     - 3.534 / 3.531, +3.7 ps
+     - 2.299 / 2.295, +3.2 ps
    * - ring_out_*
      - Clock to output, early
      - 5.034 / 5.035, -3.5 ps
      - 2.764 / 2.766, -2.3 ps
      - 1.825 / 1.826, -1.2 ps
 
-.. list-table:: Slow mode, model / flat timing in ns with the largest difference of one port, layout 82eb34433c61
+.. list-table:: Slow mode, model / flat timing in ns with the largest difference of one port, layout c36fdb07bc4a
    :header-rows: 1
 
    * - Ports
@@ -925,7 +931,7 @@ after its clean ``make signoff``. Every SDC gives the sign-off slack to within
    * - smp_*
      - Setup requirement
      - -0.976 / -0.962, -14.3 ps
-     - -0.726 / -0.719, -7.5 ps
+     - -0.726 / -0.719, -7.4 ps
      - -0.523 / -0.518, -4.6 ps
    * - smp_*
      - Hold requirement
@@ -964,9 +970,9 @@ after its clean ``make signoff``. Every SDC gives the sign-off slack to within
      - 0.909 / 0.908, +1.3 ps
    * - ring_out_*
      - Clock to output, late
-     - 6.518 / 6.511, +7.3 ps
-     - 3.534 / 3.530, +3.7 ps
-     - 2.298 / 2.295, +3.3 ps
+     - 6.521 / 6.514, +7.3 ps
+     - 3.534 / 3.531, +3.7 ps
+     - 2.299 / 2.295, +3.2 ps
    * - ring_out_*
      - Clock to output, early
      - 5.034 / 5.035, -3.5 ps

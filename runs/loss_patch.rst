@@ -157,6 +157,45 @@ The changed wires and the taken spares (red), with the other spares nearby
    :width: 240
    :alt: Routed run 19
 
+Release 1.2
+-----------
+
+Release 1.2 is commit b26dfbe, whose flow builds run 19. It differs from the
+record above by one change to the patch stage, which records the patched
+layout's core reset tree (the base's 1, 4, 16 and 71 buffers, with 626 loads
+for 623) in its database, because ``make reset-report`` had stopped on a
+database without that record; the DEF stays c36fdb07bc4a.... A fresh clone of
+b26dfbe with an empty build folder and HOME ran ``make signoff``: it rebuilt
+release 1.1's DEF (82eb34433c611f25...), patched it to the same DEF, the
+sign-off command gave SIGNOFF PASS with the record check passing against
+runs/signoff.csv, and every own check passed. In the same clone
+``signoff run signoff/abha_sdm.toml --release`` gave SIGNOFF PASS with the
+release bars, ``make handoff`` built and checked every view of the patched
+layout, the spare list with 38 of its 1,695 cells marked in use, and
+``make reset-report`` gave the core reset's figures. A clone of the commit
+before, faa361e, whose layout is the same, had passed the same runs, apart
+from the reset report.
+
+::
+
+    patch: the rebuilt base DEF is release 1.1's, 82eb34433c611f254a93808f08c23b231e07323f54d83d7b06b38273cc37d816
+    patch: core reset tree by level, loads last: 1 4 16 71 626
+    PASS  equiv        6 of 6 items passed, 219 s
+    PASS  frozen       7 of 7 items passed, 267 s
+    PASS  slack        78 of 78 items passed, 1171 s
+    PASS  drc          3 of 3 items passed, 1671 s
+    PASS  gatesim      24 of 24 items passed, 2302 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS abha_sdm: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+    check: PASS ties: 0 faults: {}, 38 spares taken into use
+    check: PASS fast_insertion: latest 3.408 ns at u_regs.g_coefficient[10].stored[7]$_DFF_PP0_/CLK, limit 3.5 ns
+    signoff: exit 0
+
+The lock check is not applicable in a clone outside the project's working
+folder, where the specification's limits file is not at hand; the working
+folder's ``--record`` run above passed it.
+
 Open
 ----
 
