@@ -465,11 +465,12 @@ Inside the block the synchronized core reset reaches its registers through a
 buffer tree of four levels (1, 4, 16 and 71 buffers). On release 1.0 it ran
 through a chain of buffers that timing repair had built. Nothing changes at the
 rst_core_n port, and the reset reaches its last register sooner. The latest
-arrival at a reset pin is 6.454 ns at ss_100C_1v60 in fast mode, against
-11.120 ns on release 1.0. ``make reset-report`` gives these slacks on run 18
-in fast mode.
+arrival at a reset pin is 6.464 ns at ss_100C_1v60 in fast mode, against
+11.120 ns on release 1.0. Release 1.2 adds the three LOSS flags as loads of
+the tree's leaves (626 loads for 623). ``make reset-report`` gives these
+slacks on run 19 in fast mode.
 
-.. list-table:: Core reset slack in fast mode, ns, run 18
+.. list-table:: Core reset slack in fast mode, ns, run 19
    :header-rows: 1
 
    * - Check
@@ -477,13 +478,13 @@ in fast mode.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - Recovery
-     - +7.634
-     - +9.076
-     - +9.674
+     - +7.622
+     - +9.070
+     - +9.671
    * - Removal
-     - +1.251
-     - +0.703
-     - +0.462
+     - +1.247
+     - +0.699
+     - +0.458
 
 Port budgets
 ------------
