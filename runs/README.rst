@@ -253,7 +253,8 @@ Run 19 is the layout of release 1.2: run 18 changed in metal alone by
 ``make patch``, which adds the register LOSS from 38 spare cells and reroutes
 77 nets with every other wire held (DEF SHA-256 c36fdb07bc4a...). The whole
 sign-off command passed on it in the working folder with ``--record``, which
-renewed runs/signoff.csv (`loss_patch.rst`_). The first patch failed the slew
+renewed runs/signoff.csv, and again from a fresh clone of b26dfbe, the
+release 1.2 commit, with ``--release`` too (`loss_patch.rst`_). The first patch failed the slew
 limits and missed setup by 1.1 ns, because weak cells drove the new wires.
 
 .. _loss_patch.rst: loss_patch.rst

@@ -192,6 +192,13 @@ from the reset report.
     check: PASS fast_insertion: latest 3.408 ns at u_regs.g_coefficient[10].stored[7]$_DFF_PP0_/CLK, limit 3.5 ns
     signoff: exit 0
 
+    $ signoff run signoff/abha_sdm.toml --release -j 6 --out build/signoff/release
+    PASS  gatesim      24 of 24 items passed, 2298 s
+    PASS  mutants      2 of 2 items passed, 2377 s
+    SIGNOFF PASS abha_sdm: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+    reset: fast ss_100C_1v60 recovery wns 7.622 removal wns 1.247 latest arrival 6.464 tree 2.102
+
 The lock check is not applicable in a clone outside the project's working
 folder, where the specification's limits file is not at hand; the working
 folder's ``--record`` run above passed it.
