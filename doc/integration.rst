@@ -772,8 +772,8 @@ timing (7.9 ps for ring_out_data[3] at a 0.21 ns clock edge and 10 fF, against
 2.1 ps at the table's first point). The slower clock edge at the model's pin
 adds to this. The model errs on the safe side for setup at the top.
 
-The early arcs, which hold depends on, are within 5 ps of flat timing on run
-18, so they need no margin. They come closest to that limit for m_axis_* at
+The early arcs, which hold depends on, are within 5 ps of flat timing on runs
+18 and 19, so they need no margin. They come closest to that limit for m_axis_* at
 ss_100C_1v60, where the slower clock edge at the model's pin makes the early
 clock to output 4.7 ps later than flat timing. Release 1.0 needed a bound of
 7 ps there (5.1 ps on run 16).
