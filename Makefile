@@ -4,9 +4,7 @@ include tools/tools.mk
 
 DESIGN = abha_sdm
 PYTHON_EXE ?= python3
-# The layout's base layers are release 1.1's, so synthesis for the layout reads
-# release 1.1's u_regs; rtl/files.f is the RTL of the design as it stands
-RTL_LIST ?= rtl/files_1_1.f
+RTL_LIST ?= rtl/files.f
 SDC_FILE ?= constraints/$(DESIGN)_flow.sdc
 SDC_SOURCES = $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.tcl))
 
@@ -41,7 +39,7 @@ export PNR_DIR = $(FLOW_DIR)
 export VIEWS_DIR = $(KIT_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route final gds eco base patch patch-picture patch-report reference handoff picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad timing reset-report clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route final gds eco base handoff picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad timing reset-report clean-flow FORCE
 
 all: place
 
@@ -158,72 +156,23 @@ eco: $(FLOW_DIR)/7_eco.gds
 # Release 1.1 layout, the base of the metal-only change
 base: eco
 
-# Release 1.2: the LOSS register in metal on the release 1.1 layout
-PATCH_DIR = build/patch
-BASE_DEF = $(FLOW_DIR)/7_eco.def
-BASE_DEF_SHA256 = 82eb34433c611f254a93808f08c23b231e07323f54d83d7b06b38273cc37d816
-PATCH_SCRIPTS = flow/config.tcl flow/handoff_spares.tcl flow/spares.tcl flow/patch.tcl flow/patch_route.tcl flow/patch_final.tcl scripts/patch_splice.py
-
-# Stop unless the rebuilt base is release 1.1's layout
-$(PATCH_DIR)/base.sha: $(FLOW_DIR)/7_eco.odb
-	@mkdir -p $(PATCH_DIR)
-	@sha256sum $(BASE_DEF) | cut -d' ' -f1 > $@.new
-	@if [ "$$(cat $@.new)" != $(BASE_DEF_SHA256) ]; then \
-	  echo "patch: FAIL the rebuilt base DEF hashes to $$(cat $@.new), not release 1.1's $(BASE_DEF_SHA256)"; rm -f $@.new; exit 1; fi
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
-	@echo "patch: the rebuilt base DEF is release 1.1's, $(BASE_DEF_SHA256)"
-
-$(PATCH_DIR)/inputs.sha: FORCE $(PATCH_DIR)/base.sha
-	$(call stamp,$@,$(PATCH_DIR)/base.sha $(PATCH_SCRIPTS) $(SRAM_VIEWS),)
-
-# Spare list of the base, then the edit, the route of the changed nets and the splice
-$(PATCH_DIR)/$(DESIGN).def: $(PATCH_DIR)/inputs.sha
-	HANDOFF_DIR=$(PATCH_DIR) HANDOFF_DEF=$(BASE_DEF) $(PNR) -log $(PATCH_DIR)/spares.log flow/handoff_spares.tcl > /dev/null \
-	  || { tail -20 $(PATCH_DIR)/spares.log; exit 1; }
-	PATCH_DIR=$(PATCH_DIR) PATCH_BASE_DEF=$(BASE_DEF) $(PNR) -log $(PATCH_DIR)/edit.log flow/patch.tcl > /dev/null \
-	  || { tail -20 $(PATCH_DIR)/edit.log; exit 1; }
-	@grep -E '^patch:' $(PATCH_DIR)/edit.log
-	PATCH_DIR=$(PATCH_DIR) $(PNR) -log $(PATCH_DIR)/route.log flow/patch_route.tcl > /dev/null \
-	  || { tail -20 $(PATCH_DIR)/route.log; exit 1; }
-	@grep -E '^patch:|Number of violations|ANT-000[12]' $(PATCH_DIR)/route.log | tail -4
-	@test ! -s $(PATCH_DIR)/route_drc.rpt || { echo "patch: FAIL the router left violations in $(PATCH_DIR)/route_drc.rpt"; exit 1; }
-	python3 scripts/patch_splice.py $(BASE_DEF) $(PATCH_DIR)/1_edit.def $(PATCH_DIR)/2_route.def $(PATCH_DIR)/changed_nets.txt $@
-
-$(PATCH_DIR)/$(DESIGN).odb: $(PATCH_DIR)/$(DESIGN).def
-	PATCH_DIR=$(PATCH_DIR) $(PNR) -log $(PATCH_DIR)/final.log flow/patch_final.tcl > /dev/null || { tail -20 $(PATCH_DIR)/final.log; exit 1; }
-	@grep -E '^patch:' $(PATCH_DIR)/final.log
-
-$(PATCH_DIR)/$(DESIGN).gds: $(PATCH_DIR)/$(DESIGN).odb scripts/stream_gds.py
-	$(PYTHON_EXE) scripts/stream_gds.py $(PATCH_DIR)/$(DESIGN).def $@ > $(PATCH_DIR)/gds.log 2>&1 || { tail -20 $(PATCH_DIR)/gds.log; exit 1; }
-	@cat $(PATCH_DIR)/gds.log
-
-patch: $(PATCH_DIR)/$(DESIGN).gds
-
-# Picture of the changed nets' wires and the taken spares
-$(PATCH_DIR)/patch.png: $(PATCH_DIR)/$(DESIGN).def scripts/patch_picture.py
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/patch_picture.py $< $(PATCH_DIR)/changed_nets.txt $(PATCH_DIR)/used_spares.txt $@ \
-	  > $(PATCH_DIR)/picture.log 2>&1 || { tail -20 $(PATCH_DIR)/picture.log; exit 1; }
-	@grep '^patch-picture:' $(PATCH_DIR)/picture.log
-
-patch-picture: $(PATCH_DIR)/patch.png
-
-# Reference netlist of the RTL as it stands, for the equivalence of the patched layout
-REFERENCE_DIR = build/reference
-reference:
-	$(MAKE) --no-print-directory SYNTH_DIR=$(REFERENCE_DIR) RTL_LIST=rtl/files.f $(REFERENCE_DIR)/$(DESIGN).v
-
-# Layout that the checks and simulations read: the patched layout, or
-# LAYOUT=base for release 1.1's
-LAYOUT ?= patch
+# Layout that the checks and simulations read: release 1.1's, or LAYOUT=loss
+# for release 1.2's, which the change in eco/loss/ makes from it
+LAYOUT ?= base
 ifeq ($(LAYOUT),base)
 LAYOUT_DB = $(FLOW_DIR)/7_eco.odb
-LAYOUT_IDENTIFIER = AB5D0100
-LAYOUT_RTL_LIST = rtl/files_1_1.f
-else
+LAYOUT_COPY = .
+LAYOUT_USED =
+else ifeq ($(LAYOUT),loss)
 LAYOUT_DB = $(PATCH_DIR)/$(DESIGN).odb
-LAYOUT_IDENTIFIER = AB5D0101
-LAYOUT_RTL_LIST = rtl/files.f
+LAYOUT_COPY = $(LOSS_COPY)
+LAYOUT_USED = $(PATCH_DIR)/used_spares.txt
+else
+$(error LAYOUT is base or loss, not '$(LAYOUT)')
 endif
+LAYOUT_DIR = $(dir $(LAYOUT_DB))
+
+include eco/loss/loss.mk
 
 # Layout picture of the placed design
 $(FLOW_DIR)/2_place.png: $(FLOW_DIR)/2_place.odb scripts/picture.py
@@ -239,39 +188,30 @@ check-floorplan: $(FLOW_DIR)/2_place.odb
 
 # Hold the routed layout to the floorplan, scan and layer targets
 check-layout: $(LAYOUT_DB)
-	CHECK_DB=$(LAYOUT_DB) $(PNR) -log $(FLOW_DIR)/check_layout.log scripts/check_floorplan.tcl > /dev/null; \
-	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_layout.log; exit $$status
+	CHECK_DB=$(LAYOUT_DB) $(PNR) -log $(LAYOUT_DIR)check_layout.log scripts/check_floorplan.tcl > /dev/null; \
+	  status=$$?; grep -E '^check:' $(LAYOUT_DIR)check_layout.log; exit $$status
 
 # Insertion delay and skew of clk_core in both functional modes, at ss on extracted wires
 check-clock: $(LAYOUT_DB)
 	@status=0; for mode in fast slow; do \
-	  CHECK_MODE=$$mode CHECK_DB=$(LAYOUT_DB) $(PNR) -log $(FLOW_DIR)/check_clock_$$mode.log scripts/check_clock.tcl > /dev/null || status=1; \
-	  grep -E '^(check|sram):' $(FLOW_DIR)/check_clock_$$mode.log; done; exit $$status
+	  CHECK_MODE=$$mode CHECK_DB=$(LAYOUT_DB) $(PNR) -log $(LAYOUT_DIR)check_clock_$$mode.log scripts/check_clock.tcl > /dev/null || status=1; \
+	  grep -E '^(check|sram):' $(LAYOUT_DIR)check_clock_$$mode.log; done; exit $$status
 
 # Delay one SRAM clock pin in a copy of the routed design and see the check fail on it
 check-clock-bad: $(LAYOUT_DB)
-	SOURCE_DB=$(LAYOUT_DB) BAD_DB=$(FLOW_DIR)/clock_bad.odb $(PNR) -log $(FLOW_DIR)/clock_bad.log tests/cases/clock_bad.tcl > /dev/null || { tail -20 $(FLOW_DIR)/clock_bad.log; exit 1; }
-	@grep -E '^bad:' $(FLOW_DIR)/clock_bad.log
-	@if CHECK_MODE=fast CHECK_DB=$(FLOW_DIR)/clock_bad.odb $(PNR) -log $(FLOW_DIR)/check_clock_bad.log scripts/check_clock.tcl > /dev/null; then \
+	SOURCE_DB=$(LAYOUT_DB) BAD_DB=$(LAYOUT_DIR)clock_bad.odb $(PNR) -log $(LAYOUT_DIR)clock_bad.log $(LAYOUT_COPY)/tests/cases/clock_bad.tcl > /dev/null || { tail -20 $(LAYOUT_DIR)clock_bad.log; exit 1; }
+	@grep -E '^bad:' $(LAYOUT_DIR)clock_bad.log
+	@if CHECK_MODE=fast CHECK_DB=$(LAYOUT_DIR)clock_bad.odb $(PNR) -log $(LAYOUT_DIR)check_clock_bad.log scripts/check_clock.tcl > /dev/null; then \
 	  echo "check-clock-bad: the check passed a spoiled tree"; exit 1; fi
-	@grep -E '^check:.*FAIL' $(FLOW_DIR)/check_clock_bad.log
+	@grep -E '^check:.*FAIL' $(LAYOUT_DIR)check_clock_bad.log
 	@echo "check-clock-bad: the check failed on the spoiled tree, as it must"
 
 # Timing of each mode at the slow and fast corners on extracted wires
 timing: $(LAYOUT_DB)
 	@for mode in fast slow shift; do for corner in slow fast; do \
-	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(LAYOUT_DB) $(PNR) -log $(FLOW_DIR)/timing_$${mode}_$$corner.log scripts/report_timing.tcl > /dev/null \
-	    || { tail -5 $(FLOW_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
-	  grep -E '^timing:.*wns' $(FLOW_DIR)/timing_$${mode}_$$corner.log; done; done
-
-# Timing through the patch, and of the strobe path that LOSS bit 0 shares,
-# in each mode at the slow and fast corners
-patch-report: $(LAYOUT_DB)
-	@for mode in fast slow shift; do for corner in slow fast; do \
-	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(LAYOUT_DB) $(if $(filter patch,$(LAYOUT)),PATCH_SPARES=$(PATCH_DIR)/used_spares.txt) \
-	    $(PNR) -log $(dir $(LAYOUT_DB))patch_$${mode}_$$corner.log scripts/report_patch.tcl > /dev/null \
-	    || { tail -5 $(dir $(LAYOUT_DB))patch_$${mode}_$$corner.log; exit 1; }; \
-	  grep -E '^patch-timing:.*(strobe|worst)' $(dir $(LAYOUT_DB))patch_$${mode}_$$corner.log; done; done
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(LAYOUT_DB) $(PNR) -log $(LAYOUT_DIR)timing_$${mode}_$$corner.log scripts/report_timing.tcl > /dev/null \
+	    || { tail -5 $(LAYOUT_DIR)timing_$${mode}_$$corner.log; exit 1; }; \
+	  grep -E '^timing:.*wns' $(LAYOUT_DIR)timing_$${mode}_$$corner.log; done; done
 
 # Spare groups on the placed and on the final layout
 check-spares: $(FLOW_DIR)/2_place.odb
@@ -279,8 +219,8 @@ check-spares: $(FLOW_DIR)/2_place.odb
 	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_spares.log; exit $$status
 
 check-spares-layout: $(LAYOUT_DB)
-	CHECK_DB=$(LAYOUT_DB) CHECK_USED=$(HANDOFF_USED) $(PNR) -log $(FLOW_DIR)/check_spares_layout.log scripts/check_spares.tcl > /dev/null; \
-	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_spares_layout.log; exit $$status
+	CHECK_DB=$(LAYOUT_DB) CHECK_USED=$(LAYOUT_USED) $(PNR) -log $(LAYOUT_DIR)check_spares_layout.log scripts/check_spares.tcl > /dev/null; \
+	  status=$$?; grep -E '^check:' $(LAYOUT_DIR)check_spares_layout.log; exit $$status
 
 # Remove one spare group in a copy of the placed design and see the check fail on it
 check-spares-bad: $(FLOW_DIR)/2_place.odb
@@ -294,9 +234,9 @@ check-spares-bad: $(FLOW_DIR)/2_place.odb
 # Core reset recovery and removal of each mode at every corner on extracted wires
 reset-report: $(LAYOUT_DB)
 	@for mode in fast slow shift; do for corner in slow typical fast; do \
-	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(LAYOUT_DB) $(PNR) -log $(FLOW_DIR)/reset_$${mode}_$$corner.log scripts/report_reset.tcl > /dev/null \
-	    || { tail -5 $(FLOW_DIR)/reset_$${mode}_$$corner.log; exit 1; }; \
-	  grep -E "^reset: $$mode " $(FLOW_DIR)/reset_$${mode}_$$corner.log; done; done
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(LAYOUT_DB) $(PNR) -log $(LAYOUT_DIR)reset_$${mode}_$$corner.log scripts/report_reset.tcl > /dev/null \
+	    || { tail -5 $(LAYOUT_DIR)reset_$${mode}_$$corner.log; exit 1; }; \
+	  grep -E "^reset: $$mode " $(LAYOUT_DIR)reset_$${mode}_$$corner.log; done; done
 
 # Spoil a copy of the placed design and see the check fail on it
 check-floorplan-bad: $(FLOW_DIR)/2_place.odb
@@ -330,18 +270,26 @@ function:
 early: $(FLOW_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# The whole sign-off on the final layout, then the project's own checks
-signoff: patch reference
+# Both layouts: the sign-off command on each configuration, then the
+# project's own checks on each layout
+signoff: eco patch reference
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	  signoff run $(LOSS_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/loss || status=1; \
+	  for layout in base loss; do $(MAKE) --no-print-directory LAYOUT=$$layout layout-checks || status=1; done; \
+	  echo "signoff: exit $$status"; exit $$status
+
+# Own checks and netlist simulations of one layout
+layout-checks: $(if $(filter loss,$(LAYOUT)),$(LOSS_COPY).done)
+	@status=0; \
 	  for target in check-layout check-spares-layout check-clock check-clock-bad timing; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	  for target in scan-sim reset-sim switch-sim; do $(MAKE) --no-print-directory SIM_DB=$(LAYOUT_DB) $$target || status=1; done; \
-	  echo "signoff: exit $$status"; exit $$status
+	  echo "layout-checks: $(LAYOUT) layout, exit $$status"; exit $$status
 
 ci:
 	bash scripts/ci.sh
 
-.PHONY: model-test cases check-cases function early signoff ci
+.PHONY: model-test cases check-cases function early signoff layout-checks ci
 
 include scripts/sim.mk
 include scripts/mutants.mk

@@ -1,8 +1,7 @@
 # Hand-off views
 
 HANDOFF_DIR = build/handoff
-HANDOFF_DB = $(LAYOUT_DB)
-HANDOFF_USED = $(if $(filter patch,$(LAYOUT)),$(PATCH_DIR)/used_spares.txt)
+HANDOFF_DB = $(FLOW_DIR)/7_eco.odb
 HANDOFF_DEF = $(HANDOFF_DB:.odb=.def)
 HANDOFF_GDS = $(HANDOFF_DB:.odb=.gds)
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
@@ -219,13 +218,13 @@ handoff-pins-bad: $(HANDOFF_DIR)/inputs.sha scripts/pin_order.py
 
 # Spare list against the DEF and the groups' mix
 handoff-check-spares: $(HANDOFF_SPARES) scripts/spare_list.py
-	$(PYTHON_EXE) scripts/spare_list.py $(HANDOFF_SPARES) $(HANDOFF_DEF) flow/config.tcl $(HANDOFF_USED)
+	$(PYTHON_EXE) scripts/spare_list.py $(HANDOFF_SPARES) $(HANDOFF_DEF) flow/config.tcl
 
 # Drop one spare gate from a copy of the list and see the check fail
 handoff-spares-bad: $(HANDOFF_SPARES) scripts/spare_list.py
 	@mkdir -p $(HANDOFF_BAD)
 	grep -v '_nand2_2_0,' $(HANDOFF_SPARES) > $(HANDOFF_BAD)/spares.csv
-	@if $(PYTHON_EXE) scripts/spare_list.py $(HANDOFF_BAD)/spares.csv $(HANDOFF_DEF) flow/config.tcl $(HANDOFF_USED) > $(HANDOFF_BAD)/spares.log; then \
+	@if $(PYTHON_EXE) scripts/spare_list.py $(HANDOFF_BAD)/spares.csv $(HANDOFF_DEF) flow/config.tcl > $(HANDOFF_BAD)/spares.log; then \
 	  cat $(HANDOFF_BAD)/spares.log; echo "handoff-spares-bad: the check passed a list without a spare"; exit 1; fi
 	@grep -E '^spares: FAIL' $(HANDOFF_BAD)/spares.log
 	@echo "handoff-spares-bad: the check failed on the shortened list, as it must"

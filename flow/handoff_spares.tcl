@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
 set file [open $out w]
 puts $file "# Spare cells of $::env(HANDOFF_DEF), written by flow/handoff_spares.tcl"
 puts $file [format "# Worst Manhattan distance from a logic cell to its nearest group: %.1f um" $worst]
-puts $file "instance,cell,clock,group,x_um,y_um,use"
+puts $file "instance,cell,clock,group,x_um,y_um"
 set count 0
 dict for {group members} [lsort -stride 2 -integer $groups] {
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
@@ -80,20 +80,7 @@ dict for {group members} [lsort -stride 2 -integer $groups] {
       set clock [dict get $clocks $name]
     }
     lassign [spare_centre $inst $dbu] x y
-
-    # A gate in use drives a net, and a flop in use takes its D from logic
-    set use spare
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {([$iterm isOutputSignal] && $clock eq "" && ![string match spare_* [$net getName]])
-          || ([[$iterm getMTerm] getName] eq "D" && ![string match spare_* [$net getName]])} {
-        set use patch
-      }
-    }
-    puts $file [format "%s,%s,%s,%s,%.2f,%.2f,%s" $name [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}] $clock $group $x $y $use]
+    puts $file [format "%s,%s,%s,%s,%.2f,%.2f" $name [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}] $clock $group $x $y]
     incr count
   }
 }

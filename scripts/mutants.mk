@@ -6,8 +6,8 @@ MUTANT_RUNS ?=
 
 .PHONY: mutants-loss bench-run
 
-mutants-loss:
-	python3 scripts/mutants_loss.py --out $(MUTANT_DIR) --jobs $(MUTANT_JOBS) $(if $(MUTANT_RUNS),--runs '$(MUTANT_RUNS)')
+mutants-loss: $(LOSS_COPY).done
+	python3 scripts/mutants_loss.py --copy $(LOSS_COPY) --config $(LOSS_CONFIG) --out $(MUTANT_DIR) --jobs $(MUTANT_JOBS) $(if $(MUTANT_RUNS),--runs '$(MUTANT_RUNS)')
 
 # One run of a testbench on a file list
 BENCH_TOP ?= abha_sdm_tb

@@ -15,9 +15,13 @@ import tomllib
 from concurrent.futures import ThreadPoolExecutor, as_completed
 from dataclasses import dataclass, field
 
-RTL = "rtl/sdm_regs.sv"
-PREVIOUS = "rtl/release_1_1/sdm_regs.sv"
-UNIT_BENCH = "tb/sdm_regs_tb.sv"
+# The change's copy of u_regs and of the benches, and release 1.1's u_regs
+# in the frozen design; --copy and --config set the first two
+COPY = "build/loss"
+CONFIG = "signoff/abha_sdm_loss.toml"
+RTL = f"{COPY}/rtl/sdm_regs.sv"
+PREVIOUS = "rtl/sdm_regs.sv"
+UNIT_BENCH = f"{COPY}/tb/sdm_regs_tb.sv"
 DEFAULT_RUNS = "+test=ring_reset,loss;+test=tables;sdm_regs_tb +test=loss_edge"
 
 # Lines of release 1.2 that carry logic, each found once among the lines
@@ -215,9 +219,9 @@ def apply_mutants(mutants, lines, anchors):
 
 def file_list(mutant_rtl):
     # List the RTL of design.json, the SRAM models and the bench, with one copy of u_regs swapped in
-    with open("design.json") as handle:
+    with open(f"{COPY}/design.json") as handle:
         design = json.load(handle)
-    with open("signoff/abha_sdm.toml", "rb") as handle:
+    with open(CONFIG, "rb") as handle:
         signoff = tomllib.load(handle)
     models = [model for macro in signoff.get("macro", []) for model in macro.get("model", [])]
     rtl = [mutant_rtl if path == RTL else path for path in design["files"]]
@@ -229,7 +233,7 @@ def file_list(mutant_rtl):
 def run_bench(folder, run, timeout):
     # Run a bench once through make and judge the log. A run names its top first where it is not the chip's.
     words = run.split()
-    with open("design.json") as handle:
+    with open(f"{COPY}/design.json") as handle:
         top = json.load(handle)["bench"]["top"]
     if words and not words[0].startswith("+"):
         top = words.pop(0)
@@ -292,7 +296,10 @@ def verdict(results):
 
 
 def main():
+    global COPY, CONFIG, RTL, UNIT_BENCH
     parser = argparse.ArgumentParser(description="Targeted mutants of the LOSS register")
+    parser.add_argument("--copy", default=COPY, help="the design copy with the change applied")
+    parser.add_argument("--config", default=CONFIG, help="the change's sign-off configuration, for the SRAM models")
     parser.add_argument("--out", default="build/mutants")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--runs", default=DEFAULT_RUNS, help="plusargs of each run, after the top where it is not the chip's, runs separated by ';'")
@@ -301,6 +308,10 @@ def main():
     parser.add_argument("--list", action="store_true", help="print the mutants and stop")
     arguments = parser.parse_args()
     start = time.time()
+    COPY = arguments.copy.rstrip("/")
+    CONFIG = arguments.config
+    RTL = f"{COPY}/rtl/sdm_regs.sv"
+    UNIT_BENCH = f"{COPY}/tb/sdm_regs_tb.sv"
 
     # Find the lines of release 1.2 and build the mutants on them
     with open(RTL) as handle:

@@ -2,15 +2,16 @@
 
 include tools/sim.mk
 
-SIM_DIR = build/sim
+# The layout's own folder, testbenches and RTL
+SIM_DIR = $(if $(filter loss,$(LAYOUT)),$(PATCH_DIR)/sim,build/sim)
+SIM_TB = $(LAYOUT_COPY)/tb
+SIM_RTL_LIST = $(LAYOUT_COPY)/rtl/files.f
+SIM_RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(SIM_RTL_LIST) 2>/dev/null | grep -v '^[-+]')
 SIM_DB ?= $(FLOW_DIR)/2_place.odb
 SIM_NETLIST = $(SIM_DIR)/netlist.v
 SIM_CASE ?= tests/cases/stream
 SIM_SWEEPS ?= 6
-# The RTL and ID of the layout under simulation
-SIM_RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(LAYOUT_RTL_LIST) 2>/dev/null | grep -v '^[-+]')
-SIM_IDENTIFIER = +identifier=$(LAYOUT_IDENTIFIER)
-SIM_MEMORIES = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+SIM_MEMORIES = $(SIM_TB)/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SIM_TB)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 .PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad switch-sim switch-sim-bad
 
@@ -51,38 +52,38 @@ $(SIM_DIR)/scan_chains.svh: $(SIM_NETLIST) scripts/sim_trace.py
 
 # Scan shift through every chain
 scan-sim: $(SIM_DIR)/scan_chains.svh
-	@printf '%s\n' tb/netlist/sdm_scan_tb.sv $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/scan.f
+	@printf '%s\n' $(SIM_TB)/netlist/sdm_scan_tb.sv $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/scan.f
 	$(call sim_check,scan-sim,sdm_scan_tb,$(SIM_DIR)/scan.f,$(SIM_DIR))
 
 # Tie one flop's shift enable low and see the scan simulation fail
 scan-sim-bad: $(SIM_DIR)/scan_chains.svh
 	python3 scripts/sim_spoil.py scan $(SIM_NETLIST) $(SIM_DIR)/scan_chains.txt $(SIM_DIR)/scan_bad.v
-	@printf '%s\n' tb/netlist/sdm_scan_tb.sv $(SIM_DIR)/scan_bad.v $(SIM_MEMORIES) > $(SIM_DIR)/scan_bad.f
+	@printf '%s\n' $(SIM_TB)/netlist/sdm_scan_tb.sv $(SIM_DIR)/scan_bad.v $(SIM_MEMORIES) > $(SIM_DIR)/scan_bad.f
 	$(call sim_check_fails,scan-sim-bad,sdm_scan_tb,$(SIM_DIR)/scan_bad.f,$(SIM_DIR))
 
 # Four-state reset of the RTL and of the netlist
 reset-sim: $(SIM_NETLIST)
-	@printf '%s\n' tb/netlist/sdm_reset_tb.sv $(SIM_RTL_FILES) $(SIM_MEMORIES) > $(SIM_DIR)/reset_rtl.f
-	$(call sim_check,reset-sim-rtl,sdm_reset_tb,$(SIM_DIR)/reset_rtl.f,,,$(SIM_IDENTIFIER))
-	@printf '%s\n' tb/netlist/sdm_reset_tb.sv $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/reset_netlist.f
-	$(call sim_check,reset-sim-netlist,sdm_reset_tb,$(SIM_DIR)/reset_netlist.f,,,$(SIM_IDENTIFIER))
+	@printf '%s\n' $(SIM_TB)/netlist/sdm_reset_tb.sv $(SIM_RTL_FILES) $(SIM_MEMORIES) > $(SIM_DIR)/reset_rtl.f
+	$(call sim_check,reset-sim-rtl,sdm_reset_tb,$(SIM_DIR)/reset_rtl.f)
+	@printf '%s\n' $(SIM_TB)/netlist/sdm_reset_tb.sv $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/reset_netlist.f
+	$(call sim_check,reset-sim-netlist,sdm_reset_tb,$(SIM_DIR)/reset_netlist.f)
 
 # Drop the reset of m_axis_tlast from a copy of the RTL and see the reset simulation fail
 reset-sim-bad:
 	@mkdir -p $(SIM_DIR)
-	python3 scripts/sim_spoil.py reset $(LAYOUT_RTL_LIST) $(SIM_DIR)/reset_bad
-	@printf '%s\n' tb/netlist/sdm_reset_tb.sv $$(cat $(SIM_DIR)/reset_bad/files.f) $(SIM_MEMORIES) > $(SIM_DIR)/reset_bad.f
-	$(call sim_check_fails,reset-sim-bad,sdm_reset_tb,$(SIM_DIR)/reset_bad.f,,,$(SIM_IDENTIFIER))
+	python3 scripts/sim_spoil.py reset $(SIM_RTL_LIST) $(SIM_DIR)/reset_bad
+	@printf '%s\n' $(SIM_TB)/netlist/sdm_reset_tb.sv $$(cat $(SIM_DIR)/reset_bad/files.f) $(SIM_MEMORIES) > $(SIM_DIR)/reset_bad.f
+	$(call sim_check_fails,reset-sim-bad,sdm_reset_tb,$(SIM_DIR)/reset_bad.f)
 
 # Switch fast, slow, fast under the stream case
-SWITCH_PLUSARGS = +case=$(SIM_CASE) +sweeps=$(SIM_SWEEPS) $(SIM_IDENTIFIER)
+SWITCH_PLUSARGS = +case=$(SIM_CASE) +sweeps=$(SIM_SWEEPS)
 
 switch-sim: $(SIM_DIR)/scan_chains.svh
-	@printf '%s\n' tb/netlist/sdm_switch_tb.sv $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/switch.f
+	@printf '%s\n' $(SIM_TB)/netlist/sdm_switch_tb.sv $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/switch.f
 	$(call sim_check,switch-sim,sdm_switch_tb,$(SIM_DIR)/switch.f,$(SIM_DIR),NETLIST_PROBES,$(SWITCH_PLUSARGS))
 
 # Clock the fast leg's enable on the wrong edge and see the switch simulation fail
 switch-sim-bad: $(SIM_DIR)/scan_chains.svh
 	python3 scripts/sim_spoil.py switch $(SIM_NETLIST) $(SIM_DIR)/switch_bad.v
-	@printf '%s\n' tb/netlist/sdm_switch_tb.sv $(SIM_DIR)/switch_bad.v $(SIM_MEMORIES) > $(SIM_DIR)/switch_bad.f
+	@printf '%s\n' $(SIM_TB)/netlist/sdm_switch_tb.sv $(SIM_DIR)/switch_bad.v $(SIM_MEMORIES) > $(SIM_DIR)/switch_bad.f
 	$(call sim_check_fails,switch-sim-bad,sdm_switch_tb,$(SIM_DIR)/switch_bad.f,$(SIM_DIR),NETLIST_PROBES,$(SWITCH_PLUSARGS))

@@ -41,6 +41,12 @@ def main():
         rows.append(row)
     print(f"spares: {len(rows)} cells listed in {list_path}")
 
+    # A list of the changed layout marks each spare's use; the base's has no marks
+    marked = bool(rows) and "use" in rows[0]
+    if used_path and not marked:
+        print(f"spares: FAIL {list_path} has no use column, so the spares in use can't be held to {used_path}")
+        sys.exit(1)
+
     # Hold it to the DEF and to the groups' mix
     failures = []
     in_def = read_def_spares(def_path)
@@ -61,7 +67,7 @@ def main():
                 failures.append(f"{member['instance']} has clock '{member['clock']}'")
             float(member["x_um"])
             float(member["y_um"])
-            if member.get("use") not in ("spare", "patch"):
+            if marked and member.get("use") not in ("spare", "patch"):
                 failures.append(f"{member['instance']} has use '{member.get('use')}'")
 
     # Hold the marks of the spares in use to the patch's own list

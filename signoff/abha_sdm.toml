@@ -2,19 +2,10 @@
 include = "signoff/abha_sdm.limits.toml"
 design = "design.json"
 
-# Release 1.2 is the release 1.1 layout changed in metal alone. The reference
-# is a fresh synthesis of the RTL as it stands.
 [files]
-synth = "build/reference/abha_sdm.v"
-def = "build/patch/abha_sdm.def"
-gds = "build/patch/abha_sdm.gds"
-
-# The release 1.1 layout, rebuilt from the flow and checked against its DEF hash
-[frozen]
-start = "build/flow/7_eco.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["via4", "met5"]
-reason = "release 1.2 adds the LOSS register with spare cells and wiring on met1 to met4 and their vias, so via4 and met5 stay as they are. The contacts from li1 to met1 on the taken pins bring li1 landing pads"
+synth = "build/synth/abha_sdm.v"
+def = "build/flow/7_eco.def"
+gds = "build/flow/7_eco.gds"
 
 [[mode]]
 name = "fast"
