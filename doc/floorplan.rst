@@ -637,14 +637,28 @@ must see the check fail.
 ``make timing`` reports each of the fast, slow and shift modes at ss and ff on
 extracted wires (``scripts/report_timing.tcl``).
 
+These checks of the routed layout read release 1.1's database in
+``build/flow`` and write their logs there. With ``LAYOUT=loss`` they read
+release 1.2's patched database in ``build/patch`` instead, and write there.
+``make signoff`` runs them on both (``make layout-checks``).
+
 Metal-only change
 -----------------
 
 Release 1.2 adds the register LOSS on release 1.1's layout in the metal
-layers alone. ``make base`` builds release 1.1's layout through the flow
-(``make eco``), and ``make patch`` then stops unless the DEF hashes to release
-1.1's, 82eb34433c611f25.... The stage writes the base's spare list and
-changes the netlist with spares only (``flow/patch.tcl``). Every object is
+layers alone. The RTL, the benches and the flow in the project are release
+1.1's, and ``make base`` builds release 1.1's layout from them (``make eco``).
+The change is kept apart in ``eco/loss``: patches for ``patch -p1`` to u_regs,
+``design.json``, the model, the testbenches and one test script, and
+``eco/loss/loss.mk``, which holds its make targets. ``make loss-copy`` copies
+the frozen design to ``build/loss``, applies the patches and points the copy's
+file lists at it (``scripts/relocate.py``). ``make reference`` synthesizes the
+copy, and ``signoff/abha_sdm_loss.toml`` signs it off against the patched
+layout.
+
+``make patch`` stops unless the rebuilt base DEF hashes to release 1.1's,
+82eb34433c611f25.... The stage writes the base's spare list and changes the
+netlist with spares only (``flow/patch.tcl``). Every object is
 found by query: each register and each gate of release 1.1 that the change
 reads is looked up by name and held to its cell type, copies of a net are
 found by following the buffers and inverter pairs on it, and each cluster of
@@ -702,4 +716,6 @@ Each flag's flop is clocked by clk_core on its leaf and stays on its scan
 chain, and its RESET_B moves from its tie to the core reset net of the nearest
 register of u_regs. ``make patch-report`` times the paths through every taken
 spare in each mode at ss and ff, and the strobe path into
-``sweeps_dropped[30]``, and ``make patch-picture`` draws the changed wires.
+``sweeps_dropped[30]`` (``LAYOUT=loss``; on the base it times the strobe path
+alone), and ``make patch-picture`` draws the changed wires over the die
+outline and the SRAMs.

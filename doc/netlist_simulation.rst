@@ -60,12 +60,13 @@ Running them
 
 Logs and the traced chains are written to ``build/sim``.
 
-The reset and switch simulations read ID and hold it to the layout's release:
-0xAB5D0101 for release 1.2's patched layout, and 0xAB5D0100 with
-``LAYOUT=base`` for release 1.1's. The reset simulation's RTL run takes the
-RTL of the same release (``rtl/files.f`` or ``rtl/files_1_1.f``). Run on the
-patched netlist with release 1.1's ID, the RTL run failed with "the ID read did
-not return ab5d0100 with status OK".
+``LAYOUT=loss`` simulates release 1.2's patched layout. Its logs go to
+``build/patch/sim``, and it takes the testbenches and RTL from the release 1.2
+copy that ``make loss-copy`` writes in ``build/loss``. The reset and switch
+simulations read ID and hold it to the layout's release, 0xAB5D0100 in
+``tb/netlist`` and 0xAB5D0101 in the copy, where the change's patch in
+``eco/loss`` sets it. The reset simulation's RTL run takes the RTL of the same
+release.
 
 Scan shift
 ----------
@@ -244,15 +245,15 @@ figures are samples, not a bound over all phases.
 On the final layout
 ~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` runs the switch simulation on the netlist written from the
-patched layout's database, as the hand-off's switch simulation. On its own,
-after ``make patch``::
+``make signoff`` runs the switch simulation on the netlist written from each
+layout's final database. On its own, for release 1.1's layout after ``make
+base``::
 
-   make SIM_DB=build/patch/abha_sdm.odb switch-sim
+   make SIM_DB=build/flow/7_eco.odb switch-sim
 
-and for release 1.1's layout, after ``make base``::
+and for release 1.2's layout after ``make patch``::
 
-   make LAYOUT=base SIM_DB=build/flow/7_eco.odb switch-sim
+   make LAYOUT=loss SIM_DB=build/patch/abha_sdm.odb switch-sim
 
 On run 16 (the clean ``make signoff`` from a fresh clone at commit d7fb74f,
 seed 1) it passed with these figures:

@@ -7,7 +7,15 @@ specification and the Abha-SDM interface, not from the RTL, and the stimulus and
 expected results are the model's cases in tests/cases. Each run checks one area
 of the design and covers one or more cases of the design review. The sign-off
 command's bench check takes at most twelve entries, so ring_core_reset runs
-after core_reset and loss after ring_reset, and the fourteen runs fill twelve.
+after core_reset in one entry and the thirteen runs fill twelve.
+
+The testbench in tb/ is release 1.1's. Release 1.2's LOSS register comes with
+its own tests as patches in eco/loss, which ``make loss-copy`` applies to a
+copy of the project's RTL and benches in build/loss: a loss run after
+ring_reset in the chip bench, the LOSS address and ID value in
+tb/sdm_tb_pkg.sv, the release's ID in the netlist benches, and the unit bench
+tb/sdm_regs_tb.sv. Everything on this page that concerns LOSS refers to that
+copy.
 
 Testbench
 ---------
@@ -25,7 +33,7 @@ Testbench
      - Register addresses, ring status codes, table sizes and the result word's fields
    * - tb/sdm_tb_if.sv
      - The signals between the class and the block
-   * - tb/sdm_regs_tb.sv
+   * - tb/sdm_regs_tb.sv (release 1.2's copy)
      - Unit bench ``sdm_regs_tb``: u_regs alone, with its request queue and counter strobes driven by the bench
 
 You build the bench with Verilator from the repository root, with the RTL in
@@ -54,8 +62,10 @@ reaches the block through a virtual interface, because a simulator that inlines
 tasks at each call would otherwise compile the bench for many minutes.
 
 The unit bench is built the same way with ``--top-module sdm_regs_tb``, from
-the same RTL, tb/sdm_tb_pkg.sv and tb/sdm_regs_tb.sv. It has one run,
-loss_edge, and the sign-off command's bench check does not run it.
+release 1.2's copy of the RTL, tb/sdm_tb_pkg.sv and tb/sdm_regs_tb.sv in
+build/loss. It has one run, loss_edge. Release 1.2's sign-off configuration
+lists it as an extra bench, which the sign-off command runs in its coverage and
+mutant checks but not in its bench check, and not at a release.
 
 Stimulus
 --------
@@ -215,7 +225,7 @@ Runs
    * - rect_edge
      - The rect case (window bypass), the edge case (peaks at lags -7 and +7, edge flags, saturated outputs) and the overload case (saturating range and inverse transforms), with tables reloaded between them while the block is idle.
      - SR-3
-   * - loss
+   * - loss (release 1.2)
      - Runs after ring_reset in the same simulation. ID reads 0xAB5D0101, and writes to LOSS answer OK with run 0 and 1. Each LOSS bit is set by its own event (an early smp_sweep and clearing run for the abort, an smp_sweep while both halves are busy, a third sweep into an output buffer that two sweeps fill with TREADY 0), whose counter counts once. LOSS then reads exactly that bit, a write of 0 and a write of 1 to the other bits leave it, and a write of 1 clears it. For each bit the event is moved against a timed clearing write, one kfast cycle at a time by bisection, until its count is cleared at one offset and kept at the next. That count was made in the write's own cycle and must be sampled before the write's response starts. The clk_ring edge that takes each timed write's last byte lies 0.05 to 0.43 of a kfast period before the next clk_kfast edge, which keeps the write's execution cycle fixed from trial to trial. Writes of 0 that meet the event, or come one cycle after it, leave the bit. With all three bits set, writes of FFFFFFFF to CORR_BUSY and 0009 (BAD_ADDRESS) and to MATRIX (REFUSED), a CTRL write that changes clk_sel (REFUSED) and a CTRL write of its own value (OK) leave LOSS at 7. A 400 ns core reset with all three bits set and a sweep in processing clears LOSS, read from the first ring cycle after the release, and the two committed sweeps arrive.
      - None beyond the LOSS register
 
@@ -396,6 +406,17 @@ stitched netlist, where the scan shift simulation described in Netlist
 simulations shifts known bits through every scan output gate with scan_mode at
 1. That simulation was not rerun for these results.
 
+A bench run that checks scan_out in each mode against the Abha-SDM interface
+(Ports) was considered for this mutant and not added. The interface gives
+scan_out as 0 while scan_mode is 0, which the bench already checks at every
+ring clock edge of every run, and as the chain's end while scan_mode is 1. In the RTL the
+chain's end is the constant 0 at the gate's other input, so scan_out is 0 in
+every mode with or without the mutant, and no run at the ports can tell them
+apart. The bench may not reach inside the block, and the design is not changed
+to make the mutant visible, so it stays a survivor at RTL. The scan shift
+simulation on each routed netlist (``make scan-sim``, part of ``make
+signoff``) is the test that sees this fault.
+
 The bench leaves out scan shift (scan_en is held at 0), scan_out while
 scan_mode is 1, and the clock switch's pulse widths and completion time, which
 it sees only through STATUS reads. Of the requests that meet a core reset, it
@@ -420,11 +441,11 @@ Targeted mutants of the LOSS register
 
 The sign-off command draws its mutants over the whole design, and none of them
 fell on the lines that release 1.2 added to u_regs. ``make mutants-loss``
-mutates those lines alone. It finds them by comparing rtl/sdm_regs.sv with
-release 1.1's copy in rtl/release_1_1, and it stops if a changed line that
-carries logic has no mutant. Each mutant is a copy of sdm_regs.sv in
-build/mutants, simulated in place of the original with the rest of the RTL of
-design.json.
+mutates those lines alone. It finds them by comparing the copy's
+build/loss/rtl/sdm_regs.sv with release 1.1's rtl/sdm_regs.sv, and it stops if
+a changed line that carries logic has no mutant. Each mutant is a copy of
+sdm_regs.sv in build/mutants, simulated in place of the copy's with the rest of
+the RTL of the copy's design.json.
 
 Every mutant is run in ring_reset,loss and tables of the chip bench and in
 loss_edge of the unit bench. The three runs are first made on the unchanged

@@ -13,7 +13,7 @@ estimates with the flow constraints (fast mode, scan enable free). Rows of
 routed layouts give each sign-off mode on wires extracted with the kit's
 rules (max at ss, min at ff) by ``make timing``. Overflow is what global
 routing left above the capacity that its layer adjustments allow, in tracks,
-and DRC is the router's count. Runs 11, 15, 16, 17, 18 and 19 went through the whole
+and DRC is the router's count. Runs 11, 15, 16, 17, 18, 19 and 20 went through the whole
 sign-off command; the slack of runs 8 and 10 through its timing checks alone.
 
 .. list-table::
@@ -179,6 +179,14 @@ sign-off command; the slack of runs 8 and 10 through its timing checks alone.
      - none on the 77 changed nets
      - 0
      - 3,287,569 um2 (50%), as run 18
+   * - 20, runs 18 and 19 rebuilt with release 1.1's design in the project and release 1.2's change in eco/loss (`loss_eco.rst`_)
+     - eco and patch, GDS, whole sign-off PASS on both configurations
+     - +1.218 (release 1.1) and +1.015 (release 1.2) fast ss
+     - 0
+     - +0.066 and +0.070 shift ff
+     - as runs 18 and 19
+     - 0
+     - 3,287,569 um2 (50%), as run 18
 
 Run 11, at commit b064b91, was the first layout on which the whole sign-off
 command passed. Its slack figures are the sign-off command's, and
@@ -258,6 +266,13 @@ release 1.2 commit, with ``--release`` too (`loss_patch.rst`_). The first patch 
 limits and missed setup by 1.1 ns, because weak cells drove the new wires.
 
 .. _loss_patch.rst: loss_patch.rst
+
+Run 20 rebuilds runs 18 and 19 from the project after release 1.2's change
+moved to eco/loss, with release 1.1's RTL, benches and flow in place. Both
+DEFs hash as before, and each layout is signed off by its own configuration,
+signoff/abha_sdm.toml and signoff/abha_sdm_loss.toml (`loss_eco.rst`_).
+
+.. _loss_eco.rst: loss_eco.rst
 
 Run 18 is the flow as it stands and the layout of release 1.1 (commit
 996fdac, DEF SHA-256 82eb34433c61...). It adds 113 spare groups and the core
