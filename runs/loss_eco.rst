@@ -111,3 +111,37 @@ simulation reading ab5d0101 from ID. ``make mutants-loss`` on the copy caught
 119 of 119 in 128 s with 4 jobs. CI on a clean clone of f71d13b passed its 15
 steps in 611 s, beside the sign-off run.
 
+Clean run of the release commit
+-------------------------------
+
+A fresh clone of commit a457c53, with an empty build folder and HOME, ran
+``make signoff`` with 8 jobs in 68 minutes. It rebuilt release 1.1's layout
+from synthesis to the same DEF (82eb34433c61...), patched it to the same DEF
+(c36fdb07bc4a...), synthesized the copy and ran both configurations and both
+layouts' own checks::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS abha_sdm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 288 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS abha_sdm_loss: 30 passed; not applicable: lock, rebuilt, levels, faults
+   layout-checks: base layout, exit 0
+   layout-checks: loss layout, exit 0
+   signoff: exit 0
+
+The lock check has nothing to compare in a clone without the lock folder
+beside it, so it reads not applicable there. ``make reset-report`` passed on
+both layouts (release 1.2: recovery +7.622 ns at ss and removal +0.458 ns at
+ff in fast mode, latest arrival 6.464 ns; release 1.1: +7.634 ns and 6.454
+ns). ``signoff run signoff/abha_sdm.toml --release`` gave SIGNOFF PASS (29
+passed), and ``make -j4 THREADS=4 handoff-loss``, beside it, built and
+checked every view of the patched layout. Its largest listed difference
+between the timing models and flat timing is 14.7 ps, against the 18 ps bound,
+and its spare list marks 38 spares in use, as the patch took them. Then ``signoff run
+signoff/abha_sdm_loss.toml --release`` gave SIGNOFF PASS (30 passed), with the
+frozen check and the goals passing.
+
+Not done in this run: ``make handoff`` of release 1.1's layout, whose views
+are those of release 1.1, and ``make LAYOUT=loss patch-report``, whose figures
+stand from run 19 because the layout is the same.
