@@ -25,3 +25,25 @@ layout steps and sets the total. Of its 290 s, mutants took about 220 s on four
 cores. The equivalence proof of the placed netlist took 31 s on eight threads.
 The machine was shared with layout runs while this ran, so the times are upper
 figures.
+
+Release 1.2.1
+-------------
+
+With release 1.2's change in eco/loss, CI also builds the copy and checks it.
+On a clean clone of commit fdee0c2, with an empty home folder and nothing else
+running on the machine, it passed its 15 steps in 632 s::
+
+   PASS function 314s
+   PASS loss_copy 0s
+   PASS loss_model 1s
+   PASS loss_function 31s
+   PASS mutants_loss 284s
+   PASS early 93s
+   PASS equiv 184s
+   ci: 632s in all
+   15 passed, 0 failed
+
+The function group (the frozen design's function checks, then the copy's
+model test, design and bench checks and the 119 targeted mutants) sets the
+total. The layout group (synthesis, placement, its checks, the early run and
+the equivalence proof) ends about 5 minutes earlier.
