@@ -39,7 +39,7 @@ export PNR_DIR = $(FLOW_DIR)
 export VIEWS_DIR = $(KIT_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route final gds eco base handoff picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad timing reset-report clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route final gds eco handoff picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad timing reset-report clean-flow FORCE
 
 all: place
 
@@ -153,26 +153,9 @@ $(FLOW_DIR)/7_eco.gds: $(FLOW_DIR)/7_eco.odb scripts/stream_gds.py
 
 eco: $(FLOW_DIR)/7_eco.gds
 
-# Release 1.1 layout, the base of the metal-only change
-base: eco
-
-# Layout that the checks and simulations read: release 1.1's, or LAYOUT=loss
-# for release 1.2's, which the change in eco/loss/ makes from it
-LAYOUT ?= base
-ifeq ($(LAYOUT),base)
+# Layout that the checks and simulations read
 LAYOUT_DB = $(FLOW_DIR)/7_eco.odb
-LAYOUT_COPY = .
-LAYOUT_USED =
-else ifeq ($(LAYOUT),loss)
-LAYOUT_DB = $(PATCH_DIR)/$(DESIGN).odb
-LAYOUT_COPY = $(LOSS_COPY)
-LAYOUT_USED = $(PATCH_DIR)/used_spares.txt
-else
-$(error LAYOUT is base or loss, not '$(LAYOUT)')
-endif
 LAYOUT_DIR = $(dir $(LAYOUT_DB))
-
-include eco/loss/loss.mk
 
 # Layout picture of the placed design
 $(FLOW_DIR)/2_place.png: $(FLOW_DIR)/2_place.odb scripts/picture.py
@@ -199,7 +182,7 @@ check-clock: $(LAYOUT_DB)
 
 # Delay one SRAM clock pin in a copy of the routed design and see the check fail on it
 check-clock-bad: $(LAYOUT_DB)
-	SOURCE_DB=$(LAYOUT_DB) BAD_DB=$(LAYOUT_DIR)clock_bad.odb $(PNR) -log $(LAYOUT_DIR)clock_bad.log $(LAYOUT_COPY)/tests/cases/clock_bad.tcl > /dev/null || { tail -20 $(LAYOUT_DIR)clock_bad.log; exit 1; }
+	SOURCE_DB=$(LAYOUT_DB) BAD_DB=$(LAYOUT_DIR)clock_bad.odb $(PNR) -log $(LAYOUT_DIR)clock_bad.log tests/cases/clock_bad.tcl > /dev/null || { tail -20 $(LAYOUT_DIR)clock_bad.log; exit 1; }
 	@grep -E '^bad:' $(LAYOUT_DIR)clock_bad.log
 	@if CHECK_MODE=fast CHECK_DB=$(LAYOUT_DIR)clock_bad.odb $(PNR) -log $(LAYOUT_DIR)check_clock_bad.log scripts/check_clock.tcl > /dev/null; then \
 	  echo "check-clock-bad: the check passed a spoiled tree"; exit 1; fi
@@ -219,7 +202,7 @@ check-spares: $(FLOW_DIR)/2_place.odb
 	  status=$$?; grep -E '^check:' $(FLOW_DIR)/check_spares.log; exit $$status
 
 check-spares-layout: $(LAYOUT_DB)
-	CHECK_DB=$(LAYOUT_DB) CHECK_USED=$(LAYOUT_USED) $(PNR) -log $(LAYOUT_DIR)check_spares_layout.log scripts/check_spares.tcl > /dev/null; \
+	CHECK_DB=$(LAYOUT_DB) $(PNR) -log $(LAYOUT_DIR)check_spares_layout.log scripts/check_spares.tcl > /dev/null; \
 	  status=$$?; grep -E '^check:' $(LAYOUT_DIR)check_spares_layout.log; exit $$status
 
 # Remove one spare group in a copy of the placed design and see the check fail on it
@@ -270,21 +253,19 @@ function:
 early: $(FLOW_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# Both layouts: the sign-off command on each configuration, then the
-# project's own checks on each layout
-signoff: eco patch reference
+# The layout, the sign-off command, then the project's own checks on the layout
+signoff: eco
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
-	  signoff run $(LOSS_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/loss || status=1; \
-	  for layout in base loss; do $(MAKE) --no-print-directory LAYOUT=$$layout layout-checks || status=1; done; \
+	  $(MAKE) --no-print-directory layout-checks || status=1; \
 	  echo "signoff: exit $$status"; exit $$status
 
-# Own checks and netlist simulations of one layout
-layout-checks: $(if $(filter loss,$(LAYOUT)),$(LOSS_COPY).done)
+# Own checks and netlist simulations of the layout
+layout-checks:
 	@status=0; \
 	  for target in check-layout check-spares-layout check-clock check-clock-bad timing; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	  for target in scan-sim reset-sim switch-sim; do $(MAKE) --no-print-directory SIM_DB=$(LAYOUT_DB) $$target || status=1; done; \
-	  echo "layout-checks: $(LAYOUT) layout, exit $$status"; exit $$status
+	  echo "layout-checks: exit $$status"; exit $$status
 
 ci:
 	bash scripts/ci.sh
@@ -292,7 +273,6 @@ ci:
 .PHONY: model-test cases check-cases function early signoff layout-checks ci
 
 include scripts/sim.mk
-include scripts/mutants.mk
 include tools/equiv/equiv.mk
 include flow/handoff.mk
 

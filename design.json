@@ -92,7 +92,7 @@
       "+test=workload",
       "+test=core_reset,ring_core_reset",
       "+test=host_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,loss",
       "+test=min_resets",
       "+test=stall",
       "+test=tables",

@@ -272,6 +272,62 @@ def result_word(kappa_x, kappa_y, twist, segment, sequence, edges):
     return word
 
 
+# Registers
+
+IDENTIFIER = 0xAB5D0101
+
+ADDRESS_ID = 0x0000
+ADDRESS_CTRL = 0x0001
+ADDRESS_LOSS = 0x0008
+
+STATUS_OK = 0x00
+STATUS_REFUSED = 0x02
+STATUS_BAD_ADDRESS = 0x03
+
+LOSS_SWEEP_DROPPED = 0x1
+LOSS_SWEEP_ABORTED = 0x2
+LOSS_HOST_DROPPED = 0x4
+
+
+def is_table(address):
+    matrix = 0x0010 <= address <= 0x001B
+    return matrix or 0x0100 <= address <= 0x03FF
+
+
+def write_status(address, data, run, idle, clk_sel):
+    if address == ADDRESS_CTRL:
+        changes_clock = ((data >> 1) & 1) != clk_sel
+        return STATUS_REFUSED if run and changes_clock else STATUS_OK
+    if address == ADDRESS_LOSS:
+        return STATUS_OK
+    if is_table(address):
+        return STATUS_OK if not run and idle else STATUS_REFUSED
+    return STATUS_BAD_ADDRESS
+
+
+class LossRegister:
+    def __init__(self):
+        self.value = 0
+
+    def reset(self):
+        self.value = 0
+
+    def read(self):
+        return self.value
+
+    # Advance one clk_core edge. A count on the edge of a clearing write wins.
+    def clock(self, sweep_dropped=False, sweep_aborted=False, host_dropped=False, clear=0):
+        events = 0
+        if sweep_dropped:
+            events |= LOSS_SWEEP_DROPPED
+        if sweep_aborted:
+            events |= LOSS_SWEEP_ABORTED
+        if host_dropped:
+            events |= LOSS_HOST_DROPPED
+        self.value = (self.value & ~clear) | events
+        return self.value
+
+
 # Whole sweep
 
 def core_spectra(samples, twiddles, window_bypass, events=None):

@@ -218,6 +218,75 @@ def test_bank_mapping():
                       "operand outside its group")
 
 
+def test_identifier():
+    check(model.IDENTIFIER == 0xAB5D0101, f"ID {model.IDENTIFIER:08x}")
+
+
+def test_loss_events():
+    loss = model.LossRegister()
+    check(loss.read() == 0, "LOSS after construction")
+    events = [
+        ({"sweep_dropped": True}, 0x1),
+        ({"sweep_aborted": True}, 0x2),
+        ({"host_dropped": True}, 0x4),
+    ]
+    for event, bit in events:
+        loss.reset()
+        before = loss.read()
+        after = loss.clock(**event)
+        check(before == 0 and after == bit, f"{event} gave {before:x} then {after:x}")
+        for _ in range(3):
+            loss.clock()
+        check(loss.read() == bit, f"{event} did not hold its bit")
+
+    loss.reset()
+    check(loss.clock(sweep_dropped=True, sweep_aborted=True, host_dropped=True) == 0x7,
+          "three events on one edge")
+    loss.reset()
+    check(loss.read() == 0, "reset leaves bits set")
+
+
+def test_loss_clear():
+    loss = model.LossRegister()
+    loss.clock(sweep_dropped=True, host_dropped=True)
+    check(loss.clock(clear=0x0) == 0x5, "a write of 0 clears a bit")
+    check(loss.clock(clear=0x4) == 0x1, "write 1 to bit 2")
+    check(loss.clock(clear=0x2) == 0x1, "clearing a clear bit sets it")
+    check(loss.clock(clear=0xFFFFFFFF) == 0, "write of all ones")
+
+    # Let a count on the clearing edge win
+    loss.clock(sweep_aborted=True)
+    check(loss.clock(sweep_aborted=True, clear=0x2) == 0x2, "clear beat a count on its edge")
+    check(loss.clock(sweep_dropped=True, clear=0x3) == 0x1, "clear of bit 1 beside a count of bit 0")
+
+    # Keep bits 31 to 3 at 0
+    loss.reset()
+    for clear in (0xFFFFFFF8, 0x8, 0x80000000):
+        value = loss.clock(sweep_dropped=True, sweep_aborted=True, host_dropped=True, clear=clear)
+        check(value == 0x7, f"clear {clear:08x} gave {value:08x}")
+        check(loss.read() >> 3 == 0, "bits 31 to 3 are not 0")
+
+
+def test_write_status():
+    ok = model.STATUS_OK
+    refused = model.STATUS_REFUSED
+    bad = model.STATUS_BAD_ADDRESS
+    for run in (0, 1):
+        for idle in (0, 1):
+            for data in (0x0, 0x7, 0xFFFFFFFF):
+                status = model.write_status(model.ADDRESS_LOSS, data, run, idle, 0)
+                check(status == ok, f"LOSS write of {data:x} with run {run}, idle {idle}: {status}")
+    for address in (0x0000, 0x0002, 0x0003, 0x0004, 0x0005, 0x0006, 0x0007,
+                    0x0009, 0x000F, 0x001C, 0x0020, 0x0400, 0xFFFF):
+        check(model.write_status(address, 1, 0, 1, 0) == bad, f"write to {address:04x}")
+    check(model.write_status(model.ADDRESS_CTRL, 0x3, 1, 0, 0) == refused, "clk_sel change while run")
+    check(model.write_status(model.ADDRESS_CTRL, 0x5, 1, 0, 0) == ok, "CTRL write that keeps clk_sel")
+    for address in (0x0010, 0x001B, 0x0100, 0x03FF):
+        check(model.write_status(address, 1, 1, 1, 0) == refused, f"table {address:04x} while run")
+        check(model.write_status(address, 1, 0, 0, 0) == refused, f"table {address:04x} while busy")
+        check(model.write_status(address, 1, 0, 1, 0) == ok, f"table {address:04x} while idle")
+
+
 TESTS = [
     test_window_against_hann,
     test_twiddle_table,
@@ -231,6 +300,10 @@ TESTS = [
     test_combiner,
     test_result_word,
     test_bank_mapping,
+    test_identifier,
+    test_loss_events,
+    test_loss_clear,
+    test_write_status,
 ]
 
 

@@ -26,10 +26,6 @@ step() {
   step model make model-test
   step cases make check-cases
   step function make function
-  step loss_copy make loss-copy
-  step loss_model make model-test-loss
-  step loss_function make function-loss
-  step mutants_loss make mutants-loss
 ) &
 function_group=$!
 

@@ -2,10 +2,9 @@
 
 include tools/sim.mk
 
-# The layout's own folder, testbenches and RTL
-SIM_DIR = $(if $(filter loss,$(LAYOUT)),$(PATCH_DIR)/sim,build/sim)
-SIM_TB = $(LAYOUT_COPY)/tb
-SIM_RTL_LIST = $(LAYOUT_COPY)/rtl/files.f
+SIM_DIR = build/sim
+SIM_TB = tb
+SIM_RTL_LIST = rtl/files.f
 SIM_RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(SIM_RTL_LIST) 2>/dev/null | grep -v '^[-+]')
 SIM_DB ?= $(FLOW_DIR)/2_place.odb
 SIM_NETLIST = $(SIM_DIR)/netlist.v
@@ -13,7 +12,7 @@ SIM_CASE ?= tests/cases/stream
 SIM_SWEEPS ?= 6
 SIM_MEMORIES = $(SIM_TB)/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SIM_TB)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
-.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad switch-sim switch-sim-bad
+.PHONY: bench-run scan-sim scan-sim-bad reset-sim reset-sim-bad switch-sim switch-sim-bad
 
 # Run one simulation, show its progress lines, and pass only on exit 0 with a PASS line.
 # Arguments: name, top, file list, include folders, defines, plusargs.
@@ -87,3 +86,10 @@ switch-sim-bad: $(SIM_DIR)/scan_chains.svh
 	python3 scripts/sim_spoil.py switch $(SIM_NETLIST) $(SIM_DIR)/switch_bad.v
 	@printf '%s\n' $(SIM_TB)/netlist/sdm_switch_tb.sv $(SIM_DIR)/switch_bad.v $(SIM_MEMORIES) > $(SIM_DIR)/switch_bad.f
 	$(call sim_check_fails,switch-sim-bad,sdm_switch_tb,$(SIM_DIR)/switch_bad.f,$(SIM_DIR),NETLIST_PROBES,$(SWITCH_PLUSARGS))
+
+# One run of a testbench on a file list
+BENCH_TOP ?= abha_sdm_tb
+
+bench-run:
+	@test -f '$(BENCH_LIST)' || { echo "bench-run: no file list '$(BENCH_LIST)'"; exit 2; }
+	$(call bench_run,$(BENCH_TOP),$(BENCH_LIST),$(BENCH_PLUSARGS))

@@ -7,6 +7,12 @@ synth = "build/synth/abha_sdm.v"
 def = "build/flow/7_eco.def"
 gds = "build/flow/7_eco.gds"
 
+# Unit bench of u_regs, whose loss_edge run sets and clears LOSS in one cycle
+[[extra_bench]]
+top = "sdm_regs_tb"
+files = ["tb/sdm_tb_pkg.sv", "tb/sdm_regs_tb.sv"]
+plusargs = ["+test=loss_edge"]
+
 [[mode]]
 name = "fast"
 sdc = ["constraints/abha_sdm_fast.sdc"]
