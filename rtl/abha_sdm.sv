@@ -230,6 +230,7 @@ module abha_sdm #(
   sdm_fft u_fft (
     .clk                       (core_clock),
     .rst_n                     (core_rst_n),
+    .scan_en                   (scan_en),
     .fft_go                    (fft_go),
     .fft_start                 (fft_start),
     .fft_done                  (fft_done),

@@ -311,6 +311,7 @@ module sdm_corr #(
 
   sdm_sram_512x32 u_reference (
     .clk              (clk),
+    .test_enable      (scan_en),
     .port0_enable     (reference_enable),
     .port0_write      (reference_write),
     .port0_mask       (4'b1111),

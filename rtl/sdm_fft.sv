@@ -3,6 +3,7 @@
 module sdm_fft (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        fft_go,
   output logic        fft_start,
   output logic        fft_done,
@@ -225,6 +226,7 @@ module sdm_fft (
 
   sdm_sram_256x32 u_twiddle (
     .clk              (clk),
+    .test_enable      (scan_en),
     .port0_enable     (twiddle_enable),
     .port0_write      (twiddle_write),
     .port0_mask       (4'hf),

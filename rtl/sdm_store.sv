@@ -207,6 +207,7 @@ module sdm_store (
 
     sdm_sram_512x32 u_bank (
       .clk              (clk),
+      .test_enable      (scan_en),
       .port0_enable     (write_enable),
       .port0_write      (1'b1),
       .port0_mask       (4'hf),
