@@ -267,10 +267,16 @@ layout-checks:
 	  for target in scan-sim reset-sim switch-sim; do $(MAKE) --no-print-directory SIM_DB=$(LAYOUT_DB) $$target || status=1; done; \
 	  echo "layout-checks: exit $$status"; exit $$status
 
+# Power split of a sign-off run and the expected power with the SRAM clocks gated
+POWER_RUN ?= build/signoff/full
+
+power-split:
+	$(PYTHON_EXE) scripts/power_split.py $(POWER_RUN)
+
 ci:
 	bash scripts/ci.sh
 
-.PHONY: model-test cases check-cases function early signoff layout-checks ci
+.PHONY: model-test cases check-cases function early signoff layout-checks power-split ci
 
 include scripts/sim.mk
 include tools/equiv/equiv.mk
