@@ -536,12 +536,11 @@ the placed design and sees the check fail. ``make check-clock`` also holds
 every spare flop to its tree's latest other sink.
 
 ``make handoff`` writes the spare list, ``abha_sdm_spares.csv`` (instance,
-cell, clock, group, place and use, with the worst distance in its header),
-from the final DEF by ``flow/handoff_spares.tcl``, and checks it against the
-DEF. The use column reads ``patch`` for a spare that the metal-only change
-took (a gate that drives a net, or a flop whose D comes from logic) and
-``spare`` for the rest, and on the patched layout the check holds those marks
-to the patch stage's own list of taken spares.
+cell, clock, group and place, with the worst distance in its header), from the
+final DEF by ``flow/handoff_spares.tcl``, and checks it against the DEF.
+Release 1.2's list also had a use column, which read ``patch`` for a spare
+that the metal-only change took (a gate that drives a net, or a flop whose D
+comes from logic) and ``spare`` for the rest.
 
 Routing and finish
 ------------------
@@ -637,85 +636,27 @@ must see the check fail.
 ``make timing`` reports each of the fast, slow and shift modes at ss and ff on
 extracted wires (``scripts/report_timing.tcl``).
 
-These checks of the routed layout read release 1.1's database in
-``build/flow`` and write their logs there. With ``LAYOUT=loss`` they read
-release 1.2's patched database in ``build/patch`` instead, and write there.
-``make signoff`` runs them on both (``make layout-checks``).
+These checks of the routed layout read the database in ``build/flow`` and
+write their logs there. ``make signoff`` runs them after the sign-off command
+(``make layout-checks``).
 
 Metal-only change
 -----------------
 
-Release 1.2 adds the register LOSS on release 1.1's layout in the metal
-layers alone. The RTL, the benches and the flow in the project are release
-1.1's, and ``make base`` builds release 1.1's layout from them (``make eco``).
-The change is kept apart in ``eco/loss``: patches for ``patch -p1`` to u_regs,
-``design.json``, the model, the testbenches and one test script, and
-``eco/loss/loss.mk``, which holds its make targets. ``make loss-copy`` copies
-the frozen design to ``build/loss``, applies the patches and points the copy's
-file lists at it (``scripts/relocate.py``). ``make reference`` synthesizes the
-copy, and ``signoff/abha_sdm_loss.toml`` signs it off against the patched
-layout.
+Release 1.2 added the register LOSS to release 1.1's layout in the metal
+layers alone, and its layout is built from release 1.2's commit, a457c53, by
+``make signoff`` there. The patch stage of that commit rebuilt release 1.1's
+layout, stopped unless its DEF hashed to 82eb34433c611f25..., and wired the
+change from 38 of the 1,695 spare cells. No cell was added, moved, resized or
+removed. Each cluster of new logic took the nearest group that still had the
+cells it needed, and each flag's flop stayed on its clk_core leaf and its scan
+chain, with its RESET_B moved from the tie to the core reset net of u_regs.
+The router then routed the 77 changed nets alone on met1 to met4, with every
+other wire held, and the changed wires were spliced into the base's DEF.
 
-``make patch`` stops unless the rebuilt base DEF hashes to release 1.1's,
-82eb34433c611f25.... The stage writes the base's spare list and changes the
-netlist with spares only (``flow/patch.tcl``). Every object is
-found by query: each register and each gate of release 1.1 that the change
-reads is looked up by name and held to its cell type, copies of a net are
-found by following the buffers and inverter pairs on it, and each cluster of
-new logic takes the nearest group, by its gates' mean place, that still has
-the cells it needs, measured from the nets that the cluster joins. A taken
-spare leaves its tie and is wired to the functional nets. No cell is added,
-moved, resized or removed, and no other pin of release 1.1 moves, apart from
-the D pins of the status and response flops and the B1 pins of two response
-gates.
-
-The router then routes the changed nets alone (``flow/patch_route.tcl``).
-In a session read from the edited DEF, every other net is made special and its
-wires become special wires, which the router leaves as they are and routes
-around. Its changed nets' wires are spliced into the edited DEF
-(``scripts/patch_splice.py``), which fails if any other net differs from the
-base's, and ``flow/patch_final.tcl`` writes the database and holds every net
-to one driver. ``make patch`` also streams the GDS. One spare (in
-``flow/patch.tcl``) is not taken, because with the wires around it held the
-router found no access to its output pin.
-
-The weak gates of release 1.1 that the change reads feed spares beside them
-only, and a net that runs far starts at a buffer, an inverter or a two-drive
-gate, because the first patch, with the decode's nor3_1, the response's
-o21ai_1 cells and the strobe flops driving wires of 200 to 900 um, left 66
-pins over the 0.75 ns slew limit and missed setup by 1.1 ns
-(``runs/loss_patch.rst``).
-
-.. list-table:: The change, by spare group
-   :header-rows: 1
-
-   * - Group
-     - Function
-     - Cells taken
-   * - 31, beside the decode
-     - word_address[9:4] == 0, word_address[2:0] == 0, execute_read gated by
-       it, and the status flops, which keep their value on a write to LOSS
-     - o21ai_1, nand2_2 (2), inv_2 (2), nor2_2, a21oi_1, buf_4, mux2_1, a22o_1
-   * - 93
-     - is_loss, write_loss, read_loss, and the three clears from the copies of
-       word_data there
-     - nor2_2 (2), nand2_2 (2), a21oi_1, o21ai_1, inv_2 (2), mux2_1, a22o_1, buf_4
-   * - 48
-     - a buffer for SWEEPS_DROPPED's strobe, whose copy already runs far
-     - buf_4
-   * - 42, 41 and 104
-     - the flags of bits 0, 1 and 2, each with its next state and a buffer to
-       the response
-     - sdfrtp_1, a22o_1 and buf_4 each
-   * - 30, beside the response register
-     - LOSS and ID bit 0 into the response: bits 0 and 1 through the B1 input
-       of their last gate, bit 2 ORed at the flop
-     - inv_2, nand2_2 (2), nor2_2, a21oi_1, mux2_1, a22o_1
-
-Each flag's flop is clocked by clk_core on its leaf and stays on its scan
-chain, and its RESET_B moves from its tie to the core reset net of the nearest
-register of u_regs. ``make patch-report`` times the paths through every taken
-spare in each mode at ss and ff, and the strobe path into
-``sweeps_dropped[30]`` (``LAYOUT=loss``; on the base it times the strobe path
-alone), and ``make patch-picture`` draws the changed wires over the die
-outline and the SRAMs.
+The weak gates of release 1.1 that the change read fed only spares beside
+them, and a net that ran far started at a buffer, an inverter or a two-drive
+gate. The first patch, with the decode's nor3_1, the response's o21ai_1 cells
+and the strobe flops driving wires of 200 to 900 um, had left 66 pins over the
+0.75 ns slew limit and missed setup by 1.1 ns. The run record of run 19 gives
+the groups and cells taken and the trials.

@@ -8,28 +8,27 @@ page tells you what the hand-off views are and what the top must provide.
 What the top receives
 ---------------------
 
-Release 1.2 is the layout of run 19, whose DEF has the SHA-256 that starts
-c36fdb07bc4a. It is release 1.1's layout (run 18, DEF 82eb34433c61) changed
-in the metal layers alone: it adds the register LOSS from 38 spare cells and
-reads ID as 0xAB5D0101. The base layers, the pins, the pin order, the outline
-and the clock trees are release 1.1's, as the sign-off command's frozen check
-holds them. The ports of both releases are the same, and the registers differ
-in ID and LOSS alone (Abha-SDM interface, Release 1.2). The project's RTL and
-flow build release 1.1, and release 1.2's change is kept as patches and a
-script on release 1.1's layout (Abha-SDM floorplan, Metal-only change). The
-figures on this page come from run 19 unless a figure names another run. Against release 1.0 (run 16, DEF c9507d37a9a7) release 1.1 added
+This page gives release 1.2, the layout of run 19, whose DEF has the SHA-256
+that starts c36fdb07bc4a. It is release 1.1's layout (run 18, DEF
+82eb34433c61) changed in the metal layers alone: it adds the register LOSS
+from 38 spare cells and reads ID as 0xAB5D0101. The base layers, the pins,
+the pin order, the outline and the clock trees are release 1.1's, as the
+sign-off command's frozen check held them, and the ports of both releases are
+the same. The figures on this page come from run 19 unless a figure names
+another run. Against release 1.0 (run 16, DEF c9507d37a9a7) release 1.1 added
 113 groups of spare cells and a buffer tree for the core reset (sections Spare
 cells and Resets). The ports, the supply straps, the keep-outs and the port
 budgets are those of release 1.0. The clock latencies moved by up to 4 ps
 from release 1.1, so balance the top against the figures of this release.
 
-``make handoff-loss`` builds release 1.2's views from the patched layout
-after the whole sign-off run on it, and ``make handoff`` builds release 1.1's
-from its layout. You receive the merged GDS, an abstract LEF, the powered
-netlist, SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one SDC for each
-of the fast, slow and shift modes, a Liberty model for each functional mode at
-each corner, the pin order and the spare list. Section Hand-off views describes
-each file and how it is made.
+You receive the merged GDS, an abstract LEF, the powered netlist, SPEF at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one SDC for each of the fast,
+slow and shift modes, a Liberty model for each functional mode at each corner,
+the pin order and the spare list. Section Hand-off views describes each file
+and how it is made. Release 1.2's views are built at its commit, a457c53, as
+the Abha-SDM README describes in its section Releases. In this tree
+``make handoff`` builds the views of the layout that the flow makes from the
+current RTL.
 
 Pins, supplies and keep-outs
 ----------------------------
@@ -567,8 +566,10 @@ tied inactive. Of the 113 flops, 93 are clocked by clk_core, 15 by clk_ring and
 member of a scan chain, so the eight chains hold 941 to 943 flops on run 19.
 
 The spare list, abha_sdm_spares.csv, gives every spare cell with its cell,
-clock, group and place. Release 1.2's list adds its use (``patch`` for the 38
-that release 1.2 took, ``spare`` for the others). The group's mix and the placement rules are described
+clock, group and place. Release 1.2's list also gave each spare's use
+(``patch`` for the 38 that release 1.2 took, ``spare`` for the others), which
+the list written in this tree does not. The group's mix and the placement
+rules are described
 in Abha-SDM floorplan, section Spare cells.
 
 Estimates
@@ -584,24 +585,25 @@ The static IR drop assumes 8 mW in each SRAM.
 Hand-off views
 --------------
 
-Release 1.2's views are built from the patched layout in ``build/patch``
-after the whole sign-off run on both layouts. Run both targets from a clean
-checkout::
+``make handoff`` builds the views from the layout in ``build/flow`` after the
+whole sign-off run on it. Run both targets from a clean checkout::
 
    make signoff
-   make -j4 THREADS=4 handoff-loss
+   make -j4 THREADS=4 handoff
 
-``make handoff-loss`` first checks that release 1.2's sign-off report in
-``build/signoff/loss/report.json`` was made on this layout, then builds every
-view into ``build/patch/handoff``, runs ``make handoff-check`` on them, lists
-them, and prints the comparison tables of this section. It then marks the
-spares in use in the spare list and holds the marks to the patch's own list of
-the spares that it took. ``make handoff`` builds release 1.1's views in the
-same way, from the layout in ``build/flow`` and the report in
-``build/signoff/full/report.json``, into ``build/handoff``. The views and the tables
+``make handoff`` first checks that the sign-off report in
+``build/signoff/full/report.json`` was made on this layout, then builds every
+view into ``build/handoff``, runs ``make handoff-check`` on them, lists them,
+and prints the comparison tables of this section. The views and the tables
 are not kept in the repository. In the fresh clone of release 1.1, plain
 ``make handoff`` (8 threads, one job) took 13 minutes beside a whole sign-off
 run on the same machine.
+
+Release 1.2's views were built in the same way at commit a457c53, where
+``make handoff-loss`` took the patched layout in ``build/patch`` and its own
+sign-off report and wrote into ``build/patch/handoff``. It then marked the
+spares in use in the spare list and held the marks to the list of the spares
+that the patch took.
 
 To build the views of a frozen copy of a layout, name the copy, the folder of
 its SRAM views (``kit`` below it), an output folder and the sign-off report of

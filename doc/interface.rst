@@ -8,10 +8,6 @@ master on clk_host, and is configured over the register ring on clk_ring. This
 page gives what you see at the ports and in the registers. The processing that
 turns samples into results is in the specification (doc/spec.rst).
 
-The page describes release 1.1. Release 1.2 is release 1.1's layout changed in
-metal alone: it adds the LOSS register and reads 0xAB5D0101 from ID, and its
-ports are those of release 1.1. Release 1.2 below gives what it changes.
-
 Ports
 -----
 
@@ -365,7 +361,7 @@ domain and is reset by the core reset unless the table says otherwise.
    * - 0x0000
      - ID
      - RO
-     - 0xAB5D0100
+     - 0xAB5D0101
      - Block identifier and version
    * - 0x0001
      - CTRL
@@ -402,6 +398,11 @@ domain and is reset by the core reset unless the table says otherwise.
      - RO
      - 0
      - Correlator busy cycles of the last sweep that it finished
+   * - 0x0008
+     - LOSS
+     - RW, write 1 to clear
+     - 0
+     - [0] sweep_dropped, [1] sweep_aborted, [2] host_dropped
    * - 0x0010 to 0x001B
      - MATRIX
      - RW, table
@@ -428,12 +429,44 @@ The TWIDDLE and REFERENCE tables are SRAMs, so they keep their content through
 every reset and are unknown at power-up. Software must load both before it sets
 run. The counters wrap and are cleared only by the core reset.
 
+Blocks of releases 1.0 and 1.1 read 0xAB5D0100 from ID and have no LOSS
+register. There 0x0008 is an unused address.
+
+Loss flags
+~~~~~~~~~~
+
+LOSS tells you whether any sweep has been lost since you last cleared it,
+without a read of each counter. Each bit is set on the clk_core edge on which
+its counter counts and stays set until you write 1 to it or the core reset
+clears it.
+
+.. list-table:: LOSS bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set by
+   * - 0
+     - sweep_dropped
+     - A sweep dropped at the sample bus because its half of the store was busy, as counted in SWEEPS_DROPPED
+   * - 1
+     - sweep_aborted
+     - A capture cut short by an early smp_sweep or by clearing run, as counted in SWEEPS_ABORTED
+   * - 2
+     - host_dropped
+     - A sweep dropped whole by the output buffer, as counted in HOST_DROPPED
+
 Write rules
 -----------
 
 Table writes (MATRIX, TWIDDLE, REFERENCE) are done only while CTRL.run is 0 and
 STATUS.idle is 1. Otherwise they are refused. A table therefore never changes
 while a sweep that uses it is being processed.
+
+A write to LOSS clears each bit written as 1 and leaves each bit written as 0.
+It is done and answered OK whatever the values of run and STATUS.idle, because
+LOSS is not a table. To clear what you have read, write back the value that the
+read returned.
 
 A write to CTRL while run is 1 that would change clk_sel is refused whole. Any
 other write to CTRL is done. To change lasers, clear run, write clk_sel, wait
@@ -466,6 +499,10 @@ The cases where a request can meet other activity are these:
      - Samples are ignored until the next smp_sweep.
    * - Counter read in the cycle the counter changes
      - Returns the value before or after the change. The order is free.
+   * - LOSS read in the cycle that one of its bits is set
+     - Returns the value before or after the bit is set. The order is free.
+   * - LOSS write that clears a bit in the cycle that its counter counts
+     - The bit stays set and the counter counts. The write is answered OK.
    * - smp_sweep during a capture
      - The capture in progress is aborted and counted, and the new sweep is captured from sample 0 into the same half.
    * - smp_sweep while the next half is busy
@@ -474,71 +511,7 @@ The cases where a request can meet other activity are these:
      - The whole sweep is dropped and counted in HOST_DROPPED. Sweeps already committed are delivered.
    * - Ring request that meets a core reset, from its header to its response
      - Exactly one response, NOT_READY or the normal response within the limits of Core reset during a request. A request queued before the core reset is never executed after it.
+   * - LOSS write that meets a core reset
+     - Exactly one response, NOT_READY or OK, as for any request. LOSS is 0 when the core reset ends, whether the write was done or not.
    * - Frame arriving while the node sends its response
      - The arriving frame is lost.
-
-Release 1.2
------------
-
-Release 1.2 differs from release 1.1 in two registers. Everything else on this
-page holds for both. You can tell the releases apart by their ID.
-
-.. list-table:: Registers of release 1.2
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Content
-   * - 0x0000
-     - ID
-     - RO
-     - 0xAB5D0101
-     - Block identifier and version (0xAB5D0100 in release 1.1)
-   * - 0x0008
-     - LOSS
-     - RW, write 1 to clear
-     - 0
-     - [0] sweep_dropped, [1] sweep_aborted, [2] host_dropped
-
-In release 1.1, 0x0008 is an unused address: a read returns OK and 0, and a
-write is answered with BAD_ADDRESS.
-
-LOSS tells you whether any sweep has been lost since you last cleared it,
-without a read of each counter. Each bit is set on the clk_core edge on which
-its counter counts and stays set until you write 1 to it or the core reset
-clears it. Bits 31 to 3 read 0.
-
-.. list-table:: LOSS bits
-   :header-rows: 1
-
-   * - Bit
-     - Name
-     - Set by
-   * - 0
-     - sweep_dropped
-     - A sweep dropped at the sample bus because its half of the store was busy, as counted in SWEEPS_DROPPED
-   * - 1
-     - sweep_aborted
-     - A capture cut short by an early smp_sweep or by clearing run, as counted in SWEEPS_ABORTED
-   * - 2
-     - host_dropped
-     - A sweep dropped whole by the output buffer, as counted in HOST_DROPPED
-
-A write to LOSS clears each bit written as 1 and leaves each bit written as 0.
-It is done and answered OK whatever the values of run and STATUS.idle, because
-LOSS is not a table. To clear what you have read, write back the value that the
-read returned. The core reset clears LOSS with the counters.
-
-.. list-table:: Requests that meet LOSS
-   :header-rows: 1
-
-   * - Case
-     - Outcome
-   * - LOSS read in the cycle that one of its bits is set
-     - Returns the value before or after the bit is set. The order is free.
-   * - LOSS write that clears a bit in the cycle that its counter counts
-     - The bit stays set and the counter counts. The write is answered OK.
-   * - LOSS write that meets a core reset
-     - Exactly one response, NOT_READY or OK, by the rule of Core reset during a request. LOSS is 0 when the core reset ends, whether the write was done or not.

@@ -60,13 +60,10 @@ Running them
 
 Logs and the traced chains are written to ``build/sim``.
 
-``LAYOUT=loss`` simulates release 1.2's patched layout. Its logs go to
-``build/patch/sim``, and it takes the testbenches and RTL from the release 1.2
-copy that ``make loss-copy`` writes in ``build/loss``. The reset and switch
-simulations read ID and hold it to the layout's release, 0xAB5D0100 in
-``tb/netlist`` and 0xAB5D0101 in the copy, where the change's patch in
-``eco/loss`` sets it. The reset simulation's RTL run takes the RTL of the same
-release.
+The reset and switch simulations read ID and expect 0xAB5D0101, the value of
+the RTL in this tree. A layout of release 1.1 or earlier reads 0xAB5D0100 and
+fails them, so simulate an earlier release at its own commit, as the Abha-SDM
+README describes in its section Releases.
 
 Scan shift
 ----------
@@ -167,7 +164,8 @@ Every control output became known as soon as the resets were asserted (2 ns
 later in the netlist, where the reset reaches each output through two flops of
 1 ns each) and none went unknown again. The first ID read, sent right after the releases, was answered
 NOT_READY at 1,007 ns because the ring still saw the core reset through its
-synchronizer, and the second was answered OK with 0xAB5D0100.
+synchronizer, and the second was answered OK with 0xAB5D0100, the ID that the
+RTL read before release 1.2.
 
 Clock switch
 ------------
@@ -245,15 +243,10 @@ figures are samples, not a bound over all phases.
 On the final layout
 ~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` runs the switch simulation on the netlist written from each
-layout's final database. On its own, for release 1.1's layout after ``make
-base``::
+``make signoff`` runs the switch simulation on the netlist written from the
+layout's final database. To run it on its own after ``make eco``::
 
    make SIM_DB=build/flow/7_eco.odb switch-sim
-
-and for release 1.2's layout after ``make patch``::
-
-   make LAYOUT=loss SIM_DB=build/patch/abha_sdm.odb switch-sim
 
 On run 16 (the clean ``make signoff`` from a fresh clone at commit d7fb74f,
 seed 1) it passed with these figures:

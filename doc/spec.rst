@@ -15,10 +15,6 @@ The block is one flat level, ``abha_sdm``, on sky130hd. It is signed off at
 90 MHz in ss_100C_1v60, with tt_025C_1v80 and ff_n40C_1v95 as the other
 corners.
 
-This specification describes release 1.1. Release 1.2 adds loss flags to
-u_regs in metal alone, on release 1.1's layout, and is described in Release 1.2
-at the end.
-
 Units
 -----
 
@@ -60,7 +56,7 @@ Units
    * - u_regs
      - sdm_regs
      - core
-     - Control, status, counters, matrix and table access
+     - Control, status, counters, loss flags, matrix and table access
    * - u_clk
      - sdm_clk
      - kfast, kslow, scan
@@ -364,6 +360,18 @@ they arrived.
 The sequence number of a sweep is the count of completed captures since the
 core reset, modulo 256.
 
+Loss flags
+~~~~~~~~~~
+
+Each way of losing a sweep has a flag in the LOSS register beside its counter.
+Bit 0 is set by a sweep dropped at the sample bus (SWEEPS_DROPPED), bit 1 by an
+aborted capture (SWEEPS_ABORTED) and bit 2 by a sweep that the output buffer
+drops (HOST_DROPPED). u_regs sets each flag from the strobe that increments its
+counter, on the same clk_core edge, and the flag stays set until a ring write
+of 1 to that bit or the core reset clears it. A count on the edge of the
+clearing write wins, and the flag stays set. The address and the write rule
+are in the Abha-SDM interface (Registers, Write rules).
+
 Throughput
 ~~~~~~~~~~
 
@@ -445,7 +453,7 @@ rst_host_n and rst_ring_n. All three must be asserted together at power-up.
      - What it clears
    * - rst_core_n
      - 24 periods of clk_kslow (400 ns)
-     - The switch returns to fast. Every core register (CTRL, counters, MATRIX, the sequence number) and every unit's state. The ring-to-core FIFOs.
+     - The switch returns to fast. Every core register (CTRL, counters, LOSS, MATRIX, the sequence number) and every unit's state. The ring-to-core FIFOs.
    * - rst_host_n
      - 16 periods of clk_host (213 ns)
      - The output buffer (pointers on both sides) and the valid and last bits of the AXI4-Stream output register. The stored words and m_axis_tdata keep their values.
@@ -562,8 +570,9 @@ after it. For a request in each phase this gives:
      - Its normal response
 
 What a request did before the core reset asserted is then reset like any other
-register content: CTRL, MATRIX and the counters are cleared, and TWIDDLE and
-REFERENCE words keep what was written.
+register content: CTRL, MATRIX, LOSS and the counters are cleared, and TWIDDLE
+and REFERENCE words keep what was written. A LOSS write that meets a core reset
+therefore leaves LOSS at 0 when the reset ends, whether it was done or not.
 
 Clock-domain crossings
 ----------------------
@@ -719,25 +728,3 @@ every output word. Its sustained run offers sweeps every 8,192 cycles, fails on
 any dropped sweep, and prints ``FIGURE sweep_interval_cycles N``, the mean
 core cycles between consecutive TLAST handshakes. The test plan and the cases
 of the plan's review are in doc/verification.rst and doc/design_review.rst.
-
-Release 1.2
------------
-
-Release 1.2 adds the LOSS register to u_regs and changes the ID value to
-0xAB5D0101. Nothing else changes: the ports, the units, the data path, the
-clocks and the resets are release 1.1's. The change is made with spare cells and
-wiring alone on release 1.1's layout, so every cell of release 1.1 keeps its
-place.
-
-Each way of losing a sweep has a flag in the LOSS register beside its counter.
-Bit 0 is set by a sweep dropped at the sample bus (SWEEPS_DROPPED), bit 1 by an
-aborted capture (SWEEPS_ABORTED) and bit 2 by a sweep that the output buffer
-drops (HOST_DROPPED). u_regs sets each flag from the strobe that increments its
-counter, on the same clk_core edge, and the flag stays set until a ring write
-of 1 to that bit or the core reset clears it. A count on the edge of the
-clearing write wins, and the flag stays set. The address and the write rule are
-in the Abha-SDM interface (Release 1.2).
-
-The core reset clears LOSS with the other core registers. A LOSS write that
-meets a core reset is handled as in Ring requests and the core reset, and
-leaves LOSS at 0 when the reset ends, whether it was done or not.

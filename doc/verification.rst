@@ -7,15 +7,9 @@ specification and the Abha-SDM interface, not from the RTL, and the stimulus and
 expected results are the model's cases in tests/cases. Each run checks one area
 of the design and covers one or more cases of the design review. The sign-off
 command's bench check takes at most twelve entries, so ring_core_reset runs
-after core_reset in one entry and the thirteen runs fill twelve.
-
-The testbench in tb/ is release 1.1's. Release 1.2's LOSS register comes with
-its own tests as patches in eco/loss, which ``make loss-copy`` applies to a
-copy of the project's RTL and benches in build/loss: a loss run after
-ring_reset in the chip bench, the LOSS address and ID value in
-tb/sdm_tb_pkg.sv, the release's ID in the netlist benches, and the unit bench
-tb/sdm_regs_tb.sv. Everything on this page that concerns LOSS refers to that
-copy.
+after core_reset and loss after ring_reset, each in one entry, and the
+fourteen runs fill twelve. A unit bench of u_regs checks the one rule of the
+LOSS register that the ports cannot show.
 
 Testbench
 ---------
@@ -33,7 +27,7 @@ Testbench
      - Register addresses, ring status codes, table sizes and the result word's fields
    * - tb/sdm_tb_if.sv
      - The signals between the class and the block
-   * - tb/sdm_regs_tb.sv (release 1.2's copy)
+   * - tb/sdm_regs_tb.sv
      - Unit bench ``sdm_regs_tb``: u_regs alone, with its request queue and counter strobes driven by the bench
 
 You build the bench with Verilator from the repository root, with the RTL in
@@ -62,10 +56,10 @@ reaches the block through a virtual interface, because a simulator that inlines
 tasks at each call would otherwise compile the bench for many minutes.
 
 The unit bench is built the same way with ``--top-module sdm_regs_tb``, from
-release 1.2's copy of the RTL, tb/sdm_tb_pkg.sv and tb/sdm_regs_tb.sv in
-build/loss. It has one run, loss_edge. Release 1.2's sign-off configuration
-lists it as an extra bench, which the sign-off command runs in its coverage and
-mutant checks but not in its bench check, and not at a release.
+the RTL, tb/sdm_tb_pkg.sv and tb/sdm_regs_tb.sv. It has one run, loss_edge.
+signoff/abha_sdm.toml lists it as an extra bench, which the sign-off command
+runs in its coverage and mutant checks but not in its bench check, and not at
+a release.
 
 Stimulus
 --------
@@ -225,7 +219,7 @@ Runs
    * - rect_edge
      - The rect case (window bypass), the edge case (peaks at lags -7 and +7, edge flags, saturated outputs) and the overload case (saturating range and inverse transforms), with tables reloaded between them while the block is idle.
      - SR-3
-   * - loss (release 1.2)
+   * - loss
      - Runs after ring_reset in the same simulation. ID reads 0xAB5D0101, and writes to LOSS answer OK with run 0 and 1. Each LOSS bit is set by its own event (an early smp_sweep and clearing run for the abort, an smp_sweep while both halves are busy, a third sweep into an output buffer that two sweeps fill with TREADY 0), whose counter counts once. LOSS then reads exactly that bit, a write of 0 and a write of 1 to the other bits leave it, and a write of 1 clears it. For each bit the event is moved against a timed clearing write, one kfast cycle at a time by bisection, until its count is cleared at one offset and kept at the next. That count was made in the write's own cycle and must be sampled before the write's response starts. The clk_ring edge that takes each timed write's last byte lies 0.05 to 0.43 of a kfast period before the next clk_kfast edge, which keeps the write's execution cycle fixed from trial to trial. Writes of 0 that meet the event, or come one cycle after it, leave the bit. With all three bits set, writes of FFFFFFFF to CORR_BUSY and 0009 (BAD_ADDRESS) and to MATRIX (REFUSED), a CTRL write that changes clk_sel (REFUSED) and a CTRL write of its own value (OK) leave LOSS at 7. A 400 ns core reset with all three bits set and a sweep in processing clears LOSS, read from the first ring cycle after the release, and the two committed sweeps arrive.
      - None beyond the LOSS register
 
@@ -248,7 +242,9 @@ gates). The runs were made with seed 1 by the sign-off command's bench check
 runs four entries at a time. It passed all 19 of its items, found every clock at
 its period, and took 23 seconds. The run times are the simulator's CPU time for
 each entry. Alone, ring_core_reset simulates 727 us in 1.9 seconds. Seeds 2 to 4
-also passed the fast, slow, tables and core_reset,ring_core_reset entries.
+also passed the fast, slow, tables and core_reset,ring_core_reset entries. The
+loss run joined the ring_reset entry later, and on commit 83d00b8 the same
+check passed all 19 of its items with the sweep interval at 8,192 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -439,26 +435,20 @@ the clock gates were split.
 Targeted mutants of the LOSS register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command draws its mutants over the whole design, and none of them
-fell on the lines that release 1.2 added to u_regs. ``make mutants-loss``
-mutates those lines alone. It finds them by comparing the copy's
-build/loss/rtl/sdm_regs.sv with release 1.1's rtl/sdm_regs.sv, and it stops if
-a changed line that carries logic has no mutant. Each mutant is a copy of
-sdm_regs.sv in build/mutants, simulated in place of the copy's with the rest of
-the RTL of the copy's design.json.
+The sign-off command draws its mutants over the whole design, and on release
+1.2 none of them fell on the lines that release 1.2 added to u_regs. Release
+1.2 therefore mutated those lines alone with ``make mutants-loss``, a target
+that stays in its commit, a457c53, and is not part of this tree. It found the
+lines by comparing release 1.2's sdm_regs.sv with release 1.1's, and it
+stopped if a changed line that carries logic had no mutant.
 
-Every mutant is run in ring_reset,loss and tables of the chip bench and in
-loss_edge of the unit bench. The three runs are first made on the unchanged
-RTL, and the target fails unless all of them pass there. A mutant is caught
-when a run prints ``BENCH FAIL``, ends without ``BENCH PASS`` or exits non-zero
-once the bench has started. A run that never starts, or is still going after
-300 s, cannot be judged, and the target then fails as it does on a survivor.
-The table is written to build/mutants/loss_mutants.csv.
-
-You can give other runs with ``MUTANT_RUNS``, separated by ``;`` and with
-``sdm_regs_tb`` before the plusargs of a unit bench run. ``MUTANT_JOBS`` sets
-how many runs go side by side (2 by default, because each simulation takes two
-threads).
+Every mutant was run in ring_reset,loss and tables of the chip bench and in
+loss_edge of the unit bench. The three runs were first made on the unchanged
+RTL, and the target failed unless all of them passed there. A mutant was
+caught when a run printed ``BENCH FAIL``, ended without ``BENCH PASS`` or
+exited non-zero once the bench had started. A run that never started, or was
+still going after 300 s, could not be judged, and the target then failed as it
+did on a survivor.
 
 .. list-table:: Mutants of release 1.2's lines in u_regs
    :header-rows: 1
@@ -521,7 +511,7 @@ and the loss run before its writes to other registers, caught 117 of the 119:
    * - A clear that wins over a count in its own cycle
      - Caught by loss_edge: ``LOSS write of 1 with bit 0 counted at offset 1: LOSS reads 00000000, expected 00000001``, and the same for bits 1 and 2. The chip bench found each meeting offset one cycle later (20 and not 19 for the abort) and passed.
 
-The target was also run with ``MUTANT_RUNS='+test=abort'``, a run that neither
-reads nor writes LOSS. It caught only the IDENTIFIER mutant, because every run
+The target was also run with the abort run alone, which neither reads nor
+writes LOSS. It caught only the IDENTIFIER mutant, because every run
 reads ID after power-up. The other 118 survived and the target exited
 non-zero, in 107 s.

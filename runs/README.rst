@@ -257,9 +257,10 @@ CI
 
 .. _ci_time.rst: ci_time.rst
 
-Run 19 is the layout of release 1.2: run 18 changed in metal alone by
-``make patch``, which adds the register LOSS from 38 spare cells and reroutes
-77 nets with every other wire held (DEF SHA-256 c36fdb07bc4a...). The whole
+Run 19 is the layout of release 1.2: run 18 changed in metal alone by the
+patch stage of release 1.2's commits, which added the register LOSS from 38
+spare cells and rerouted 77 nets with every other wire held (DEF SHA-256
+c36fdb07bc4a...). The whole
 sign-off command passed on it in the working folder with ``--record``, which
 renewed runs/signoff.csv, and again from a fresh clone of b26dfbe, the
 release 1.2 commit, with ``--release`` too (`loss_patch.rst`_). The first patch failed the slew
@@ -267,14 +268,15 @@ limits and missed setup by 1.1 ns, because weak cells drove the new wires.
 
 .. _loss_patch.rst: loss_patch.rst
 
-Run 20 rebuilds runs 18 and 19 from the project after release 1.2's change
-moved to eco/loss, with release 1.1's RTL, benches and flow in place. Both
-DEFs hash as before, and each layout is signed off by its own configuration,
-signoff/abha_sdm.toml and signoff/abha_sdm_loss.toml (`loss_eco.rst`_).
+Run 20 rebuilt runs 18 and 19 at commit a457c53, where release 1.2's change
+was kept as patches on release 1.1's RTL, benches and flow. Both DEFs hashed
+as before, and each layout was signed off by its own configuration of that
+commit (`loss_eco.rst`_). ``make signoff`` at a457c53 rebuilds both layouts,
+as the Abha-SDM README describes in its section Releases.
 
 .. _loss_eco.rst: loss_eco.rst
 
-Run 18 is the flow as it stands and the layout of release 1.1 (commit
+Run 18 is the layout of release 1.1 (commit
 996fdac, DEF SHA-256 82eb34433c61...). It adds 113 spare groups and the core
 reset tree to the layout. The whole sign-off command passed on it in the
 working folder with ``--record``, which renewed runs/signoff.csv, and again
