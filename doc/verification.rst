@@ -61,6 +61,40 @@ signoff/abha_sdm.toml lists it as an extra bench, which the sign-off command
 runs in its coverage and mutant checks but not in its bench check, and not at
 a release.
 
+SRAM clock gate bench
+~~~~~~~~~~~~~~~~~~~~~
+
+The unit bench tb/sdm_sram_tb.sv (``sdm_sram_tb``) checks the clock gates of
+the two SRAM wrappers. It holds one sdm_sram_512x32 as u_bank and one
+sdm_sram_256x32 as u_twiddle on one clock, and sets their port enables,
+test_enable and accesses on the rising edge, as the design's registers do. The
+four macro clock pins (clk0 and clk1 of u_bank.u_macro and u_twiddle.u_macro)
+are observed by hierarchical reference and checked in every cycle, just before
+the next rising edge. A pin must rise and fall exactly once, at the clock's
+own edges, in a cycle whose enable was set on the edge before, and never in
+any other cycle. With test_enable high every pin must pulse in every cycle.
+Words written through port 0 must read back through port 0 and port 1.
+
+The gates run enables each port alone, walks the sixteen enable patterns,
+holds test_enable high for seventeen cycles and reads back 16 words on each
+wrapper. The random run draws a new share of enabled cycles for each port
+every 25 cycles, with test_enable high in some stretches, for 400 cycles, and
+compares each pin's rising edges with its enabled cycles. ``+seed=N`` sets the
+draw and ``+period_ns`` the clock (default 11.111 ns, at least 8 ns so that
+read data settles). Verilator ends a run at its first ``$error``, so there a
+failing run stops on that error rather than on ``BENCH FAIL``.
+
+``make sram-bench`` runs both in the simulator. signoff/abha_sdm.toml lists
+the bench as an extra bench, so it counts in the coverage and mutant checks but
+not in the bench check. Its spoiled case is ``make sram-bench-bad``, which ties
+the enable of u_bank's port 1 gate high in copies of the wrappers in
+build/sim/sram_bad and passes only when the bench fails on
+u_bank.u_macro.clk1. The bench was also seen to fail on scratch copies with an
+AND gate or a flop in place of the latch, a latch open in the high phase,
+test_enable cut from one gate, a gate on the other port's enable, clk1 driven
+by port 0's gate and port 1 reading port 0's address. The mutant check has not
+been run with this bench.
+
 Stimulus
 --------
 

@@ -26,6 +26,8 @@ step() {
   step model make model-test
   step cases make check-cases
   step function make function
+  step sram_bench make sram-bench
+  step sram_bench_bad make sram-bench-bad
 ) &
 function_group=$!
 

@@ -12,7 +12,7 @@ SIM_CASE ?= tests/cases/stream
 SIM_SWEEPS ?= 6
 SIM_MEMORIES = $(SIM_TB)/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SIM_TB)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
-.PHONY: bench-run scan-sim scan-sim-bad reset-sim reset-sim-bad switch-sim switch-sim-bad
+.PHONY: bench-run scan-sim scan-sim-bad reset-sim reset-sim-bad switch-sim switch-sim-bad sram-bench sram-bench-bad
 
 # Run one simulation, show its progress lines, and pass only on exit 0 with a PASS line.
 # Arguments: name, top, file list, include folders, defines, plusargs.
@@ -93,3 +93,46 @@ BENCH_TOP ?= abha_sdm_tb
 bench-run:
 	@test -f '$(BENCH_LIST)' || { echo "bench-run: no file list '$(BENCH_LIST)'"; exit 2; }
 	$(call bench_run,$(BENCH_TOP),$(BENCH_LIST),$(BENCH_PLUSARGS))
+
+# Run a testbench, show its progress lines, and pass only on exit 0 with BENCH PASS and no BENCH FAIL.
+# Arguments: name, top, file list, plusargs.
+define bench_check
+	@echo "$(1): $(2) on $(3) with $(4)"
+	@( $(call bench_run,$(2),$(3),$(4)); echo $$? > $(SIM_DIR)/$(1).status ) 2>&1 \
+	  | tee $(SIM_DIR)/$(1).log | grep --line-buffered -E '^(\[|ERROR|BENCH )' || true
+	@if [ "$$(cat $(SIM_DIR)/$(1).status)" = 0 ] && grep -q -x 'BENCH PASS' $(SIM_DIR)/$(1).log \
+	  && ! grep -q -x 'BENCH FAIL' $(SIM_DIR)/$(1).log; then \
+	  echo "$(1): PASS, log in $(SIM_DIR)/$(1).log"; else echo "$(1): FAIL, log in $(SIM_DIR)/$(1).log"; exit 1; fi
+endef
+
+# Run a testbench that must fail on a spoiled input, with an error line that matches the last argument
+define bench_check_fails
+	@echo "$(1): $(2) on $(3) with $(4), which must fail"
+	@( $(call bench_run,$(2),$(3),$(4)); echo $$? > $(SIM_DIR)/$(1).status ) 2>&1 \
+	  | tee $(SIM_DIR)/$(1).log | grep --line-buffered -E '^(\[|ERROR|BENCH )' || true
+	@if [ "$$(cat $(SIM_DIR)/$(1).status)" != 0 ] && grep -q -x 'BENCH FAIL' $(SIM_DIR)/$(1).log \
+	  && ! grep -q -x 'BENCH PASS' $(SIM_DIR)/$(1).log && grep -q -E '^ERROR.*$(5)' $(SIM_DIR)/$(1).log; then \
+	  echo "$(1): PASS, the bench failed on the spoiled input"; \
+	  else echo "$(1): FAIL, the bench did not fail on the spoiled input"; exit 1; fi
+endef
+
+# Clock gates of the two SRAM wrappers, in their own unit bench
+SRAM_BENCH_RTL = rtl/sdm_icg.sv rtl/sdm_sram_512x32.sv rtl/sdm_sram_256x32.sv
+SRAM_BENCH_PLUSARGS = +test=gates,random +seed=1
+SRAM_BAD_DIR = $(SIM_DIR)/sram_bad
+
+sram-bench:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_TB)/sdm_sram_tb.sv $(SRAM_BENCH_RTL) $(SIM_MEMORIES) > $(SIM_DIR)/sram.f
+	$(call bench_check,sram-bench,sdm_sram_tb,$(SIM_DIR)/sram.f,$(SRAM_BENCH_PLUSARGS))
+
+# Tie the enable of u_bank's port 1 gate high in a copy of the wrappers and see the bench fail
+sram-bench-bad:
+	@rm -rf $(SRAM_BAD_DIR) && mkdir -p $(SRAM_BAD_DIR)
+	@cp rtl/sdm_sram_512x32.sv rtl/sdm_sram_256x32.sv $(SRAM_BAD_DIR)/
+	@sed -i "/u_port1_gate/,/);/s/(port1_enable)/(1'b1)/" $(SRAM_BAD_DIR)/sdm_sram_512x32.sv
+	@test "$$(diff rtl/sdm_sram_512x32.sv $(SRAM_BAD_DIR)/sdm_sram_512x32.sv | grep -c "^> .*\.enable .*(1'b1)")" = 1 \
+	  || { echo "sram-bench-bad: FAIL, the copy does not tie exactly one gate enable high"; exit 1; }
+	@printf '%s\n' $(SIM_TB)/sdm_sram_tb.sv rtl/sdm_icg.sv $(SRAM_BAD_DIR)/sdm_sram_512x32.sv \
+	  $(SRAM_BAD_DIR)/sdm_sram_256x32.sv $(SIM_MEMORIES) > $(SIM_DIR)/sram_bad.f
+	$(call bench_check_fails,sram-bench-bad,sdm_sram_tb,$(SIM_DIR)/sram_bad.f,$(SRAM_BENCH_PLUSARGS),u_bank\.u_macro\.clk1)

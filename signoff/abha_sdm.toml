@@ -13,6 +13,12 @@ top = "sdm_regs_tb"
 files = ["tb/sdm_tb_pkg.sv", "tb/sdm_regs_tb.sv"]
 plusargs = ["+test=loss_edge"]
 
+# Unit bench of the two SRAM wrappers, whose gates must clock each macro pin only in its port's enabled cycles
+[[extra_bench]]
+top = "sdm_sram_tb"
+files = ["tb/sdm_sram_tb.sv"]
+plusargs = ["+test=gates", "+test=random +seed=1"]
+
 [[mode]]
 name = "fast"
 sdc = ["constraints/abha_sdm_fast.sdc"]
