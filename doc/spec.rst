@@ -175,6 +175,35 @@ Port 1 (read) feeds the butterflies or the correlator. The ingest and the
 transform engine never use the same half at once, and neither do the transform
 engine and the correlator, so every port has one user at a time.
 
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper has a clock gate (sdm_icg, a sky130_fd_sc_hd__sdlclkp_4) in
+front of each clock pin of its macro, which gives twenty gates for the ten
+macros. The gate of clk0 is enabled by the port 0 enable and the gate of clk1
+by the port 1 enable. Each enable is the register that drives the port's chip
+select (csb0 or csb1, inverted), and it is set in the cycle before the access.
+A macro clock pin therefore sees a rising edge in every cycle in which its port
+is enabled and no edge in any other cycle. An idle port spends none of the
+macro's clock-pin energy (see Power budget).
+
+The gate's latch is open while clk_core is low and closed while it is high. The
+enable register changes just after a rising edge, so the latch takes the new
+value in the following low phase and holds it through the next high phase. A
+gated pulse is therefore as long as the high phase of clk_core (5.55 ns on clk_kfast, 8.33 ns on clk_kslow). This is well
+above the macros' minimum pulse width of 0.978 ns. The core reset asserts and
+releases on clk_core edges, and the clock switch never gives clk_core a high
+phase shorter than that of its source. Neither can therefore cut a gated pulse
+short.
+
+The test enable of every gate is scan_en, as for the other clock gates of the
+block. In scan shift every gate is open and every macro clock pin follows
+clk_scan.
+
+The read data of a port holds its last value through the cycles in which the
+port is not clocked. No register of the block reads it in those cycles, so the
+gating is not visible at the ports or in the registers.
+
 Range transform
 ---------------
 
@@ -438,6 +467,106 @@ slots of 32 cycles, which is 3 slots for every count from 8 to 14. Lanes 9 to
 added only to reach a size, so CORR_LANES stays at 8. The shortfall against the
 estimate is the estimate's, and the outline is sized from the synthesized
 netlist.
+
+Power budget
+~~~~~~~~~~~~
+
+The block's power figure is power_mw from the sign-off command, taken at
+tt_025C_1v80 on the workload run in fast mode over the run's whole window of
+1,326.7 us. It includes the specification's fixed 8 mW for each SRAM. The goal
+is a power_mw of at most 150 mW on that workload and window.
+
+Run 20 was signed off on the layout of release 1.2, in which the SRAM clock
+pins ran without gates. The kit's views charge 13.808 pJ on every edge of each
+clock pin of a 512x32 macro and 9.589 pJ on the 256x32 twiddle macro, whatever
+the state of csb. At 90 MHz an ungated pin takes 2.485 mW on a 512x32 macro and
+1.726 mW on the twiddle macro. With the gates, each pin takes that part times
+its port's active share, which is the share of clk_core cycles in which the
+port is enabled. The twenty gates add at most 0.2 mW.
+
+.. list-table:: Power of run 20 and expected power with the SRAM clocks gated
+   :header-rows: 1
+
+   * - Part
+     - Run 20 (mW)
+     - Expected, gated (mW)
+   * - Fixed SRAM part, 10 x 8 mW
+     - 80.0
+     - 80.0
+   * - SRAM clock pins, 20 pins
+     - 48.2
+     - 16.6
+   * - Rest of SRAM power
+     - 0.3
+     - 0.3
+   * - SRAM clock gates, 20 gates
+     - 0.0
+     - 0.2
+   * - Clock network
+     - 13.9
+     - 13.9
+   * - Sequential logic
+     - 17.0
+     - 17.0
+   * - Combinational logic
+     - 15.3
+     - 15.3
+   * - Total (power_mw)
+     - 174.7
+     - 143.3
+
+The active shares below were measured on run 20. The eight banks have the same
+shares, and their row gives the power of each bank.
+
+.. list-table:: Active share of each SRAM port on run 20
+   :header-rows: 1
+
+   * - SRAM
+     - Port
+     - Active share
+     - Ungated clock pin (mW)
+     - Expected, gated (mW)
+   * - Bank, each of 8
+     - 0
+     - 38.60%
+     - 2.485
+     - 0.959
+   * - Bank, each of 8
+     - 1
+     - 37.31%
+     - 2.485
+     - 0.927
+   * - Reference
+     - 0
+     - 0.43%
+     - 2.485
+     - 0.011
+   * - Reference
+     - 1
+     - 10.94%
+     - 2.485
+     - 0.272
+   * - Twiddle
+     - 0
+     - 0.21%
+     - 1.726
+     - 0.004
+   * - Twiddle
+     - 1
+     - 72.05%
+     - 1.726
+     - 1.243
+
+The expected 143.3 mW meets the goal by 6.7 mW. With every SRAM clock stopped,
+the figure would fall to about 126.5 mW, which is the floor that gating the
+SRAM clocks can reach.
+
+The SRAM figures rest on the kit's typical-only SRAM views and are estimates,
+as is the fixed 8 mW. The method of the split and of the expected figure, and
+the effects that the estimate leaves out, are in Power (Running the split,
+Expected power with the SRAM clocks gated). The measured figure of a gated
+layout is given in Power (Release 1.3 layout) once that layout has been signed
+off.
 
 Resets
 ------
@@ -718,6 +847,8 @@ entry spread over the whole file.
      - The entry's write strobe
 
 The four request FIFO entries of u_ring have gates of 50 registers on clk_ring.
+
+The twenty gates of the SRAM clock pins are described in SRAM clock gating.
 
 Test
 ----
