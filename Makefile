@@ -39,7 +39,7 @@ export PNR_DIR = $(FLOW_DIR)
 export VIEWS_DIR = $(KIT_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route final gds eco handoff picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad timing reset-report clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route final gds eco handoff picture gate-picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad timing reset-report clean-flow FORCE
 
 all: place
 
@@ -163,6 +163,13 @@ $(FLOW_DIR)/2_place.png: $(FLOW_DIR)/2_place.odb scripts/picture.py
 	@tail -1 $(FLOW_DIR)/picture.log
 
 picture: $(FLOW_DIR)/2_place.png
+
+# Layout picture of the routed design with the SRAM clock gates marked
+$(FLOW_DIR)/7_eco_gates.png: $(FLOW_DIR)/7_eco.odb scripts/gate_picture.py
+	$(PYTHON_EXE) scripts/gate_picture.py $(FLOW_DIR)/7_eco.def $@ > $(FLOW_DIR)/gate_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/gate_picture.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/gate_picture.log
+
+gate-picture: $(FLOW_DIR)/7_eco_gates.png
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/2_place.odb
