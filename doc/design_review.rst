@@ -132,3 +132,29 @@ to ER-3, in the same form.
      - moderate
      - LO ties the gate inputs and the flop's D, HI ties RESET_B, SCD and SCE are stitched, CLK comes from the tree, and the flop is not dont_touch.
      - The spare check's tie rule, and the scan shift simulation through every chain on the routed run 18 netlist.
+
+SRAM clock gating
+-----------------
+
+A review of the plan for release 1.3, which gates each SRAM clock pin with its
+port's enable, added the cases PR-1 and PR-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Test or run that covers it
+   * - PR-1
+     - The power figure adds the fixed 8 mW of each macro that the limits state for the drop analysis, so 80 mW of run 20's 128.5 mW of SRAM power does not depend on clock edges, and only about 48.2 mW is the macros' clock pins. Gating cannot take the block below about 126.5 mW, and a goal of 120 mW fails on every layout that gating can make.
+     - serious
+     - The SRAM power is split into the fixed part and the clock-pin part, the floor of about 126.5 mW is stated, and the goal is power_mw at most 150 mW on the unchanged workload and window.
+     - ``make power-split`` on run 20's sign-off folder (doc/power.rst gives the split, each port's share and the expected 143.3 mW) before the RTL change, then the sign-off power check on the release 1.3 layout against the goal.
+   * - PR-2
+     - The reference SRAM's port 1 was given a 75% share of cycles, but the correlator fetches one word for four reference bytes, so the port is enabled in about a quarter of the pass cycles.
+     - minor
+     - The share table gives about 25%.
+     - The measured share of each port on the workload run, from the sign-off command's activity, by ``make power-split``: 10.9% for reference port 1 over the whole run 20 window, which holds the table loading.

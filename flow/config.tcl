@@ -78,6 +78,9 @@ set spare_limit 200.0
 # wires is within the slew given: on run 17, leaves within 0.15 ns there came
 # to at most 113 ps at tt once routed, against the clock pins' 150 ps.
 set spare_move 60.0
+# The tree of a spare flop is the one that most of the site's nearest free
+# flops belong to
+set spare_tree_vote 8
 set spare_leaf_slew 0.15
 # Each spare flop beside a sink raised its leaf's edge there by about 5 ps on
 # run 18's ring tree; a leaf takes at most four
@@ -101,6 +104,10 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16}
 set clock_root_buffer sky130_fd_sc_hd__clkinv_16
 set clock_max_skew 0.3
 set clock_max_slew 0.6
+# Longest hop between two cells of the tree. Unbounded, the tree builder put
+# the latest clk_core sink at 3.475 ns on the placed wires of the release 1.3
+# floorplan; at 1000 um it came to 3.399 ns, and at 600 um to 3.9 ns.
+set clock_buffer_distance 1000
 set clock_cluster_size 40
 set clock_cluster_diameter 120
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
@@ -108,13 +115,28 @@ set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 # gate gets a leaf buffer: 0.26 ns routed at ss was 0.16 ns at tt, over the
 # 0.15 ns that the registers' clock pins allow there.
 set clock_gate_slew 0.2
+# Where the leaf buffer of such a gate stands, as a share of the way from the
+# gate to its registers' centre: at 1.0 the routed latest clk_core sink was
+# 3.591 ns in slow mode, at 0.5 3.551 ns and at 0.3 3.521 ns
+set clock_gate_leaf_share 0.3
+# Put the gates that the tree builder made smaller back to their drawn size;
+# with 0.3 above, this took the routed latest sink from 3.521 to 3.515 ns
+set clock_gate_restore 1
 # A leaf whose edge at ss on the placed wires exceeds this is split: on
 # run 18, leaves up to 0.18 ns there came to at most 139 ps at tt once routed,
 # and those above it to 148 to 181 ps, against the clock pins' 150 ps
 set clock_leaf_slew 0.18
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_4
-set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
-set sram_clock_lead 0.0
+# A clock gate is tapped a stage earlier while its latest sink comes later
+# than the aim, or than the margin before the latest flop that no gate
+# drives, on the placed wires at ss. Routing added 0.12 ns to the latest sink
+# on run 20, against the 3.5 ns limit.
+set clock_gate_margin 0.05
+set clock_insertion_aim 3.3
+# Logic gates brought in, one at a time, at most, and the gates' drawn cell
+set clock_gate_taps 60
+set clock_gate_gain 0.02
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_leaf_spread 0.4
 set clock_leaf_rounds 3
 # The sink that a spare flop stands beside comes at least this before its

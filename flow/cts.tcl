@@ -31,9 +31,43 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $spare_clocks] spare flops held off the trees"
 
+# Let the tree reach each SRAM clock pin directly while it is built
+# The tree builder counts the time behind a gate, and these gates stand at the
+# macro corners farthest from the root, so it would bring them in early by
+# making every other branch later. The tree is built with the pins as its
+# sinks instead, and each gate then takes its pin's place on the tree.
+set sram_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match clk* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match *dlclkp* [[[$other getInst] getMaster] getName]]} {
+        set gate [$other getInst]
+        set clock_net [[$gate findITerm CLK] getNet]
+        dict set sram_gates $gate [list [$clock_net getName] $inst [[$iterm getMTerm] getName] [$iterm getNet]]
+        [$gate findITerm CLK] disconnect
+        $iterm disconnect
+        $iterm connect $clock_net
+      }
+    }
+  }
+}
+if {[dict size $sram_gates] != 20} {
+  error "cts: found [dict size $sram_gates] SRAM clock gates, not 20"
+}
+puts "cts: [dict size $sram_gates] SRAM clock pins on clk_core while the tree is built"
+
 # Build the trees from clock buffers, with every SRAM clock pin a sink
+# The tree builder copies no gate, because a copy of a test multiplexer gives
+# the ring or host tree a new root.
 set start [clock seconds]
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
+clock_tree_synthesis -no_gate_clones -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  -distance_between_buffers $clock_buffer_distance \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -sink_clustering_buffer $clock_leaf_buffer
 if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
@@ -41,12 +75,28 @@ if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
 }
 puts "cts: trees built in [expr {[clock seconds] - $start}] s"
 
+# Put every clock gate that the tree builder made smaller back to its drawn size
+# The builder sizes a gate by its load, and a smaller gate brought its
+# registers in last once routed. At the drawn size the branch comes earlier,
+# and the rounds below hold back what then comes early.
+set restored 0
+if {$clock_gate_restore} {
+  foreach inst [$block getInsts] {
+    if {[string match *dlclkp* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $clock_gate_cell} {
+      $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+      incr restored
+    }
+  }
+}
+puts "cts: $restored clock gates back at their drawn size"
+
 
 # Buffer each clock gate that drives its registers over a slow edge
 # The tree builder aims at its slew limit below a gate too, and a gate that
 # drives 9 to 32 registers then gives them edges up to 0.34 ns at tt, where the
-# registers' clock pins allow 0.15 ns. Such a gate gets a strong clock buffer at
-# its registers' centre, so that the gate drives only the buffer's input.
+# registers' clock pins allow 0.15 ns. Such a gate gets a strong clock buffer on
+# the way from the gate to its registers' centre, so that the gate drives only
+# the buffer's input over a short wire and the buffer drives the rest.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_pins [dict create]
@@ -76,8 +126,11 @@ foreach cell [get_cells -hierarchical *] {
   }
   if {$registers > 0 && $slew > $clock_gate_slew} {
     set count [llength $loads]
+    lassign [[$block findInst [get_full_name $cell]] getLocation] gate_x gate_y
+    set leaf_x [expr {$gate_x + $clock_gate_leaf_share * ($x / double($count) - $gate_x)}]
+    set leaf_y [expr {$gate_y + $clock_gate_leaf_share * ($y / double($count) - $gate_y)}]
     insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $loads -buffer_name clock_gate_leaf \
-      -net_name clock_gate_leaf -location [list [expr {$x / double($count * $dbu)}] [expr {$y / double($count * $dbu)}]]
+      -net_name clock_gate_leaf -location [list [expr {$leaf_x / $dbu}] [expr {$leaf_y / $dbu}]]
     puts [format "cts: %s drives %d registers at %.3f ns and gets a leaf buffer" [get_full_name $cell] $registers $slew]
     incr buffered
   }
@@ -198,11 +251,200 @@ foreach port {clk_kfast clk_kslow} {
   puts "cts: $port reaches its $count flops through [get_full_name $buffer]"
 }
 
-# Hold back each SRAM clock pin that the tree reaches well before every flop
-# The tree builder balances the SRAM clock pins coarsely, and one that comes
-# early takes up the skew limit, so it gets a buffer of its own beside the pin.
-set_propagated_clock [all_clocks]
+# Put each SRAM clock gate in its pin's place on the tree
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+dict for {gate entry} $sram_gates {
+  lassign $entry root macro pin_name gated_net
+  set iterm [$macro findITerm $pin_name]
+  set leaf [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $gated_net
+  [$gate findITerm CLK] connect $leaf
+}
+
+# Tap each SRAM clock gate whose pin comes late a stage earlier
+# The gate and its pin add about 0.4 ns at ss to the place of the pin on the
+# tree. Where a pin comes after the aim, or after the latest free flop less the
+# margin, its gate takes a twin of its driver, on the driver's own input and
+# beside it, then a twin of the driver one stage up, and so on. A twin drives
+# the gate alone, so the gate sees a sharp edge and its wire loads no net of
+# the tree.
+proc gate_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc latest_of {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# Give a gate a twin of the driver one stage above its present tap
+# The first twin copies the gate's own driver, and each later one the driver
+# of the present twin's input. Returns the new twin, or "" where there is no
+# clock buffer or inverter to copy.
+proc gate_tap_up {gate} {
+  global twins
+  set block [ord::get_db_block]
+  set present [clock_driver [[$gate findITerm CLK] getNet]]
+  set target $present
+  if {$present ne "" && [string match clock_gate_tap_* [$present getName]]} {
+    set target [clock_driver [[$present findITerm A] getNet]]
+  }
+  if {$target eq "" || ![regexp {__clk(buf|inv)_} [[$target getMaster] getName]]} {
+    return ""
+  }
+  set twin [odb::dbInst_create $block [$target getMaster] clock_gate_tap_$twins]
+  set twin_net [odb::dbNet_create $block clock_gate_tap_net_$twins]
+  incr twins
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$target findITerm A] getNet]
+  foreach iterm [$twin getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $twin_net
+    }
+  }
+  lassign [$target getLocation] x y
+  $twin setOrient [$target getOrient]
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $twin_net
+  return $twin
+}
+
+# Remove a twin that drives nothing
+proc drop_twin {twin} {
+  foreach iterm [$twin getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {[llength [[$iterm getNet] getITerms]] > 1} {
+        return
+      }
+      odb::dbNet_destroy [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $twin
+}
+
+set core_root [[[[$block findInst {u_clk.u_switch.u_join.u_cell}] findITerm Y] getNet] getName]
+set twins 0
+set tapped [dict create]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set free_latest 0.0
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock] && [free_leaf_root $iterm] eq $core_root} {
+      set free_latest [expr {max($free_latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  set tap_limit [expr {min($clock_insertion_aim, $free_latest - $clock_gate_margin)}]
+  set moved 0
+  foreach gate [dict keys $sram_gates] {
+    set sinks [gate_sinks $gate]
+    set first [latest_of $sinks]
+    set arrival $first
+    set stages 0
+    while {$arrival > $tap_limit && $stages < 4} {
+      set present [clock_driver [[$gate findITerm CLK] getNet]]
+      if {[gate_tap_up $gate] eq ""} {
+        break
+      }
+      if {[string match clock_gate_tap_* [$present getName]]} {
+        drop_twin $present
+      }
+      incr stages
+      estimate_parasitics -placement
+      set arrival [latest_of $sinks]
+    }
+    if {$stages > 0} {
+      puts [format "cts: pass %d, gate %s, latest sink %.3f ns, %d twins up, now %.3f ns" $pass [$gate getName] $first $stages $arrival]
+      dict set tapped $gate 1
+      incr moved
+    }
+  }
+  puts [format "cts: pass %d tapped %d SRAM clock gates earlier to bring their pins by %.3f ns, the latest free flop at %.3f ns" \
+    $pass $moved $tap_limit $free_latest]
+  if {$moved == 0} {
+    break
+  }
+}
 estimate_parasitics -placement
+foreach gate [dict keys $sram_gates] {
+  puts [format "cts: SRAM gate %s on %s, pin at %.3f ns" [$gate getName] [[[$gate findITerm CLK] getNet] getName] [latest_of [gate_sinks $gate]]]
+}
+puts "cts: [dict size $tapped] of 20 SRAM clock gates tapped earlier"
+
+# Bring in the gates above the latest clk_core sinks, one gate at a time
+# Behind a logic gate the tree builder builds a tree of its own, sizes the gate
+# by its load, and with the gate's leaf buffers these sinks come last. The gate
+# above the latest gated sink goes back to its drawn size, or else takes the
+# same twins as an SRAM gate, up to three stages. A change is kept only where
+# the gate's own sinks come in by the gain and no sink comes later than before;
+# each gate is tried once, latest first, down to the aim.
+proc latest_core_sink {sram_pins} {
+  set latest 0.0
+  set latest_pin ""
+  foreach pin [concat [all_registers -clock clk_core -edge_triggered -clock_pins] $sram_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin $pin
+    }
+  }
+  return [list $latest $latest_pin]
+}
+
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match *dlclkp* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    if {![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -213,29 +455,95 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set sram_names [lmap pin $sram_pins {get_full_name $pin}]
-set earliest 1e9
-foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {[get_full_name $pin] ni $sram_names && $arrival < $earliest} {
-    set earliest $arrival
-    set earliest_pin [get_full_name $pin]
+# Rank the gated clk_core sinks by arrival, latest first, skipping tried gates
+proc latest_gated_sink {sram_pins tried sram_gates} {
+  set best 0.0
+  set best_gate ""
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival <= $best} {
+      continue
+    }
+    set gate [gate_above [sta::sta_to_db_pin $pin]]
+    if {$gate eq "" || [dict exists $tried $gate] || [dict exists $sram_gates $gate]} {
+      continue
+    }
+    set best $arrival
+    set best_gate $gate
   }
+  return [list $best $best_gate]
 }
-set held 0
-foreach pin $sram_pins {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival < $earliest - $sram_clock_lead} {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin -buffer_name sram_clock_buffer \
-      -net_name sram_clock -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
-    set_dont_touch $buffer
-    puts [format "cts: %s arrives at %.3f ns, %.3f ns before the earliest flop, and is held back" \
-      [get_full_name $pin] $arrival [expr {$earliest - $arrival}]]
-    incr held
+
+estimate_parasitics -placement
+lassign [latest_core_sink $sram_pins] latest latest_pin
+set start_latest $latest
+set kept 0
+set tried [dict create]
+for {set step 0} {$step < $clock_gate_taps} {incr step} {
+  lassign [latest_gated_sink $sram_pins $tried $sram_gates] arrival gate
+  if {$gate eq "" || $arrival <= $clock_insertion_aim} {
+    break
   }
+  dict set tried $gate 1
+  set sinks [gate_sinks $gate]
+
+  # Try the gate at its drawn size first, where the tree builder made it smaller
+  set master [[$gate getMaster] getName]
+  if {$master ne $clock_gate_cell} {
+    $gate swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    estimate_parasitics -placement
+    lassign [latest_core_sink $sram_pins] now now_pin
+    set own [latest_of $sinks]
+    if {$own < $arrival - $clock_gate_gain && $now <= $latest + 0.001} {
+      puts [format "cts: %s back from %s to its drawn size, its sinks from %.3f to %.3f ns" [$gate getName] $master $arrival $own]
+      incr kept
+      set latest $now
+      continue
+    }
+    $gate swapMaster [[ord::get_db] findMaster $master]
+  }
+
+  # Then a twin, up to three stages above the present tap
+  set present [[$gate findITerm CLK] getNet]
+  set made {}
+  set better 0
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set twin [gate_tap_up $gate]
+    if {$twin eq ""} {
+      break
+    }
+    lappend made $twin
+    estimate_parasitics -placement
+    lassign [latest_core_sink $sram_pins] now now_pin
+    set own [latest_of $sinks]
+    if {$own < $arrival - $clock_gate_gain && $now <= $latest + 0.001} {
+      set better 1
+      break
+    }
+  }
+  if {!$better} {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $present
+    foreach twin [lreverse $made] {
+      drop_twin $twin
+    }
+    estimate_parasitics -placement
+    continue
+  }
+  foreach twin [lrange $made 0 end-1] {
+    drop_twin $twin
+  }
+  set old [clock_driver $present]
+  if {$old ne "" && [string match clock_gate_tap_* [$old getName]]} {
+    drop_twin $old
+  }
+  puts [format "cts: %s tapped %d stages earlier, its sinks from %.3f to %.3f ns" [$gate getName] [llength $made] $arrival $own]
+  incr kept
+  set latest $now
 }
-puts [format "cts: %d SRAM clock pins held back, the earliest flop at %.3f ns at %s" $held $earliest $earliest_pin]
+estimate_parasitics -placement
+lassign [latest_core_sink $sram_pins] latest latest_pin
+puts [format "cts: %d logic gates tapped earlier or sized back of %d tried, the latest clk_core sink from %.3f to %.3f ns" $kept [dict size $tried] $start_latest $latest]
 
 # Hold back each leaf whose every clk_core sink is reached well before the latest
 # The tree builder balances the gated leaves against the free ones coarsely,

@@ -157,6 +157,101 @@ foreach {inst location} $placements {
 tapcell -tapcell_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+set macros_by_name [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+
+# Place each SRAM clock gate just outside its macro, across the halo from the pin it drives
+# Each gate drives one clock pin, so its output wire stays a few um long and the
+# gate stands where the tree would otherwise put a leaf for that pin.
+set rows [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]
+}]
+set site_dbu [expr {round($site_width * $dbu)}]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set gates 0
+foreach inst $macros_by_name {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match clk* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set gate ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set gate [$other getInst]
+      }
+    }
+    if {$gate eq "" || ![string match *dlclkp* [[$gate getMaster] getName]]} {
+      error "floorplan: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    lassign [$iterm getAvgXY] found px py
+    set gate_width [[$gate getMaster] getWidth]
+    set gate_height [[$gate getMaster] getHeight]
+    set clear [expr {round(($macro_halo + $site_width) * $dbu)}]
+
+    # Find the macro edge that holds the pin
+    set sides [list \
+      [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $clear - $gate_width}] [expr {$py - $gate_height / 2}] -1 0] \
+      [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $clear}] [expr {$py - $gate_height / 2}] 1 0] \
+      [list [expr {$py - [$box yMin]}] [expr {$px - $gate_width / 2}] [expr {[$box yMin] - $clear - $gate_height}] 0 -1] \
+      [list [expr {[$box yMax] - $py}] [expr {$px - $gate_width / 2}] [expr {[$box yMax] + $clear}] 0 1]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y step_x step_y
+
+    # Snap to the nearest row on the pin's side, then step along it past any cell
+    set best ""
+    foreach row $rows {
+      lassign $row rx1 ry1 rx2 ry2 orient
+      if {$step_y < 0 && $ry2 > [$box yMin] - $clear || $step_y > 0 && $ry1 < [$box yMax] + $clear} {
+        continue
+      }
+      if {$x < $rx1 || $x + $gate_width > $rx2} {
+        continue
+      }
+      set cost [expr {abs($ry1 - $y)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $row
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      error "floorplan: no row beside [$inst getName]/[[$iterm getMTerm] getName] for its clock gate"
+    }
+    lassign $best rx1 ry1 rx2 ry2 orient
+    set x [expr {$rx1 + round(($x - $rx1) / double($site_dbu)) * $site_dbu}]
+    set away [expr {$step_x != 0 ? $step_x : ($px > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1)}]
+    for {set tries 0} {$tries < 100} {incr tries} {
+      set free 1
+      foreach cell $taken {
+        lassign $cell cx1 cy1 cx2 cy2
+        if {$x < $cx2 && $x + $gate_width > $cx1 && $ry1 < $cy2 && $ry1 + $gate_height > $cy1} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        break
+      }
+      set x [expr {$x + $away * $site_dbu}]
+    }
+    $gate setOrient $orient
+    $gate setLocation $x $ry1
+    $gate setPlacementStatus FIRM
+    lappend taken [list $x $ry1 [expr {$x + $gate_width}] [expr {$ry1 + $gate_height}]]
+    puts [format "floorplan: %s at (%.1f, %.1f), %.1f um from %s/%s" [$gate getName] [expr {$x / double($dbu)}] \
+      [expr {$ry1 / double($dbu)}] [expr {(abs($x + $gate_width / 2 - $px) + abs($ry1 + $gate_height / 2 - $py)) / double($dbu)}] \
+      [$inst getName] [[$iterm getMTerm] getName]]
+    incr gates
+  }
+}
+puts "floorplan: $gates SRAM clock gates placed at their pins"
+
 # Keep the placer out of the macro halos and off the channel mouths
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

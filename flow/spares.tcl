@@ -317,25 +317,31 @@ proc spare_create {} {
   }
   puts [format "spares: %d sites, every logic cell within %.0f um" [llength $sites] [tcl::mathfunc::max {*}$nearest]]
 
-  # Clock each site's flop from the tree of the nearest flop that a tree
-  # reaches without a gate, and set it beside that flop
+  # Clock each site's flop from the tree that most of the nearest free flops
+  # belong to, and set it beside the nearest flop of that tree
   # Most registers of the bank groups' channels and of the transform lie
   # behind clock gates, so a flop of the free part of a tree may lie far from
   # a site; there the flop stands apart from its group, and the chains are
-  # stitched through it where it stands.
+  # stitched through it where it stands. The vote keeps a lone flop that the
+  # placer pulled away from its own logic from claiming the sites around it.
+  global spare_tree_vote
   set site_flops {}
   foreach site $sites {
     lassign $site sx sy
-    set best ""
-    set best_distance 1e9
-    foreach entry $flops {
-      set distance [expr {abs([lindex $entry 0] - $sx) + abs([lindex $entry 1] - $sy)}]
-      if {$distance < $best_distance} {
-        set best $entry
-        set best_distance $distance
+    set ranked [lsort -real -index 0 [lmap entry $flops {
+      list [expr {abs([lindex $entry 0] - $sx) + abs([lindex $entry 1] - $sy)}] {*}$entry
+    }]]
+    set votes [dict create]
+    foreach entry [lrange $ranked 0 [expr {$spare_tree_vote - 1}]] {
+      dict incr votes [lindex $entry 3]
+    }
+    set root [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    foreach entry $ranked {
+      if {[lindex $entry 3] eq $root} {
+        lappend site_flops $entry
+        break
       }
     }
-    lappend site_flops [list $best_distance {*}$best]
   }
 
   # Give a tree that won no site the site nearest a flop of its free part
@@ -667,8 +673,48 @@ proc spare_attach {leaves figures_name inst root} {
       break
     }
   }
+  # Give the tree a new leaf where no leaf has room
+  # A twin of the nearest leaf driver that comes early enough, on that
+  # driver's own input, carries spare flops alone, so its edge comes with the
+  # driver's and its load stays a few pins.
   if {$best eq ""} {
-    error [format "spares: no leaf with room within %.0f um of %s on the tree from %s" [expr {64 * $spare_move}] [$inst getName] $root]
+    set nearest ""
+    dict for {key entry} $drivers {
+      lassign $entry leaf_root net driver arrival
+      if {$leaf_root ne $root || $arrival > $limit || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]]} {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      set distance [expr {(abs($x - $fx) + abs($y - $fy)) / $dbu}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $driver
+        set nearest_arrival $arrival
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      error [format "spares: no leaf with room within %.0f um of %s on the tree from %s, and none to copy" \
+        [expr {64 * $spare_move}] [$inst getName] $root]
+    }
+    set index [llength [lsearch -all -glob [dict keys $drivers] clock_spare_leaf_net_*]]
+    set twin [odb::dbInst_create $block [$nearest getMaster] clock_spare_leaf_$index]
+    set twin_net [odb::dbNet_create $block clock_spare_leaf_net_$index]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$nearest findITerm A] getNet]
+    foreach twin_iterm [$twin getITerms] {
+      if {[$twin_iterm isOutputSignal]} {
+        $twin_iterm connect $twin_net
+      }
+    }
+    spare_beside $twin $nearest
+    dict set drivers [$twin_net getName] [list $root $twin_net $twin $nearest_arrival]
+    dict set slews [$twin_net getName] 0.0
+    set best $twin
+    set best_net $twin_net
+    set best_distance $nearest_distance
+    set best_arrival $nearest_arrival
+    puts [format "spares: no leaf of the tree from %s had room for %s, so %s copies %s" $root [$inst getName] \
+      [$twin getName] [$nearest getName]]
   }
   set iterm [$inst findITerm CLK]
   if {[$iterm getNet] ne "NULL"} {

@@ -66,6 +66,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Find the clock gate ahead of each SRAM clock pin, through any buffers
+# Each pin is timed at the macro, so its arrival counts its gate.
+set gated 0
+set sram_gate [dict create]
+foreach pin $sram_pins {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match *dlclkp* [[$driver getMaster] getName]]} {
+      dict set sram_gate [get_full_name $pin] [$driver getName]
+      incr gated
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+set gate_names [lsort -unique [dict values $sram_gate]]
+result [expr {$gated == [llength $sram_pins] && [llength $gate_names] == $gated}] sram_gates \
+  "$gated of [llength $sram_pins] SRAM clock pins each behind a clock gate of its own"
+
 # Time the mode behind the built tree
 set mode $::env(CHECK_MODE)
 set ::clock_tree_built 1
@@ -131,10 +163,12 @@ foreach inst [lsort [lmap pin $sram_pins {get_name [get_cells -of_objects $pin]}
   foreach pin [get_pins $inst/clk*] {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set dbu [$block getDbUnitsPerMicron]
-    lappend arrivals [list [get_name $pin] [get_property $pin arrival_max_rise] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set gate [expr {[dict exists $sram_gate [get_full_name $pin]] ? [dict get $sram_gate [get_full_name $pin]] : "no gate"}]
+    set gate_clock [expr {$gate ne "no gate" ? [get_property [get_pins $gate/CLK] arrival_max_rise] : 0.0}]
+    lappend arrivals [list [get_name $pin] [get_property $pin arrival_max_rise] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $gate_clock]
   }
   set arrivals [lsort -real -decreasing -index 1 $arrivals]
-  puts [format "sram: %s later %s %.3f ns at (%.0f, %.0f), earlier %s %.3f ns at (%.0f, %.0f)" $inst \
+  puts [format "sram: %s later %s %.3f ns at (%.0f, %.0f) gate CLK %.3f ns, earlier %s %.3f ns at (%.0f, %.0f) gate CLK %.3f ns" $inst \
     {*}[lindex $arrivals 0] {*}[lindex $arrivals 1]]
 }
 

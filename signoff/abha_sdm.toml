@@ -2,6 +2,11 @@
 include = "signoff/abha_sdm.limits.toml"
 design = "design.json"
 
+# Release 1.3's power aim on the sign-off workload, with SRAM clock gating
+[[goal]]
+figure = "power_mw"
+max = 150
+
 [files]
 synth = "build/synth/abha_sdm.v"
 def = "build/flow/7_eco.def"
