@@ -150,6 +150,18 @@ clock pin lands in a far corner.
 Every SRAM clock pin lies within 3.0 mm of the clock pins, which is the reach
 that the 3.5 ns insertion budget of the specification allows.
 
+SRAM clock gates
+----------------
+
+Each SRAM clock pin has a clock gate of its own in the SRAM wrapper, twenty in
+all (doc/spec.rst, section SRAM clock gating). The floorplan script finds each
+macro's clk0 and clk1 pins by query, finds the gate that drives each pin on its
+net, and places the gate just outside the halo on the macro edge that holds the
+pin, in the nearest row, stepping along the row past any tap. The gates are
+held there (FIRM), so that each drives one pin over a few um. On the routed
+layout of run 21 every gate lies 5 to 17 um from its pin, and
+``make gate-picture`` marks the twenty gates on a picture of the layout.
+
 Halos and blockages
 -------------------
 
@@ -240,33 +252,52 @@ port. After the trees are built, each k-clock gets one clkbuf_4 ahead of the
 switch's six flops alone, and the switch's gates still take the port net.
 
 The tree is built with clkbuf_16 and clkinv_16 alone, a clkinv_16 at each
-root, a skew limit of 0.3 ns and a slew aim of 0.6 ns, with the sinks grouped
-into clusters of at most 40 within 120 um, each driven by a clkbuf_16. At ss a
-weaker buffer on a long clk_core wire took 0.7 ns a stage. Clock nets are
-routed on met3 and met4. clk_scan reaches the switch's scan leg and the two
-test multiplexers as a buffered signal net, and in shift mode it drives the
-same three trees.
+root, a skew limit of 0.3 ns, a slew aim of 0.6 ns and at most 1,000 um
+between two cells of the tree, with the sinks grouped into clusters of at most
+40 within 120 um, each driven by a clkbuf_16. At ss a weaker buffer on a long
+clk_core wire took 0.7 ns a stage. The tree builder copies no gate, because a
+copy of a test multiplexer gives the ring or host tree a new root. Clock nets
+are routed on met3 and met4. clk_scan reaches the switch's scan leg and the
+two test multiplexers as a buffered signal net, and in shift mode it drives
+the same three trees.
+
+Each SRAM clock pin is driven by its own clock gate (section SRAM clock
+gates). The tree builder counts the time behind a gate when it balances, and
+these gates stand at the macro corners farthest from the root, so with the
+gates as sinks it brought them in early by making every other branch later
+(3.689 ns at the latest routed sink). The tree is therefore built with the
+twenty SRAM clock pins themselves as its sinks, as before the gates, and each
+gate then takes its pin's place on the leaf that the builder made for the pin.
 
 Sign-off judges the registers' clock-pin slew at tt_025C_1v80 against 150 ps,
-and the tree builder aims at its own slew limit, so the stage corrects the
-leaves that it leaves slow, in this order:
+and the tree builder aims at its own slew limit and sizes the gates by their
+load, so the stage corrects the tree in this order:
 
+- Every clock gate that the builder made smaller goes back to the drawn
+  sdlclkp_4.
 - A clock gate whose registers see an edge over 0.2 ns at ss on the placed
-  wires gets a clkbuf_16 at its registers' centre, so that the gate drives
-  only that buffer.
+  wires gets a clkbuf_16 three tenths of the way from the gate to its
+  registers' centre, so that the gate drives only that buffer over a short
+  wire.
 - A leaf of registers whose edge at ss on the placed wires exceeds 0.18 ns
   gets a twin of its driver on the driver's own input, which takes the half of
   the sinks farther from the driver, split across the longer side of their
   box; two passes. On run 18 the leaves up to 0.18 ns there came to at most
-  139 ps at tt once routed, and the ten above it to 148 to 181 ps; after the
-  split the worst register clock pin at tt was 134.3 ps on the flow's
-  extraction.
-- Each SRAM clock pin that the placed estimate puts ahead of the earliest flop
-  of clk_core gets a clkbuf_4 beside the pin, held with dont_touch, because an
-  early pin takes up the skew limit on its own.
+  139 ps at tt once routed, and the ten above it to 148 to 181 ps.
+- Each SRAM clock gate whose pin comes after 3.3 ns on the placed wires, or
+  within 0.05 ns of the latest flop that no gate drives, takes a twin of its
+  driver, on the driver's own input and beside it, and then a twin of the
+  driver one stage up, until its pin comes in. A twin drives the gate alone, so
+  the gate sees a sharp edge and its wire loads no net of the tree.
+- The logic gates above the latest gated sinks are tried one at a time, latest
+  first, down to 3.3 ns: the gate takes the same twins, up to three stages,
+  and a change is kept only where the gate's own sinks come in by 20 ps and no
+  sink comes later than before.
 - In up to three rounds, a leaf driver whose sinks all come more than 0.4 ns
   before the latest sink of clk_core gets a clkbuf_2 ahead of it, because the
-  tree builder balances the gated leaves against the free ones coarsely.
+  tree builder balances the gated leaves against the free ones coarsely. An
+  SRAM gate whose pin comes early is held back the same way, so the gate
+  stands where the release 1.2 flow put a clkbuf_4 beside an early pin.
 
 Then the spare flops are hung on their leaves (section Spare cells), the core
 reset tree is built, and the constraints are read again with
@@ -480,9 +511,12 @@ Each spare flop is on the free part of a tree: its clock comes from the root
 through clock buffers and inverters alone, never through a clock gate. Most
 registers in the bank groups' channels, the transform and the register file
 lie behind clock gates, so a group's flop does not stand in its group. When
-the groups are made, each flop takes the tree of the flop nearest its site
-that a tree reaches without a gate, and stands beside that flop; every tree
-gets at least one. Its scan input and enable are then stitched into that
+the groups are made, each flop takes the tree that most of the eight free
+flops nearest its site belong to, a free flop being one that a tree reaches
+without a gate, and stands beside the nearest flop of that tree; every tree
+gets at least one. The vote keeps a lone flop that the placer pulled away from
+its own logic (on run 21 two ring node flops lay in the west channel and in a
+south channel) from claiming the sites around it. Its scan input and enable are then stitched into that
 tree's part of a chain with the other flops, where it stands, so no lockup
 latch is added. A group added after the chains are stitched sets its flop
 beside the nearest chained flop of the free part of a tree, in a chain that is
@@ -499,7 +533,10 @@ four spares and whose edge at ss on the placed wires stays within 0.15 ns with
 sink, or half the tree's spread where that is less (the host and ring trees
 spread over a few ps). Beside the driver a flop adds a pin and a few microns at
 the start of the leaf, so it comes before every sink of that leaf and barely
-slows its edge. On run 17 the flops were hung where their groups stood, and
+slows its edge. Where no leaf of the tree has room, the flop gets a new leaf:
+a twin of the nearest leaf driver that comes early enough, on that driver's
+own input, which carries spare flops alone (on run 21 the ring tree's free
+flops stood on one leaf, and two such twins carry its other spares). On run 17 the flops were hung where their groups stood, and
 the long branches to them broke the tt clock-pin slew on 194 pins
 (``runs/spare_cells.rst``).
 

@@ -81,28 +81,104 @@ if {$place_repair} {
 # Legalize
 # Pad tie cells and and2_0 by a site, because either beside some cells
 # (o21ai_0 and o21ai_1 among them) breaks npc.2 in the DRC deck.
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-# Cover what that repair placed beyond reach of the groups
-spare_top_up
-
 # Only the spares and the cells added or resized since the first legalization
 # move, so that the spares take free sites and leave the logic where it stood.
-set locked 0
-dict for {name master} $legal {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
-    $inst setPlacementStatus LOCKED
-    incr locked
+# A repair buffer of a region's net can be legalized far into its region, so
+# the groups are topped up once the repair's cells stand, then legalized again.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+proc legalize_new {legal} {
+  set block [ord::get_db_block]
+  set locked 0
+  dict for {name master} $legal {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
   }
+  detailed_placement
+  dict for {name master} $legal {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return $locked
 }
 set start [clock seconds]
-detailed_placement
-dict for {name master} $legal {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+spare_top_up
+legalize_new $legal
+spare_top_up
+set locked [legalize_new $legal]
+
+# Move each spare flop that legalization left in a keep-out to a free site nearby
+# A flop set beside its neighbour can be pushed into a channel mouth, which the
+# legalizer fills first because the placer left it empty, so the flop goes to
+# the nearest empty run of sites outside every keep-out, with no further
+# legalization.
+set keepouts [spare_keepouts $block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop [$inst getName]]} {
+    continue
   }
+  lassign [spare_centre $inst $dbu] x y
+  if {[spare_keepout_at $keepouts $x $y 0.0] eq ""} {
+    continue
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set near {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} {
+      continue
+    }
+    set box [$other getBBox]
+    if {abs([$box xMin] / $dbu - $x) < 150 && abs([$box yMin] / $dbu - $y) < 150} {
+      lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set ry [$box yMin]
+    if {abs($ry / $dbu - $y) > 100} {
+      continue
+    }
+    for {set rx [$box xMin]} {$rx + $width <= [$box xMax]} {incr rx $site_width} {
+      set cx [expr {($rx + $width / 2.0) / $dbu}]
+      set cy [expr {($ry + $height / 2.0) / $dbu}]
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance > 100 || ($best ne "" && $distance >= $best_distance)} {
+        continue
+      }
+      if {[spare_keepout_at $keepouts $cx $cy 5.0] ne ""} {
+        continue
+      }
+      set free 1
+      foreach cell $near {
+        lassign $cell x1 y1 x2 y2
+        if {$rx < $x2 && $rx + $width > $x1 && $ry < $y2 && $ry + $height > $y1} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $rx $ry [$row getOrient]]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "place: no free site within 100 um of [$inst getName] outside the keep-outs"
+  }
+  lassign $best rx ry orient
+  $inst setOrient $orient
+  $inst setLocation $rx $ry
+  incr moved
 }
+puts "place: $moved spare flops moved out of the keep-outs"
 check_placement
 puts "place: $locked cells held in place"
 puts "place: detailed placement took [expr {[clock seconds] - $start}] s"

@@ -336,12 +336,17 @@ proc spare_create {} {
       dict incr votes [lindex $entry 3]
     }
     set root [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    set chosen ""
     foreach entry $ranked {
-      if {[lindex $entry 3] eq $root} {
-        lappend site_flops $entry
+      if {[lindex $entry 3] eq $root && [spare_beside_free $keepouts [lindex $entry 4] $dbu]} {
+        set chosen $entry
         break
       }
     }
+    if {$chosen eq ""} {
+      error [format "spares: no flop of the tree from %s with room beside it for the site at (%.0f, %.0f)" $root $sx $sy]
+    }
+    lappend site_flops $chosen
   }
 
   # Give a tree that won no site the site nearest a flop of its free part
@@ -622,6 +627,15 @@ proc spare_taken {taken net} {
   return [expr {[dict exists $taken [$net getName]] ? [dict get $taken [$net getName]] : 0}]
 }
 
+# Tell whether a driver and the place beside it, where a flop would stand,
+# lie clear of the halos, mouths and switch region
+# The margin covers the few rows and sites by which legalization moves the flop.
+proc spare_beside_free {keepouts driver dbu} {
+  lassign [spare_centre $driver $dbu] cx cy
+  set beside [expr {$cx + [[$driver getMaster] getWidth] / $dbu + 5.0}]
+  return [expr {[spare_keepout_at $keepouts $cx $cy 10.0] eq "" && [spare_keepout_at $keepouts $beside $cy 10.0] eq ""}]
+}
+
 # Hang a spare flop on a leaf of its tree and set it beside that leaf's driver
 # The leaf is the one with the earliest edge at its driver among those whose
 # driver lies within reach of the flop, that carry fewer spares than the limit
@@ -660,8 +674,7 @@ proc spare_attach {leaves figures_name inst root} {
           || [spare_taken $taken $net] >= $spare_leaf_spares} {
         continue
       }
-      lassign [spare_centre $driver $dbu] cx cy
-      if {[spare_keepout_at $keepouts $cx $cy 0.0] ne ""} {
+      if {![spare_beside_free $keepouts $driver $dbu]} {
         continue
       }
       set best $driver
@@ -681,7 +694,8 @@ proc spare_attach {leaves figures_name inst root} {
     set nearest ""
     dict for {key entry} $drivers {
       lassign $entry leaf_root net driver arrival
-      if {$leaf_root ne $root || $arrival > $limit || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]]} {
+      if {$leaf_root ne $root || $arrival > $limit || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]]
+          || ![spare_beside_free $keepouts $driver $dbu]} {
         continue
       }
       lassign [$driver getLocation] x y
