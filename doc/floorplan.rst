@@ -489,6 +489,12 @@ kind that the status logic uses. The flow creates them by
      - 1
      - 739 dfrtp, the status counters' flops
 
+Run 21 has 121 groups (107 placed, 3 and 8 after the placement repairs and 2
+after the tree stage), with 100 spare flops on clk_core, 18 on clk_ring and 3
+on clk_host, and a worst distance of 180.2 um on the routed layout. A flop
+that legalization leaves in a halo or a channel mouth is moved to the nearest
+free run of sites outside every keep-out.
+
 The placement stage legalizes the design once, then takes one site for each
 point of a diagonal lattice of 180 um that has logic nearest it, at the
 nearest place outside the SRAM halos, the channel mouths and the clock switch
@@ -535,8 +541,9 @@ spread over a few ps). Beside the driver a flop adds a pin and a few microns at
 the start of the leaf, so it comes before every sink of that leaf and barely
 slows its edge. Where no leaf of the tree has room, the flop gets a new leaf:
 a twin of the nearest leaf driver that comes early enough, on that driver's
-own input, which carries spare flops alone (on run 21 the ring tree's free
-flops stood on one leaf, and two such twins carry its other spares). On run 17 the flops were hung where their groups stood, and
+own input, which carries spare flops alone. In the trials for run 21 the
+ring tree's free flops stood on one leaf and two such twins carried its other
+spares; on run 21 itself no twin was needed. On run 17 the flops were hung where their groups stood, and
 the long branches to them broke the tt clock-pin slew on 194 pins
 (``runs/spare_cells.rst``).
 

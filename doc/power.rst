@@ -196,5 +196,42 @@ other power figures of the sign-off command.
 Release 1.3 layout
 ------------------
 
-The measured figures of release 1.3 will be given here once its layout has
-been signed off.
+Run 21 is the first layout with the twenty SRAM clock gates (DEF SHA-256
+e936b617c458...). The whole sign-off command measured power_mw at
+143.474 mW on the same workload and window, against the goal of 150 mW, and
+``make power-split`` on its folder gives the split below.
+
+.. list-table:: Run 20 against run 21, mW
+   :header-rows: 1
+
+   * - Part
+     - Run 20
+     - Run 21
+   * - Fixed SRAM part
+     - 80.000
+     - 80.000
+   * - SRAM clock pins
+     - 48.187
+     - 16.621
+   * - Rest of the SRAMs
+     - 0.304
+     - 0.320
+   * - Clock network
+     - 13.928
+     - 14.352
+   * - Sequential logic
+     - 16.958
+     - 17.078
+   * - Combinational logic
+     - 15.337
+     - 15.103
+   * - power_mw
+     - 174.715
+     - 143.474
+
+The measured clock-pin part of the gated pins, from their real toggle rates in
+the run's activity, equals the part that the ports' shares predicted, because
+the schedule and the workload are unchanged. The block came 0.17 mW above the
+143.3 mW estimate: the clock network rose by 0.42 mW with the gates and the
+tree stage's extra buffers, and the logic fell by 0.11 mW. With every SRAM
+clock stopped the same layout would take 126.853 mW.

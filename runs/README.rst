@@ -13,7 +13,7 @@ estimates with the flow constraints (fast mode, scan enable free). Rows of
 routed layouts give each sign-off mode on wires extracted with the kit's
 rules (max at ss, min at ff) by ``make timing``. Overflow is what global
 routing left above the capacity that its layer adjustments allow, in tracks,
-and DRC is the router's count. Runs 11, 15, 16, 17, 18, 19 and 20 went through the whole
+and DRC is the router's count. Runs 11, 15, 16, 17, 18, 19, 20 and 21 went through the whole
 sign-off command; the slack of runs 8 and 10 through its timing checks alone.
 
 .. list-table::
@@ -187,6 +187,14 @@ sign-off command; the slack of runs 8 and 10 through its timing checks alone.
      - as runs 18 and 19
      - 0
      - 3,287,569 um2 (50%), as run 18
+   * - 21, SRAM clock gates, release 1.3's RTL (`sram_clock_gates.rst`_)
+     - eco, GDS, whole sign-off FAIL on electrical (two tied spare resets), clk_core insertion 3.518 ns slow
+     - +1.067 fast ss
+     - 0
+     - +0.077 fast ff
+     - 4,786 tracks on 3,539 edges
+     - 0
+     - 3,290,610 um2 (50%)
 
 Run 11, at commit b064b91, was the first layout on which the whole sign-off
 command passed. Its slack figures are the sign-off command's, and
@@ -267,6 +275,16 @@ release 1.2 commit, with ``--release`` too (`loss_patch.rst`_). The first patch 
 limits and missed setup by 1.1 ns, because weak cells drove the new wires.
 
 .. _loss_patch.rst: loss_patch.rst
+
+Run 21 is the first layout of release 1.3's RTL, which gates each SRAM clock
+pin with its port's enable (commit 093e818, DEF SHA-256 e936b617c458...).
+The whole sign-off command passed on it but for the slew on two spare flops'
+tied reset pins, with power_mw at 143.474 mW against the goal of 150 mW and
+the record renewed, and clk_core insertion in slow mode missed its limit by
+18 ps (`sram_clock_gates.rst`_). Both stand open, so release 1.3 is not
+declared.
+
+.. _sram_clock_gates.rst: sram_clock_gates.rst
 
 Run 20 rebuilt runs 18 and 19 at commit a457c53, where release 1.2's change
 was kept as patches on release 1.1's RTL, benches and flow. Both DEFs hashed

@@ -47,3 +47,24 @@ The function group (the frozen design's function checks, then the copy's
 model test, design and bench checks and the 119 targeted mutants) sets the
 total. The layout group (synthesis, placement, its checks, the early run and
 the equivalence proof) ends about 5 minutes earlier.
+
+Run 21
+------
+
+Without the copy, CI runs the function checks with the SRAM gate unit bench as
+an extra bench, the unit bench and its spoiled case in the simulator, and the
+flow through placement. On a clean clone of commit 093e818, with an empty home
+folder and a whole sign-off run of the same layout going on beside it, it
+passed its 13 steps in 466 s::
+
+   PASS function 369s
+   PASS sram_bench 0s
+   PASS sram_bench_bad 0s
+   PASS early 96s
+   PASS equiv 337s
+   ci: 466s in all
+   13 passed, 0 failed
+
+The unit bench's runs take under a second each. The equivalence proof took
+337 s against 184 s for release 1.2.1, with the sign-off run taking four of
+the cores.
