@@ -466,6 +466,12 @@ on the final netlist, from three random start states and from all ones, in
 1,386 seconds. That was on commit 2d79a8e, before ring_core_reset was added and
 the clock gates were split.
 
+On run 21 (commit 093e818), with the SRAM clock gates in the wrappers and
+their unit bench as an extra bench, the whole sign-off command gave the same
+mutant figures (29 of 30 over all modules, 20 of 20 in control logic, the
+same survivor), coverage of 99.719% of lines and 99.623% of branches, and
+gatesim passed on the synthesized and the final netlist.
+
 Targeted mutants of the LOSS register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
