@@ -11,3 +11,5 @@ EQUIV = eqcheck --config
 # Tree repair of the router's own, run by the clock tree stage
 CTS_HOOK = tools/cts_hook.tcl
 export CTS_HOOK
+ECO_HOOK = tools/eco_hook.tcl
+export ECO_HOOK
