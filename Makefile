@@ -141,7 +141,7 @@ gds: $(FLOW_DIR)/6_final.gds
 
 # Scripted change on the routed design for the last violations
 $(FLOW_DIR)/7_eco.sha: FORCE $(FLOW_DIR)/6_final.odb
-	$(call stamp,$@,$(FLOW_DIR)/6_final.sha $(SDC_SOURCES) constraints/$(DESIGN)_shift.sdc $(FLOW_SCRIPTS) flow/eco.tcl flow/reset_procs.tcl,)
+	$(call stamp,$@,$(FLOW_DIR)/6_final.sha $(SDC_SOURCES) constraints/$(DESIGN)_shift.sdc $(FLOW_SCRIPTS) flow/eco.tcl flow/reset_procs.tcl flow/spares.tcl $(ECO_HOOK),)
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.sha
 	$(PNR) -log $(FLOW_DIR)/7_eco.log flow/eco.tcl > /dev/null || { tail -20 $(FLOW_DIR)/7_eco.log; exit 1; }

@@ -74,9 +74,10 @@ set spare_pitch 200.0
 set spare_reach 180.0
 set spare_limit 200.0
 # A spare flop stands beside a sink of a leaf within this reach of its group
-# (widened twice if none has room), on a leaf whose edge at ss on the placed
-# wires is within the slew given: on run 17, leaves within 0.15 ns there came
-# to at most 113 ps at tt once routed, against the clock pins' 150 ps.
+# (widened twice if none has room, else beside a twin leaf), on a leaf whose
+# edge at ss on the placed wires is within the slew given: on run 17, leaves
+# within 0.15 ns there came to at most 113 ps at tt once routed, against the
+# clock pins' 150 ps.
 set spare_move 60.0
 # The tree of a spare flop is the one that most of the site's nearest free
 # flops belong to
@@ -137,6 +138,17 @@ set clock_insertion_aim 3.3
 set clock_gate_taps 60
 set clock_gate_gain 0.02
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+# Tree nets above the leaves on the way to the latest sinks are split where
+# their edge at ss on the placed wires is slower than this, while the latest
+# clk_core sink comes after the aim, at most this many tries, each kept only
+# for the gain; routing added 0.11 to 0.26 ns to the latest sinks of the
+# release 1.3 layouts, branch by branch, which the ECO stage's clock changes
+# take up on the extracted wires
+set clock_split_slew 0.3
+set clock_split_aim 3.3
+set clock_split_steps 40
+set clock_split_gain 0.02
+set clock_split_tolerance 0.01
 set clock_leaf_spread 0.4
 set clock_leaf_rounds 3
 # The sink that a spare flop stands beside comes at least this before its
@@ -161,6 +173,22 @@ set reset_tree_levels {
 set setup_margin 0.05
 set hold_margin 0.1
 set eco_hold_margin 0.05
+# Setup slack kept when the tree stage gives the rest back for area and power.
+# Without the recovery the cell area after the tree stage moved by 15,000 um2
+# between runs with the same placement, as setup repair took placement's
+# buffers out on one run and not on the next, and the routed utilization came
+# to 48.8 and 49.0% against the floorplan's 46% within 3 points.
+set recover_margin 0.3
+
+# Clock changes on the routed design: the latency from the switch's join
+# output that the clk_core sinks are brought under (3.46 ns at ss in slow
+# mode less the 0.58 ns to the join), the least fall in their summed excess
+# over it that keeps a change, the skew that the tree may reach and the most
+# changes tried
+set clock_eco_latency 2.88
+set clock_eco_gain 0.01
+set clock_eco_skew 0.55
+set clock_eco_steps 24
 set eco_slew_margin 20
 
 # Global route

@@ -545,6 +545,197 @@ estimate_parasitics -placement
 lassign [latest_core_sink $sram_pins] latest latest_pin
 puts [format "cts: %d logic gates tapped earlier or sized back of %d tried, the latest clk_core sink from %.3f to %.3f ns" $kept [dict size $tried] $start_latest $latest]
 
+# Split the tree nets that slow the latest clk_core sinks
+# Above the leaves the tree builder loads a buffer with up to 0.45 pF, and on
+# run 21 the latest sinks came behind such nets: a buffer driving nine
+# buffers over 0.32 pF took 0.64 ns at ss, with a 0.49 ns edge. The sinks are
+# taken latest first; on the way up from a sink to the root, the net with the
+# slowest edge above the limit gets a twin of its driver, on the driver's own
+# input and beside it, for the half of its loads farther from the driver,
+# split across the longer side of their box. A twin set at the centre of its
+# half, as a leaf's is, drew a wire from the net above and made the rest of
+# that net 0.05 to 0.15 ns later. A split is kept only where the sinks below
+# the net come in by the gain and no clk_core sink comes later than the
+# tolerance after the latest before the first split; each net is tried once.
+# The twin's pin makes the other loads of the net above a few ps later, and
+# the latest sinks stand within a few ps of each other once the tree is
+# balanced, so a rule that let no sink come later kept none of the first
+# splits.
+proc clock_sinks_below {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__clk(buf|inv)_} $master] || [string match *dlclkp* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc clock_split_candidate {pin tried} {
+  global clock_split_slew
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set best ""
+  set best_slew $clock_split_slew
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *dlclkp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {__clk(buf|inv)_} $master]} {
+      break
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {![$driver isDoNotTouch] && ![dict exists $tried [$net getName]] && $loads >= 2} {
+      set slew 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set slew [expr {max($slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+        }
+      }
+      if {$slew > $best_slew} {
+        set best $net
+        set best_slew $slew
+      }
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list $best $best_slew]
+}
+
+# Give a net's driver a twin for the half of its loads farther from it,
+# beside the driver, so that the net above gains a pin and no wire; returns
+# the twin and the loads that it took
+proc clock_split_far_half {net index} {
+  set block [ord::get_db_block]
+  set driver [clock_driver $net]
+  set points {}
+  set x1 1e12
+  set y1 1e12
+  set x2 -1e12
+  set y2 -1e12
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+    set x1 [expr {min($x1, $x)}]
+    set y1 [expr {min($y1, $y)}]
+    set x2 [expr {max($x2, $x)}]
+    set y2 [expr {max($y2, $y)}]
+  }
+  set points [lsort -real -index [expr {$x2 - $x1 >= $y2 - $y1 ? 0 : 1}] $points]
+  set half [expr {[llength $points] / 2}]
+  set halves [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+  set centres {}
+  foreach part $halves {
+    set x 0.0
+    set y 0.0
+    foreach point $part {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    lappend centres [list [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]]
+  }
+  lassign [$driver getLocation] dx dy
+  set far [expr {abs([lindex $centres 0 0] - $dx) + abs([lindex $centres 0 1] - $dy) >
+                 abs([lindex $centres 1 0] - $dx) + abs([lindex $centres 1 1] - $dy) ? 0 : 1}]
+  set twin [odb::dbInst_create $block [$driver getMaster] clock_tree_split_$index]
+  set twin_net [odb::dbNet_create $block clock_tree_split_net_$index]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  foreach iterm [$twin getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $twin_net
+    }
+  }
+  set moved {}
+  foreach point [lindex $halves $far] {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $twin_net
+    lappend moved $iterm
+  }
+  $twin setOrient [$driver getOrient]
+  $twin setLocation $dx $dy
+  $twin setPlacementStatus PLACED
+  return [list $twin $moved]
+}
+
+estimate_parasitics -placement
+lassign [latest_core_sink $sram_pins] latest latest_pin
+set start_latest $latest
+set tree_splits 0
+set tried_nets [dict create]
+for {set step 0} {$step < $clock_split_steps && $latest > $clock_split_aim} {incr step} {
+  # The latest sink whose way up holds an untried net with a slow edge
+  set ranked {}
+  foreach pin [concat [all_registers -clock clk_core -edge_triggered -clock_pins] $sram_pins] {
+    lappend ranked [list [get_property $pin arrival_max_rise] $pin]
+  }
+  set net ""
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 199] {
+    lassign $entry arrival pin
+    if {$arrival <= $clock_split_aim} {
+      break
+    }
+    lassign [clock_split_candidate $pin $tried_nets] net slew
+    if {$net ne ""} {
+      break
+    }
+  }
+  if {$net eq ""} {
+    break
+  }
+  dict set tried_nets [$net getName] 1
+  set sinks [clock_sinks_below $net]
+  set first [latest_of $sinks]
+  lassign [clock_split_far_half $net $tree_splits] twin moved
+  estimate_parasitics -placement
+  lassign [latest_core_sink $sram_pins] now now_pin
+  set own [latest_of $sinks]
+  if {$own < $first - $clock_split_gain && $now <= $start_latest + $clock_split_tolerance} {
+    puts [format "cts: %s split at a %.3f ns edge, %d of its loads to %s, its sinks from %.3f to %.3f ns, the latest clk_core sink from %.3f to %.3f ns" \
+      [$net getName] $slew [llength $moved] [$twin getName] $first $own $latest $now]
+    set latest $now
+    incr tree_splits
+    continue
+  }
+  puts [format "cts: %s not split at a %.3f ns edge: its sinks from %.3f to %.3f ns, the latest clk_core sink from %.3f to %.3f ns at %s" \
+    [$net getName] $slew $first $own $latest $now [get_full_name $now_pin]]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  drop_twin $twin
+  estimate_parasitics -placement
+}
+estimate_parasitics -placement
+lassign [latest_core_sink $sram_pins] latest latest_pin
+puts [format "cts: %d tree nets split of %d tried, the latest clk_core sink from %.3f to %.3f ns" $tree_splits [dict size $tried_nets] $start_latest $latest]
+
 # Hold back each leaf whose every clk_core sink is reached well before the latest
 # The tree builder balances the gated leaves against the free ones coarsely,
 # so a leaf driver that comes early gets a clock buffer ahead of it, in rounds.
@@ -627,10 +818,12 @@ report_clock_latency -clock clk_core
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew and load, then setup and hold at the slow and fast corners
+# Repair slew and load, then setup, then give back the slack beyond the
+# recovery margin for area and power, then hold, at the slow and fast corners
 set start [clock seconds]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -recover_power 100 -setup_margin $recover_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "cts: repair took [expr {[clock seconds] - $start}] s"
 

@@ -18,6 +18,310 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
+# Bring in the latest clk_core sinks on the routed wires
+# The tree stage judges the tree on placed wires, and routing added 0.11 to
+# 0.26 ns to the latest sinks, branch by branch, on the release 1.3 layouts,
+# against 3.5 ns of insertion. Here each latest sink, on the extracted wires,
+# gets one change on its way up from the root: a clock gate on that way takes
+# a twin of its driver, on the driver's input and beside it, so that it no
+# longer waits on the driver's other loads; where no gate is left to tap, the
+# clock buffer net with the slowest edge gives the half of its loads farther
+# from its driver to a twin beside the driver. Each change is placed, routed
+# and extracted in a trial, and kept only if the latest sink comes in by the
+# gain and the earliest stays within the skew allowed. A change is judged by
+# the summed excess of the sinks over the aim, since the latest sinks of
+# both halves of the tree stand within a few ps of each other, and the latest
+# sink may never come later than it was before the first change. Under this stage's
+# shift constraints every clk_core sink is timed through the switch's join,
+# so a sink's latency is counted from the join's output; the slow leg reaches
+# that output about 0.58 ns after the k-clock port at ss (run 21).
+set clock_join_pin u_clk.u_switch.u_join.u_cell/Y
+
+# The hook gives the trial commands: eco_trial_begin, and eco_trial_end with
+# 1 to keep what followed or 0 to take it back, wiring and parasitics too
+if {![info exists ::env(ECO_HOOK)] || ![file exists $::env(ECO_HOOK)]} {
+  error "eco: the clock changes need ECO_HOOK, a script that gives the trial commands"
+}
+source $::env(ECO_HOOK)
+
+proc clock_eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The clk_core sinks, flops and SRAM clock pins, behind the join
+proc clock_eco_sinks {} {
+  global clock_join_pin
+  set block [ord::get_db_block]
+  set root [[[$block findInst [lindex [split $clock_join_pin /] 0]] findITerm Y] getNet]
+  set sinks {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__clk(buf|inv)_} $master] || [string match *dlclkp* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$inst getMaster] isBlock] || [$inst findITerm SCD] ne "NULL"} {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Latency of the latest and earliest sinks from the join's output
+proc clock_eco_span {sinks} {
+  global clock_join_pin clock_eco_latency
+  set root [get_property [get_pins $clock_join_pin] arrival_max_rise]
+  set latest -1e9
+  set earliest 1e9
+  set latest_pin ""
+  set excess 0.0
+  set ranked {}
+  foreach pin $sinks {
+    set arrival [expr {[get_property $pin arrival_max_rise] - $root}]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin $pin
+    }
+    set earliest [expr {min($earliest, $arrival)}]
+    if {$arrival > $clock_eco_latency} {
+      set excess [expr {$excess + $arrival - $clock_eco_latency}]
+      lappend ranked [list $arrival $pin]
+    }
+  }
+  return [list $latest $earliest $latest_pin $excess [lsort -real -decreasing -index 0 $ranked]]
+}
+
+# Choose the change for a sink: the lowest clock gate above it not yet
+# tapped, else the clock buffer net with the slowest edge above it
+proc clock_eco_choice {pin tried} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set split ""
+  set split_slew 0.0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [clock_eco_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *dlclkp* $master]} {
+      set above [clock_eco_driver [[$driver findITerm CLK] getNet]]
+      if {![dict exists $tried [$driver getName]] && $above ne ""
+          && [regexp {__clk(buf|inv)_} [[$above getMaster] getName]]} {
+        return [list tap $driver]
+      }
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {__clk(buf|inv)_} $master]} {
+      break
+    }
+    if {![$driver isDoNotTouch] && ![dict exists $tried [$net getName]]
+        && [llength [$net getITerms]] > 2} {
+      set slew 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set slew [expr {max($slew, [get_property $load slew_max_rise])}]
+        }
+      }
+      if {$slew > $split_slew} {
+        set split $net
+        set split_slew $slew
+      }
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$split ne ""} {
+    return [list split $split]
+  }
+  return {}
+}
+
+# Make a twin of a clock buffer or inverter beside it, on its input
+proc clock_eco_twin {driver name} {
+  set block [ord::get_db_block]
+  set twin [odb::dbInst_create $block [$driver getMaster] $name]
+  set twin_net [odb::dbNet_create $block ${name}_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  foreach iterm [$twin getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $twin_net
+    }
+  }
+  lassign [$driver getLocation] x y
+  $twin setOrient [$driver getOrient]
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  if {[$driver getRegion] ne "NULL"} {
+    [$driver getRegion] addInst $twin
+  }
+  return $twin
+}
+
+# Apply a change; returns the nets whose pins changed
+proc clock_eco_apply {choice index} {
+  lassign $choice kind object
+  if {$kind eq "tap"} {
+    set clock_pin [$object findITerm CLK]
+    set old [$clock_pin getNet]
+    set twin [clock_eco_twin [clock_eco_driver $old] clock_eco_tap_$index]
+    $clock_pin disconnect
+    foreach iterm [$twin getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $clock_pin connect [$iterm getNet]
+      }
+    }
+    return [list $old [[$twin findITerm A] getNet] [$clock_pin getNet]]
+  }
+  set net $object
+  set driver [clock_eco_driver $net]
+  set points {}
+  set x1 1e12
+  set y1 1e12
+  set x2 -1e12
+  set y2 -1e12
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+    set x1 [expr {min($x1, $x)}]
+    set y1 [expr {min($y1, $y)}]
+    set x2 [expr {max($x2, $x)}]
+    set y2 [expr {max($y2, $y)}]
+  }
+  set points [lsort -real -index [expr {$x2 - $x1 >= $y2 - $y1 ? 0 : 1}] $points]
+  set half [expr {[llength $points] / 2}]
+  set halves [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+  lassign [$driver getLocation] dx dy
+  set distances {}
+  foreach part $halves {
+    set sum 0.0
+    foreach point $part {
+      set sum [expr {$sum + abs([lindex $point 0] - $dx) + abs([lindex $point 1] - $dy)}]
+    }
+    lappend distances [expr {$sum / [llength $part]}]
+  }
+  set far [expr {[lindex $distances 0] > [lindex $distances 1] ? 0 : 1}]
+  set twin [clock_eco_twin $driver clock_eco_split_$index]
+  foreach iterm [$twin getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set twin_net [$iterm getNet]
+    }
+  }
+  foreach point [lindex $halves $far] {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  return [list $net [[$twin findITerm A] getNet] $twin_net]
+}
+
+# Place, route and extract a change
+proc clock_eco_route {nets} {
+  global pnr_dir extraction_rules
+  set block [ord::get_db_block]
+  set locations [dict create]
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  set changed [dict create]
+  foreach net $nets {
+    dict set changed [$net getName] $net
+  }
+  foreach inst [$block getInsts] {
+    if {[dict get $locations [$inst getName]] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $pnr_dir/7_eco_clock_trial.spef
+  read_spef $pnr_dir/7_eco_clock_trial.spef
+  return [dict size $changed]
+}
+
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+set clock_sinks [clock_eco_sinks]
+lassign [clock_eco_span $clock_sinks] latest earliest latest_pin excess ranked
+puts [format "eco: %d clk_core sinks, latency from the join %.3f to %.3f ns, latest at %s, %d sinks over %.3f ns by %.3f ns in all" \
+  [llength $clock_sinks] $earliest $latest [get_full_name $latest_pin] [llength $ranked] $clock_eco_latency $excess]
+set start_latest $latest
+set clock_tried [dict create]
+set clock_kept 0
+for {set step 0} {$step < $clock_eco_steps && $latest > $clock_eco_latency} {incr step} {
+  # The latest sink with a change left to try
+  set choice {}
+  foreach entry $ranked {
+    set choice [clock_eco_choice [lindex $entry 1] $clock_tried]
+    if {[llength $choice] > 0} {
+      break
+    }
+  }
+  if {[llength $choice] == 0} {
+    puts "eco: no change left to try above the sinks over the aim"
+    break
+  }
+  lassign $choice kind object
+  set label [$object getName]
+  dict set clock_tried $label 1
+  eco_trial_begin
+  global_route -start_incremental
+  set nets [clock_eco_apply $choice $step]
+  set routed [clock_eco_route $nets]
+  set clock_sinks [clock_eco_sinks]
+  lassign [clock_eco_span $clock_sinks] now now_earliest now_pin now_excess now_ranked
+  if {$now_excess < $excess - $clock_eco_gain && $now <= $start_latest && $now - $now_earliest <= $clock_eco_skew} {
+    eco_trial_end 1
+    puts [format "eco: %s %s kept, %d nets routed again, latency %.3f to %.3f ns at %s, excess %.3f to %.3f ns" \
+      $kind $label $routed $now_earliest $now [get_full_name $now_pin] $excess $now_excess]
+    set latest $now
+    set earliest $now_earliest
+    set latest_pin $now_pin
+    set excess $now_excess
+    set ranked $now_ranked
+    incr clock_kept
+    # What was taken back may pay on the changed tree
+    set clock_tried [dict create]
+  } else {
+    eco_trial_end 0
+    puts [format "eco: %s %s taken back, latency %.3f to %.3f ns at %s, excess %.3f ns" \
+      $kind $label $now_earliest $now [get_full_name $now_pin] $now_excess]
+    set clock_sinks [clock_eco_sinks]
+  }
+}
+puts [format "eco: %d clock changes kept, the latest clk_core sink from %.3f to %.3f ns after the join" $clock_kept $start_latest $latest]
+
 # Cover the cells that repair placed beyond reach of the spare groups
 # Each new group's flop stands beside a sink of a leaf with room and joins a
 # chain, and the repair that follows buffers that chain's new net and pads its

@@ -644,8 +644,10 @@ proc spare_beside_free {keepouts driver dbu} {
 # margin, or by half the tree's spread where that is less, as on the host and
 # ring trees, whose sinks come within a few ps of each other. Beside the driver
 # the flop adds a pin and a few microns to the leaf at its start, so it comes
-# before every sink of that leaf. The search widens from the reach by doubling
-# until it finds one.
+# before every sink of that leaf. The search widens from the reach by doubling,
+# twice at most: on run 21 it went on to 64 times the reach, and two flops
+# that found room 1,870 um from their groups drew their tied reset over that
+# wire, at 0.90 and 1.01 ns against the slew limit of 0.75 ns.
 proc spare_attach {leaves figures_name inst root} {
   upvar $figures_name figures
   global spare_move spare_leaf_slew spare_leaf_step spare_clock_margin spare_leaf_spares
@@ -660,7 +662,7 @@ proc spare_attach {leaves figures_name inst root} {
   lassign [dict get $spans $root] earliest latest
   set limit [expr {$latest - min($spare_clock_margin, ($latest - $earliest) / 2.0)}]
   set best ""
-  for {set reach $spare_move} {$reach <= 64 * $spare_move} {set reach [expr {2 * $reach}]} {
+  for {set reach $spare_move} {$reach <= 4 * $spare_move} {set reach [expr {2 * $reach}]} {
     set best_arrival 1e9
     dict for {key entry} $drivers {
       lassign $entry leaf_root net driver arrival
@@ -686,7 +688,7 @@ proc spare_attach {leaves figures_name inst root} {
       break
     }
   }
-  # Give the tree a new leaf where no leaf has room
+  # Give the tree a new leaf where no leaf within that reach has room
   # A twin of the nearest leaf driver that comes early enough, on that
   # driver's own input, carries spare flops alone, so its edge comes with the
   # driver's and its load stays a few pins.
@@ -708,9 +710,13 @@ proc spare_attach {leaves figures_name inst root} {
     }
     if {$nearest eq ""} {
       error [format "spares: no leaf with room within %.0f um of %s on the tree from %s, and none to copy" \
-        [expr {64 * $spare_move}] [$inst getName] $root]
+        [expr {4 * $spare_move}] [$inst getName] $root]
     }
-    set index [llength [lsearch -all -glob [dict keys $drivers] clock_spare_leaf_net_*]]
+    # Name it after the twins that stand already, from any stage
+    set index 0
+    while {[$block findInst clock_spare_leaf_$index] ne "NULL" || [$block findNet clock_spare_leaf_net_$index] ne "NULL"} {
+      incr index
+    }
     set twin [odb::dbInst_create $block [$nearest getMaster] clock_spare_leaf_$index]
     set twin_net [odb::dbNet_create $block clock_spare_leaf_net_$index]
     $twin_net setSigType CLOCK
