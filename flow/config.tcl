@@ -87,6 +87,9 @@ set spare_leaf_slew 0.15
 # run 18's ring tree; a leaf takes at most four
 set spare_leaf_step 0.005
 set spare_leaf_spares 4
+# The clock buffer of a leaf made for spare flops alone, with a third of a
+# clkbuf_16's input load
+set spare_twin_cell sky130_fd_sc_hd__clkbuf_4
 
 # Port buffers
 set port_buffer sky130_fd_sc_hd__buf_4
@@ -189,6 +192,9 @@ set clock_eco_latency 2.88
 set clock_eco_gain 0.01
 set clock_eco_skew 0.55
 set clock_eco_steps 24
+# The slowest edge at ss that a clock change may leave on the pins of the nets
+# it touches, below the slew limit of 0.75 ns
+set clock_eco_slew 0.65
 set eco_slew_margin 20
 
 # Global route

@@ -28,7 +28,8 @@ report_tns -min
 # clock buffer net with the slowest edge gives the half of its loads farther
 # from its driver to a twin beside the driver. Each change is placed, routed
 # and extracted in a trial, and kept only if the latest sink comes in by the
-# gain and the earliest stays within the skew allowed. A change is judged by
+# gain, the earliest stays within the skew allowed and no pin of the nets it
+# touches sees an edge slower than the stage allows. A change is judged by
 # the summed excess of the sinks over the aim, since the latest sinks of
 # both halves of the tree stand within a few ps of each other, and the latest
 # sink may never come later than it was before the first change. Under this stage's
@@ -235,6 +236,20 @@ proc clock_eco_apply {choice index} {
   return [list $net [[$twin findITerm A] getNet] $twin_net]
 }
 
+# The slowest edge at the loads of the given nets
+proc clock_eco_slew {nets} {
+  set slew 0.0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+  }
+  return $slew
+}
+
 # Place, route and extract a change
 proc clock_eco_route {nets} {
   global pnr_dir extraction_rules
@@ -301,7 +316,9 @@ for {set step 0} {$step < $clock_eco_steps && $latest > $clock_eco_latency} {inc
   set routed [clock_eco_route $nets]
   set clock_sinks [clock_eco_sinks]
   lassign [clock_eco_span $clock_sinks] now now_earliest now_pin now_excess now_ranked
-  if {$now_excess < $excess - $clock_eco_gain && $now <= $start_latest && $now - $now_earliest <= $clock_eco_skew} {
+  set slew [clock_eco_slew $nets]
+  if {$now_excess < $excess - $clock_eco_gain && $now <= $start_latest && $now - $now_earliest <= $clock_eco_skew
+      && $slew <= $clock_eco_slew} {
     eco_trial_end 1
     puts [format "eco: %s %s kept, %d nets routed again, latency %.3f to %.3f ns at %s, excess %.3f to %.3f ns" \
       $kind $label $routed $now_earliest $now [get_full_name $now_pin] $excess $now_excess]
@@ -315,8 +332,8 @@ for {set step 0} {$step < $clock_eco_steps && $latest > $clock_eco_latency} {inc
     set clock_tried [dict create]
   } else {
     eco_trial_end 0
-    puts [format "eco: %s %s taken back, latency %.3f to %.3f ns at %s, excess %.3f ns" \
-      $kind $label $now_earliest $now [get_full_name $now_pin] $now_excess]
+    puts [format "eco: %s %s taken back, latency %.3f to %.3f ns at %s, excess %.3f ns, slowest edge %.3f ns" \
+      $kind $label $now_earliest $now [get_full_name $now_pin] $now_excess $slew]
     set clock_sinks [clock_eco_sinks]
   }
 }

@@ -650,7 +650,7 @@ proc spare_beside_free {keepouts driver dbu} {
 # wire, at 0.90 and 1.01 ns against the slew limit of 0.75 ns.
 proc spare_attach {leaves figures_name inst root} {
   upvar $figures_name figures
-  global spare_move spare_leaf_slew spare_leaf_step spare_clock_margin spare_leaf_spares
+  global spare_move spare_leaf_slew spare_leaf_step spare_clock_margin spare_leaf_spares spare_twin_cell
   lassign $figures slews drivers spans taken
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -689,9 +689,11 @@ proc spare_attach {leaves figures_name inst root} {
     }
   }
   # Give the tree a new leaf where no leaf within that reach has room
-  # A twin of the nearest leaf driver that comes early enough, on that
-  # driver's own input, carries spare flops alone, so its edge comes with the
-  # driver's and its load stays a few pins.
+  # A small clock buffer on the input of the nearest leaf driver that comes
+  # early enough carries spare flops alone, so its edge comes before the
+  # driver's loads and it adds little to the net above: on run 22 eight
+  # clkbuf_16 twins on one net, with the clock changes of the ECO stage,
+  # brought that net's edge to 0.76 ns at ss against the slew limit of 0.75 ns.
   if {$best eq ""} {
     set nearest ""
     dict for {key entry} $drivers {
@@ -717,7 +719,7 @@ proc spare_attach {leaves figures_name inst root} {
     while {[$block findInst clock_spare_leaf_$index] ne "NULL" || [$block findNet clock_spare_leaf_net_$index] ne "NULL"} {
       incr index
     }
-    set twin [odb::dbInst_create $block [$nearest getMaster] clock_spare_leaf_$index]
+    set twin [odb::dbInst_create $block [[ord::get_db] findMaster $spare_twin_cell] clock_spare_leaf_$index]
     set twin_net [odb::dbNet_create $block clock_spare_leaf_net_$index]
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect [[$nearest findITerm A] getNet]
