@@ -239,6 +239,8 @@ check-floorplan-bad: $(FLOW_DIR)/2_place.odb
 # Model, cases and the function checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 4
+# Extra options of the whole sign-off run, such as --release or --record
+SIGNOFF_FLAGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 model-test:
@@ -263,7 +265,7 @@ early: $(FLOW_DIR)/2_place.def
 # The layout, the sign-off command, then the project's own checks on the layout
 signoff: eco
 	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	  $(MAKE) --no-print-directory layout-checks || status=1; \
 	  echo "signoff: exit $$status"; exit $$status
 
