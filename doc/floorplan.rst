@@ -293,6 +293,14 @@ load, so the stage corrects the tree in this order:
   first, down to 3.3 ns: the gate takes the same twins, up to three stages,
   and a change is kept only where the gate's own sinks come in by 20 ps and no
   sink comes later than before.
+- On the way up from the latest clk_core sinks, latest first, the tree net
+  above the leaves with the slowest edge over 0.3 ns at ss on the placed wires
+  gives the half of its loads farther from its driver to a twin of the
+  driver, on the driver's input and beside it, so that the net above gains a
+  pin and no wire. A split is kept where the sinks below the net come in by
+  20 ps and no clk_core sink comes more than 10 ps after the latest before
+  the first split; each net is tried once, while the latest sink is after
+  3.3 ns. On the placed wires of the release 1.3 layout this kept six splits.
 - In up to three rounds, a leaf driver whose sinks all come more than 0.4 ns
   before the latest sink of clk_core gets a clkbuf_2 ahead of it, because the
   tree builder balances the gated leaves against the free ones coarsely. An
@@ -302,8 +310,33 @@ load, so the stage corrects the tree in this order:
 Then the spare flops are hung on their leaves (section Spare cells), the core
 reset tree is built, and the constraints are read again with
 ``clock_tree_built`` set, so that the port budgets count from the mean clock
-arrival; setup and hold are repaired at the slow and fast corners with a hold
-margin of 0.1 ns.
+arrival; setup is repaired at the slow and fast corners, the setup slack over
+0.3 ns is then given back for area and power, and hold is repaired with a
+margin of 0.1 ns. Without that recovery the cell area after the stage moved by
+15,000 um2 between two runs on the same placement, as setup repair took
+placement's buffers out on one and not on the other, and the routed
+utilization came to 48.8% and 49.0% against 46% within 3 points.
+
+Routing adds 0.11 to 0.26 ns to the latest sinks, branch by branch, so the
+placed wires cannot rank the latest sinks to within the last 50 ps. The ECO
+stage (``flow/eco.tcl``) therefore brings them in on the extracted wires of
+the routed design, before its repair. Under the shift constraints of that
+stage every clk_core sink is timed through the switch's join, so a sink's
+latency is counted from the join's output, which the slow leg reaches 0.58 ns
+after its port at ss. The stage aims at 2.88 ns from the join (3.46 ns slow
+mode). The latest sink above the aim with a change left gets one change in a
+trial: the lowest clock gate on its way up whose driver is a clock buffer or
+inverter takes a twin of that driver beside it, or else the clock net with the
+slowest edge on its way gives the half of its loads farther from its driver to
+a twin beside the driver. The change is legalized, its nets are routed again
+globally and in detail, the design is extracted, and the change is kept only
+where the summed excess of the sinks over the aim falls by 10 ps, the latest
+sink comes no later than before the first change and the skew from the join
+stays within 0.55 ns; otherwise the trial is taken back with its wiring. The
+latest sinks of the two halves of the tree stand within a few ps of each
+other, and a change in one half loads the net that feeds both, so the summed
+excess judges a change better than the latest sink alone. After a change is
+kept, the changes taken back are tried again. At most 24 changes are tried.
 
 .. list-table:: clk_core at ss_100C_1v60 on extracted wires, run 18 (``make check-clock``)
    :header-rows: 1
@@ -532,20 +565,27 @@ ahead of that flop.
 The flops are taken off their trees while the tree builder runs, because over
 the whole die they changed the clusters of every tree. Once the trees stand,
 each flop is hung on a leaf and set beside that leaf's driver: the leaf whose
-driver lies within 60 um of the flop (the reach doubles until one is found)
+driver lies within 60 um of the flop (the reach doubles twice, to 240 um)
 with the earliest edge at the driver, among the leaves that carry fewer than
 four spares and whose edge at ss on the placed wires stays within 0.15 ns with
 5 ps for each spare. The driver's edge must come 10 ps before the tree's latest
 sink, or half the tree's spread where that is less (the host and ring trees
 spread over a few ps). Beside the driver a flop adds a pin and a few microns at
 the start of the leaf, so it comes before every sink of that leaf and barely
-slows its edge. Where no leaf of the tree has room, the flop gets a new leaf:
-a twin of the nearest leaf driver that comes early enough, on that driver's
-own input, which carries spare flops alone. In the trials for run 21 the
-ring tree's free flops stood on one leaf and two such twins carried its other
-spares; on run 21 itself no twin was needed. On run 17 the flops were hung where their groups stood, and
-the long branches to them broke the tt clock-pin slew on 194 pins
-(``runs/spare_cells.rst``).
+slows its edge. Where no leaf within 240 um has room, the flop gets a new
+leaf: a clkbuf_4 on the input of the nearest leaf driver that comes early
+enough, beside that driver, which carries spare flops alone. The clkbuf_4
+loads the net above with a third of a clkbuf_16's input capacitance: on run
+22, with clkbuf_16 twins in its place, eight of them and three twins of the
+ECO stage's clock changes hung on one net and brought its edge to 0.759 ns
+at ss against the slew limit of 0.75 ns. On run 21 the reach
+doubled up to 64 times, and 21 flops stood over 1,000 um from their groups;
+the tie cell of a group holds its flop's reset high, and over 1,870 um of wire
+two of those reset pins saw 0.90 and 1.01 ns edges at ss against the slew
+limit of 0.75 ns. With the reach bounded, the farthest flop stands 520 um from
+its group and the slowest reset edge is 0.25 ns (run 23). On run 17 the flops
+were hung where their groups stood, and the long branches to them broke the
+tt clock-pin slew on 194 pins (``runs/spare_cells.rst``).
 
 After each later repair (clock trees, global route, ECO), groups are added at
 logic that lies more than 180 um from every group. In the ECO stage this comes

@@ -13,7 +13,7 @@ estimates with the flow constraints (fast mode, scan enable free). Rows of
 routed layouts give each sign-off mode on wires extracted with the kit's
 rules (max at ss, min at ff) by ``make timing``. Overflow is what global
 routing left above the capacity that its layer adjustments allow, in tracks,
-and DRC is the router's count. Runs 11, 15, 16, 17, 18, 19, 20 and 21 went through the whole
+and DRC is the router's count. Runs 11, 15, 16, 17, 18, 19, 20, 21 and 23 went through the whole
 sign-off command; the slack of runs 8 and 10 through its timing checks alone.
 
 .. list-table::
@@ -195,6 +195,22 @@ sign-off command; the slack of runs 8 and 10 through its timing checks alone.
      - 4,786 tracks on 3,539 edges
      - 0
      - 3,290,610 um2 (50%)
+   * - 22, clock changes on the routed design, tree nets split, slack over 0.3 ns given back (`routed_clock_changes.rst`_)
+     - eco, GDS, sign-off stopped after the power check, FAIL on electrical (one clock net at 0.759 ns), clk_core insertion 3.473 ns slow
+     - +0.199 fast ss
+     - 0
+     - +0.072 fast ff
+     - 4,427 tracks on 3,173 edges
+     - 0
+     - 3,287,004 um2 (50%)
+   * - 23, run 22 with clkbuf_4 leaves for spare flops and the clock changes held to a 0.65 ns edge (`routed_clock_changes.rst`_)
+     - eco, GDS, whole sign-off PASS with nothing pending
+     - +0.189 fast ss
+     - 0
+     - +0.074 fast ff
+     - 4,248 tracks on 3,051 edges
+     - 0
+     - 3,284,701 um2 (50%)
 
 Run 11, at commit b064b91, was the first layout on which the whole sign-off
 command passed. Its slack figures are the sign-off command's, and
@@ -285,6 +301,16 @@ the record renewed, and clk_core insertion in slow mode missed its limit by
 declared.
 
 .. _sram_clock_gates.rst: sram_clock_gates.rst
+
+Runs 22 and 23 close run 21's two open items (`routed_clock_changes.rst`_).
+The ECO stage brings the latest clk_core sinks in on the extracted wires by
+changes it tries, routes and keeps or takes back, and a spare flop no longer
+hangs on a leaf over 240 um from its group. Run 22 failed electrical on one
+clock net that its spare flops' new leaves and the ECO's changes had loaded;
+run 23, with smaller leaves for the spare flops and the ECO's changes held to
+the edge, is release 1.3's layout (DEF SHA-256 b932f1ac0087...).
+
+.. _routed_clock_changes.rst: routed_clock_changes.rst
 
 Run 20 rebuilt runs 18 and 19 at commit a457c53, where release 1.2's change
 was kept as patches on release 1.1's RTL, benches and flow. Both DEFs hashed
