@@ -196,42 +196,55 @@ other power figures of the sign-off command.
 Release 1.3 layout
 ------------------
 
-Run 21 is the first layout with the twenty SRAM clock gates (DEF SHA-256
-e936b617c458...). The whole sign-off command measured power_mw at
-143.474 mW on the same workload and window, against the goal of 150 mW, and
-``make power-split`` on its folder gives the split below.
+Run 21 was the first layout with the twenty SRAM clock gates (DEF SHA-256
+e936b617c458...), and run 23 is release 1.3's layout (DEF SHA-256
+b932f1ac0087...). The whole sign-off command measured power_mw on the same
+workload and window, against the goal of 150 mW, and ``make power-split`` on
+each run's folder gives the split below.
 
-.. list-table:: Run 20 against run 21, mW
+.. list-table:: Run 20 against runs 21 and 23, mW
    :header-rows: 1
 
    * - Part
      - Run 20
      - Run 21
+     - Run 23
    * - Fixed SRAM part
+     - 80.000
      - 80.000
      - 80.000
    * - SRAM clock pins
      - 48.187
      - 16.621
+     - 16.621
    * - Rest of the SRAMs
      - 0.304
      - 0.320
+     - 0.319
    * - Clock network
      - 13.928
      - 14.352
+     - 14.719
    * - Sequential logic
      - 16.958
      - 17.078
+     - 16.965
    * - Combinational logic
      - 15.337
      - 15.103
+     - 14.749
    * - power_mw
      - 174.715
      - 143.474
+     - 143.373
 
 The measured clock-pin part of the gated pins, from their real toggle rates in
 the run's activity, equals the part that the ports' shares predicted, because
-the schedule and the workload are unchanged. The block came 0.17 mW above the
+the schedule and the workload are unchanged. Run 21 came 0.17 mW above the
 143.3 mW estimate: the clock network rose by 0.42 mW with the gates and the
-tree stage's extra buffers, and the logic fell by 0.11 mW. With every SRAM
-clock stopped the same layout would take 126.853 mW.
+tree stage's extra buffers, and the logic fell by 0.11 mW. On run 23 the
+clock network rose by another 0.37 mW with the tree stage's six splits, the
+ECO stage's clock change and the fifteen clkbuf_4 leaves of spare flops, and
+the logic fell by 0.47 mW, as the tree stage gave the setup slack over 0.3 ns
+back for area and power (cell area 470,501 um2 against 476,409 um2). With
+every SRAM clock stopped run 23 would take 126.751 mW.

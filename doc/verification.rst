@@ -470,7 +470,10 @@ On run 21 (commit 093e818), with the SRAM clock gates in the wrappers and
 their unit bench as an extra bench, the whole sign-off command gave the same
 mutant figures (29 of 30 over all modules, 20 of 20 in control logic, the
 same survivor), coverage of 99.719% of lines and 99.623% of branches, and
-gatesim passed on the synthesized and the final netlist.
+gatesim passed on the synthesized and the final netlist. On run 23, release
+1.3's layout, with the RTL and benches of run 21 and the final netlist of the
+new layout, the whole sign-off command with ``--record`` gave the same
+figures, and gatesim passed its 24 items on both netlists again.
 
 Targeted mutants of the LOSS register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
