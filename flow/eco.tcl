@@ -27,15 +27,15 @@ report_tns -min
 # longer waits on the driver's other loads; where no gate is left to tap, the
 # clock buffer net with the slowest edge gives the half of its loads farther
 # from its driver to a twin beside the driver. Each change is placed, routed
-# and extracted in a trial, and kept only if the latest sink comes in by the
-# gain, the earliest stays within the skew allowed and no pin of the nets it
-# touches sees an edge slower than the stage allows. A change is judged by
-# the summed excess of the sinks over the aim, since the latest sinks of
-# both halves of the tree stand within a few ps of each other, and the latest
-# sink may never come later than it was before the first change. Under this stage's
-# shift constraints every clk_core sink is timed through the switch's join,
-# so a sink's latency is counted from the join's output; the slow leg reaches
-# that output about 0.58 ns after the k-clock port at ss (run 21).
+# and extracted in a trial, and kept only if the summed excess of the sinks
+# over the aim falls by the gain, the latest sink comes no later than it was
+# before the first change, the skew stays within the limit and no pin of the
+# nets it touches sees an edge slower than the stage allows. The summed excess
+# judges a change better than the latest sink alone, since the latest sinks
+# of both halves of the tree stand within a few ps of each other. Under this
+# stage's shift constraints every clk_core sink is timed through the switch's
+# join, so a sink's latency is counted from the join's output; the slow leg
+# reaches that output about 0.58 ns after the k-clock port at ss (run 21).
 set clock_join_pin u_clk.u_switch.u_join.u_cell/Y
 
 # The hook gives the trial commands: eco_trial_begin, and eco_trial_end with

@@ -20,8 +20,6 @@ set model_differences {
   "the model's tables hold clock transitions of 0, 0.63 and 0.75 ns only and lie above the router's timing in between, and the driving cell gives the model's lumped clock pin a slower edge than the routed port wire"
   {* ss_100C_1v60 m_axis_* late} 0.009
   "the model lies above the router's timing between its table points, and the driving cell gives the model's lumped clock pin a slower edge than the routed port wire"
-  {* ss_100C_1v60 m_axis_tready setup} 0.008
-  "the model follows the router's timer, which puts the clk_host tree 2.7 ps later than the plain timer, and the driving cell gives the model's lumped clock pin a slower edge than the routed port wire"
 }
 
 # Read the sign-off report
