@@ -8,24 +8,23 @@ page tells you what the hand-off views are and what the top must provide.
 What the top receives
 ---------------------
 
-This page gives release 1.2, the layout of run 19, whose DEF has the SHA-256
-that starts c36fdb07bc4a. It is release 1.1's layout (run 18, DEF
-82eb34433c61) changed in the metal layers alone: it adds the register LOSS
-from 38 spare cells and reads ID as 0xAB5D0101. The base layers, the pins,
-the pin order, the outline and the clock trees are release 1.1's, as the
-sign-off command's frozen check held them, and the ports of both releases are
-the same. The figures on this page come from run 19 unless a figure names
-another run. Against release 1.0 (run 16, DEF c9507d37a9a7) release 1.1 added
-113 groups of spare cells and a buffer tree for the core reset (sections Spare
-cells and Resets). The ports, the supply straps, the keep-outs and the port
-budgets are those of release 1.0. The clock latencies moved by up to 4 ps
-from release 1.1, so balance the top against the figures of this release.
+This page gives release 1.3, the layout of run 23, whose DEF has the SHA-256
+that starts b932f1ac0087. It holds release 1.2's function (the register LOSS,
+ID 0xAB5D0101) and gates each SRAM clock pin with its port's enable, on a new
+layout with the same outline, pins, pin order, macro placement, regions,
+power grid and spare-cell plan. The ports, the supply straps, the keep-outs
+and the port budgets are those of release 1.2. The clock trees are new, so
+the latencies moved: balance the top against the figures of this release.
+The figures on this page come from run 23 unless a figure names another run.
+Release 1.2 (run 19, DEF c36fdb07bc4a) was release 1.1's layout changed in
+the metal layers alone, and release 1.1 (run 18) added spare cells and a
+buffer tree for the core reset to release 1.0 (run 16, DEF c9507d37a9a7).
 
 You receive the merged GDS, an abstract LEF, the powered netlist, SPEF at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one SDC for each of the fast,
 slow and shift modes, a Liberty model for each functional mode at each corner,
 the pin order and the spare list. Section Hand-off views describes each file
-and how it is made. Release 1.2's views are built at its commit, a457c53, as
+and how it is made. Earlier releases' views are built at their commits, as
 the Abha-SDM README describes in its section Releases. In this tree
 ``make handoff`` builds the views of the layout that the flow makes from the
 current RTL.
@@ -45,13 +44,13 @@ there are no supply pins on lower layers. Connect your grid to every strap,
 on met5 only.
 
 The block's static IR drop, computed by the sign-off run with the grid fed at
-its met5 pins and every SRAM at 8 mW, is 0.065% of the supply on VSS (1.16 mV)
-on run 19, against the block's limit of 3%. That is the
+its met5 pins and every SRAM at 8 mW, is 0.049% of the supply on VSS (0.89 mV)
+on run 23, against the block's limit of 3%. That is the
 block's share alone. The drop of the chip's grid down to the straps adds to
-it, so hold the chip's share at the straps to the chip budget less 0.065%. The
-block's power on the sign-off workload is 174.7 mW in fast mode at
-tt_025C_1v80 on run 19, of which 128.5 mW are the SRAMs' typical-only
-estimate.
+it, so hold the chip's share at the straps to the chip budget less 0.049%. The
+block's power on the sign-off workload is 143.4 mW in fast mode at
+tt_025C_1v80 on run 23, of which 96.9 mW are the SRAMs' typical-only
+estimate (174.7 mW on release 1.2, before the SRAM clock gates).
 
 Keep-outs, as the abstract gives them:
 
@@ -102,12 +101,12 @@ k-clock after clk_core's tree. The stream ports see clk_host after its tree,
 the ring ports clk_ring after its tree, and in shift mode every register sees
 clk_scan through the switch's test gate and clk_core's tree. The table gives
 the mean arrival of each clock at its registers, counted from the clock port,
-as the sign-off run of run 19 computed it with 5% derate. The rows for
+as the sign-off run of run 23 computed it with 5% derate. The rows for
 clk_kfast and clk_kslow are the switch's own flops; the k-clocks reach no
 other register. Balance the top's launch and capture clocks at each port
 against these figures.
 
-.. list-table:: Mean clock arrival at the registers, ns, layout c36fdb07bc4a
+.. list-table:: Mean clock arrival at the registers, ns, layout b932f1ac0087
    :header-rows: 1
 
    * - Mode
@@ -119,96 +118,96 @@ against these figures.
    * - fast
      - clk_kfast
      - clk_kfast port, the switch's own flops
-     - 0.434
-     - 0.244
-     - 0.164
+     - 0.457
+     - 0.254
+     - 0.171
    * - fast
      - clk_kslow
      - clk_kslow port, the switch's own flops
-     - 0.386
-     - 0.216
-     - 0.145
+     - 0.451
+     - 0.251
+     - 0.168
    * - fast
      - clk_core
      - clk_kfast port through the switch
-     - 3.061
-     - 1.716
-     - 1.151
+     - 3.124
+     - 1.755
+     - 1.170
    * - fast
      - clk_host
      - clk_host port
-     - 1.538
-     - 0.874
-     - 0.591
+     - 1.570
+     - 0.887
+     - 0.601
    * - fast
      - clk_ring
      - clk_ring port
-     - 2.956
-     - 1.653
-     - 1.108
+     - 2.799
+     - 1.558
+     - 1.053
    * - slow
      - clk_kfast
      - clk_kfast port, the switch's own flops
-     - 0.434
-     - 0.244
-     - 0.164
+     - 0.457
+     - 0.254
+     - 0.171
    * - slow
      - clk_kslow
      - clk_kslow port, the switch's own flops
-     - 0.386
-     - 0.216
-     - 0.145
+     - 0.451
+     - 0.251
+     - 0.168
    * - slow
      - clk_core
      - clk_kslow port through the switch
-     - 3.029
-     - 1.701
-     - 1.145
+     - 3.150
+     - 1.773
+     - 1.183
    * - slow
      - clk_host
      - clk_host port
-     - 1.538
-     - 0.874
-     - 0.591
+     - 1.570
+     - 0.887
+     - 0.601
    * - slow
      - clk_ring
      - clk_ring port
-     - 2.956
-     - 1.653
-     - 1.108
+     - 2.799
+     - 1.558
+     - 1.053
    * - shift
      - clk_kfast
      - clk_kfast port, the switch's own flops
-     - 0.434
-     - 0.244
-     - 0.164
+     - 0.457
+     - 0.254
+     - 0.171
    * - shift
      - clk_kslow
      - clk_kslow port, the switch's own flops
-     - 0.386
-     - 0.216
-     - 0.145
+     - 0.451
+     - 0.251
+     - 0.168
    * - shift
      - clk_core
      - clk_scan port through the switch's test gate
-     - 5.089
-     - 2.840
-     - 1.884
+     - 5.822
+     - 3.208
+     - 2.111
    * - shift
      - clk_scan
      - clk_scan port, the registers behind the scan ports
-     - 3.157
-     - 1.753
-     - 1.166
+     - 3.520
+     - 1.925
+     - 1.274
 
 The port budgets count from the mean arrival of the port's clock at the
 registers behind that port (section Port budgets). The table below gives that
 mean for each clock's port registers, the arrival of the register farthest
 from it and the spread, as the sign-off run's port_skew item computed them on
-run 19. Use the spread as the part of the block's clock that a top balanced to
+run 23. Use the spread as the part of the block's clock that a top balanced to
 the mean does not see.
 
-.. list-table:: Arrival at the port registers about their mean, ns, layout c36fdb07bc4a
+.. list-table:: Arrival at the port registers about their mean, ns, layout b932f1ac0087
    :header-rows: 1
 
    * - Mode
@@ -223,207 +222,206 @@ the mean does not see.
      - clk_core
      - ss_100C_1v60
      - 65
-     - 3.061
-     - 2.869
-     - 0.192
+     - 3.124
+     - 2.943
+     - 0.181
      - 0.50
    * - fast
      - clk_host
      - ss_100C_1v60
      - 78
-     - 1.538
-     - 1.531
+     - 1.570
+     - 1.555
+     - 0.015
+     - 0.50
+   * - fast
+     - clk_ring
+     - ss_100C_1v60
+     - 18
+     - 2.799
+     - 2.549
+     - 0.250
+     - 1.50
+   * - fast
+     - clk_core
+     - tt_025C_1v80
+     - 65
+     - 1.755
+     - 1.663
+     - 0.092
+     - 0.50
+   * - fast
+     - clk_host
+     - tt_025C_1v80
+     - 78
+     - 0.887
+     - 0.878
+     - 0.009
+     - 0.50
+   * - fast
+     - clk_ring
+     - tt_025C_1v80
+     - 18
+     - 1.558
+     - 1.434
+     - 0.124
+     - 1.50
+   * - fast
+     - clk_core
+     - ff_n40C_1v95
+     - 65
+     - 1.170
+     - 1.112
+     - 0.057
+     - 0.50
+   * - fast
+     - clk_host
+     - ff_n40C_1v95
+     - 78
+     - 0.602
+     - 0.595
      - 0.007
      - 0.50
    * - fast
      - clk_ring
-     - ss_100C_1v60
-     - 18
-     - 2.956
-     - 3.024
-     - 0.068
-     - 1.50
-   * - fast
-     - clk_core
-     - tt_025C_1v80
-     - 65
-     - 1.716
-     - 1.601
-     - 0.115
-     - 0.50
-   * - fast
-     - clk_host
-     - tt_025C_1v80
-     - 78
-     - 0.874
-     - 0.880
-     - 0.006
-     - 0.50
-   * - fast
-     - clk_ring
-     - tt_025C_1v80
-     - 18
-     - 1.653
-     - 1.704
-     - 0.051
-     - 1.50
-   * - fast
-     - clk_core
-     - ff_n40C_1v95
-     - 65
-     - 1.151
-     - 1.075
-     - 0.076
-     - 0.50
-   * - fast
-     - clk_host
-     - ff_n40C_1v95
-     - 78
-     - 0.591
-     - 0.596
-     - 0.005
-     - 0.50
-   * - fast
-     - clk_ring
      - ff_n40C_1v95
      - 18
-     - 1.108
-     - 1.138
-     - 0.030
+     - 1.053
+     - 0.976
+     - 0.078
      - 1.50
    * - slow
      - clk_core
      - ss_100C_1v60
      - 65
-     - 3.029
-     - 2.837
-     - 0.192
+     - 3.150
+     - 2.969
+     - 0.181
      - 0.50
    * - slow
      - clk_host
      - ss_100C_1v60
      - 78
-     - 1.538
-     - 1.531
+     - 1.570
+     - 1.555
+     - 0.015
+     - 0.50
+   * - slow
+     - clk_ring
+     - ss_100C_1v60
+     - 18
+     - 2.799
+     - 2.549
+     - 0.250
+     - 1.50
+   * - slow
+     - clk_core
+     - tt_025C_1v80
+     - 65
+     - 1.773
+     - 1.681
+     - 0.092
+     - 0.50
+   * - slow
+     - clk_host
+     - tt_025C_1v80
+     - 78
+     - 0.887
+     - 0.878
+     - 0.009
+     - 0.50
+   * - slow
+     - clk_ring
+     - tt_025C_1v80
+     - 18
+     - 1.558
+     - 1.434
+     - 0.124
+     - 1.50
+   * - slow
+     - clk_core
+     - ff_n40C_1v95
+     - 65
+     - 1.183
+     - 1.125
+     - 0.057
+     - 0.50
+   * - slow
+     - clk_host
+     - ff_n40C_1v95
+     - 78
+     - 0.602
+     - 0.595
      - 0.007
      - 0.50
    * - slow
      - clk_ring
-     - ss_100C_1v60
-     - 18
-     - 2.956
-     - 3.024
-     - 0.068
-     - 1.50
-   * - slow
-     - clk_core
-     - tt_025C_1v80
-     - 65
-     - 1.701
-     - 1.586
-     - 0.115
-     - 0.50
-   * - slow
-     - clk_host
-     - tt_025C_1v80
-     - 78
-     - 0.874
-     - 0.880
-     - 0.006
-     - 0.50
-   * - slow
-     - clk_ring
-     - tt_025C_1v80
-     - 18
-     - 1.653
-     - 1.704
-     - 0.051
-     - 1.50
-   * - slow
-     - clk_core
-     - ff_n40C_1v95
-     - 65
-     - 1.145
-     - 1.069
-     - 0.076
-     - 0.50
-   * - slow
-     - clk_host
-     - ff_n40C_1v95
-     - 78
-     - 0.591
-     - 0.596
-     - 0.005
-     - 0.50
-   * - slow
-     - clk_ring
      - ff_n40C_1v95
      - 18
-     - 1.108
-     - 1.138
-     - 0.030
+     - 1.053
+     - 0.976
+     - 0.078
      - 1.50
    * - shift
      - clk_core
      - ss_100C_1v60
      - 72
-     - 5.089
-     - 4.897
-     - 0.192
+     - 5.822
+     - 5.591
+     - 0.230
      - 1.20
    * - shift
      - clk_scan
      - ss_100C_1v60
      - 96
-     - 3.157
-     - 3.402
-     - 0.246
+     - 3.520
+     - 4.092
+     - 0.572
      - 1.20
    * - shift
      - clk_core
      - tt_025C_1v80
      - 72
-     - 2.840
-     - 2.725
-     - 0.115
+     - 3.208
+     - 3.056
+     - 0.152
      - 1.20
    * - shift
      - clk_scan
      - tt_025C_1v80
      - 96
-     - 1.753
-     - 1.901
-     - 0.148
+     - 1.925
+     - 2.234
+     - 0.310
      - 1.20
    * - shift
      - clk_core
      - ff_n40C_1v95
      - 72
-     - 1.884
-     - 1.808
-     - 0.076
+     - 2.111
+     - 2.004
+     - 0.107
      - 1.20
    * - shift
      - clk_scan
      - ff_n40C_1v95
      - 96
-     - 1.166
-     - 1.254
-     - 0.088
+     - 1.274
+     - 1.467
+     - 0.193
      - 1.20
 
 clk_core's insertion from the k-clock port to the latest register or SRAM
 clock pin, the project's clock check on the router's extraction at
-ss_100C_1v60, is 3.408 ns in fast mode and 3.386 ns in slow mode on run 19,
-with 0.456 ns between the earliest and the latest sink (limits 3.5 and 0.6
-ns). The spare flops are sinks of the clk_core, clk_host and clk_ring trees.
+ss_100C_1v60, is 3.405 ns in fast mode and 3.449 ns in slow mode on run 23,
+with 0.415 ns between the earliest and the latest sink (limits 3.5 and 0.6
+ns). The twenty SRAM clock pins, each behind its own clock gate, come at 3.05
+to 3.34 ns in slow mode. The spare flops are sinks of the clk_core, clk_host and clk_ring trees.
 Each is clocked ahead of its tree's latest other sink, so no spare sets an
 insertion.
 
-Against release 1.0 no mean arrival is later by more than 1 ps, and several
-are earlier. At ss_100C_1v60 clk_scan in shift mode is 0.860 ns earlier (3.157
-against 4.017 ns), clk_core in shift mode 0.435 ns and clk_ring 0.274 ns. Take
-every latency from the tables above.
+Release 1.3's trees are new, and its mean arrivals differ from release
+1.2's; take every latency from the tables above.
 
 Resets
 ------
@@ -460,20 +458,19 @@ path, and leave hold to the synchronizers.
 The minimum length of rst_core_n covers its synchronization into the k-clocks,
 the switch's return to fast and the four-stage clk_core chain. The reset
 simulation of Netlist simulations checks the three minimum lengths on the
-routed netlist, and it passes on run 19. In the functional modes scan_mode and
+routed netlist, and it passes on run 23. In the functional modes scan_mode and
 scan_en must be held at 0. In shift mode scan_mode holds every register's reset
 inactive.
 
 Inside the block the synchronized core reset reaches its registers through a
-buffer tree of four levels (1, 4, 16 and 71 buffers). On release 1.0 it ran
+buffer tree of four levels (1, 4, 18 and 84 buffers on run 23, for 625 loads). On release 1.0 it ran
 through a chain of buffers that timing repair had built. Nothing changes at the
 rst_core_n port, and the reset reaches its last register sooner. The latest
-arrival at a reset pin is 6.464 ns at ss_100C_1v60 in fast mode, against
-11.120 ns on release 1.0. Release 1.2 adds the three LOSS flags as loads of
-the tree's leaves (626 loads for 623). ``make reset-report`` gives these
-slacks on run 19 in fast mode.
+arrival at a reset pin is 7.770 ns at ss_100C_1v60 in fast mode on run 23,
+against 11.120 ns on release 1.0. ``make reset-report`` gives these slacks
+on run 23 in fast mode.
 
-.. list-table:: Core reset slack in fast mode, ns, run 19
+.. list-table:: Core reset slack in fast mode, ns, run 23
    :header-rows: 1
 
    * - Check
@@ -481,13 +478,13 @@ slacks on run 19 in fast mode.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - Recovery
-     - +7.622
-     - +9.070
-     - +9.671
+     - +6.266
+     - +8.312
+     - +9.168
    * - Removal
-     - +1.247
-     - +0.699
-     - +0.458
+     - +2.437
+     - +1.272
+     - +0.809
 
 Port budgets
 ------------
@@ -555,20 +552,20 @@ Clock-domain crossings). At the boundary:
 Spare cells
 -----------
 
-The layout holds 113 groups of spare cells, 1,695 cells in all, so that a late
-change in function can be made in the metal layers alone. Release 1.2 took 38
-of them for LOSS, among them three flops, and 1,657 are left. Each group holds
-15 cells, among them one sdfrtp_1 flop, and the spare check measures at most
-187.1 um from a logic cell to its nearest group on run 19. The group's tie cell
-ties every gate input low and the gate outputs are open. The flop's reset is
-tied inactive. Of the 113 flops, 93 are clocked by clk_core, 15 by clk_ring and
-5 by clk_host, each from its tree without a clock gate. Every spare flop is a
-member of a scan chain, so the eight chains hold 941 to 943 flops on run 19.
+The layout holds 119 groups of spare cells, 1,785 cells in all, so that a late
+change in function can be made in the metal layers alone; none is in use.
+Each group holds 15 cells, among them one sdfrtp_1 flop, and the spare check
+measures at most 180.2 um from a logic cell to its nearest group on run 23.
+The group's tie cell ties every gate input low and the gate outputs are open.
+The flop's reset is tied inactive. Of the 119 flops, 99 are clocked by
+clk_core, 17 by clk_ring and 3 by clk_host, each from its tree without a
+clock gate, and each stands within 520 um of its group. Every spare flop is a
+member of a scan chain, so the eight chains hold 942 to 944 flops on run 23.
 
 The spare list, abha_sdm_spares.csv, gives every spare cell with its cell,
 clock, group and place. Release 1.2's list also gave each spare's use
-(``patch`` for the 38 that release 1.2 took, ``spare`` for the others), which
-the list written in this tree does not. The group's mix and the placement
+(``patch`` for the 38 that release 1.2 took, ``spare`` for the others); on
+release 1.3 every spare is free, and the list gives no use. The group's mix and the placement
 rules are described
 in Abha-SDM floorplan, section Spare cells.
 
@@ -595,9 +592,10 @@ whole sign-off run on it. Run both targets from a clean checkout::
 ``build/signoff/full/report.json`` was made on this layout, then builds every
 view into ``build/handoff``, runs ``make handoff-check`` on them, lists them,
 and prints the comparison tables of this section. The views and the tables
-are not kept in the repository. In the fresh clone of release 1.1, plain
-``make handoff`` (8 threads, one job) took 13 minutes beside a whole sign-off
-run on the same machine.
+are not kept in the repository. In the fresh clone of release 1.3, plain
+``make handoff`` (8 threads, one job) took 9 minutes 12 seconds, beside a CI
+run on the same machine; in the fresh clone of release 1.1 it took 13 minutes
+beside a whole sign-off run.
 
 Release 1.2's views were built in the same way at commit a457c53, where
 ``make handoff-loss`` took the patched layout in ``build/patch`` and its own
@@ -741,13 +739,6 @@ column when you time against a model.
      - Model below flat
      - 18 ps to the setup requirement
    * - Fast and slow
-     - ss_100C_1v60
-     - m_axis_tready
-     - Setup requirement
-     - 8 ps
-     - Model below flat
-     - 8 ps to the setup requirement
-   * - Fast and slow
      - All
      - ring_out_*
      - Clock to output, late
@@ -769,12 +760,13 @@ ss_100C_1v60 on run 15. The model's arcs carry a single latency, so its hold
 requirement in fast mode and its setup requirement in slow mode come out
 smaller than flat timing by up to that spread.
 
-The model follows the router's timer, while the read-back uses a plain timer.
-For m_axis_tready the router puts the clk_host tree 2.7 ps later than the
-plain timer does, which lowers the model's setup requirement. The driving cell
-on the clock port adds to this. In flat timing it drives the routed port wire,
-and in the model a lumped pin capacitance, which gives the model's clock pin a
-slower edge (0.209 against 0.205 ns at ss_100C_1v60 on run 15).
+The model follows the router's timer, while the read-back uses a plain timer,
+and the driving cell on a clock port drives the routed port wire in flat
+timing but a lumped pin capacitance in the model, which gives the model's
+clock pin a slower edge (0.209 against 0.205 ns at ss_100C_1v60 on run 15).
+On release 1.2 this put the model's m_axis_tready setup requirement 5.4 ps
+below flat timing; on run 23 every m_axis_tready figure lies within the 5 ps
+tolerance, so that bound is no longer listed.
 
 The late clock to output of ring_out_* and m_axis_* comes out later in the
 model than flat. The ring_out_* tables hold clock transitions of 0, 0.63 and
@@ -804,12 +796,13 @@ sign-off report's. The model tables give, for each port group and corner, the
 worst figure of the model and of flat timing in ns, and the largest difference
 of any single port in the group, model less flat.
 
-The tables below are those of the release layout, run 19 (layout
-c36fdb07bc4a), from ``make handoff`` in a fresh clone at commit b26dfbe
-after its clean ``make signoff``. Every SDC gives the sign-off slack to within
-0.05 ps, the check's printed resolution.
+The tables below are those of the release layout, run 23 (layout
+b932f1ac0087), from ``make handoff`` in a fresh clone at commit 977e9a1,
+updated to commit 1fb5024 for the hand-off's list of model differences,
+after its clean ``make signoff`` with ``--release``. Every SDC gives the
+sign-off slack to within 0.05 ps, the check's printed resolution.
 
-.. list-table:: Worst slack in ns from the hand-off SDCs against the sign-off run, layout c36fdb07bc4a
+.. list-table:: Worst slack in ns from the hand-off SDCs against the sign-off run, layout b932f1ac0087
    :header-rows: 1
 
    * - Mode
@@ -820,60 +813,60 @@ after its clean ``make signoff``. Every SDC gives the sign-off slack to within
      - Hold at sign-off
    * - Fast
      - ss_100C_1v60
-     - +1.0917
-     - +1.0917
-     - +0.3370
-     - +0.3370
+     - +0.4427
+     - +0.4427
+     - +0.2100
+     - +0.2100
    * - Fast
      - tt_025C_1v80
-     - +3.1841
-     - +3.1841
-     - +0.1767
-     - +0.1767
+     - +3.3872
+     - +3.3872
+     - +0.1144
+     - +0.1143
    * - Fast
      - ff_n40C_1v95
-     - +3.8171
-     - +3.8171
-     - +0.0912
-     - +0.0912
+     - +3.9378
+     - +3.9378
+     - +0.0697
+     - +0.0697
    * - Slow
      - ss_100C_1v60
-     - +2.1794
-     - +2.1794
-     - +0.3370
-     - +0.3370
+     - +0.6192
+     - +0.6192
+     - +0.2100
+     - +0.2100
    * - Slow
      - tt_025C_1v80
-     - +4.5001
-     - +4.5001
-     - +0.1767
-     - +0.1767
+     - +3.7206
+     - +3.7206
+     - +0.1144
+     - +0.1143
    * - Slow
      - ff_n40C_1v95
-     - +4.7638
-     - +4.7638
-     - +0.0912
-     - +0.0912
+     - +4.7731
+     - +4.7731
+     - +0.0697
+     - +0.0697
    * - Shift
      - ss_100C_1v60
-     - +3.7646
-     - +3.7646
-     - +0.4905
-     - +0.4905
+     - +3.7714
+     - +3.7714
+     - +0.4183
+     - +0.4183
    * - Shift
      - tt_025C_1v80
-     - +4.5001
-     - +4.5001
-     - +0.1952
-     - +0.1952
+     - +4.5178
+     - +4.5178
+     - +0.2007
+     - +0.2007
    * - Shift
      - ff_n40C_1v95
-     - +4.7638
-     - +4.7638
-     - +0.0912
-     - +0.0912
+     - +4.7731
+     - +4.7731
+     - +0.1102
+     - +0.1102
 
-.. list-table:: Fast mode, model / flat timing in ns with the largest difference of one port, layout c36fdb07bc4a
+.. list-table:: Fast mode, model / flat timing in ns with the largest difference of one port, layout b932f1ac0087
    :header-rows: 1
 
    * - Ports
@@ -883,56 +876,56 @@ after its clean ``make signoff``. Every SDC gives the sign-off slack to within
      - ff_n40C_1v95
    * - smp_*
      - Setup requirement
-     - -0.997 / -0.994, -3.4 ps
-     - -0.734 / -0.733, -1.2 ps
-     - -0.525 / -0.525, +0.4 ps
+     - -0.955 / -0.953, -2.7 ps
+     - -0.713 / -0.712, -0.8 ps
+     - -0.506 / -0.507, +1.1 ps
    * - smp_*
      - Hold requirement
-     - 2.013 / 2.028, -14.7 ps
-     - 1.164 / 1.172, -8.2 ps
-     - 0.820 / 0.825, -4.9 ps
+     - 1.900 / 1.913, -16.0 ps
+     - 1.135 / 1.144, -9.3 ps
+     - 0.787 / 0.792, -5.4 ps
    * - m_axis_tready
      - Setup requirement
-     - 2.869 / 2.874, -5.4 ps
-     - 1.324 / 1.326, -2.1 ps
-     - 0.790 / 0.791, -1.0 ps
+     - 4.309 / 4.313, -4.2 ps
+     - 2.093 / 2.095, -1.2 ps
+     - 1.265 / 1.266, -0.8 ps
    * - m_axis_tready
      - Hold requirement
-     - -0.471 / -0.474, +3.1 ps
-     - -0.094 / -0.095, +1.4 ps
-     - -0.030 / -0.031, +0.7 ps
+     - -0.893 / -0.896, +2.4 ps
+     - -0.286 / -0.287, +0.6 ps
+     - -0.148 / -0.148, +0.7 ps
    * - ring_in_*
      - Setup requirement
-     - -1.008 / -1.005, -2.9 ps
-     - -0.731 / -0.729, -1.6 ps
-     - -0.512 / -0.512, -0.7 ps
+     - -0.462 / -0.460, -3.4 ps
+     - -0.337 / -0.335, -2.4 ps
+     - -0.270 / -0.268, -1.9 ps
    * - ring_in_*
      - Hold requirement
-     - 1.848 / 1.847, +1.6 ps
-     - 1.107 / 1.105, +1.4 ps
-     - 0.764 / 0.763, +0.6 ps
+     - 1.978 / 1.975, +2.7 ps
+     - 1.138 / 1.136, +2.1 ps
+     - 0.804 / 0.802, +1.8 ps
    * - m_axis_*
      - Clock to output, late
-     - 3.485 / 3.481, +6.3 ps
-     - 1.860 / 1.859, +2.8 ps
-     - 1.204 / 1.203, +1.6 ps
+     - 3.675 / 3.672, +5.6 ps
+     - 1.970 / 1.969, +2.0 ps
+     - 1.271 / 1.270, +1.4 ps
    * - m_axis_*
      - Clock to output, early
-     - 2.515 / 2.510, +4.7 ps
-     - 1.370 / 1.369, +2.2 ps
-     - 0.909 / 0.908, +1.3 ps
+     - 2.451 / 2.450, +3.0 ps
+     - 1.339 / 1.339, +0.8 ps
+     - 0.895 / 0.894, +1.1 ps
    * - ring_out_*
      - Clock to output, late
-     - 6.521 / 6.514, +7.3 ps
-     - 3.534 / 3.531, +3.7 ps
-     - 2.299 / 2.295, +3.2 ps
+     - 5.374 / 5.366, +10.1 ps
+     - 2.943 / 2.941, +4.1 ps
+     - 1.950 / 1.948, +3.6 ps
    * - ring_out_*
      - Clock to output, early
-     - 5.034 / 5.035, -3.5 ps
-     - 2.764 / 2.766, -2.3 ps
-     - 1.825 / 1.826, -1.2 ps
+     - 4.680 / 4.680, +2.4 ps
+     - 2.560 / 2.561, -1.1 ps
+     - 1.702 / 1.702, -0.9 ps
 
-.. list-table:: Slow mode, model / flat timing in ns with the largest difference of one port, layout c36fdb07bc4a
+.. list-table:: Slow mode, model / flat timing in ns with the largest difference of one port, layout b932f1ac0087
    :header-rows: 1
 
    * - Ports
@@ -942,54 +935,54 @@ after its clean ``make signoff``. Every SDC gives the sign-off slack to within
      - ff_n40C_1v95
    * - smp_*
      - Setup requirement
-     - -0.976 / -0.962, -14.3 ps
-     - -0.726 / -0.719, -7.4 ps
-     - -0.523 / -0.518, -4.6 ps
+     - -0.991 / -0.975, -15.7 ps
+     - -0.736 / -0.728, -8.3 ps
+     - -0.524 / -0.519, -4.9 ps
    * - smp_*
      - Hold requirement
-     - 1.996 / 1.996, +1.6 ps
-     - 1.158 / 1.158, +0.2 ps
-     - 0.818 / 0.819, -0.6 ps
+     - 1.942 / 1.942, -2.8 ps
+     - 1.162 / 1.163, -1.8 ps
+     - 0.805 / 0.806, -1.1 ps
    * - m_axis_tready
      - Setup requirement
-     - 2.869 / 2.874, -5.4 ps
-     - 1.324 / 1.326, -2.1 ps
-     - 0.790 / 0.791, -1.0 ps
+     - 4.309 / 4.313, -4.2 ps
+     - 2.093 / 2.095, -1.2 ps
+     - 1.265 / 1.266, -0.8 ps
    * - m_axis_tready
      - Hold requirement
-     - -0.471 / -0.474, +3.1 ps
-     - -0.094 / -0.095, +1.4 ps
-     - -0.030 / -0.031, +0.7 ps
+     - -0.893 / -0.896, +2.4 ps
+     - -0.286 / -0.287, +0.6 ps
+     - -0.148 / -0.148, +0.7 ps
    * - ring_in_*
      - Setup requirement
-     - -1.008 / -1.005, -2.9 ps
-     - -0.731 / -0.729, -1.6 ps
-     - -0.512 / -0.512, -0.7 ps
+     - -0.462 / -0.460, -3.4 ps
+     - -0.337 / -0.335, -2.4 ps
+     - -0.270 / -0.268, -1.9 ps
    * - ring_in_*
      - Hold requirement
-     - 1.848 / 1.847, +1.6 ps
-     - 1.107 / 1.105, +1.4 ps
-     - 0.764 / 0.763, +0.6 ps
+     - 1.978 / 1.975, +2.7 ps
+     - 1.138 / 1.136, +2.1 ps
+     - 0.804 / 0.802, +1.8 ps
    * - m_axis_*
      - Clock to output, late
-     - 3.485 / 3.481, +6.3 ps
-     - 1.860 / 1.859, +2.8 ps
-     - 1.204 / 1.203, +1.6 ps
+     - 3.675 / 3.672, +5.6 ps
+     - 1.970 / 1.969, +2.0 ps
+     - 1.271 / 1.270, +1.4 ps
    * - m_axis_*
      - Clock to output, early
-     - 2.515 / 2.510, +4.7 ps
-     - 1.370 / 1.369, +2.2 ps
-     - 0.909 / 0.908, +1.3 ps
+     - 2.451 / 2.450, +3.0 ps
+     - 1.339 / 1.339, +0.8 ps
+     - 0.895 / 0.894, +1.1 ps
    * - ring_out_*
      - Clock to output, late
-     - 6.521 / 6.514, +7.3 ps
-     - 3.534 / 3.531, +3.7 ps
-     - 2.299 / 2.295, +3.2 ps
+     - 5.374 / 5.366, +10.1 ps
+     - 2.943 / 2.941, +4.1 ps
+     - 1.950 / 1.948, +3.6 ps
    * - ring_out_*
      - Clock to output, early
-     - 5.034 / 5.035, -3.5 ps
-     - 2.764 / 2.766, -2.3 ps
-     - 1.825 / 1.826, -1.2 ps
+     - 4.680 / 4.680, +2.4 ps
+     - 2.560 / 2.561, -1.1 ps
+     - 1.702 / 1.702, -0.9 ps
 
 Checking the pin order
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -308,7 +308,10 @@ changes it tries, routes and keeps or takes back, and a spare flop no longer
 hangs on a leaf over 240 um from its group. Run 22 failed electrical on one
 clock net that its spare flops' new leaves and the ECO's changes had loaded;
 run 23, with smaller leaves for the spare flops and the ECO's changes held to
-the edge, is release 1.3's layout (DEF SHA-256 b932f1ac0087...).
+the edge, is release 1.3's layout (DEF SHA-256 b932f1ac0087...). Release
+1.3 is commit 977e9a1: a fresh clone of it rebuilt the same DEF and passed the
+whole sign-off command with ``--release`` and every own check, and its
+hand-off views were built and checked at commit 1fb5024.
 
 .. _routed_clock_changes.rst: routed_clock_changes.rst
 

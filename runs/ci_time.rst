@@ -68,3 +68,17 @@ passed its 13 steps in 466 s::
 The unit bench's runs take under a second each. The equivalence proof took
 337 s against 184 s for release 1.2.1, with the sign-off run taking four of
 the cores.
+
+Release 1.3
+-----------
+
+On a clean clone of commit 1fb5024, with an empty home folder and a hand-off
+build of the release clone going on beside it, CI passed its 13 steps in
+428 s::
+
+   PASS place 19s
+   PASS early 104s
+   PASS function 330s
+   PASS equiv 295s
+   ci: 428s in all
+   13 passed, 0 failed

@@ -131,3 +131,50 @@ since the tree stage now gives the slack over 0.3 ns back for area and power.
 .. image:: run23_gates.png
    :width: 300
    :alt: Routed run 23 with the twenty SRAM clock gates marked in red
+
+Sign-off
+--------
+
+The whole sign-off command ran on run 23 in the working folder with
+``--record``, which renewed runs/signoff.csv, and passed with nothing
+pending::
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        78 of 78 items passed
+   PASS  power        7 of 7 items passed
+   PASS  goals        4 of 4 items passed
+   figures: synth_cells=29557 cell_area_um2=4.705e+05 power_mw=143.37 setup_slack_ns=0.44275 hold_slack_ns=0.069698
+   SIGNOFF PASS abha_sdm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Release 1.3
+-----------
+
+In a fresh clone of commit 977e9a1, with an empty build folder and an empty
+HOME, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the layout from
+synthesis with the same DEF SHA-256 (b932f1ac0087...), and the whole sign-off
+command with ``--release`` passed, then every own check::
+
+   PASS  lvs          11 of 11 items passed, 1276 s
+   PASS  electrical   28 of 28 items passed, 1387 s
+   PASS  slack        78 of 78 items passed, 1388 s
+   PASS  drc          3 of 3 items passed, 1586 s
+   PASS  power        7 of 7 items passed, 1969 s
+   PASS  gatesim      24 of 24 items passed, 3402 s
+   PASS  mutants      2 of 2 items passed, 3473 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS abha_sdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   layout-checks: exit 0
+   signoff: exit 0
+
+``make handoff`` in the same clone first failed its table check, on the
+listed model difference of m_axis_tready's setup requirement, which no figure
+of run 23 needs (every one lies within the 5 ps tolerance), as the check
+must fail on a stale entry. Commit 1fb5024 drops the entry; in the clone,
+updated to that commit, ``make handoff`` built and checked every view in
+9 min 12 s. Its largest differences of the models from flat timing are
+-16.0 ps (smp_* hold, fast mode at ss), -15.7 ps (smp_* setup, slow mode at
+ss), +10.1 ps (ring_out_* late) and +5.6 ps (m_axis_* late), within the
+bounds of 18, 18, 14 and 9 ps that doc/integration.rst gives.
+
+The working folder's flow, rebuilt at commit 1fb5024, whose ECO stage
+differs from 977e9a1's in a comment alone, gave the same DEF SHA-256.
