@@ -185,7 +185,7 @@ check-layout: $(LAYOUT_DB)
 check-clock: $(LAYOUT_DB)
 	@status=0; for mode in fast slow; do \
 	  CHECK_MODE=$$mode CHECK_DB=$(LAYOUT_DB) $(PNR) -log $(LAYOUT_DIR)check_clock_$$mode.log scripts/check_clock.tcl > /dev/null || status=1; \
-	  grep -E '^(check|sram):' $(LAYOUT_DIR)check_clock_$$mode.log; done; exit $$status
+	  grep -E '^(check|sram|join):' $(LAYOUT_DIR)check_clock_$$mode.log; done; exit $$status
 
 # Delay one SRAM clock pin in a copy of the routed design and see the check fail on it
 check-clock-bad: $(LAYOUT_DB)

@@ -323,7 +323,7 @@ stage (``flow/eco.tcl``) therefore brings them in on the extracted wires of
 the routed design, before its repair. Under the shift constraints of that
 stage every clk_core sink is timed through the switch's join, so a sink's
 latency is counted from the join's output, which the slow leg reaches 0.58 ns
-after its port at ss. The stage aims at 2.88 ns from the join (3.46 ns slow
+after its port at ss (run 21; 0.583 ns on run 23, from ``make check-clock``). The stage aims at 2.88 ns from the join (3.46 ns slow
 mode). The latest sink above the aim with a change left gets one change in a
 trial: the lowest clock gate on its way up whose driver is a clock buffer or
 inverter takes a twin of that driver beside it, or else the clock net with the
@@ -713,7 +713,10 @@ fast and slow mode. It loads the slow corner alone, extracts the wires with the
 kit's slow-corner rules, and takes the late rising arrival at every clk_core
 flop and SRAM clock pin, counted from the k-clock port. Insertion is the
 latest arrival and skew the spread between the latest and the earliest. A
-database without routed wires fails. ``make check-clock-bad`` puts four delay
+database without routed wires fails. It also reports, on a ``join:`` line, the
+arrival at the switch's join output and the latest sink counted from there,
+which is the latency that the ECO stage judges against its aim; a design whose
+join output has no arrival fails the check. ``make check-clock-bad`` puts four delay
 cells ahead of one SRAM clock pin in a copy (``tests/cases/clock_bad.tcl``) and
 must see the check fail.
 

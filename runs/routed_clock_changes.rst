@@ -178,3 +178,21 @@ bounds of 18, 18, 14 and 9 ps that doc/integration.rst gives.
 
 The working folder's flow, rebuilt at commit 1fb5024, whose ECO stage
 differs from 977e9a1's in a comment alone, gave the same DEF SHA-256.
+
+The join's offset on run 23
+---------------------------
+
+The ECO stage's aim, 2.88 ns from the switch's join output, was set from the
+0.58 ns that the slow leg took from its k-clock port to the join on run 21.
+``make check-clock`` now reports that offset for the layout it checks. On run
+23 (DEF b932f1ac0087...), in the working folder at the commit that adds the
+report::
+
+   join: fast mode, the k-clock port to u_clk.u_switch.u_join.u_cell/Y 0.552 ns; latest sink 2.853 ns after it, against the ECO stage's aim of 2.88 ns
+   join: slow mode, the k-clock port to u_clk.u_switch.u_join.u_cell/Y 0.583 ns; latest sink 2.867 ns after it, against the ECO stage's aim of 2.88 ns
+
+So run 23's slow-mode offset is within 3 ps of run 21's, and the aim still
+stands for 3.46 ns at the ports. Every other line of the check was unchanged
+(insertion 3.405 ns fast and 3.449 ns slow, skew 0.415 ns). A copy of the
+check that looks for the join under a wrong name failed with
+``check: FAIL slow_join``, as a check with nothing to report must.

@@ -135,6 +135,18 @@ if {[llength $missing] == 0 && $latest >= 0} {
     [format "%.3f ns, from %.3f ns at %s to %.3f ns, limit %.1f ns" [expr {$latest - $earliest}] $earliest $earliest_pin $latest $skew_limit]
 }
 
+# Report the join's output, from which the ECO stage counts its clock aim, and
+# the latest sink counted from it. A design without the join fails, since the
+# aim would then stand for nothing.
+set join_pin [get_pins -quiet u_clk.u_switch.u_join.u_cell/Y]
+set join_arrival [expr {[llength $join_pin] == 1 ? [get_property $join_pin arrival_max_rise] : "none"}]
+if {[string is double -strict $join_arrival] && $join_arrival >= 0.0 && $join_arrival < 1e6 && [info exists latest_pin]} {
+  puts [format "join: %s mode, the k-clock port to u_clk.u_switch.u_join.u_cell/Y %.3f ns; latest sink %.3f ns after it, against the ECO stage's aim of %.2f ns" \
+    $mode $join_arrival [expr {$latest - $join_arrival}] $clock_eco_latency]
+} else {
+  result 0 ${mode}_join "no arrival at u_clk.u_switch.u_join.u_cell/Y: $join_arrival"
+}
+
 # Hold each tree's spare flops to the arrival of its latest other sink
 foreach clock {clk_core clk_host clk_ring} {
   set spare_latest -1e9
