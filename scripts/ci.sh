@@ -46,8 +46,28 @@ layout_group=$!
 wait $function_group
 wait $layout_group
 
-passed=$(cat "$log_dir"/*.result | grep -c '^PASS')
-failed=$(cat "$log_dir"/*.result | grep -c '^FAIL')
+# Count each step by its own result; a step without one failed, so that a
+# run whose results were lost or never written cannot pass
+steps="model cases function sram_bench sram_bench_bad synth place floorplan
+  floorplan_bad spares spares_bad early equiv"
+passed=0
+failed=0
+for name in $steps; do
+  if grep -qs '^PASS ' "$log_dir/$name.result"; then
+    passed=$(( passed + 1 ))
+  else
+    grep -qs '^FAIL ' "$log_dir/$name.result" || echo "FAIL $name: no result"
+    failed=$(( failed + 1 ))
+  fi
+done
+for result in "$log_dir"/*.result; do
+  [ -e "$result" ] || continue
+  name=$(basename "$result" .result)
+  case " $(echo $steps) " in
+    *" $name "*) ;;
+    *) echo "FAIL $name: a step that the count leaves out"; failed=$(( failed + 1 )) ;;
+  esac
+done
 echo "ci: $(( $(date +%s) - start ))s in all"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$(echo $steps | wc -w)" ]
