@@ -82,3 +82,33 @@ build of the release clone going on beside it, CI passed its 13 steps in
    PASS equiv 295s
    ci: 428s in all
    13 passed, 0 failed
+
+Counting the steps by their results
+-----------------------------------
+
+The count at the end of the CI script read whatever result files it found. A
+CI run whose clone was removed and cloned again while its steps still ran
+wrote no result file, since its ``build/ci`` link was gone, and still ended::
+
+   cat: 'build/ci/*.result': No such file or directory
+   ci: 324s in all
+   0 passed, 0 failed
+
+with exit status 0. Commit e703b0e counts each of the thirteen steps by its
+own result: a step without a result fails, and so does a result of a step
+that the list leaves out. A copy of the script with a stand-in ``make`` gave
+13 passed with exit 0 when every step passed, 12 passed and 1 failed with exit
+1 when one step failed, 0 passed and 13 failed with exit 1 when a step removed
+``build/ci``, and exit 1 with ``FAIL floorplan_bad: a step that the count leaves
+out`` when a step was dropped from the list.
+
+On a clean clone of commit e703b0e, with an empty home folder and nothing else
+running on the machine, CI passed its 13 steps in 348 s::
+
+   PASS early 88s
+   PASS function 322s
+   PASS sram_bench 1s
+   PASS sram_bench_bad 0s
+   PASS equiv 235s
+   ci: 348s in all
+   13 passed, 0 failed
