@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk_kfast",
-      "period_ns": 11.111,
-      "target_ns": 11.111
+      "period_ns": 10.526,
+      "target_ns": 10.526
     },
     {
       "port": "clk_kslow",

@@ -24,6 +24,18 @@ proc register_clock {cells clocks} {
   return [lindex $clocks 0]
 }
 
+# K-clock periods
+# Every bound that follows the fast laser's k-clock is derived from this
+# period: its clock in every mode, clk_core in fast mode, the reset and switch
+# bounds and the crossing bounds.
+set kfast_period 10.526
+set kslow_period 16.667
+
+# Setup uncertainty, 3% of a period rounded up to the picosecond
+proc setup_uncertainty {period} {
+  expr {ceil(30.0 * $period) / 1000.0}
+}
+
 # Drive every input, clocks included, from a buffer of the outside block
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

@@ -3,8 +3,8 @@
 source [file join [file dirname [info script]] abha_sdm_common.tcl]
 
 # Clocks at the ports
-create_clock -name clk_kfast -period 11.111 [get_ports clk_kfast]
-create_clock -name clk_kslow -period 16.667 [get_ports clk_kslow]
+create_clock -name clk_kfast -period $kfast_period [get_ports clk_kfast]
+create_clock -name clk_kslow -period $kslow_period [get_ports clk_kslow]
 create_clock -name clk_host -period 13.333 [get_ports clk_host]
 create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
 
@@ -27,11 +27,12 @@ create_generated_clock -name clk_core -source [get_ports $active_clock] -master_
   -combinational [leaf_pin u_clk.u_switch.u_join.u_cell/Y]
 
 # Uncertainty, 3% of each period for setup
-set_clock_uncertainty -setup 0.334 [get_clocks clk_kfast]
-set_clock_uncertainty -setup 0.501 [get_clocks clk_kslow]
-set_clock_uncertainty -setup [expr {0.03 * $core_period + 0.0005}] [get_clocks clk_core]
-set_clock_uncertainty -setup 0.400 [get_clocks clk_host]
-set_clock_uncertainty -setup 1.500 [get_clocks clk_ring]
+set core_period [expr {$active_clock eq "clk_kfast" ? $kfast_period : $kslow_period}]
+set_clock_uncertainty -setup [setup_uncertainty $kfast_period] [get_clocks clk_kfast]
+set_clock_uncertainty -setup [setup_uncertainty $kslow_period] [get_clocks clk_kslow]
+set_clock_uncertainty -setup [setup_uncertainty $core_period] [get_clocks clk_core]
+set_clock_uncertainty -setup [setup_uncertainty 13.333] [get_clocks clk_host]
+set_clock_uncertainty -setup [setup_uncertainty 50.0] [get_clocks clk_ring]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 
 source /opt/signoff/sdc.tcl
@@ -83,7 +84,7 @@ if {$scan_free} {
 # Bound each asynchronous reset by one clk_kfast period, the shortest in the
 # block, so that a release reaches every synchronizer within a cycle
 set reset_ports [get_ports {rst_core_n rst_host_n rst_ring_n}]
-set_max_delay -ignore_clock_latency -from $reset_ports 11.111
+set_max_delay -ignore_clock_latency -from $reset_ports $kfast_period
 # Leave hold to the synchronizers, which resolve the release
 set_false_path -hold -from $reset_ports
 
@@ -113,18 +114,18 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Switch legs
 # Bound the select into the idle leg and that leg's enable into clk_core by
 # one clk_kfast period, so that the switch completes on time
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks $idle_clock] 11.111
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks $idle_clock] $kfast_period
 # Leave hold to the two-flop synchronizers in the leg
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks $idle_clock]
 # Bound the idle leg's enable into clk_core the same way
-set_max_delay -ignore_clock_latency -from [get_clocks $idle_clock] -to [get_clocks clk_core] 11.111
+set_max_delay -ignore_clock_latency -from [get_clocks $idle_clock] -to [get_clocks clk_core] $kfast_period
 # Leave hold to the two-flop synchronizers of clk_active
 set_false_path -hold -from [get_clocks $idle_clock] -to [get_clocks clk_core]
 # Bound each leg's enable into the other leg by one clk_kfast period
-set_max_delay -ignore_clock_latency -from [get_clocks clk_kfast] -to [get_clocks clk_kslow] 11.111
+set_max_delay -ignore_clock_latency -from [get_clocks clk_kfast] -to [get_clocks clk_kslow] $kfast_period
 # Leave hold to the two-flop synchronizers in the slow leg
 set_false_path -hold -from [get_clocks clk_kfast] -to [get_clocks clk_kslow]
 # Bound the slow leg's enable into the fast leg the same way
-set_max_delay -ignore_clock_latency -from [get_clocks clk_kslow] -to [get_clocks clk_kfast] 11.111
+set_max_delay -ignore_clock_latency -from [get_clocks clk_kslow] -to [get_clocks clk_kfast] $kfast_period
 # Leave hold to the two-flop synchronizers in the fast leg
 set_false_path -hold -from [get_clocks clk_kslow] -to [get_clocks clk_kfast]

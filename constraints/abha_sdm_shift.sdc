@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] abha_sdm_common.tcl]
 
 # Clocks at the ports
 # The switch's enable flops stay on the k-clocks in shift, so both are defined
-create_clock -name clk_kfast -period 11.111 [get_ports clk_kfast]
-create_clock -name clk_kslow -period 16.667 [get_ports clk_kslow]
+create_clock -name clk_kfast -period $kfast_period [get_ports clk_kfast]
+create_clock -name clk_kslow -period $kslow_period [get_ports clk_kslow]
 create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
 
 # Put every register on clk_scan at the switch and the test multiplexers
@@ -19,9 +19,9 @@ create_generated_clock -name clk_core -source [get_ports clk_scan] -master_clock
   -combinational [leaf_pin u_clk.u_switch.u_join.u_cell/Y]
 
 # Uncertainty, 3% of each period for setup
-set_clock_uncertainty -setup 0.334 [get_clocks clk_kfast]
-set_clock_uncertainty -setup 0.501 [get_clocks clk_kslow]
-set_clock_uncertainty -setup 1.200 [get_clocks {clk_scan clk_core}]
+set_clock_uncertainty -setup [setup_uncertainty $kfast_period] [get_clocks clk_kfast]
+set_clock_uncertainty -setup [setup_uncertainty $kslow_period] [get_clocks clk_kslow]
+set_clock_uncertainty -setup [setup_uncertainty 40.0] [get_clocks {clk_scan clk_core}]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 
 source /opt/signoff/sdc.tcl
@@ -69,25 +69,25 @@ set_output_delay {*}$outside -min 0.0 $ring_outputs
 # Bound each asynchronous reset by one clk_kfast period, so that a release
 # reaches the switch's synchronizers within a cycle
 set reset_ports [get_ports {rst_core_n rst_host_n rst_ring_n}]
-set_max_delay -ignore_clock_latency -from $reset_ports 11.111
+set_max_delay -ignore_clock_latency -from $reset_ports $kfast_period
 # Leave hold to the synchronizers, which resolve the release
 set_false_path -hold -from $reset_ports
 
 # Switch legs
 # Bound the select into each leg and each leg's enable into the core by one
 # clk_kfast period, as in the functional modes
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_kfast clk_kslow}] 11.111
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_kfast clk_kslow}] $kfast_period
 # Leave hold to the two-flop synchronizers in the legs
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_kfast clk_kslow}]
 # Bound the legs' enables into the core the same way
-set_max_delay -ignore_clock_latency -from [get_clocks {clk_kfast clk_kslow}] -to [get_clocks clk_core] 11.111
+set_max_delay -ignore_clock_latency -from [get_clocks {clk_kfast clk_kslow}] -to [get_clocks clk_core] $kfast_period
 # Leave hold to the two-flop synchronizers of clk_active
 set_false_path -hold -from [get_clocks {clk_kfast clk_kslow}] -to [get_clocks clk_core]
 # Bound each leg's enable into the other leg by one clk_kfast period
-set_max_delay -ignore_clock_latency -from [get_clocks clk_kfast] -to [get_clocks clk_kslow] 11.111
+set_max_delay -ignore_clock_latency -from [get_clocks clk_kfast] -to [get_clocks clk_kslow] $kfast_period
 # Leave hold to the two-flop synchronizers in the slow leg
 set_false_path -hold -from [get_clocks clk_kfast] -to [get_clocks clk_kslow]
 # Bound the slow leg's enable into the fast leg the same way
-set_max_delay -ignore_clock_latency -from [get_clocks clk_kslow] -to [get_clocks clk_kfast] 11.111
+set_max_delay -ignore_clock_latency -from [get_clocks clk_kslow] -to [get_clocks clk_kfast] $kfast_period
 # Leave hold to the two-flop synchronizers in the fast leg
 set_false_path -hold -from [get_clocks clk_kslow] -to [get_clocks clk_kfast]

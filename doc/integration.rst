@@ -77,7 +77,7 @@ functional modes, since the switch that makes clk_core from them runs on both.
      - Period
      - Use
    * - clk_kfast
-     - 11.111 ns (90 MHz)
+     - 10.526 ns (95 MHz)
      - Sample bus and core in fast mode
    * - clk_kslow
      - 16.667 ns (60 MHz)
@@ -91,6 +91,12 @@ functional modes, since the switch that makes clk_core from them runs on both.
    * - clk_scan
      - 40 ns (25 MHz)
      - Every register in scan shift, only while scan_mode is 1
+
+The block is signed off with clk_kfast at 95 MHz. A 90 MHz laser (11.111 ns)
+is served by the same layout and the same views, because every setup check
+only gains from the longer period and hold and the switch do not depend on it.
+One sweep takes 8,192 clk_core cycles, which is 86.2 us at 95 MHz and 91.0 us
+at 90 MHz.
 
 Latencies that the top balances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,7 +436,7 @@ The three resets are active low and asynchronous at the ports, and each is
 synchronized inside the block, so the top may assert them at any time and
 release them at any time once their minimum length has passed. All three must
 be asserted together at power-up. The constraints bound each reset port's
-path to every synchronizer by 11.111 ns with the clock latency left out, so
+path to every synchronizer by one clk_kfast period (10.526 ns) with the clock latency left out, so
 drive each from a register or a reset controller of the top with a short
 path, and leave hold to the synchronizers.
 

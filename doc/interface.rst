@@ -25,7 +25,7 @@ Every port is a single-ended digital pin of the block ``abha_sdm``.
      - in
      - 1
      -
-     - Fast laser's k-clock, 90 MHz
+     - Fast laser's k-clock, 95 MHz (a 90 MHz laser is also served)
    * - clk_kslow
      - in
      - 1

@@ -11,9 +11,11 @@ results leave on a 64-bit AXI4-Stream on clk_host, and the block is configured
 over the register ring. The ports, the ring protocol and the registers are in
 doc/interface.rst.
 
-The block is one flat level, ``abha_sdm``, on sky130hd. It is signed off at
-90 MHz in ss_100C_1v60, with tt_025C_1v80 and ff_n40C_1v95 as the other
-corners.
+The block is one flat level, ``abha_sdm``, on sky130hd. It is signed off with
+the fast laser's k-clock at 95 MHz in ss_100C_1v60, with tt_025C_1v80 and
+ff_n40C_1v95 as the other corners. The same layout serves a 90 MHz laser,
+which was the grade of releases 1.0 to 1.3, because setup only eases with the
+longer period and hold and the switch do not depend on it.
 
 Units
 -----
@@ -79,7 +81,7 @@ Clocks and modes
      - Drives
    * - clk_kfast
      - port
-     - 11.111 ns
+     - 10.526 ns (95 MHz), 11.111 ns (90 MHz) also served
      - Fast leg of the switch, sample bus in fast mode
    * - clk_kslow
      - port
@@ -107,6 +109,9 @@ from clk_kslow) and ``shift`` (scan_mode 1, every register on clk_scan). The
 k-clocks are asynchronous to each other and to clk_host and clk_ring, and both
 run continuously in both functional modes.
 
+One sweep takes 8,192 clk_core cycles, which is 86.2 us at 95 MHz, 91.0 us at
+90 MHz and 136.5 us in slow mode.
+
 Clock switch
 ~~~~~~~~~~~~
 
@@ -116,8 +121,10 @@ three NAND gates, one for each k-clock with its leg enable and one for clk_scan
 with scan_mode, and scan_mode turns both leg enables off. Each leg has an
 enable that is synchronized into its own k-clock and changes only while that
 clock is low, so clk_core never
-carries a pulse shorter than the high or low phase of its source (5.55 ns for
-clk_kfast). The select is CTRL.clk_sel, and a core reset returns it to fast.
+carries a pulse shorter than the high or low phase of its source (5.263 ns for
+clk_kfast at 95 MHz). The minimum clk_core pulse at any sink is 5.0 ns, which
+leaves 0.263 ns at 95 MHz for the duty-cycle distortion of the switch's gates
+and the clock tree. The select is CTRL.clk_sel, and a core reset returns it to fast.
 
 When clk_sel changes, the active leg's enable falls after two cycles of its own
 clock, the other leg sees that after two cycles of its clock, and its enable
