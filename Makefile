@@ -139,9 +139,14 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/stream_gds.py
 
 gds: $(FLOW_DIR)/6_final.gds
 
+# Offset of the switch's join from the k-clock port in each functional mode
+$(FLOW_DIR)/6_final_join_%.txt: $(FLOW_DIR)/6_final.odb flow/clock_join.tcl
+	JOIN_MODE=$* JOIN_FILE=$@ $(PNR) -log $(FLOW_DIR)/6_final_join_$*.log flow/clock_join.tcl > /dev/null || { tail -20 $(FLOW_DIR)/6_final_join_$*.log; exit 1; }
+	@grep -E '^join:' $(FLOW_DIR)/6_final_join_$*.log
+
 # Scripted change on the routed design for the last violations
-$(FLOW_DIR)/7_eco.sha: FORCE $(FLOW_DIR)/6_final.odb
-	$(call stamp,$@,$(FLOW_DIR)/6_final.sha $(SDC_SOURCES) constraints/$(DESIGN)_shift.sdc $(FLOW_SCRIPTS) flow/eco.tcl flow/reset_procs.tcl flow/spares.tcl $(ECO_HOOK),)
+$(FLOW_DIR)/7_eco.sha: FORCE $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final_join_fast.txt $(FLOW_DIR)/6_final_join_slow.txt
+	$(call stamp,$@,$(FLOW_DIR)/6_final.sha $(FLOW_DIR)/6_final_join_fast.txt $(FLOW_DIR)/6_final_join_slow.txt $(SDC_SOURCES) constraints/$(DESIGN)_shift.sdc $(FLOW_SCRIPTS) flow/eco.tcl flow/reset_procs.tcl flow/spares.tcl $(ECO_HOOK),)
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.sha
 	$(PNR) -log $(FLOW_DIR)/7_eco.log flow/eco.tcl > /dev/null || { tail -20 $(FLOW_DIR)/7_eco.log; exit 1; }

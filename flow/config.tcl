@@ -183,12 +183,13 @@ set eco_hold_margin 0.05
 # to 48.8 and 49.0% against the floorplan's 46% within 3 points.
 set recover_margin 0.3
 
-# Clock changes on the routed design: the latency from the switch's join
-# output that the clk_core sinks are brought under (3.46 ns at ss in slow
-# mode less the 0.58 ns to the join), the least fall in their summed excess
-# over it that keeps a change, the skew that the tree may reach and the most
-# changes tried
-set clock_eco_latency 2.88
+# Clock changes on the routed design: the insertion from the k-clock ports
+# that the clk_core sinks are brought under, 0.04 ns inside the 3.5 ns limit,
+# the least fall in their summed excess over it that keeps a change, the skew
+# that the tree may reach and the most changes tried. The stage counts the
+# aim from the switch's join, less the port-to-join offset that it measures
+# on the routed layout in each functional mode.
+set clock_eco_insertion 3.46
 set clock_eco_gain 0.01
 set clock_eco_skew 0.55
 set clock_eco_steps 24

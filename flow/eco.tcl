@@ -34,9 +34,23 @@ report_tns -min
 # judges a change better than the latest sink alone, since the latest sinks
 # of both halves of the tree stand within a few ps of each other. Under this
 # stage's shift constraints every clk_core sink is timed through the switch's
-# join, so a sink's latency is counted from the join's output; the slow leg
-# reaches that output about 0.58 ns after the k-clock port at ss (run 21).
+# join, so a sink's latency is counted from the join's output, and the aim
+# is the insertion aim less the larger of the two modes' offsets from the
+# k-clock port to the join, as measured on this layout before the stage.
 set clock_join_pin u_clk.u_switch.u_join.u_cell/Y
+set join_offset 0.0
+foreach mode {fast slow} {
+  set input [open $pnr_dir/6_final_join_$mode.txt]
+  set offset [string trim [read $input]]
+  close $input
+  if {![string is double -strict $offset] || $offset <= 0.0} {
+    error "eco: no join offset for $mode mode: '$offset'"
+  }
+  puts [format "eco: %s mode, the k-clock port to the join %.3f ns" $mode $offset]
+  set join_offset [expr {max($join_offset, $offset)}]
+}
+set clock_eco_latency [expr {$clock_eco_insertion - $join_offset}]
+puts [format "eco: clock aim %.3f ns from the join, %.2f ns from the ports" $clock_eco_latency $clock_eco_insertion]
 
 # The hook gives the trial commands: eco_trial_begin, and eco_trial_end with
 # 1 to keep what followed or 0 to take it back, wiring and parasitics too

@@ -103,7 +103,14 @@ set mode $::env(CHECK_MODE)
 set ::clock_tree_built 1
 read_sdc constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
-set flops [all_registers -clock clk_core -edge_triggered -clock_pins]
+# The timer counts the SRAM clock pins among the registers, so leave them out here
+set sram_names [lmap pin $sram_pins {get_full_name $pin}]
+set flops {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+  if {[get_full_name $pin] ni $sram_names} {
+    lappend flops $pin
+  }
+}
 set pins [concat $flops $sram_pins]
 puts "check: $mode mode, [llength $flops] flop and [llength $sram_pins] SRAM clock pins of clk_core"
 
@@ -141,8 +148,8 @@ if {[llength $missing] == 0 && $latest >= 0} {
 set join_pin [get_pins -quiet u_clk.u_switch.u_join.u_cell/Y]
 set join_arrival [expr {[llength $join_pin] == 1 ? [get_property $join_pin arrival_max_rise] : "none"}]
 if {[string is double -strict $join_arrival] && $join_arrival >= 0.0 && $join_arrival < 1e6 && [info exists latest_pin]} {
-  puts [format "join: %s mode, the k-clock port to u_clk.u_switch.u_join.u_cell/Y %.3f ns; latest sink %.3f ns after it, against the ECO stage's aim of %.2f ns" \
-    $mode $join_arrival [expr {$latest - $join_arrival}] $clock_eco_latency]
+  puts [format "join: %s mode, the k-clock port to u_clk.u_switch.u_join.u_cell/Y %.3f ns; latest sink %.3f ns after it, against %.3f ns there for the ECO stage's aim of %.2f ns at the ports" \
+    $mode $join_arrival [expr {$latest - $join_arrival}] [expr {$clock_eco_insertion - $join_arrival}] $clock_eco_insertion]
 } else {
   result 0 ${mode}_join "no arrival at u_clk.u_switch.u_join.u_cell/Y: $join_arrival"
 }
