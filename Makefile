@@ -293,6 +293,7 @@ ci:
 .PHONY: model-test cases check-cases function early signoff layout-checks power-split ci
 
 include scripts/sim.mk
+include scripts/fft_timing.mk
 include tools/equiv/equiv.mk
 include flow/handoff.mk
 

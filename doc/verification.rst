@@ -95,6 +95,43 @@ test_enable cut from one gate, a gate on the other port's enable, clk1 driven
 by port 0's gate and port 1 reading port 0's address. The mutant check has not
 been run with this bench.
 
+Butterfly timing bench
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench tb/sdm_fft_timing_tb.sv (``sdm_fft_timing_tb``) runs the whole RTL
+with the ``sdm_bench`` class driving the ports, and holds every butterfly
+operation of the transform to the butterfly timing table of the specification
+by hierarchical probes on u_store and u_fft. An operation starts on the edge
+on which the bank address registers take a transform read (cycle 0). Each
+operand's bank read register must hold the stored word at 2 and the butterfly
+input register that word at 3, so each read crossbar hop takes one cycle. The
+post-adder outputs at 7 must stand in the right bank write registers, with
+enable and address, at 8, so each write crossbar hop takes one cycle. Each
+write that port 0 of a bank macro takes is matched to the oldest outstanding
+read of its bank and address and must come exactly 9 cycles after it, with the
+post-adder's word. A read left unwritten, a write that no read waits for and
+an unknown word fail the run too.
+
+One transform is 9 x 2 x 256 + 5 x 2 x 16 x 16 = 7,168 cycles of both
+butterflies, which gives 27,648 operand reads and 28,672 writes. Each
+transform must give exactly these counts.
+
+``make fft-timing`` runs three sweeps of the stream case with clk_kfast at
+10.526 ns (``FFT_TIMING_PLUSARGS`` adds ``+period_ns=11.111`` for 90 MHz) and
+checks 86,016 writes, 82,944 read hops and 86,016 write hops, in about 1.5 s.
+It passes at both periods. ``make fft-timing-bad`` builds two spoiled copies
+of the RTL and passes only when the bench fails on each with the expected
+error: one more register between each bank write register and its macro gives
+writes 10 cycles after their reads, and a register on the read crossbar's
+outputs fails the read hop check.
+
+A hop check compares words, so it sees a lost cycle only where the carried
+word differs from the one the register held before, which was so for 94% of
+the read hops and almost every write hop. The 9-cycle check does not depend on
+the data. The bench takes a read as a transform read from u_store's half
+state, reads what the macros took from the SRAM model in tb/models, and is
+not in the sign-off configuration, so the sign-off command does not run it.
+
 Stimulus
 --------
 
