@@ -4,9 +4,10 @@ Netlist simulations
 The sign-off command does not trace scan chains or simulate the clock switch,
 so three simulations of the project's own cover them: a scan shift through
 every chain, a four-state reset, and a switch from fast to slow and back under
-a streaming workload. Each is a make target that prints its progress, ends in
-a PASS or FAIL line and exits non-zero on failure. The simulator, its options
-and the cell models it reads are named in ``tools/sim.mk``.
+a streaming workload. The reset and switch simulations run with clk_kfast at
+90 MHz and again at 95 MHz. Each is a make target that prints its progress,
+ends in a PASS or FAIL line and exits non-zero on failure. The simulator, its
+options and the cell models it reads are named in ``tools/sim.mk``.
 
 Every run writes a new netlist from the layout database named by ``SIM_DB``,
 so a simulation always sees the layout that you point it at. The netlist is
@@ -31,13 +32,13 @@ Running them
      - netlist of ``SIM_DB``
      - 4 s
    * - ``make reset-sim``
-     - ``tb/netlist/sdm_reset_tb.sv``
-     - RTL, then the netlist of ``SIM_DB``
-     - 2 s
+     - ``tb/netlist/sdm_reset_tb.sv`` at 90 MHz, then ``tb/netlist/sdm_reset95_tb.sv`` at 95 MHz
+     - RTL, then the netlist of ``SIM_DB``, for each testbench
+     - 1 s for the four runs
    * - ``make switch-sim``
-     - ``tb/netlist/sdm_switch_tb.sv``
+     - ``tb/netlist/sdm_switch_tb.sv`` at 90 MHz, then ``tb/netlist/sdm_switch95_tb.sv`` at 95 MHz
      - netlist of ``SIM_DB``
-     - 15 s
+     - 15 to 30 s for each run
 
 .. list-table:: Make variables
    :header-rows: 1
@@ -57,8 +58,14 @@ Running them
    * - ``SIM_SEED``
      - 1
      - Seed of the clock phases and of TREADY in the switch simulation
+   * - ``SIM_DIR``
+     - ``build/sim``
+     - Folder of the netlist, the traced chains and the logs
 
-Logs and the traced chains are written to ``build/sim``.
+Each run writes its log under the name of the run, such as
+``switch-sim.log`` and ``switch-sim-95.log``. A make target stops at the
+first run that fails, so a failing 90 MHz run leaves the 95 MHz run of the
+same target unrun.
 
 The reset and switch simulations read ID and expect 0xAB5D0101, the value of
 the RTL in this tree. A layout of release 1.1 or earlier reads 0xAB5D0100 and
@@ -306,6 +313,168 @@ An excerpt of its trace, from the switch to slow to the switch back to fast
 The figures equal run 15's. The cells have no delay in this simulation, so the
 leaf buffers that run 16 added to the clock trees do not move them.
 
+Fast mode at 95 MHz
+-------------------
+
+The fast laser runs at 95 MHz (clk_kfast 10.526 ns), and a layout that closes
+at 95 MHz also serves a 90 MHz laser, so the reset and switch targets run each
+simulation at both speeds. The other clocks keep their
+periods. The 90 MHz testbenches are locked, so each 95 MHz testbench
+(``sdm_reset95_tb`` and ``sdm_switch95_tb``) instantiates the 90 MHz one whole
+and forces its clk_kfast to a 10.526 ns clock. Every check, limit and reset
+length is therefore the locked testbench's own. The locked testbench's 11.111
+ns clock keeps toggling the forced variable without effect. The switch
+testbench draws the phase of clk_kfast from the seed (0 to 10.525 ns), and the
+reset testbench starts it at 1.3 ns, as the locked one does.
+
+Each 95 MHz testbench checks every phase of clk_kfast at the block's pin after
+the first edge, and stops with a FAIL line at the first one that is not
+5.263 ns within 1 ps. A force that does not take therefore fails the run long
+before the locked testbench can print PASS. Each also prints the length of
+every reset pulse and the rising edges of each clock that fall within it.
+
+Results on release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both speeds were run on the routed netlist of run 23, the layout of release
+1.3, written from its ``7_eco.odb``. Every run passed.
+
+.. list-table:: Switch simulation on the routed netlist of run 23
+   :header-rows: 1
+
+   * - Figure
+     - 95 MHz, seed 1
+     - 95 MHz, seeds 1 to 5
+     - 90 MHz, seeds 1 to 5
+     - Limit
+   * - Switch to slow, clk_kslow periods
+     - 3.70
+     - 3.70 to 4.28
+     - 3.96 to 4.39
+     - 8
+   * - Switch to fast, clk_kslow periods
+     - 4.11
+     - 3.90 to 4.38
+     - 3.85 to 4.34
+     - 8
+   * - Shortest clk_core high and low phase from clk_kfast
+     - 5.263 ns
+     - 5.263 ns
+     - 5.556 ns
+     - 5.0 ns
+   * - Shortest clk_core high and low phase from clk_kslow
+     - 8.334 ns
+     - 8.334 ns
+     - 8.334 ns
+     - 5.0 ns
+   * - Longest clk_core low phase, during a switch
+     - 36.3 ns
+     - 36.3 to 46.0 ns
+     - 39.2 to 46.4 ns
+     -
+   * - clk_core pulses measured
+     - 87,974 (70,584 from clk_kfast, 17,390 from clk_kslow)
+     -
+     -
+     -
+   * - Output words compared with the model
+     - 96 of 96 equal
+     - 96 of 96 equal in each run
+     - 96 of 96 equal in each run
+     - all
+   * - SWEEPS_DONE, SWEEPS_DROPPED, SWEEPS_ABORTED, HOST_DROPPED
+     - 6, 0, 0, 0
+     - 6, 0, 0, 0
+     - 6, 0, 0, 0
+     - 6, 0, 0, 0
+
+At 95 MHz each sweep is delivered sooner (sweep 0 at 311.5 us against
+321.6 us at 90 MHz with seed 1), and the switches fall at other phases of
+clk_kfast, so the switch lengths of one seed differ between the speeds. The
+lines that the 95 MHz run adds to the trace of seed 1::
+
+   switch-sim: clk_kfast forced to a 10.526 ns period with a phase of 7.621 ns
+   switch-sim: rst_host_n low for 213.400 ns over 20 clk_kfast, 13 clk_kslow, 16 clk_host and 4 clk_ring edges
+   switch-sim: rst_core_n low for 400.000 ns over 37 clk_kfast, 24 clk_kslow, 30 clk_host and 8 clk_ring edges
+   switch-sim: rst_ring_n low for 400.000 ns over 37 clk_kfast, 24 clk_kslow, 30 clk_host and 8 clk_ring edges
+   ...
+   switch-sim: switch to slow: clk_sel at 315288.636 ns, enable at 315342.938 ns, first new pulse at 315350.272 ns, 3.70 clk_kslow cycles
+   switch-sim: switch to fast: clk_sel at 605157.788 ns, enable at 605222.043 ns, first new pulse at 605226.306 ns, 4.11 clk_kslow cycles
+   ...
+   switch-sim: from clk_kfast: 70584 clk_core pulses, shortest high 5.263 ns, shortest low 5.263 ns
+   switch-sim: PASS
+   switch-sim: 196326 clk_kfast edges checked at the pin
+
+In this run clk_kfast starts 7.6 ns late, so the 400 ns resets span 37 of its
+edges. The reset testbench starts it at 1.3 ns, and there they span 38.
+
+The four-state reset passed at 95 MHz on the RTL and on the netlist with the
+same unknown times as at 90 MHz (each control output known 10 ns into the RTL
+run and 12 ns into the netlist run, and never unknown again). The first ID
+read after the releases was answered OK with 0xAB5D0101 at 1,307 ns, against
+1,357 ns at 90 MHz.
+
+Reset lengths at 95 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification (Resets) gives a minimum length for each reset. At 95 MHz
+each still clears every clock, pipeline and handshake, because every step that
+clk_kfast times becomes shorter and no other step changes. The cycles needed below follow
+from the synchronizer and chain depths of the RTL. A two-flop synchronizer is
+counted as three cycles, because its first flop can resolve a cycle late, and
+a switch leg enable changes half a cycle after that, on the falling edge. The
+four-stage chain that takes rst_core_n into clk_core is counted as five
+cycles. The host and ring resets assert at once in their own domains, through
+the asynchronous reset of their synchronizers, and reach clk_core through two
+flops. A switch in progress can hold clk_core low, so those two flops are
+counted after a switch of 8 clk_kslow periods in the worst case.
+
+.. list-table:: Reset lengths against the synchronizer depths, clk_kfast at 10.526 ns
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Cycles covered at 95 MHz
+     - Cycles needed
+     - Time needed
+   * - rst_core_n, fast mode
+     - 400 ns
+     - 38.0 of clk_core (clk_kfast), 8.0 of clk_ring
+     - 5 of clk_core for the chain, then 2 of clk_ring for the ring node
+     - 152.6 ns
+   * - rst_core_n, slow mode
+     - 400 ns
+     - 24.0 of clk_core (clk_kslow), 38.0 of clk_kfast, 8.0 of clk_ring
+     - 3.5 of clk_kslow to close the slow leg, 3.5 of clk_kfast to open the
+       fast leg, 5 of clk_core (now clk_kfast) for the chain, 2 of clk_ring
+     - 247.8 ns
+   * - rst_host_n
+     - 213.4 ns
+     - 16.0 of clk_host, 20.3 of clk_kfast, 12.8 of clk_kslow
+     - none of clk_host, 3 of clk_core, after up to 8 of clk_kslow for a switch
+     - 31.6 ns fast, 50.0 ns slow, 183.3 ns after a switch
+   * - rst_ring_n
+     - 400 ns
+     - 8.0 of clk_ring, 38.0 of clk_kfast, 24.0 of clk_kslow
+     - 4 of clk_ring to clear the ring node's input lines at power-up, 3 of
+       clk_core, after up to 8 of clk_kslow for a switch
+     - 200 ns for clk_ring, 183.3 ns for clk_core
+
+The budget that the specification gives for the core reset (three clk_kslow
+cycles of synchronization, the switch's 8 clk_kslow cycles and the four-stage
+chain) takes 225.4 ns at 95 MHz, against 227.8 ns at 90 MHz. That leaves
+174.6 ns of the 400 ns (3.5 clk_ring periods, and at least six clk_ring edges
+of either direction) for the ring node to see the reset, 2.4 ns more than at
+90 MHz. The host reset's worst case after a switch does not depend on
+clk_kfast, and its margin stays 30.1 ns. No minimum length needs to change
+for 95 MHz.
+
+The simulations apply each minimum length once at one phase relation, in fast
+mode, and from power-up. The core reset in slow mode is covered by this
+derivation and by the RTL testbench's core_reset run, which holds one of
+400 ns. With ``+period_ns=10.526`` the core_reset, host_reset and ring_reset
+runs passed in the simulator on the RTL.
+
 Spoiled inputs
 --------------
 
@@ -324,10 +493,13 @@ only if it fails.
      - Mismatches at ``scan_out[3]`` from cycle 928, and the first known bit after 86 shifts instead of 924
    * - ``make reset-sim-bad``
      - A copy of the RTL in which the host reset no longer clears m_axis_tlast
-     - m_axis_tlast unknown for the whole run
+     - m_axis_tlast unknown for the whole run, at 90 and at 95 MHz
    * - ``make switch-sim-bad``
      - The fast leg's enable flop clocked on the rising edge of clk_kfast in a copy of the netlist
-     - A clk_core high phase of 1.0 ns on the switch to slow, and a rising edge of clk_core without one of clk_kfast on the switch back
+     - A clk_core high phase of 1.0 ns on the switch to slow, and a rising edge of clk_core without one of clk_kfast on the switch back, at 90 and at 95 MHz
+   * - ``make reset-sim-bad`` and ``make switch-sim-bad``
+     - A copy of each 95 MHz testbench without its force on clk_kfast, which then runs at 90 MHz
+     - A clk_kfast phase of 5.556 ns at the pin, at 12.4 ns in the reset testbench and at 19.2 ns in the switch testbench
 
 Limits
 ------
@@ -337,3 +509,9 @@ wires add no delay, and hold or pulse-width effects of the layout are not seen
 here. On the finished database the scan, reset and switch simulations (seed 1)
 passed with the figures above, and each spoiled input failed as on the placed
 database. Seeds 2 to 5 were run on the placed database only.
+
+At 95 MHz the shortest clk_core phase in simulation is exactly the 5.263 ns
+half period of clk_kfast, because the cells have no delay. The 0.263 ns that
+the 5.0 ns limit leaves for duty-cycle distortion of the switch's gates and
+the clock tree cannot be seen here, and is left to the static timing checks
+of the layout.

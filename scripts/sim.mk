@@ -60,32 +60,61 @@ scan-sim-bad: $(SIM_DIR)/scan_chains.svh
 	@printf '%s\n' $(SIM_TB)/netlist/sdm_scan_tb.sv $(SIM_DIR)/scan_bad.v $(SIM_MEMORIES) > $(SIM_DIR)/scan_bad.f
 	$(call sim_check_fails,scan-sim-bad,sdm_scan_tb,$(SIM_DIR)/scan_bad.f,$(SIM_DIR))
 
-# Four-state reset of the RTL and of the netlist
+# Four-state reset of the RTL and of the netlist, with clk_kfast at 90 MHz, then at 95 MHz
+RESET95_TB = $(SIM_TB)/netlist/sdm_reset95_tb.sv $(SIM_TB)/netlist/sdm_reset_tb.sv
+
 reset-sim: $(SIM_NETLIST)
 	@printf '%s\n' $(SIM_TB)/netlist/sdm_reset_tb.sv $(SIM_RTL_FILES) $(SIM_MEMORIES) > $(SIM_DIR)/reset_rtl.f
 	$(call sim_check,reset-sim-rtl,sdm_reset_tb,$(SIM_DIR)/reset_rtl.f)
 	@printf '%s\n' $(SIM_TB)/netlist/sdm_reset_tb.sv $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/reset_netlist.f
 	$(call sim_check,reset-sim-netlist,sdm_reset_tb,$(SIM_DIR)/reset_netlist.f)
+	@printf '%s\n' $(RESET95_TB) $(SIM_RTL_FILES) $(SIM_MEMORIES) > $(SIM_DIR)/reset95_rtl.f
+	$(call sim_check,reset-sim-95-rtl,sdm_reset95_tb,$(SIM_DIR)/reset95_rtl.f)
+	@printf '%s\n' $(RESET95_TB) $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/reset95_netlist.f
+	$(call sim_check,reset-sim-95-netlist,sdm_reset95_tb,$(SIM_DIR)/reset95_netlist.f)
 
-# Drop the reset of m_axis_tlast from a copy of the RTL and see the reset simulation fail
+# Drop the reset of m_axis_tlast from a copy of the RTL and see both reset simulations fail.
+# Then drop the force from a copy of the 95 MHz testbench, which leaves clk_kfast
+# at 90 MHz, and see its clock check fail.
 reset-sim-bad:
 	@mkdir -p $(SIM_DIR)
 	python3 scripts/sim_spoil.py reset $(SIM_RTL_LIST) $(SIM_DIR)/reset_bad
 	@printf '%s\n' $(SIM_TB)/netlist/sdm_reset_tb.sv $$(cat $(SIM_DIR)/reset_bad/files.f) $(SIM_MEMORIES) > $(SIM_DIR)/reset_bad.f
 	$(call sim_check_fails,reset-sim-bad,sdm_reset_tb,$(SIM_DIR)/reset_bad.f)
+	@printf '%s\n' $(RESET95_TB) $$(cat $(SIM_DIR)/reset_bad/files.f) $(SIM_MEMORIES) > $(SIM_DIR)/reset95_bad.f
+	$(call sim_check_fails,reset-sim-95-bad,sdm_reset95_tb,$(SIM_DIR)/reset95_bad.f)
+	@sed '/force bench\.clk_kfast/d' $(SIM_TB)/netlist/sdm_reset95_tb.sv > $(SIM_DIR)/sdm_reset95_unforced_tb.sv
+	@test "$$(diff $(SIM_TB)/netlist/sdm_reset95_tb.sv $(SIM_DIR)/sdm_reset95_unforced_tb.sv | grep -c '^< .*force ')" = 1 \
+	  || { echo "reset-sim-95-unforced: FAIL, the copy does not drop exactly one force"; exit 1; }
+	@printf '%s\n' $(SIM_DIR)/sdm_reset95_unforced_tb.sv $(SIM_TB)/netlist/sdm_reset_tb.sv $(SIM_RTL_FILES) \
+	  $(SIM_MEMORIES) > $(SIM_DIR)/reset95_unforced.f
+	$(call sim_check_fails,reset-sim-95-unforced,sdm_reset95_tb,$(SIM_DIR)/reset95_unforced.f)
 
-# Switch fast, slow, fast under the stream case
+# Switch fast, slow, fast under the stream case, with clk_kfast at 90 MHz, then at 95 MHz
 SWITCH_PLUSARGS = +case=$(SIM_CASE) +sweeps=$(SIM_SWEEPS)
+
+SWITCH95_TB = $(SIM_TB)/netlist/sdm_switch95_tb.sv $(SIM_TB)/netlist/sdm_switch_tb.sv
 
 switch-sim: $(SIM_DIR)/scan_chains.svh
 	@printf '%s\n' $(SIM_TB)/netlist/sdm_switch_tb.sv $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/switch.f
 	$(call sim_check,switch-sim,sdm_switch_tb,$(SIM_DIR)/switch.f,$(SIM_DIR),NETLIST_PROBES,$(SWITCH_PLUSARGS))
+	@printf '%s\n' $(SWITCH95_TB) $(SIM_NETLIST) $(SIM_MEMORIES) > $(SIM_DIR)/switch95.f
+	$(call sim_check,switch-sim-95,sdm_switch95_tb,$(SIM_DIR)/switch95.f,$(SIM_DIR),NETLIST_PROBES,$(SWITCH_PLUSARGS))
 
-# Clock the fast leg's enable on the wrong edge and see the switch simulation fail
+# Clock the fast leg's enable on the wrong edge and see both switch simulations fail.
+# Then drop the force from a copy of the 95 MHz testbench and see its clock check fail.
 switch-sim-bad: $(SIM_DIR)/scan_chains.svh
 	python3 scripts/sim_spoil.py switch $(SIM_NETLIST) $(SIM_DIR)/switch_bad.v
 	@printf '%s\n' $(SIM_TB)/netlist/sdm_switch_tb.sv $(SIM_DIR)/switch_bad.v $(SIM_MEMORIES) > $(SIM_DIR)/switch_bad.f
 	$(call sim_check_fails,switch-sim-bad,sdm_switch_tb,$(SIM_DIR)/switch_bad.f,$(SIM_DIR),NETLIST_PROBES,$(SWITCH_PLUSARGS))
+	@printf '%s\n' $(SWITCH95_TB) $(SIM_DIR)/switch_bad.v $(SIM_MEMORIES) > $(SIM_DIR)/switch95_bad.f
+	$(call sim_check_fails,switch-sim-95-bad,sdm_switch95_tb,$(SIM_DIR)/switch95_bad.f,$(SIM_DIR),NETLIST_PROBES,$(SWITCH_PLUSARGS))
+	@sed '/force bench\.clk_kfast/d' $(SIM_TB)/netlist/sdm_switch95_tb.sv > $(SIM_DIR)/sdm_switch95_unforced_tb.sv
+	@test "$$(diff $(SIM_TB)/netlist/sdm_switch95_tb.sv $(SIM_DIR)/sdm_switch95_unforced_tb.sv | grep -c '^< .*force ')" = 1 \
+	  || { echo "switch-sim-95-unforced: FAIL, the copy does not drop exactly one force"; exit 1; }
+	@printf '%s\n' $(SIM_DIR)/sdm_switch95_unforced_tb.sv $(SIM_TB)/netlist/sdm_switch_tb.sv $(SIM_NETLIST) \
+	  $(SIM_MEMORIES) > $(SIM_DIR)/switch95_unforced.f
+	$(call sim_check_fails,switch-sim-95-unforced,sdm_switch95_tb,$(SIM_DIR)/switch95_unforced.f,$(SIM_DIR),NETLIST_PROBES,$(SWITCH_PLUSARGS))
 
 # One run of a testbench on a file list
 BENCH_TOP ?= abha_sdm_tb
