@@ -39,7 +39,7 @@ export PNR_DIR = $(FLOW_DIR)
 export VIEWS_DIR = $(KIT_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route final gds eco handoff picture gate-picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad timing reset-report clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route final gds eco handoff picture gate-picture check-floorplan check-floorplan-bad check-spares check-spares-layout check-spares-bad check-layout check-clock check-clock-bad check-pulse check-pulse-bad path-classes timing reset-report clean-flow FORCE
 
 all: place
 
@@ -201,12 +201,35 @@ check-clock-bad: $(LAYOUT_DB)
 	@grep -E '^check:.*FAIL' $(LAYOUT_DIR)check_clock_bad.log
 	@echo "check-clock-bad: the check failed on the spoiled tree, as it must"
 
+# Pulse width of clk_core at every sink in both functional modes, at ss on extracted wires
+check-pulse: $(LAYOUT_DB)
+	@status=0; for mode in fast slow; do \
+	  CHECK_MODE=$$mode CHECK_DB=$(LAYOUT_DB) $(PNR) -log $(LAYOUT_DIR)check_pulse_$$mode.log scripts/check_pulse.tcl > /dev/null || status=1; \
+	  grep -E '^pulse:' $(LAYOUT_DIR)check_pulse_$$mode.log; done; exit $$status
+
+# Set the minimum just above the worst width that the fast mode's check measured and see the check fail
+check-pulse-bad: $(LAYOUT_DB)
+	@worst=$$(sed -n 's/^pulse: PASS fast_width: worst \([0-9.]*\) ns.*/\1/p' $(LAYOUT_DIR)check_pulse_fast.log); \
+	  test -n "$$worst" || { echo "check-pulse-bad: no passing fast-mode width in $(LAYOUT_DIR)check_pulse_fast.log, run make check-pulse first"; exit 1; }; \
+	  minimum=$$(python3 -c "print(f'{$$worst + 0.001:.3f}')"); \
+	  if PULSE_MIN=$$minimum CHECK_MODE=fast CHECK_DB=$(LAYOUT_DB) $(PNR) -log $(LAYOUT_DIR)check_pulse_bad.log scripts/check_pulse.tcl > /dev/null; then \
+	    echo "check-pulse-bad: the check passed with the minimum at $$minimum ns, above the measured $$worst ns"; exit 1; fi; \
+	  grep -E '^pulse: FAIL' $(LAYOUT_DIR)check_pulse_bad.log; \
+	  echo "check-pulse-bad: the check failed with the minimum at $$minimum ns, above the measured $$worst ns, as it must"
+
 # Timing of each mode at the slow and fast corners on extracted wires
 timing: $(LAYOUT_DB)
 	@for mode in fast slow shift; do for corner in slow fast; do \
 	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(LAYOUT_DB) $(PNR) -log $(LAYOUT_DIR)timing_$${mode}_$$corner.log scripts/report_timing.tcl > /dev/null \
 	    || { tail -5 $(LAYOUT_DIR)timing_$${mode}_$$corner.log; exit 1; }; \
 	  grep -E '^timing:.*wns' $(LAYOUT_DIR)timing_$${mode}_$$corner.log; done; done
+
+# Setup slack by path class in fast mode at ss, after placement and after the tree stage
+path-classes: $(FLOW_DIR)/3_cts.odb
+	@for stage in 2_place 3_cts; do \
+	  REPORT_DB=$(FLOW_DIR)/$$stage.odb $(PNR) -log $(FLOW_DIR)/classes_$$stage.log scripts/report_classes.tcl > /dev/null \
+	    || { tail -5 $(FLOW_DIR)/classes_$$stage.log; exit 1; }; \
+	  grep -E '^class:' $(FLOW_DIR)/classes_$$stage.log; done
 
 # Spare groups on the placed and on the final layout
 check-spares: $(FLOW_DIR)/2_place.odb
@@ -277,7 +300,7 @@ signoff: eco
 # Own checks and netlist simulations of the layout
 layout-checks:
 	@status=0; \
-	  for target in check-layout check-spares-layout check-clock check-clock-bad timing; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	  for target in check-layout check-spares-layout check-clock check-clock-bad check-pulse check-pulse-bad timing; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	  for target in scan-sim reset-sim switch-sim; do $(MAKE) --no-print-directory SIM_DB=$(LAYOUT_DB) $$target || status=1; done; \
 	  echo "layout-checks: exit $$status"; exit $$status
 
