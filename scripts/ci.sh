@@ -28,6 +28,8 @@ step() {
   step function make function
   step sram_bench make sram-bench
   step sram_bench_bad make sram-bench-bad
+  step fft_timing make fft-timing
+  step fft_timing_bad make fft-timing-bad
 ) &
 function_group=$!
 
@@ -48,8 +50,8 @@ wait $layout_group
 
 # Count each step by its own result; a step without one failed, so that a
 # run whose results were lost or never written cannot pass
-steps="model cases function sram_bench sram_bench_bad synth place floorplan
-  floorplan_bad spares spares_bad early equiv"
+steps="model cases function sram_bench sram_bench_bad fft_timing fft_timing_bad
+  synth place floorplan floorplan_bad spares spares_bad early equiv"
 passed=0
 failed=0
 for name in $steps; do
