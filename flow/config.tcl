@@ -163,12 +163,18 @@ set switch_gates {u_join u_fast_gate u_slow_gate u_test_gate}
 # Core reset tree
 # Levels from the leaves up: the cell, the most loads that it drives and the
 # widest span of those loads in um. The last level is one buffer beside the
-# driver.
+# driver. On run 24 a buf_16 of the second level whose four loads stood at
+# the corners of a 980 um box took 2.9 mm of wire and gave a 1.66 ns edge at
+# ss, so the second level spans at most 800 um, and a level of pairs within
+# 1,300 um keeps the top buffer's net from reaching all six of its buffers.
+# The leaves' drivers are buf_16, since a buf_12 there gave a 0.78 ns edge
+# routed on run 25.
 set reset_synchronizer {u_clk.u_core_reset.stage[1]*}
 set reset_tree_levels {
   sky130_fd_sc_hd__buf_8 20 250
-  sky130_fd_sc_hd__buf_12 6 800
-  sky130_fd_sc_hd__buf_16 6 2000
+  sky130_fd_sc_hd__buf_16 6 800
+  sky130_fd_sc_hd__buf_16 6 800
+  sky130_fd_sc_hd__buf_16 2 1300
   sky130_fd_sc_hd__buf_16 6 3300
 }
 

@@ -396,6 +396,70 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 1 [get_ports {scan_mode scan_en}]
+
+# Put the host tree's scan clock on the net of the core's
+# The flow constraints leave clk_scan unclocked, so repair buffers it as data.
+# On run 25 that gave the host clock multiplexer's scan input five more cells
+# than the core's test gate 17 um away, the host tree started 0.7 ns after the
+# others in shift mode, and hold repair then put 8 ns of delay cells on
+# m_axis_tready, past the fast mode's setup. The multiplexer's scan input joins
+# the test gate's net, and the buffers left driving nothing are removed.
+proc scan_clock_inversions {iterm} {
+  set inversions 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return $inversions
+    }
+    set driver [clock_eco_driver $net]
+    if {$driver eq "" || ![regexp {__(clk)?(buf|inv)} [[$driver getMaster] getName]]} {
+      error "eco: [[$iterm getInst] getName] does not reach clk_scan through buffers alone"
+    }
+    if {[regexp {__(clk)?inv} [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+      }
+    }
+  }
+  error "eco: no clk_scan port above [[$iterm getInst] getName]"
+}
+set test_input [[$block findInst u_clk.u_switch.u_test_gate.u_cell] findITerm A]
+set host_input [[$block findInst u_clk.u_host_mux.u_cell] findITerm A1]
+set scan_clock_nets [list [[$test_input getNet] getName]]
+if {[$test_input getNet] ne [$host_input getNet]} {
+  if {[scan_clock_inversions $test_input] % 2 != [scan_clock_inversions $host_input] % 2} {
+    error "eco: the test gate and the host multiplexer see clk_scan with opposite polarity"
+  }
+  set old_net [$host_input getNet]
+  disconnect_pin [get_nets [$old_net getName]] [get_pins u_clk.u_host_mux.u_cell/A1]
+  connect_pin [get_nets [lindex $scan_clock_nets 0]] [get_pins u_clk.u_host_mux.u_cell/A1]
+  set removed 0
+  while {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [clock_eco_driver $old_net]
+    if {$driver eq "" || ![regexp {__(clk)?(buf|inv)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set next ""
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set next [$input getNet]
+      }
+    }
+    delete_instance [get_cells [$driver getName]]
+    delete_net [get_nets [$old_net getName]]
+    incr removed
+    if {$next eq ""} {
+      break
+    }
+    set old_net $next
+    lappend scan_clock_nets [$old_net getName]
+  }
+  puts "eco: the host multiplexer's scan input joined the test gate's net, $removed buffers removed"
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin
 puts "eco: [eco_cover] spare groups added after repair"
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
@@ -415,6 +479,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $scan_clock_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed $name $net
+  }
+}
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -427,6 +497,9 @@ puts "eco: repair touched [dict size $changed] nets in [expr {[clock seconds] - 
 # Route the touched nets and repair antennas on them
 set start [clock seconds]
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+spare_ties_free 1
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -diode_only
+spare_ties_free 0
 
 # Cover the diodes that antenna repair placed beyond reach of the spare
 # groups, repair what that adds, and free the wires of every net on a new or
@@ -463,6 +536,9 @@ if {$added > 0} {
 global_route -end_incremental
 if {$added > 0} {
   repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+  spare_ties_free 1
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -diode_only
+  spare_ties_free 0
 }
 detailed_route -output_drc $pnr_dir/7_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 set markers 0

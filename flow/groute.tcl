@@ -31,6 +31,9 @@ puts "groute: repair took [expr {[clock seconds] - $start}] s"
 # Repair antennas with a margin below the allowed ratios
 set start [clock seconds]
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+spare_ties_free 1
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -diode_only
+spare_ties_free 0
 check_placement
 puts "groute: antenna repair took [expr {[clock seconds] - $start}] s"
 

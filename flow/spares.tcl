@@ -438,10 +438,26 @@ proc spare_chains {} {
   return [list $members $lengths]
 }
 
+# Lift or restore the hold on the groups' tie nets
+# Antenna repair leaves a net under dont_touch alone, and a spare flop that
+# hangs on a leaf away from its group can take its tie net over the antenna
+# ratio on met4. The ties are freed for a second round of antenna repair
+# with diodes alone, since the first round, given the ties, put buffers on
+# eight of them in place of their tie cells.
+proc spare_ties_free {free} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^spare_[0-9]+_(low|high)$} [$net getName]]} {
+      $net setDoNotTouch [expr {!$free}]
+    }
+  }
+}
+
 # Add groups for logic that repair placed beyond reach of every group
-# Each new flop stands beside the nearest chained flop of the free part of a
-# tree and goes into the chain just ahead of it, on its tree, so that no
-# lockup latch is needed.
+# Each new flop goes into the chain just ahead of the nearest chained flop of
+# the free part of a tree, on its tree, so that no lockup latch is needed. It
+# stands beside that flop when the flop lies within reach of the group, and
+# in its group otherwise, because a flop far from its group pulls the group's
+# tie nets after it and their edges break the slew limit.
 proc spare_top_up {} {
   global spare_reach
   set block [ord::get_db_block]
@@ -523,7 +539,9 @@ proc spare_top_up {} {
     }
     dict incr lengths [dict get $chain_of [$after getName]]
     set flop [spare_build $next $sx $sy $root]
-    spare_beside $flop $after
+    if {$best_distance <= $spare_reach} {
+      spare_beside $flop $after
+    }
 
     # Put the flop into the chain ahead of that flop
     set input [$after findITerm SCD]
@@ -534,8 +552,8 @@ proc spare_top_up {} {
     [$flop findITerm Q] connect $link
     [$flop findITerm SCD] connect $previous
     [$flop findITerm SCE] connect [[$after findITerm SCE] getNet]
-    puts [format "spares: logic at (%.0f, %.0f) lay %.0f um from a group, group %d added at (%.0f, %.0f), its flop ahead of %s" \
-      $fx $fy $worst $next $sx $sy [$after getName]]
+    puts [format "spares: logic at (%.0f, %.0f) lay %.0f um from a group, group %d added at (%.0f, %.0f), its flop ahead of %s, %.0f um away" \
+      $fx $fy $worst $next $sx $sy [$after getName] $best_distance]
     lappend centres $site
     lappend new_flops $flop $root
     incr next
