@@ -224,12 +224,15 @@ timing: $(LAYOUT_DB)
 	    || { tail -5 $(LAYOUT_DIR)timing_$${mode}_$$corner.log; exit 1; }; \
 	  grep -E '^timing:.*wns' $(LAYOUT_DIR)timing_$${mode}_$$corner.log; done; done
 
-# Setup slack by path class in fast mode at ss, after placement and after the tree stage
-path-classes: $(FLOW_DIR)/3_cts.odb
-	@for stage in 2_place 3_cts; do \
-	  REPORT_DB=$(FLOW_DIR)/$$stage.odb $(PNR) -log $(FLOW_DIR)/classes_$$stage.log scripts/report_classes.tcl > /dev/null \
-	    || { tail -5 $(FLOW_DIR)/classes_$$stage.log; exit 1; }; \
-	  grep -E '^class:' $(FLOW_DIR)/classes_$$stage.log; done
+# Setup slack by path class at ss, by default in fast mode after placement and after the tree stage
+CLASS_STAGES ?= 2_place 3_cts
+CLASS_MODE ?= fast
+
+path-classes: $(foreach stage,$(CLASS_STAGES),$(FLOW_DIR)/$(stage).odb)
+	@for stage in $(CLASS_STAGES); do \
+	  REPORT_MODE=$(CLASS_MODE) REPORT_DB=$(FLOW_DIR)/$$stage.odb $(PNR) -log $(FLOW_DIR)/classes_$${stage}_$(CLASS_MODE).log scripts/report_classes.tcl > /dev/null \
+	    || { tail -5 $(FLOW_DIR)/classes_$${stage}_$(CLASS_MODE).log; exit 1; }; \
+	  grep -E '^class:' $(FLOW_DIR)/classes_$${stage}_$(CLASS_MODE).log; done
 
 # Spare groups on the placed and on the final layout
 check-spares: $(FLOW_DIR)/2_place.odb

@@ -23,11 +23,24 @@ if {$built} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/${design}_$mode.sdc
-estimate_parasitics -placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  incr routed [expr {[$net getWire] ne "NULL"}]
+}
+if {$routed > 0} {
+  extract_parasitics -ext_model_file $extraction_rules
+  set spef [file rootname $::env(REPORT_DB)]_classes_$mode.spef
+  write_spef $spef
+  read_spef $spef
+  set wires "extracted with the slow corner's rules"
+} else {
+  estimate_parasitics -placement
+  set wires "estimated from placement"
+}
 if {$built} {
   set_propagated_clock [all_clocks]
 }
-puts "class: $mode mode at $corner on $::env(REPORT_DB), clocks [expr {$built ? {propagated} : {ideal}}], wires estimated from placement"
+puts "class: $mode mode at $corner on $::env(REPORT_DB), clocks [expr {$built ? {propagated} : {ideal}}], wires $wires"
 
 # Register and pin sets
 proc registers {pattern} {
