@@ -158,3 +158,44 @@ port's enable, added the cases PR-1 and PR-2.
      - minor
      - The share table gives about 25%.
      - The measured share of each port on the workload run, from the sign-off command's activity, by ``make power-split``: 10.9% for reference port 1 over the whole run 20 window, which holds the table loading.
+
+95 MHz speed grade
+------------------
+
+A review of the plan for release 1.4, which closes the fast laser mode at
+95 MHz (10.526 ns) on a new layout, added the cases SG-1 to SG-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Test or run that covers it
+   * - SG-1
+     - The plan put fast-mode setup below zero with the tree stage's power recovery and dropped the recovery. The recovery gives back only the placed slack above 0.3 ns of the flow's own period, so at 10.526 ns constraints it stops near +0.3 ns, as run 23 did at 11.111 ns. Dropping it spends about 0.5 mW of the power margin, and two runs on one placement without it differed by 15,000 um2 of cells (0.23 points), enough to take the routed utilization past the floorplan check's 49% bound.
+     - serious
+     - The recovery stays, against the 10.526 ns constraints. Its margin is set from the first routed result, and the run record gives the margin, the routed slack and the routed utilization.
+     - The first routed run at 10.526 ns, run 24, kept the 0.3 ns margin with +0.268 ns of routed fast-mode setup at ss by ``make timing`` and 48.6% routed utilization (runs/speed_grade.rst); the sign-off setup check and the floorplan check's utilization on the release layout.
+   * - SG-2
+     - The closure rule allowed a pipeline stage in the RTL for any path class more than 5% short. A stage in the read crossbar makes the hop two cycles, and a stage in the butterfly (cycles 4 to 7) or the write crossbar puts the write at cycle 10. Both break the one-cycle hop and the 9-cycle write-back, and the held macro placement leaves no room to move the far banks.
+     - serious
+     - The read crossbar, the butterfly pipeline and the write crossbar keep their cycles and close by placement, regions, channel use, buffering and sizing only. RTL stages are allowed only in the ingest capture, the correlator lanes, the twiddle read and the host crossing's write side, with the report as the reason.
+     - The placed path-class table of run 24 (runs/speed_grade_classes.rst), in which no class needed an RTL stage; the butterfly timing bench (``make fft-timing``), which holds every write to 9 cycles after its read and every crossbar hop to one cycle and fails on a copy of the RTL with a delayed write (``make fft-timing-bad``).
+   * - SG-3
+     - The constraints held 11.111 ns in fourteen places: clk_kfast's clock in the functional and shift constraints, so that the sign-off clock check fails in all three modes, the fast mode's core period and its 0.334 ns uncertainty, the reset and switch-leg bounds, whose written reason is one clk_kfast period, and the crossing bounds, which the sign-off command does not see.
+     - moderate
+     - Every value that follows clk_kfast derives from one clk_kfast period in the common constraints, with its written reason updated.
+     - The sign-off timing and clock checks in fast, slow and shift on the release layout, and the table of every bound and uncertainty with its derivation at 10.526 ns in doc/constraints.rst.
+   * - SG-4
+     - The plan locked the SRAM gate unit bench, but the lock did not hold it, so an edit to it would pass the lock check, and as an extra bench it runs in neither the bench check nor a release run.
+     - minor
+     - tb/sdm_sram_tb.sv is added to the lock.
+     - ``signoff lock`` on the first commit of release 1.4, which gave LOCK PASS with 47 locked files.
+   * - SG-5
+     - At 95 MHz a clk_core phase is 5.263 ns, 0.263 ns above the 5.0 ns minimum. The switch's NAND gates at ss take about 0.1 ns of it and the tree's unequal rise and fall delays more, but the netlist simulation has no cell delays and reports 5.263 ns whatever the distortion.
+     - moderate
+     - The minimum pulse is also a static check: 5.0 ns on clk_core, reported at ss at every clk_core sink, the gated SRAM pins included, in both functional modes.
+     - ``make check-pulse`` on the routed release layout, and ``make check-pulse-bad``, which sets the minimum 1 ps above the measured worst width and fails.

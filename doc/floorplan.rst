@@ -259,7 +259,13 @@ clk_core wire took 0.7 ns a stage. The tree builder copies no gate, because a
 copy of a test multiplexer gives the ring or host tree a new root. Clock nets
 are routed on met3 and met4. clk_scan reaches the switch's scan leg and the
 two test multiplexers as a buffered signal net, and in shift mode it drives
-the same three trees.
+the same three trees. The flow constraints leave clk_scan unclocked, so
+repair buffers it as data. Before its hold repair the ECO stage puts the host
+multiplexer's scan input on the test gate's net, 17 um away, and removes the
+buffers left driving nothing: on run 25 repair had given the host branch five
+more cells, the host tree started 0.7 ns late in shift mode, and the hold
+delay cells that followed on m_axis_tready failed the fast mode's setup by
+3.3 ns.
 
 Each SRAM clock pin is driven by its own clock gate (section SRAM clock
 gates). The tree builder counts the time behind a gate when it balances, and
@@ -322,9 +328,13 @@ placed wires cannot rank the latest sinks to within the last 50 ps. The ECO
 stage (``flow/eco.tcl``) therefore brings them in on the extracted wires of
 the routed design, before its repair. Under the shift constraints of that
 stage every clk_core sink is timed through the switch's join, so a sink's
-latency is counted from the join's output, which the slow leg reaches 0.58 ns
-after its port at ss (run 21; 0.583 ns on run 23, from ``make check-clock``). The stage aims at 2.88 ns from the join (3.46 ns slow
-mode). The latest sink above the aim with a change left gets one change in a
+latency is counted from the join's output. Before the stage, a step of its
+own (``flow/clock_join.tcl``) times the routed design in each functional mode
+at ss and writes the arrival at the join's output, counted from the k-clock
+port. The stage aims at 3.46 ns from the ports less the larger of the two,
+which on run 25 were 0.521 ns (fast) and 0.553 ns (slow), an aim of
+2.907 ns from the join. Releases 1.1 to 1.3 used a fixed 2.88 ns, set from
+the 0.58 ns of run 21. The latest sink above the aim with a change left gets one change in a
 trial: the lowest clock gate on its way up whose driver is a clock buffer or
 inverter takes a twin of that driver beside it, or else the clock net with the
 slowest edge on its way gives the half of its loads farther from its driver to
@@ -376,7 +386,7 @@ keeps the groups of a level near one size and puts every load behind the same
 number of buffers, so the arrival differs between the pins only by their
 wires. One buffer beside the inverter is the top.
 
-.. list-table:: Tree levels (run 17, layout DEF c32ed104b65c)
+.. list-table:: Tree levels (run 25, layout DEF 2244f7ed07fb)
    :header-rows: 1
 
    * - Level
@@ -389,26 +399,41 @@ wires. One buffer beside the inverter is the top.
      - buf_16
      - 1
      - 4
-     - 465
-     - 0.319
+     - 1,117
+     - 0.416
    * - 2
      - buf_16
      - 4
-     - 4
-     - 783
-     - 0.322
+     - 1 to 2
+     - 864
+     - 0.612
    * - 3
-     - buf_12
-     - 16
-     - 4 to 5
-     - 675
-     - 0.525
-   * - 4 (leaves)
+     - buf_16
+     - 6
+     - 1 to 5
+     - 579
+     - 0.331
+   * - 4
+     - buf_16
+     - 17
+     - 2 to 6
+     - 697
+     - 0.353
+   * - 5 (leaves)
      - buf_8
-     - 71
+     - 83
      - 1 to 20
-     - 248
-     - 0.433
+     - 247
+     - 0.491
+
+The reset pins see at most 0.314 ns. Releases 1.1 to 1.3 had four levels,
+with buf_12 above the leaves and a third level of up to six buffers within
+2,000 um. On run 24 one buffer of that level drove four loads at the corners
+of a 980 um box over 2.9 mm of wire, and its loads saw a 1.66 ns edge at ss
+against the 0.75 ns limit, so the third level now spans at most 800 um, a
+level of pairs within 1,300 um stands under the top buffer, and the leaves'
+drivers are buf_16. The extra level adds about 0.3 ns to the reset's arrival,
+which the recovery slack of more than 6 ns absorbs.
 
 A leaf drives up to 20 pins of 3.2 fF within 250 um. In a trial with leaves of
 24 pins within 300 um, a buf_4 gave a 0.59 ns edge at ss on the placed wires
@@ -557,10 +582,19 @@ gets at least one. The vote keeps a lone flop that the placer pulled away from
 its own logic (on run 21 two ring node flops lay in the west channel and in a
 south channel) from claiming the sites around it. Its scan input and enable are then stitched into that
 tree's part of a chain with the other flops, where it stands, so no lockup
-latch is added. A group added after the chains are stitched sets its flop
-beside the nearest chained flop of the free part of a tree, in a chain that is
-at most one flop longer than the shortest, and puts it into the chain just
-ahead of that flop.
+latch is added. A group added after the chains are stitched puts its flop
+into the chain just ahead of the nearest chained flop of the free part of a
+tree, in a chain that is at most one flop longer than the shortest, and sets
+it beside that flop when the flop lies within 180 um of the group. Otherwise
+the flop stays in its group and its scan nets are long and repaired: on run
+24 such a flop stood 1,515 um from its group, and its tie net gave its reset
+pin a 0.88 ns edge at ss.
+
+The tie nets are dont_touch, which antenna repair respects, and a flop hung
+on a leaf up to 240 um away can take its tie net over the antenna ratio on
+met4 (403 against 400 on run 24). After each antenna repair, a second round
+with the tie nets freed adds diodes alone. Freed in the first round, they got
+buffers in place of their tie connections.
 
 The flops are taken off their trees while the tree builder runs, because over
 the whole die they changed the clusters of every tree. Once the trees stand,
@@ -720,8 +754,17 @@ join output has no arrival fails the check. ``make check-clock-bad`` puts four d
 cells ahead of one SRAM clock pin in a copy (``tests/cases/clock_bad.tcl``) and
 must see the check fail.
 
+``make check-pulse`` runs ``scripts/check_pulse.tcl`` on the routed database
+in fast and slow mode at ss. It lists the timer's minimum pulse width check at
+every clk_core flop and SRAM clock pin, with the common clock path's
+pessimism removed, fails where a sink has none, and holds the narrowest high
+or low phase to 5.0 ns. ``make check-pulse-bad`` sets the minimum 1 ps above
+the width that the fast mode measured and must see the check fail.
+
 ``make timing`` reports each of the fast, slow and shift modes at ss and ff on
-extracted wires (``scripts/report_timing.tcl``).
+extracted wires (``scripts/report_timing.tcl``). ``make path-classes`` reports
+the worst setup slack of each path class in fast mode at ss on the placed and
+tree-stage databases (``scripts/report_classes.tcl``).
 
 These checks of the routed layout read the database in ``build/flow`` and
 write their logs there. ``make signoff`` runs them after the sign-off command

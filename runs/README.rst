@@ -13,7 +13,7 @@ estimates with the flow constraints (fast mode, scan enable free). Rows of
 routed layouts give each sign-off mode on wires extracted with the kit's
 rules (max at ss, min at ff) by ``make timing``. Overflow is what global
 routing left above the capacity that its layer adjustments allow, in tracks,
-and DRC is the router's count. Runs 11, 15, 16, 17, 18, 19, 20, 21 and 23 went through the whole
+and DRC is the router's count. Runs 11, 15, 16, 17, 18, 19, 20, 21, 23 and 25 went through the whole
 sign-off command; the slack of runs 8 and 10 through its timing checks alone.
 
 .. list-table::
@@ -211,6 +211,22 @@ sign-off command; the slack of runs 8 and 10 through its timing checks alone.
      - 4,248 tracks on 3,051 edges
      - 0
      - 3,284,701 um2 (50%)
+   * - 24, release 1.3's flow at 95 MHz with the ECO's clock aim from the layout (`speed_grade.rst`_)
+     - eco, GDS, sign-off stopped after it failed antenna and electrical
+     - +0.268 fast ss
+     - 0
+     - +0.080 fast ff
+     - 2,967 tracks on 2,172 edges
+     - 0
+     - 3,277,443 um2 (50%)
+   * - 25, run 24 with a reset tree level of pairs, spare flops kept by their groups, diodes on spare ties and the host scan clock joined to the core's (`speed_grade.rst`_)
+     - eco, GDS, whole sign-off @@RESULT25@@
+     - +0.087 fast ss
+     - 0
+     - +0.080 fast ff
+     - 3,011 tracks on 2,207 edges
+     - 0
+     - 3,279,132 um2 (50%)
 
 Run 11, at commit b064b91, was the first layout on which the whole sign-off
 command passed. Its slack figures are the sign-off command's, and
@@ -243,6 +259,30 @@ global-route logs were not kept.
 .. _clock_trunk_trials.rst: clock_trunk_trials.rst
 .. _clock_floorplan_trunk.rst: clock_floorplan_trunk.rst
 .. _signoff_run11.rst: signoff_run11.rst
+
+Releases
+--------
+
+Release 1.2 was first declared at commit b26dfbe. Release 1.2.1 keeps both
+layouts and holds release 1.2's change as patches on release 1.1's design,
+with a sign-off configuration for each release, and is the commit to rebuild
+release 1.2 from.
+
+Each release was rebuilt from a fresh clone with an empty build
+folder and HOME before it was declared. Release 1.3 passed from 977e9a1 with
+``--release`` and its DEF hash. Run 20 from a457c53 gave both hashes
+and SIGNOFF PASS on both configurations, and every own check passed on both
+layouts. Release 1.1 passed from 996fdac in the same way, and release 1.0 from
+commit d7fb74f, whose RTL and flow are those of 8502834. The run records in
+runs/ give the logs.
+
+Release 1.4 is run 25 (`speed_grade.rst`_), the fast laser mode at 95 MHz.
+Release 1.3 is run 23 (`routed_clock_changes.rst`_, which also keeps
+release 1.3's README text), release 1.2 is run 19 (`loss_patch.rst`_ and
+`loss_eco.rst`_), release 1.1 is run 18 (`spare_cells.rst`_) and release 1.0
+is run 16 (`clock_gate_leaves.rst`_).
+
+.. _speed_grade.rst: speed_grade.rst
 
 Release 1.0
 -----------

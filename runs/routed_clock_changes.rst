@@ -196,3 +196,64 @@ stands for 3.46 ns at the ports. Every other line of the check was unchanged
 (insertion 3.405 ns fast and 3.449 ns slow, skew 0.415 ns). A copy of the
 check that looks for the join under a wrong name failed with
 ``check: FAIL slow_join``, as a check with nothing to report must.
+
+Release 1.3 as the README gave it
+---------------------------------
+
+Release 1.3 lowers the block's power and keeps its function, ports,
+registers, outline and pin order. Each SRAM wrapper gives each macro clock pin
+a clock gate of its own, enabled by the register that drives the port's chip
+select, so an idle port takes no clock energy (doc/spec.rst, section SRAM clock
+gating). The floorplan places the twenty gates at their pins, and the tree
+stage builds the tree on the SRAM pins and puts each gate in its pin's place
+(doc/floorplan.rst, section Clock trees). The ECO stage then brings the
+latest clk_core sinks in on the extracted wires, with clock changes that it
+routes and keeps or takes back one at a time, and a spare flop hangs on a
+leaf within 240 um of its group or on a clkbuf_4 leaf of its own.
+
+The layout is run 23, built by the flow of commit 84af6db, with DEF SHA-256
+b932f1ac00878005a33cbd8ee6a081b422025d9ebf8685c829af28b09e4a9309. The whole
+sign-off command on it, with ``--record``, gave SIGNOFF PASS with nothing
+pending (29 checks passed; frozen, rebuilt, levels and faults not
+applicable), and every own check passed. The figures below come from that
+run and from ``make power-split`` on its folder. runs/sram_clock_gates.rst
+(run 21) and runs/routed_clock_changes.rst (runs 22 and 23) record the runs.
+
+Release 1.3 is commit 977e9a1. In a fresh clone of it, with an empty build
+folder and HOME, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt run 23 with
+the same DEF hash and gave SIGNOFF PASS (30 checks passed, nothing pending)
+and every own check passing. ``make handoff`` in that clone, updated to
+commit 1fb5024, which drops a listed model difference that run 23 no longer
+needs, built and checked every hand-off view (doc/integration.rst gives
+release 1.3's figures).
+
+.. list-table:: power_mw on the sign-off workload in fast mode at tt_025C_1v80, from ``make power-split``
+   :header-rows: 1
+
+   * - Part, mW
+     - Run 20 (release 1.2)
+     - Run 23 (release 1.3)
+   * - Fixed SRAM part (8 mW per macro)
+     - 80.000
+     - 80.000
+   * - SRAM clock pins
+     - 48.187
+     - 16.621
+   * - Rest of the SRAMs
+     - 0.304
+     - 0.319
+   * - Clock network
+     - 13.928
+     - 14.719
+   * - Logic, sequential and combinational
+     - 32.295
+     - 31.714
+   * - power_mw, goal at most 150
+     - 174.715
+     - 143.373
+
+Each bank port is enabled in 38.60% (write) and 37.31% (read) of the window's
+cycles, the twiddle SRAM's read port in 72.05%, the reference SRAM's read port
+in 10.94% and both table ports under 0.5% (doc/power.rst). With every SRAM
+clock stopped the same layout would take 126.751 mW. The SRAM figures rest
+on the kit's typical-only views and are estimates.
