@@ -745,19 +745,26 @@ column when you time against a model.
      - Model below flat
      - 18 ps to the setup requirement
    * - Fast and slow
-     - All
-     - ring_out_*
-     - Clock to output, late
-     - 14 ps
-     - Model above flat
-     - None
-   * - Fast and slow
      - ss_100C_1v60
      - m_axis_*
      - Clock to output, late
      - 9 ps
      - Model above flat
      - None
+   * - Fast and slow
+     - ss_100C_1v60
+     - m_axis_*
+     - Clock to output, early
+     - 7 ps
+     - Model above flat
+     - 7 ps to the hold requirement at the receiving register
+   * - Fast and slow
+     - ss_100C_1v60
+     - m_axis_tready
+     - Setup requirement
+     - 8 ps
+     - Model below flat
+     - 8 ps to the setup requirement
 
 Flat timing takes clk_core's late latency for a hold check and its early
 latency for a setup check. The switch gates that join the k-clocks pass the
@@ -770,22 +777,20 @@ The model follows the router's timer, while the read-back uses a plain timer,
 and the driving cell on a clock port drives the routed port wire in flat
 timing but a lumped pin capacitance in the model, which gives the model's
 clock pin a slower edge (0.209 against 0.205 ns at ss_100C_1v60 on run 15).
-On release 1.2 this put the model's m_axis_tready setup requirement 5.4 ps
-below flat timing; on run 23 every m_axis_tready figure lies within the 5 ps
-tolerance, so that bound is no longer listed.
+On run 25 this puts the model's m_axis_tready setup requirement 5.9 ps below
+flat timing at ss_100C_1v60 (5.4 ps on release 1.2; within 5 ps on run 23).
 
-The late clock to output of ring_out_* and m_axis_* comes out later in the
-model than flat. The ring_out_* tables hold clock transitions of 0, 0.63 and
-0.75 ns only, and between those points the model lies above the router's own
-timing (7.9 ps for ring_out_data[3] at a 0.21 ns clock edge and 10 fF, against
-2.1 ps at the table's first point). The slower clock edge at the model's pin
-adds to this. The model errs on the safe side for setup at the top.
+The late clock to output of m_axis_* comes out later in the model than flat
+(6.9 ps on run 25), because between its table points the model lies above the
+router's own timing and the slower clock edge at the model's pin adds to
+this. The model errs on the safe side for setup at the top. The ring_out_*
+tables, which hold clock transitions of 0, 0.63 and 0.75 ns only, needed a
+bound of 14 ps on release 1.3, and on run 25 lie within 5 ps.
 
-The early arcs, which hold depends on, are within 5 ps of flat timing on runs
-18 and 19, so they need no margin. They come closest to that limit for m_axis_* at
-ss_100C_1v60, where the slower clock edge at the model's pin makes the early
-clock to output 4.7 ps later than flat timing. Release 1.0 needed a bound of
-7 ps there (5.1 ps on run 16).
+The slower clock edge at the model's pin also makes the early clock to output
+of m_axis_* at ss_100C_1v60 later than flat timing, by 5.6 ps on run 25
+(5.1 ps on run 16, within 5 ps on runs 18 to 23). Add the bound to the hold
+requirement at the register that receives the stream.
 
 Comparison tables
 ~~~~~~~~~~~~~~~~~

@@ -16,10 +16,12 @@ set model_differences {
   "flat timing takes clk_core's late latency for hold, up to 17.5 ps above its early one because the switch gates pass the slower edge, and the model's arcs carry one latency"
   {slow * smp_* setup} 0.018
   "flat timing takes clk_core's early latency for setup, up to 17.6 ps below its late one because the switch gates pass the slower edge, and the model's arcs carry one latency"
-  {* * ring_out_* late} 0.014
-  "the model's tables hold clock transitions of 0, 0.63 and 0.75 ns only and lie above the router's timing in between, and the driving cell gives the model's lumped clock pin a slower edge than the routed port wire"
   {* ss_100C_1v60 m_axis_* late} 0.009
   "the model lies above the router's timing between its table points, and the driving cell gives the model's lumped clock pin a slower edge than the routed port wire"
+  {* ss_100C_1v60 m_axis_* early} 0.007
+  "the driving cell gives the model's lumped clock pin a slower edge than the routed port wire, which delays the early arc as it does the late one"
+  {* ss_100C_1v60 m_axis_tready setup} 0.008
+  "the model follows the router's timer, which puts the clk_host tree later than the plain timer, and the driving cell gives the model's lumped clock pin a slower edge than the routed port wire"
 }
 
 # Read the sign-off report
