@@ -8,17 +8,20 @@ page tells you what the hand-off views are and what the top must provide.
 What the top receives
 ---------------------
 
-This page gives release 1.3, the layout of run 23, whose DEF has the SHA-256
-that starts b932f1ac0087. It holds release 1.2's function (the register LOSS,
-ID 0xAB5D0101) and gates each SRAM clock pin with its port's enable, on a new
-layout with the same outline, pins, pin order, macro placement, regions,
-power grid and spare-cell plan. The ports, the supply straps, the keep-outs
-and the port budgets are those of release 1.2. The clock trees are new, so
-the latencies moved: balance the top against the figures of this release.
-The figures on this page come from run 23 unless a figure names another run.
-Release 1.2 (run 19, DEF c36fdb07bc4a) was release 1.1's layout changed in
-the metal layers alone, and release 1.1 (run 18) added spare cells and a
-buffer tree for the core reset to release 1.0 (run 16, DEF c9507d37a9a7).
+This page gives release 1.4, the layout of run 25, whose DEF has the SHA-256
+that starts 2244f7ed07fb. It closes the fast laser mode at 95 MHz and holds
+release 1.3's function (the register LOSS, ID 0xAB5D0101, and a clock gate
+on each SRAM clock pin), on a new layout with the same outline, pins, pin
+order, macro placement, regions, power grid and spare-cell plan. The ports,
+the registers, the supply straps, the keep-outs and the port budgets are
+those of release 1.3. The clock trees and the core reset tree are new, so the
+latencies moved. Balance the top against the figures of this release. The
+figures on this page come from run 25 unless a figure names another run. Of
+the earlier releases, release 1.3 (run 23, DEF b932f1ac0087) ran the fast
+mode at 90 MHz and added the SRAM clock gates to release 1.2 (run 19, DEF
+c36fdb07bc4a), which was release 1.1's layout changed in the metal layers
+alone, and release 1.1 (run 18) added spare cells and a buffer tree for the
+core reset to release 1.0 (run 16, DEF c9507d37a9a7).
 
 You receive the merged GDS, an abstract LEF, the powered netlist, SPEF at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one SDC for each of the fast,
@@ -44,13 +47,13 @@ there are no supply pins on lower layers. Connect your grid to every strap,
 on met5 only.
 
 The block's static IR drop, computed by the sign-off run with the grid fed at
-its met5 pins and every SRAM at 8 mW, is 0.049% of the supply on VSS (0.89 mV)
-on run 23, against the block's limit of 3%. That is the
-block's share alone. The drop of the chip's grid down to the straps adds to
-it, so hold the chip's share at the straps to the chip budget less 0.049%. The
-block's power on the sign-off workload is 143.4 mW in fast mode at
-tt_025C_1v80 on run 23, of which 96.9 mW are the SRAMs' typical-only
-estimate (174.7 mW on release 1.2, before the SRAM clock gates).
+its met5 pins and every SRAM at 8 mW, is 0.050% of the supply on VSS
+(0.896 mV), against the block's limit of 3%. That is the block's share alone.
+The drop of the chip's grid down to the straps adds to it, so hold the chip's
+share at the straps to the chip budget less 0.050%. The block's power on the
+sign-off workload is 147.3 mW in fast mode at tt_025C_1v80, of which 97.7 mW
+are the SRAMs' typical-only estimate. Release 1.3 took 143.4 mW at 90 MHz,
+and release 1.2, before the SRAM clock gates, 174.7 mW.
 
 Keep-outs, as the abstract gives them:
 
@@ -107,12 +110,12 @@ k-clock after clk_core's tree. The stream ports see clk_host after its tree,
 the ring ports clk_ring after its tree, and in shift mode every register sees
 clk_scan through the switch's test gate and clk_core's tree. The table gives
 the mean arrival of each clock at its registers, counted from the clock port,
-as the sign-off run of run 23 computed it with 5% derate. The rows for
+as the sign-off run of run 25 computed it with 5% derate. The rows for
 clk_kfast and clk_kslow are the switch's own flops; the k-clocks reach no
 other register. Balance the top's launch and capture clocks at each port
 against these figures.
 
-.. list-table:: Mean clock arrival at the registers, ns, layout b932f1ac0087
+.. list-table:: Mean clock arrival at the registers, ns, layout 2244f7ed07fb
    :header-rows: 1
 
    * - Mode
@@ -124,96 +127,96 @@ against these figures.
    * - fast
      - clk_kfast
      - clk_kfast port, the switch's own flops
-     - 0.457
-     - 0.254
-     - 0.171
+     - 0.437
+     - 0.245
+     - 0.164
    * - fast
      - clk_kslow
      - clk_kslow port, the switch's own flops
-     - 0.451
-     - 0.251
-     - 0.168
+     - 0.432
+     - 0.242
+     - 0.162
    * - fast
      - clk_core
      - clk_kfast port through the switch
-     - 3.124
-     - 1.755
-     - 1.170
+     - 3.162
+     - 1.769
+     - 1.187
    * - fast
      - clk_host
      - clk_host port
-     - 1.570
-     - 0.887
-     - 0.601
+     - 1.461
+     - 0.828
+     - 0.566
    * - fast
      - clk_ring
      - clk_ring port
-     - 2.799
-     - 1.558
-     - 1.053
+     - 1.998
+     - 1.115
+     - 0.754
    * - slow
      - clk_kfast
      - clk_kfast port, the switch's own flops
-     - 0.457
-     - 0.254
-     - 0.171
+     - 0.437
+     - 0.245
+     - 0.164
    * - slow
      - clk_kslow
      - clk_kslow port, the switch's own flops
-     - 0.451
-     - 0.251
-     - 0.168
+     - 0.432
+     - 0.242
+     - 0.162
    * - slow
      - clk_core
      - clk_kslow port through the switch
-     - 3.150
-     - 1.773
-     - 1.183
+     - 3.182
+     - 1.784
+     - 1.199
    * - slow
      - clk_host
      - clk_host port
-     - 1.570
-     - 0.887
-     - 0.601
+     - 1.461
+     - 0.828
+     - 0.566
    * - slow
      - clk_ring
      - clk_ring port
-     - 2.799
-     - 1.558
-     - 1.053
+     - 1.998
+     - 1.115
+     - 0.754
    * - shift
      - clk_kfast
      - clk_kfast port, the switch's own flops
-     - 0.457
-     - 0.254
-     - 0.171
+     - 0.437
+     - 0.245
+     - 0.164
    * - shift
      - clk_kslow
      - clk_kslow port, the switch's own flops
-     - 0.451
-     - 0.251
-     - 0.168
+     - 0.432
+     - 0.242
+     - 0.162
    * - shift
      - clk_core
      - clk_scan port through the switch's test gate
-     - 5.822
-     - 3.208
-     - 2.111
+     - 4.676
+     - 2.622
+     - 1.753
    * - shift
      - clk_scan
      - clk_scan port, the registers behind the scan ports
-     - 3.520
-     - 1.925
-     - 1.274
+     - 2.818
+     - 1.562
+     - 1.036
 
 The port budgets count from the mean arrival of the port's clock at the
 registers behind that port (section Port budgets). The table below gives that
 mean for each clock's port registers, the arrival of the register farthest
 from it and the spread, as the sign-off run's port_skew item computed them on
-run 23. Use the spread as the part of the block's clock that a top balanced to
+run 25. Use the spread as the part of the block's clock that a top balanced to
 the mean does not see.
 
-.. list-table:: Arrival at the port registers about their mean, ns, layout b932f1ac0087
+.. list-table:: Arrival at the port registers about their mean, ns, layout 2244f7ed07fb
    :header-rows: 1
 
    * - Mode
@@ -228,206 +231,207 @@ the mean does not see.
      - clk_core
      - ss_100C_1v60
      - 65
-     - 3.124
-     - 2.943
-     - 0.181
+     - 3.162
+     - 2.865
+     - 0.297
      - 0.50
    * - fast
      - clk_host
      - ss_100C_1v60
      - 78
-     - 1.570
-     - 1.555
+     - 1.461
+     - 1.473
+     - 0.011
+     - 0.50
+   * - fast
+     - clk_ring
+     - ss_100C_1v60
+     - 18
+     - 1.998
+     - 1.929
+     - 0.069
+     - 1.50
+   * - fast
+     - clk_core
+     - tt_025C_1v80
+     - 65
+     - 1.769
+     - 1.632
+     - 0.137
+     - 0.50
+   * - fast
+     - clk_host
+     - tt_025C_1v80
+     - 78
+     - 0.828
+     - 0.834
+     - 0.006
+     - 0.50
+   * - fast
+     - clk_ring
+     - tt_025C_1v80
+     - 18
+     - 1.115
+     - 1.095
+     - 0.020
+     - 1.50
+   * - fast
+     - clk_core
+     - ff_n40C_1v95
+     - 65
+     - 1.187
+     - 1.113
+     - 0.075
+     - 0.50
+   * - fast
+     - clk_host
+     - ff_n40C_1v95
+     - 78
+     - 0.566
+     - 0.570
+     - 0.004
+     - 0.50
+   * - fast
+     - clk_ring
+     - ff_n40C_1v95
+     - 18
+     - 0.754
+     - 0.747
+     - 0.006
+     - 1.50
+   * - slow
+     - clk_core
+     - ss_100C_1v60
+     - 65
+     - 3.182
+     - 2.886
+     - 0.297
+     - 0.50
+   * - slow
+     - clk_host
+     - ss_100C_1v60
+     - 78
+     - 1.461
+     - 1.473
+     - 0.011
+     - 0.50
+   * - slow
+     - clk_ring
+     - ss_100C_1v60
+     - 18
+     - 1.998
+     - 1.929
+     - 0.069
+     - 1.50
+   * - slow
+     - clk_core
+     - tt_025C_1v80
+     - 65
+     - 1.784
+     - 1.647
+     - 0.137
+     - 0.50
+   * - slow
+     - clk_host
+     - tt_025C_1v80
+     - 78
+     - 0.828
+     - 0.834
+     - 0.006
+     - 0.50
+   * - slow
+     - clk_ring
+     - tt_025C_1v80
+     - 18
+     - 1.115
+     - 1.095
+     - 0.020
+     - 1.50
+   * - slow
+     - clk_core
+     - ff_n40C_1v95
+     - 65
+     - 1.199
+     - 1.124
+     - 0.075
+     - 0.50
+   * - slow
+     - clk_host
+     - ff_n40C_1v95
+     - 78
+     - 0.566
+     - 0.570
+     - 0.004
+     - 0.50
+   * - slow
+     - clk_ring
+     - ff_n40C_1v95
+     - 18
+     - 0.754
+     - 0.747
+     - 0.006
+     - 1.50
+   * - shift
+     - clk_core
+     - ss_100C_1v60
+     - 72
+     - 4.676
+     - 4.379
+     - 0.297
+     - 1.20
+   * - shift
+     - clk_scan
+     - ss_100C_1v60
+     - 96
+     - 2.818
+     - 2.759
+     - 0.059
+     - 1.20
+   * - shift
+     - clk_core
+     - tt_025C_1v80
+     - 72
+     - 2.622
+     - 2.485
+     - 0.137
+     - 1.20
+   * - shift
+     - clk_scan
+     - tt_025C_1v80
+     - 96
+     - 1.562
+     - 1.541
+     - 0.021
+     - 1.20
+   * - shift
+     - clk_core
+     - ff_n40C_1v95
+     - 72
+     - 1.753
+     - 1.678
+     - 0.075
+     - 1.20
+   * - shift
+     - clk_scan
+     - ff_n40C_1v95
+     - 96
+     - 1.036
+     - 1.052
      - 0.015
-     - 0.50
-   * - fast
-     - clk_ring
-     - ss_100C_1v60
-     - 18
-     - 2.799
-     - 2.549
-     - 0.250
-     - 1.50
-   * - fast
-     - clk_core
-     - tt_025C_1v80
-     - 65
-     - 1.755
-     - 1.663
-     - 0.092
-     - 0.50
-   * - fast
-     - clk_host
-     - tt_025C_1v80
-     - 78
-     - 0.887
-     - 0.878
-     - 0.009
-     - 0.50
-   * - fast
-     - clk_ring
-     - tt_025C_1v80
-     - 18
-     - 1.558
-     - 1.434
-     - 0.124
-     - 1.50
-   * - fast
-     - clk_core
-     - ff_n40C_1v95
-     - 65
-     - 1.170
-     - 1.112
-     - 0.057
-     - 0.50
-   * - fast
-     - clk_host
-     - ff_n40C_1v95
-     - 78
-     - 0.602
-     - 0.595
-     - 0.007
-     - 0.50
-   * - fast
-     - clk_ring
-     - ff_n40C_1v95
-     - 18
-     - 1.053
-     - 0.976
-     - 0.078
-     - 1.50
-   * - slow
-     - clk_core
-     - ss_100C_1v60
-     - 65
-     - 3.150
-     - 2.969
-     - 0.181
-     - 0.50
-   * - slow
-     - clk_host
-     - ss_100C_1v60
-     - 78
-     - 1.570
-     - 1.555
-     - 0.015
-     - 0.50
-   * - slow
-     - clk_ring
-     - ss_100C_1v60
-     - 18
-     - 2.799
-     - 2.549
-     - 0.250
-     - 1.50
-   * - slow
-     - clk_core
-     - tt_025C_1v80
-     - 65
-     - 1.773
-     - 1.681
-     - 0.092
-     - 0.50
-   * - slow
-     - clk_host
-     - tt_025C_1v80
-     - 78
-     - 0.887
-     - 0.878
-     - 0.009
-     - 0.50
-   * - slow
-     - clk_ring
-     - tt_025C_1v80
-     - 18
-     - 1.558
-     - 1.434
-     - 0.124
-     - 1.50
-   * - slow
-     - clk_core
-     - ff_n40C_1v95
-     - 65
-     - 1.183
-     - 1.125
-     - 0.057
-     - 0.50
-   * - slow
-     - clk_host
-     - ff_n40C_1v95
-     - 78
-     - 0.602
-     - 0.595
-     - 0.007
-     - 0.50
-   * - slow
-     - clk_ring
-     - ff_n40C_1v95
-     - 18
-     - 1.053
-     - 0.976
-     - 0.078
-     - 1.50
-   * - shift
-     - clk_core
-     - ss_100C_1v60
-     - 72
-     - 5.822
-     - 5.591
-     - 0.230
-     - 1.20
-   * - shift
-     - clk_scan
-     - ss_100C_1v60
-     - 96
-     - 3.520
-     - 4.092
-     - 0.572
-     - 1.20
-   * - shift
-     - clk_core
-     - tt_025C_1v80
-     - 72
-     - 3.208
-     - 3.056
-     - 0.152
-     - 1.20
-   * - shift
-     - clk_scan
-     - tt_025C_1v80
-     - 96
-     - 1.925
-     - 2.234
-     - 0.310
-     - 1.20
-   * - shift
-     - clk_core
-     - ff_n40C_1v95
-     - 72
-     - 2.111
-     - 2.004
-     - 0.107
-     - 1.20
-   * - shift
-     - clk_scan
-     - ff_n40C_1v95
-     - 96
-     - 1.274
-     - 1.467
-     - 0.193
      - 1.20
 
 clk_core's insertion from the k-clock port to the latest register or SRAM
 clock pin, the project's clock check on the router's extraction at
-ss_100C_1v60, is 3.405 ns in fast mode and 3.449 ns in slow mode on run 23,
-with 0.415 ns between the earliest and the latest sink (limits 3.5 and 0.6
-ns). The twenty SRAM clock pins, each behind its own clock gate, come at 3.05
-to 3.34 ns in slow mode. The spare flops are sinks of the clk_core, clk_host and clk_ring trees.
-Each is clocked ahead of its tree's latest other sink, so no spare sets an
-insertion.
+ss_100C_1v60, is 3.409 ns in fast mode and 3.448 ns in slow mode, with
+0.467 ns between the earliest and the latest sink (limits 3.5 and 0.6 ns).
+The twenty SRAM clock pins, each behind its own clock gate, come at 2.99 to
+3.41 ns in slow mode. The spare flops are sinks of the clk_core, clk_host and
+clk_ring trees. Each is clocked ahead of its tree's latest other sink, so no
+spare sets an insertion.
 
-Release 1.3's trees are new, and its mean arrivals differ from release
-1.2's; take every latency from the tables above.
+Release 1.4's trees are new, and its mean arrivals differ from release 1.3's,
+most of all for clk_ring and in shift mode. Take every latency from the
+tables above.
 
 Resets
 ------
@@ -464,19 +468,21 @@ path, and leave hold to the synchronizers.
 The minimum length of rst_core_n covers its synchronization into the k-clocks,
 the switch's return to fast and the four-stage clk_core chain. The reset
 simulation of Netlist simulations checks the three minimum lengths on the
-routed netlist, and it passes on run 23. In the functional modes scan_mode and
+routed netlist, and it passes on run 25. In the functional modes scan_mode and
 scan_en must be held at 0. In shift mode scan_mode holds every register's reset
 inactive.
 
 Inside the block the synchronized core reset reaches its registers through a
-buffer tree of four levels (1, 4, 18 and 84 buffers on run 23, for 625 loads). On release 1.0 it ran
-through a chain of buffers that timing repair had built. Nothing changes at the
-rst_core_n port, and the reset reaches its last register sooner. The latest
-arrival at a reset pin is 7.770 ns at ss_100C_1v60 in fast mode on run 23,
-against 11.120 ns on release 1.0. ``make reset-report`` gives these slacks
-on run 23 in fast mode.
+buffer tree of five levels, with 1, 4, 6, 17 and 83 buffers for 626 loads.
+The leaves are buf_8 and every level above them is buf_16. Releases 1.1 to
+1.3 had four levels (1, 4, 18 and 84 buffers for 625 loads on run 23), and
+on release 1.0 the reset ran through a chain of buffers that timing repair had
+built. Nothing changes at the rst_core_n port. The latest arrival at a reset
+pin is 7.244 ns at ss_100C_1v60 in fast mode, against 7.770 ns on run 23 and
+11.120 ns on release 1.0. ``make reset-report`` gives these slacks on run 25
+in fast mode.
 
-.. list-table:: Core reset slack in fast mode, ns, run 23
+.. list-table:: Core reset slack in fast mode, ns, run 25
    :header-rows: 1
 
    * - Check
@@ -484,13 +490,13 @@ on run 23 in fast mode.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - Recovery
-     - +6.266
-     - +8.312
-     - +9.168
+     - +6.116
+     - +7.982
+     - +8.763
    * - Removal
-     - +2.437
-     - +1.272
-     - +0.809
+     - +1.715
+     - +0.930
+     - +0.592
 
 Port budgets
 ------------
@@ -558,22 +564,22 @@ Clock-domain crossings). At the boundary:
 Spare cells
 -----------
 
-The layout holds 119 groups of spare cells, 1,785 cells in all, so that a late
-change in function can be made in the metal layers alone; none is in use.
+The layout holds 115 groups of spare cells, 1,725 cells in all, so that a late
+change in function can be made in the metal layers alone. None is in use.
 Each group holds 15 cells, among them one sdfrtp_1 flop, and the spare check
-measures at most 180.2 um from a logic cell to its nearest group on run 23.
-The group's tie cell ties every gate input low and the gate outputs are open.
-The flop's reset is tied inactive. Of the 119 flops, 99 are clocked by
-clk_core, 17 by clk_ring and 3 by clk_host, each from its tree without a
-clock gate, and each stands within 520 um of its group. Every spare flop is a
-member of a scan chain, so the eight chains hold 942 to 944 flops on run 23.
+measures at most 179.4 um from a logic cell to its nearest group. The group's
+tie cell ties every gate input low and the gate outputs are open. The flop's
+reset is tied inactive. Of the 115 flops, 105 are clocked by clk_core, 7 by
+clk_ring and 3 by clk_host, each from its tree without a clock gate. On run 23
+each spare flop stood within 520 um of its group. Every spare flop is a member
+of a scan chain, so the eight chains hold 941 to 943 flops.
 
 The spare list, abha_sdm_spares.csv, gives every spare cell with its cell,
 clock, group and place. Release 1.2's list also gave each spare's use
-(``patch`` for the 38 that release 1.2 took, ``spare`` for the others); on
-release 1.3 every spare is free, and the list gives no use. The group's mix and the placement
-rules are described
-in Abha-SDM floorplan, section Spare cells.
+(``patch`` for the 38 that release 1.2 took, ``spare`` for the others). Since
+release 1.3 every spare is free, and the list gives no use. The group's mix
+and the placement rules are described in Abha-SDM floorplan, section Spare
+cells.
 
 Estimates
 ---------
@@ -598,10 +604,12 @@ whole sign-off run on it. Run both targets from a clean checkout::
 ``build/signoff/full/report.json`` was made on this layout, then builds every
 view into ``build/handoff``, runs ``make handoff-check`` on them, lists them,
 and prints the comparison tables of this section. The views and the tables
-are not kept in the repository. In the fresh clone of release 1.3, plain
-``make handoff`` (8 threads, one job) took 9 minutes 12 seconds, beside a CI
-run on the same machine; in the fresh clone of release 1.1 it took 13 minutes
-beside a whole sign-off run.
+are not kept in the repository. On run 25 ``make handoff`` (8 threads, one
+job) took 10 minutes 39 seconds in the working folder, beside a whole
+sign-off run. In the fresh clone of release 1.3, plain ``make handoff`` (8
+threads, one job) took 9 minutes 12 seconds beside a CI run on the same
+machine, and in the fresh clone of release 1.1 it took 13 minutes beside a
+whole sign-off run.
 
 Release 1.2's views were built in the same way at commit a457c53, where
 ``make handoff-loss`` took the patched layout in ``build/patch`` and its own
@@ -778,7 +786,7 @@ and the driving cell on a clock port drives the routed port wire in flat
 timing but a lumped pin capacitance in the model, which gives the model's
 clock pin a slower edge (0.209 against 0.205 ns at ss_100C_1v60 on run 15).
 On run 25 this puts the model's m_axis_tready setup requirement 5.9 ps below
-flat timing at ss_100C_1v60 (5.4 ps on release 1.2; within 5 ps on run 23).
+flat timing at ss_100C_1v60 (5.4 ps on release 1.2, within 5 ps on run 23).
 
 The late clock to output of m_axis_* comes out later in the model than flat
 (6.9 ps on run 25), because between its table points the model lies above the
@@ -807,13 +815,14 @@ sign-off report's. The model tables give, for each port group and corner, the
 worst figure of the model and of flat timing in ns, and the largest difference
 of any single port in the group, model less flat.
 
-The tables below are those of the release layout, run 23 (layout
-b932f1ac0087), from ``make handoff`` in a fresh clone at commit 977e9a1,
-updated to commit 1fb5024 for the hand-off's list of model differences,
-after its clean ``make signoff`` with ``--release``. Every SDC gives the
-sign-off slack to within 0.05 ps, the check's printed resolution.
+The tables below are those of the release layout, run 25 (layout
+2244f7ed07fb), from ``make handoff`` after the whole sign-off run on that
+layout, with the list of model differences of commit 9c8e706. Every SDC gives
+the sign-off slack to within 0.05 ps, the check's printed resolution, apart
+from the slow mode's setup at ss_100C_1v60, which comes out 1.6 ps above the
+sign-off figure and so within the check's 5 ps.
 
-.. list-table:: Worst slack in ns from the hand-off SDCs against the sign-off run, layout b932f1ac0087
+.. list-table:: Worst slack in ns from the hand-off SDCs against the sign-off run, layout 2244f7ed07fb
    :header-rows: 1
 
    * - Mode
@@ -824,60 +833,60 @@ sign-off slack to within 0.05 ps, the check's printed resolution.
      - Hold at sign-off
    * - Fast
      - ss_100C_1v60
-     - +0.4427
-     - +0.4427
-     - +0.2100
-     - +0.2100
+     - +0.2872
+     - +0.2872
+     - +0.2363
+     - +0.2363
    * - Fast
      - tt_025C_1v80
-     - +3.3872
-     - +3.3872
-     - +0.1144
-     - +0.1143
+     - +3.1829
+     - +3.1829
+     - +0.1254
+     - +0.1254
    * - Fast
      - ff_n40C_1v95
-     - +3.9378
-     - +3.9378
-     - +0.0697
-     - +0.0697
+     - +3.7386
+     - +3.7386
+     - +0.0780
+     - +0.0780
    * - Slow
      - ss_100C_1v60
-     - +0.6192
-     - +0.6192
-     - +0.2100
-     - +0.2100
+     - +3.0659
+     - +3.0643
+     - +0.2363
+     - +0.2363
    * - Slow
      - tt_025C_1v80
-     - +3.7206
-     - +3.7206
-     - +0.1144
-     - +0.1143
+     - +4.1994
+     - +4.1994
+     - +0.1254
+     - +0.1254
    * - Slow
      - ff_n40C_1v95
-     - +4.7731
-     - +4.7731
-     - +0.0697
-     - +0.0697
+     - +4.4762
+     - +4.4762
+     - +0.0780
+     - +0.0780
    * - Shift
      - ss_100C_1v60
-     - +3.7714
-     - +3.7714
-     - +0.4183
-     - +0.4183
+     - +3.4618
+     - +3.4618
+     - +0.4191
+     - +0.4191
    * - Shift
      - tt_025C_1v80
-     - +4.5178
-     - +4.5178
-     - +0.2007
-     - +0.2007
+     - +4.1994
+     - +4.1994
+     - +0.2131
+     - +0.2131
    * - Shift
      - ff_n40C_1v95
-     - +4.7731
-     - +4.7731
-     - +0.1102
-     - +0.1102
+     - +4.4762
+     - +4.4762
+     - +0.1104
+     - +0.1104
 
-.. list-table:: Fast mode, model / flat timing in ns with the largest difference of one port, layout b932f1ac0087
+.. list-table:: Fast mode, model / flat timing in ns with the largest difference of one port, layout 2244f7ed07fb
    :header-rows: 1
 
    * - Ports
@@ -887,56 +896,56 @@ sign-off slack to within 0.05 ps, the check's printed resolution.
      - ff_n40C_1v95
    * - smp_*
      - Setup requirement
-     - -0.955 / -0.953, -2.7 ps
-     - -0.713 / -0.712, -0.8 ps
-     - -0.506 / -0.507, +1.1 ps
+     - -0.910 / -0.908, -2.9 ps
+     - -0.678 / -0.677, -1.1 ps
+     - -0.527 / -0.528, +0.8 ps
    * - smp_*
      - Hold requirement
-     - 1.900 / 1.913, -16.0 ps
-     - 1.135 / 1.144, -9.3 ps
-     - 0.787 / 0.792, -5.4 ps
+     - 1.823 / 1.835, -14.3 ps
+     - 1.097 / 1.106, -9.6 ps
+     - 0.747 / 0.752, -5.4 ps
    * - m_axis_tready
      - Setup requirement
-     - 4.309 / 4.313, -4.2 ps
-     - 2.093 / 2.095, -1.2 ps
-     - 1.265 / 1.266, -0.8 ps
+     - 2.110 / 2.115, -5.9 ps
+     - 1.013 / 1.016, -2.4 ps
+     - 0.611 / 0.612, -1.3 ps
    * - m_axis_tready
      - Hold requirement
-     - -0.893 / -0.896, +2.4 ps
-     - -0.286 / -0.287, +0.6 ps
-     - -0.148 / -0.148, +0.7 ps
+     - 0.207 / 0.203, +3.6 ps
+     - 0.187 / 0.186, +1.5 ps
+     - 0.159 / 0.158, +1.0 ps
    * - ring_in_*
      - Setup requirement
-     - -0.462 / -0.460, -3.4 ps
-     - -0.337 / -0.335, -2.4 ps
-     - -0.270 / -0.268, -1.9 ps
+     - 0.102 / 0.106, -5.0 ps
+     - -0.040 / -0.037, -2.5 ps
+     - -0.072 / -0.071, -1.1 ps
    * - ring_in_*
      - Hold requirement
-     - 1.978 / 1.975, +2.7 ps
-     - 1.138 / 1.136, +2.1 ps
-     - 0.804 / 0.802, +1.8 ps
+     - 0.705 / 0.703, +2.4 ps
+     - 0.436 / 0.435, +1.4 ps
+     - 0.329 / 0.328, +0.9 ps
    * - m_axis_*
      - Clock to output, late
-     - 3.675 / 3.672, +5.6 ps
-     - 1.970 / 1.969, +2.0 ps
-     - 1.271 / 1.270, +1.4 ps
+     - 3.451 / 3.446, +6.9 ps
+     - 1.854 / 1.852, +2.5 ps
+     - 1.214 / 1.212, +1.6 ps
    * - m_axis_*
      - Clock to output, early
-     - 2.451 / 2.450, +3.0 ps
-     - 1.339 / 1.339, +0.8 ps
-     - 0.895 / 0.894, +1.1 ps
+     - 2.665 / 2.662, +5.6 ps
+     - 1.444 / 1.442, +2.3 ps
+     - 0.963 / 0.961, +1.5 ps
    * - ring_out_*
      - Clock to output, late
-     - 5.374 / 5.366, +10.1 ps
-     - 2.943 / 2.941, +4.1 ps
-     - 1.950 / 1.948, +3.6 ps
+     - 4.441 / 4.438, +4.2 ps
+     - 2.425 / 2.423, +3.6 ps
+     - 1.592 / 1.592, +1.2 ps
    * - ring_out_*
      - Clock to output, early
-     - 4.680 / 4.680, +2.4 ps
-     - 2.560 / 2.561, -1.1 ps
-     - 1.702 / 1.702, -0.9 ps
+     - 3.991 / 3.990, +1.7 ps
+     - 2.182 / 2.181, +1.0 ps
+     - 1.444 / 1.445, -0.9 ps
 
-.. list-table:: Slow mode, model / flat timing in ns with the largest difference of one port, layout b932f1ac0087
+.. list-table:: Slow mode, model / flat timing in ns with the largest difference of one port, layout 2244f7ed07fb
    :header-rows: 1
 
    * - Ports
@@ -946,54 +955,54 @@ sign-off slack to within 0.05 ps, the check's printed resolution.
      - ff_n40C_1v95
    * - smp_*
      - Setup requirement
-     - -0.991 / -0.975, -15.7 ps
-     - -0.736 / -0.728, -8.3 ps
-     - -0.524 / -0.519, -4.9 ps
+     - -0.941 / -0.927, -15.8 ps
+     - -0.699 / -0.691, -8.6 ps
+     - -0.543 / -0.539, -5.1 ps
    * - smp_*
      - Hold requirement
-     - 1.942 / 1.942, -2.8 ps
-     - 1.162 / 1.163, -1.8 ps
-     - 0.805 / 0.806, -1.1 ps
+     - 1.858 / 1.857, -1.4 ps
+     - 1.120 / 1.121, -2.1 ps
+     - 0.763 / 0.764, -1.2 ps
    * - m_axis_tready
      - Setup requirement
-     - 4.309 / 4.313, -4.2 ps
-     - 2.093 / 2.095, -1.2 ps
-     - 1.265 / 1.266, -0.8 ps
+     - 2.110 / 2.115, -5.9 ps
+     - 1.013 / 1.016, -2.4 ps
+     - 0.611 / 0.612, -1.3 ps
    * - m_axis_tready
      - Hold requirement
-     - -0.893 / -0.896, +2.4 ps
-     - -0.286 / -0.287, +0.6 ps
-     - -0.148 / -0.148, +0.7 ps
+     - 0.207 / 0.203, +3.6 ps
+     - 0.187 / 0.186, +1.5 ps
+     - 0.159 / 0.158, +1.0 ps
    * - ring_in_*
      - Setup requirement
-     - -0.462 / -0.460, -3.4 ps
-     - -0.337 / -0.335, -2.4 ps
-     - -0.270 / -0.268, -1.9 ps
+     - 0.102 / 0.106, -5.0 ps
+     - -0.040 / -0.037, -2.5 ps
+     - -0.072 / -0.071, -1.1 ps
    * - ring_in_*
      - Hold requirement
-     - 1.978 / 1.975, +2.7 ps
-     - 1.138 / 1.136, +2.1 ps
-     - 0.804 / 0.802, +1.8 ps
+     - 0.705 / 0.703, +2.4 ps
+     - 0.436 / 0.435, +1.4 ps
+     - 0.329 / 0.328, +0.9 ps
    * - m_axis_*
      - Clock to output, late
-     - 3.675 / 3.672, +5.6 ps
-     - 1.970 / 1.969, +2.0 ps
-     - 1.271 / 1.270, +1.4 ps
+     - 3.451 / 3.446, +6.9 ps
+     - 1.854 / 1.852, +2.5 ps
+     - 1.214 / 1.212, +1.6 ps
    * - m_axis_*
      - Clock to output, early
-     - 2.451 / 2.450, +3.0 ps
-     - 1.339 / 1.339, +0.8 ps
-     - 0.895 / 0.894, +1.1 ps
+     - 2.665 / 2.662, +5.6 ps
+     - 1.444 / 1.442, +2.3 ps
+     - 0.963 / 0.961, +1.5 ps
    * - ring_out_*
      - Clock to output, late
-     - 5.374 / 5.366, +10.1 ps
-     - 2.943 / 2.941, +4.1 ps
-     - 1.950 / 1.948, +3.6 ps
+     - 4.441 / 4.438, +4.2 ps
+     - 2.425 / 2.423, +3.6 ps
+     - 1.592 / 1.592, +1.2 ps
    * - ring_out_*
      - Clock to output, early
-     - 4.680 / 4.680, +2.4 ps
-     - 2.560 / 2.561, -1.1 ps
-     - 1.702 / 1.702, -0.9 ps
+     - 3.991 / 3.990, +1.7 ps
+     - 2.182 / 2.181, +1.0 ps
+     - 1.444 / 1.445, -0.9 ps
 
 Checking the pin order
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -45,7 +45,9 @@ A run is chosen with ``+test=NAME``, and several runs joined by commas
 (``+test=core_reset,ring_core_reset``) run one after the other in one
 simulation, each from its own power-up. ``+seed=N`` (default 1) draws the clock
 phases, the gaps on the sample bus, the TREADY pattern and the reset points.
-``+period_ns`` sets the clk_kfast period (default 11.111 ns), and ``+cases=DIR``
+``+period_ns`` sets the clk_kfast period (default 11.111 ns, the 90 MHz
+grade; the sign-off command passes the 95 MHz period, 10.526 ns, from
+design.json), and ``+cases=DIR``
 points to the cases (default tests/cases). Each run prints its progress, ends
 with ``BENCH PASS`` or ``BENCH FAIL``, and stops with ``BENCH FAIL`` when its
 watchdog expires (1.0 to 1.6 ms of simulated time) or after 20 errors. The
@@ -511,6 +513,12 @@ gatesim passed on the synthesized and the final netlist. On run 23, release
 1.3's layout, with the RTL and benches of run 21 and the final netlist of the
 new layout, the whole sign-off command with ``--record`` gave the same
 figures, and gatesim passed its 24 items on both netlists again.
+
+On run 25 (the flow of commit 368a08d), with the testbench at 10.526 ns, the whole
+sign-off command gave 99.719% of lines and 99.623% of branches, mutants 29 of
+30 over all modules and 20 of 20 in control logic, and gatesim 24 of 24. The
+bench check passed its 19 items, and the sweep interval stayed at 8,192
+cycles.
 
 Targeted mutants of the LOSS register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
