@@ -112,3 +112,19 @@ running on the machine, CI passed its 13 steps in 348 s::
    PASS equiv 235s
    ci: 348s in all
    13 passed, 0 failed
+
+The butterfly timing bench
+--------------------------
+
+Commit e3fa713 adds the butterfly timing bench and its spoiled copies to CI,
+which then counts 15 steps. On a clean clone of commit 9c8e706, with an empty
+home folder, beside the release 1.4 rebuild's sign-off run on the same
+machine, CI passed its 15 steps in 439 s::
+
+   PASS early 109s
+   PASS equiv 93s
+   PASS function 429s
+   PASS fft_timing 3s
+   PASS fft_timing_bad 4s
+   ci: 439s in all
+   15 passed, 0 failed
