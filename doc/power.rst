@@ -253,8 +253,10 @@ Run 25
 ------
 
 Run 25 is release 1.4's layout, with clk_kfast at 95 MHz. The sign-off command
-runs the workload at the fast mode's period, so each SRAM clock pin of a busy
-port sees about 95/90 of its edges at 90 MHz, and the energy per cycle stays.
+runs the workload at the fast mode's period, over a window of 1,265.8 us
+against 1,326.7 us at 90 MHz, so each SRAM clock pin of a busy port sees
+about 95/90 of its edges per second at 90 MHz, and the energy per cycle
+stays.
 
 .. list-table:: Power split of run 25 against run 23, fast mode at tt_025C_1v80
    :header-rows: 1

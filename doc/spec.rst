@@ -479,8 +479,8 @@ Power budget
 ~~~~~~~~~~~~
 
 The block's power figure is power_mw from the sign-off command, taken at
-tt_025C_1v80 on the workload run in fast mode over the run's whole window of
-1,326.7 us. It includes the specification's fixed 8 mW for each SRAM. The goal
+tt_025C_1v80 on the workload run in fast mode over the run's whole window,
+1,265.8 us at 95 MHz (1,326.7 us at 90 MHz). It includes the specification's fixed 8 mW for each SRAM. The goal
 is a power_mw of at most 150 mW on that workload and window.
 
 Run 20 was signed off on the layout of release 1.2, in which the SRAM clock

@@ -189,3 +189,34 @@ detailed router still routed with no violation. The SRAM figures rest on
 typical-only views.
 
 .. _speed_grade_classes.rst: speed_grade_classes.rst
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 420c397. In a fresh clone of it, with an empty build
+folder and HOME, one clean ``make signoff SIGNOFF_FLAGS=--release`` (8
+threads, 4 sign-off jobs) took 63 min 25 s. It rebuilt run 25 with the same
+DEF SHA-256, 2244f7ed07fb..., and ended::
+
+   PASS  gatesim      24 of 24 items passed, 3265 s
+   PASS  mutants      2 of 2 items passed, 3465 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS abha_sdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   layout-checks: exit 0
+   signoff: exit 0
+
+The lock check passed there too, against the specification's locked files
+beside the clone. Every own check of ``make layout-checks`` passed with the
+figures of the working folder, and ``make reset-report`` passed in the same
+clone. The sign-off command's equivalence check passes with a note that 771
+of its 22,997 compare points (product and sum registers of the correlator
+lanes and the combiner) rest on 20,000 random cycles rather than a proof.
+
+``make handoff`` in the same clone, updated to commit ba61767, whose flow is
+420c397's and whose hand-off list of model differences is run 25's, built
+and checked every view in 12 min 34 s (8 threads, beside no other run). The
+SDCs give clk_kfast 10.526 ns, and the largest model differences from flat
+timing are -15.8 ps (smp_* setup, slow mode at ss), -14.3 ps (smp_* hold,
+fast mode at ss), +6.9 ps (m_axis_* late), -5.9 ps (m_axis_tready setup) and
++5.6 ps (m_axis_* early), within the bounds of 18, 18, 9, 8 and 7 ps.
