@@ -208,10 +208,10 @@ Power grid
      - 0.48 um, every row
    * - met4
      - Vertical straps, cut around the macros
-     - 1.6 um at 27.14 um
+     - 1.6 um, VDD and VSS alternating every 13.57 um (27.14 um for each net)
    * - met5
      - Horizontal straps over everything, block pins at both ends
-     - 1.6 um at 27.2 um
+     - 1.6 um, VDD and VSS alternating every 13.6 um (27.2 um for each net)
 
 Each SRAM has vccd1 and vssd1 on met4 strips along its left and right edges.
 The met5 straps cross every macro and are joined to those strips by vias, so

@@ -41,9 +41,10 @@ south pins on met2. Every output is driven from a register, and every input
 goes to registers of one clock domain, apart from the resets and the test
 ports listed below.
 
-VDD and VSS are the met5 straps, 1.6 um wide at a pitch of 27.2 um, running
-east to west across the die. Each strap is pin along its whole length, and
-there are no supply pins on lower layers. Connect your grid to every strap,
+VDD and VSS are the met5 straps, running east to west across the die. VDD
+and VSS straps alternate, 1.6 um wide, one every 13.6 um (27.2 um for each
+net), with 12.0 um of met5 between neighbouring straps. Each strap is pin
+along its whole length, and there are no supply pins on lower layers. Connect your grid to every strap,
 on met5 only.
 
 The block's static IR drop, computed by the sign-off run with the grid fed at
@@ -59,9 +60,11 @@ Keep-outs, as the abstract gives them:
 
 - met1 to met4 are obstructed over the whole die, so the top routes nothing
   across the block below met5.
-- met5 holds the supply straps, 1.6 um wide with 25.6 um between them. The
-  top may cross the block on met5 only between the straps and with met5's
-  spacing to them, and nothing of the block's timing allows for such wires.
+- met5 holds the supply straps. VDD and VSS straps alternate, 1.6 um wide,
+  one every 13.6 um (27.2 um for each net), with 12.0 um of met5 between
+  neighbouring straps. The top may cross the block on met5 only between the
+  straps and with met5's spacing to them, and nothing of the block's timing
+  allows for such wires.
 - The pins sit on the east and south edges. Leave room outside those edges for
   the top's wires to reach every pin on its own layer. The west and north
   edges have no pins.

@@ -270,7 +270,8 @@ rises is taken whole.
      - 6
 
 A write request with N words writes the registers at address, address+1, up to
-address+N-1, in that order. The response to it carries the status of the
+address+N-1, in that order. The address is 16 bits and wraps from 0xFFFF to
+0x0000. The response to it carries the status of the
 request and data 0. The response header has the response bit set, the write
 bit of the request and hops 0. The response to a read carries the register's
 value, or 0 with any status other than OK.
@@ -302,8 +303,9 @@ has a bad address is skipped while the others are done. The response then
 carries the status of the first word that was not done, else BAD_FRAME for
 leftover bytes, else OK. A frame that would leave the node while it sends its
 own response, or in the idle cycle right after it, is not forwarded and is
-lost. While rst_ring_n is active, ring_out_frame is 0 and every frame is
-ignored.
+lost. A response that is ready while the node forwards a frame waits until that
+frame and one idle cycle have left. While rst_ring_n is active, ring_out_frame
+is 0 and every frame is ignored.
 
 Core reset during a request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,7 +379,7 @@ domain and is reset by the core reset unless the table says otherwise.
      - SWEEPS_DONE
      - RO
      - 0
-     - Sweeps whose last word reached the output buffer, modulo 2^32
+     - Sweeps whose last word reached the output buffer, kept or dropped, modulo 2^32
    * - 0x0004
      - SWEEPS_DROPPED
      - RO
@@ -435,10 +437,10 @@ register. There 0x0008 is an unused address.
 Loss flags
 ~~~~~~~~~~
 
-LOSS tells you whether any sweep has been lost since you last cleared it,
-without a read of each counter. Each bit is set on the clk_core edge on which
-its counter counts and stays set until you write 1 to it or the core reset
-clears it.
+LOSS tells you whether a sweep has been dropped or aborted since you last
+cleared it, without a read of each counter. Each bit is set on the clk_core
+edge on which its counter counts and stays set until you write 1 to it or the
+core reset clears it.
 
 .. list-table:: LOSS bits
    :header-rows: 1
@@ -469,7 +471,9 @@ LOSS is not a table. To clear what you have read, write back the value that the
 read returned.
 
 A write to CTRL while run is 1 that would change clk_sel is refused whole. Any
-other write to CTRL is done. To change lasers, clear run, write clk_sel, wait
+other write to CTRL is done. A write that changes clk_sel must leave run at 0.
+A window_bypass change applies to every sample taken after the write, also in
+the middle of a capture. To change lasers, clear run, write clk_sel, wait
 until STATUS.clk_active equals clk_sel and switching is 0, then set run. The
 block ignores the sample bus from the write that clears run until the write
 that sets it.
@@ -513,5 +517,5 @@ The cases where a request can meet other activity are these:
      - Exactly one response, NOT_READY or the normal response within the limits of Core reset during a request. A request queued before the core reset is never executed after it.
    * - LOSS write that meets a core reset
      - Exactly one response, NOT_READY or OK, as for any request. LOSS is 0 when the core reset ends, whether the write was done or not.
-   * - Frame arriving while the node sends its response
-     - The arriving frame is lost.
+   * - Frame that would leave the node while it sends its response, or in the idle cycle after it
+     - The frame is lost.

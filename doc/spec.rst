@@ -373,6 +373,7 @@ commit pointer is passed to the read side. If a word finds the buffer full, the
 sweep's uncommitted words are discarded (the write pointer returns to the
 commit pointer), the rest of the sweep is ignored, and HOST_DROPPED counts it.
 The read side keeps an output register that holds a word until its handshake.
+The output register is not one of the 32 words.
 
 Sweep control
 -------------
@@ -393,8 +394,8 @@ they arrived.
   half.
 - A half is free again once the correlator has read its last segment.
 
-The sequence number of a sweep is the count of completed captures since the
-core reset, modulo 256.
+The sequence number of a sweep is the count of captures completed before it
+since the core reset, modulo 256.
 
 Loss flags
 ~~~~~~~~~~
@@ -617,7 +618,8 @@ What the other domains see:
   and the core reset below describes. CTRL.run is 0 after it, so no sweep is
   captured until software sets clk_sel and then run. The TWIDDLE and REFERENCE
   tables keep their content.
-- A host reset alone empties the output buffer. The write side then discards
+- A host reset alone empties the output buffer. The sweeps that it empties or
+  cuts count in SWEEPS_DONE and set no LOSS bit. The write side then discards
   words until the first word of a new sweep, so the host never receives part of
   a sweep. Processing goes on.
 - A ring reset alone loses the frame in progress and any response not yet
