@@ -19,3 +19,8 @@ sim_run = $(SIM) --threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps
 bench_run = $(SIM) --threads 1 --build-threads 1 --seed $(SIM_SEED) --timescale 1ns/1ps \
   -DFUNCTIONAL -DUNIT_DELAY=\#0 --top $(1) -f $(2) \
   -v $(SIM_CELL_MODELS)/primitives.v -v $(SIM_CELL_MODELS)/sky130_fd_sc_hd.v $(3)
+
+# Count the failed concurrent assertions in a simulator log whose scope
+# matches an extended regular expression, and all of them with '.*'.
+# Arguments: log, scope.
+sim_assert_count = { grep -A1 -F '[ProcAssertFail]' $(1) | grep -c -E '^ +Time: [0-9]+ +Scope: $(2)$$' || true; }
