@@ -320,6 +320,7 @@ ci:
 
 include scripts/sim.mk
 include scripts/fft_timing.mk
+include scripts/gray_check.mk
 include tools/equiv/equiv.mk
 include flow/handoff.mk
 

@@ -362,10 +362,14 @@ Output buffer
 The output buffer is a dual-clock FIFO of 32 words of 64 bits and a last flag,
 written on clk_core and read on clk_host. It uses the synchronized-pointer form:
 each side keeps binary and Gray-coded pointers, and the other side sees the
-Gray pointer through a two-flop synchronizer. The asynchronous pointer
-comparison of the reference design "Basic asynchronous FIFO with two clocks"
-(funbase IP library, fifo_mk2, Description section) is not used, because static
-timing and the crossing check can't clear its latch.
+Gray pointer through a two-flop synchronizer. A Gray value that crosses changes
+in one bit at each edge of its source clock. The read pointer crosses whole.
+The commit pointer moves by 16 at each commit, because a sweep is sixteen
+words, so only its count of sweeps (bits 5 and 4) crosses, and the read side
+rebuilds the pointer from it. The asynchronous pointer comparison of the
+reference design "Basic asynchronous FIFO with two clocks" (funbase IP library,
+fifo_mk2, Description section) is not used, because static timing and the
+crossing check can't clear its latch.
 
 A sweep's words become visible to the read side only when its last word is
 written: the write side keeps a write pointer and a commit pointer, and only the
@@ -724,7 +728,7 @@ Clock-domain crossings
      - Scheme
    * - clk_core
      - clk_host
-     - Output buffer commit pointer
+     - Output buffer commit pointer, as its count of sweeps
      - Gray code, two-flop synchronizer
    * - clk_host
      - clk_core

@@ -41,6 +41,10 @@ module sdm_afifo #(
     end
   end
 
+  // Check that the Gray write pointer steps in one bit
+  write_gray_step: assert property (@(posedge write_clk) disable iff (write_rst_n !== 1'b1)
+    ((write_gray ^ $past(write_gray)) & ((write_gray ^ $past(write_gray)) - 1'b1)) == '0);
+
   // Load one entry per write through its own clock gate
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     sdm_icg u_gate (

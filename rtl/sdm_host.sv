@@ -21,7 +21,7 @@ module sdm_host (
   logic [5:0]  write_pointer;
   logic [5:0]  write_next;
   logic [5:0]  commit_pointer;
-  logic [5:0]  commit_gray;
+  logic [1:0]  commit_gray;
   logic [5:0]  read_gray_core;
   logic [5:0]  read_binary_core;
   logic [5:0]  read_pointer_core;
@@ -32,9 +32,8 @@ module sdm_host (
   logic        drop;
   logic [64:0] entry [32];
 
-  logic [5:0]  commit_gray_host;
-  logic [5:0]  commit_binary_host;
-  logic [5:0]  commit_host;
+  logic [1:0]  commit_gray_host;
+  logic [1:0]  commit_sweeps_host;
   logic [5:0]  read_pointer;
   logic [5:0]  read_next;
   logic [5:0]  read_gray;
@@ -55,7 +54,7 @@ module sdm_host (
     if (!rst_n) begin
       write_pointer <= 6'd0;
       commit_pointer <= 6'd0;
-      commit_gray <= 6'd0;
+      commit_gray <= 2'd0;
       taking <= 1'b0;
       sweep_dropped <= 1'b0;
     end else begin
@@ -68,11 +67,18 @@ module sdm_host (
         taking <= 1'b1;
         if (word_last) begin
           commit_pointer <= write_next;
-          commit_gray <= write_next ^ (write_next >> 1);
+          commit_gray <= {write_next[5], write_next[5] ^ write_next[4]};
         end
       end
     end
   end
+
+  // Check that a commit lands on a sweep boundary and steps its Gray count in one bit
+  commit_boundary: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(store & word_last) || write_next[3:0] == 4'd0);
+
+  commit_gray_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ((commit_gray ^ $past(commit_gray)) & ((commit_gray ^ $past(commit_gray)) - 2'd1)) == 2'd0);
 
   // Store each word through its own clock gates, one for each half
   for (genvar i = 0; i < 32; i++) begin : g_entry
@@ -133,8 +139,11 @@ module sdm_host (
 
   // Bring the commit pointer into clk_host through synchronizers, not by the
   // asynchronous pointer comparison of "Basic asynchronous FIFO with two
-  // clocks" (Description section), whose latch static timing can't clear
-  for (genvar i = 0; i < 6; i++) begin : g_commit_sync
+  // clocks" (Description section), whose latch static timing can't clear.
+  // A sweep is sixteen words, so the pointer moves by 16 at each commit and
+  // only its sweep count, bits 5 and 4, crosses. Its Gray code then changes
+  // in one bit per commit, where the whole pointer's would change in two.
+  for (genvar i = 0; i < 2; i++) begin : g_commit_sync
     sdm_sync u_sync (
       .clk   (host_clock),
       .rst_n (host_rst_n),
@@ -143,21 +152,17 @@ module sdm_host (
     );
   end
 
-  for (genvar i = 0; i < 6; i++) begin : g_commit_binary
-    assign commit_binary_host[i] = ^commit_gray_host[5:i];
-  end
-
   always_ff @(posedge host_clock or negedge host_rst_n) begin
     if (!host_rst_n) begin
-      commit_host <= 6'd0;
+      commit_sweeps_host <= 2'd0;
     end else begin
-      commit_host <= commit_binary_host;
+      commit_sweeps_host <= {commit_gray_host[1], ^commit_gray_host};
     end
   end
 
   // Offer committed words, holding each until its handshake
   assign read_next = read_pointer + 6'd1;
-  assign available = read_pointer != commit_host;
+  assign available = read_pointer != {commit_sweeps_host, 4'd0};
   assign load = available & (~m_axis_tvalid | m_axis_tready);
 
   always_ff @(posedge host_clock or negedge host_rst_n) begin
@@ -175,6 +180,10 @@ module sdm_host (
       m_axis_tvalid <= 1'b0;
     end
   end
+
+  // Check that the Gray read pointer steps in one bit
+  read_gray_step: assert property (@(posedge host_clock) disable iff (host_rst_n !== 1'b1)
+    ((read_gray ^ $past(read_gray)) & ((read_gray ^ $past(read_gray)) - 6'd1)) == 6'd0);
 
   always_ff @(posedge host_clock) begin
     if (load) begin

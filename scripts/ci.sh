@@ -30,6 +30,8 @@ step() {
   step sram_bench_bad make sram-bench-bad
   step fft_timing make fft-timing
   step fft_timing_bad make fft-timing-bad
+  step gray_check make gray-check
+  step gray_check_bad make gray-check-bad
 ) &
 function_group=$!
 
@@ -50,7 +52,7 @@ wait $layout_group
 
 # Count each step by its own result; a step without one failed, so that a
 # run whose results were lost or never written cannot pass
-steps="model cases function sram_bench sram_bench_bad fft_timing fft_timing_bad
+steps="model cases function sram_bench sram_bench_bad fft_timing fft_timing_bad gray_check gray_check_bad
   synth place floorplan floorplan_bad spares spares_bad early equiv"
 passed=0
 failed=0

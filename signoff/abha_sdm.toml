@@ -109,7 +109,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_host.commit_gray", "u_host.read_gray", "u_ring.u_request.write_gray", "u_ring.u_response.write_gray"]
-reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer"
+reason = "Gray-coded FIFO pointers (the output buffer's commit pointer as its count of sweeps), each changing in one bit per source clock edge, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
