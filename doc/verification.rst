@@ -134,6 +134,45 @@ the data. The bench takes a read as a transform read from u_store's half
 state, reads what the macros took from the SRAM model in tb/models, and is
 not in the sign-off configuration, so the sign-off command does not run it.
 
+Gray crossing assertions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every Gray value that crosses between clocks is checked by a concurrent
+assertion in the RTL beside it, so every run of the testbench checks it, the
+sign-off command's bench runs included. Each value must change in at most one
+bit at each edge of its source clock while its reset is inactive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Value
+     - Source clock
+   * - ``u_host.commit_gray_step``
+     - Count of committed sweeps, 2 bits
+     - clk_core
+   * - ``u_host.read_gray_step``
+     - Output buffer read pointer, 6 bits
+     - clk_host
+   * - ``u_ring.u_request.write_gray_step``
+     - Request queue write pointer
+     - clk_ring
+   * - ``u_ring.u_response.write_gray_step``
+     - Response queue write pointer
+     - clk_core
+
+``u_host.commit_boundary`` also requires every commit to land on a 16-word
+boundary, because only the commit pointer's bits 5 and 4 cross.
+
+The sign-off command's design check refuses a bench file that binds into the
+design, so the assertions stand in the RTL rather than in a bench file.
+``make gray-check`` runs the top testbench's stall test on the RTL in the
+simulator and passes only with no failed assertion. ``make gray-check-bad``
+runs it on four spoiled copies of the RTL and passes only when the named
+assertion fails in each: the sweep count in binary, the ring queues' write
+pointer in binary, the read pointer in binary, and a rewind one word past the
+commit pointer. Both run in CI.
+
 Stimulus
 --------
 
