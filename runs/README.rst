@@ -220,7 +220,7 @@ sign-off command; the slack of runs 8 and 10 through its timing checks alone.
      - 0
      - 3,277,443 um2 (50%)
    * - 25, run 24 with a reset tree level of pairs, spare flops kept by their groups, diodes on spare ties and the host scan clock joined to the core's (`speed_grade.rst`_)
-     - eco, GDS, whole sign-off @@RESULT25@@
+     - eco, GDS, whole sign-off (SIGNOFF PASS)
      - +0.087 fast ss
      - 0
      - +0.080 fast ff
