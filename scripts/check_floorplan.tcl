@@ -347,9 +347,11 @@ proc scan_gate_port {inst} {
 }
 
 # Find the scan sinks of a net, through the buffers and inverter pairs that
-# repair added, and count a sink reached through an odd number of inverters
+# repair added, and count a sink reached through an odd number of inverters.
+# Repair may resize a lockup latch, so any drive of its cell counts.
 proc scan_sinks {net} {
   global scan_lockup scan_gate
+  regsub {_[0-9]+$} $scan_lockup {_[0-9]+} lockup_cells
   set sinks {}
   set nets [list [list $net 0]]
   while {[llength $nets] > 0 && [llength $nets] < 1000} {
@@ -364,7 +366,7 @@ proc scan_sinks {net} {
       set kind [[$inst getMaster] getName]
       if {$pin eq "SCD"} {
         lappend sinks [list flop $inst $inverted]
-      } elseif {$pin eq "D" && $kind eq $scan_lockup} {
+      } elseif {$pin eq "D" && [regexp "^$lockup_cells\$" $kind]} {
         lappend sinks [list latch $inst $inverted]
       } elseif {$pin eq "B" && $kind eq $scan_gate && [scan_gate_port $inst] ne ""} {
         lappend sinks [list gate $inst $inverted]
