@@ -113,7 +113,13 @@ set clock_max_slew 0.6
 # floorplan; at 1000 um it came to 3.399 ns, and at 600 um to 3.9 ns.
 set clock_buffer_distance 1000
 set clock_cluster_size 40
-set clock_cluster_diameter 120
+# Widest cluster of sinks under one leaf, in um. On the first layout of
+# release 1.4.1 (run 26) 120 um gave 1,050 clk_core tree buffers, 500 of them
+# leaves of one to eight registers, and 49.0% routed utilization; 200 um gave
+# 803 buffers and 48.8%, but the heavier leaves' slow edges narrowed the high
+# phase at the registers to 4.95 ns against 5.0 ns. 160 um gave 883 buffers,
+# 48.9% and 5.147 ns (run 35).
+set clock_cluster_diameter 160
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 # A gate's edge at its registers, at ss on the placed wires, above which the
 # gate gets a leaf buffer: 0.26 ns routed at ss was 0.16 ns at tt, over the
@@ -137,8 +143,10 @@ set clock_port_buffer sky130_fd_sc_hd__clkbuf_4
 # on run 20, against the 3.5 ns limit.
 set clock_gate_margin 0.05
 set clock_insertion_aim 3.3
-# Logic gates brought in, one at a time, at most, and the gates' drawn cell
-set clock_gate_taps 60
+# Logic gates brought in, one at a time, at most, and the gates' drawn cell.
+# On run 26 all 60 tries of the earlier bound were spent with the latest
+# gated sink still 0.3 ns after the aim.
+set clock_gate_taps 120
 set clock_gate_gain 0.02
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 # Tree nets above the leaves on the way to the latest sinks are split where
@@ -198,10 +206,13 @@ set recover_margin 0.3
 set clock_eco_insertion 3.46
 set clock_eco_gain 0.01
 set clock_eco_skew 0.55
-set clock_eco_steps 24
+# On run 32, 24 trials were spent with the latest sink 0.09 ns after the aim.
+set clock_eco_steps 40
 # The slowest edge at ss that a clock change may leave on the pins of the nets
-# it touches, below the slew limit of 0.75 ns
-set clock_eco_slew 0.65
+# it touches. A slow edge narrows the clock phases below it: on run 32 a kept
+# change left 0.636 ns above a leaf, and the high phase at its registers came
+# to 4.975 ns against the 5.0 ns minimum.
+set clock_eco_slew 0.45
 set eco_slew_margin 20
 
 # Global route

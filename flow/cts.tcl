@@ -6,6 +6,15 @@ source flow/setup.tcl
 source flow/scan.tcl
 source flow/spares.tcl
 
+# Hold the spare ties and gates where placement left them
+# Repair's cell moves took a tie 52 um into a channel mouth on run 26, where
+# the spare check refuses it. The spare flops still go to their leaves.
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_} [$inst getName]] && ![string match *_flop [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Leave the k-clock port nets to the switch
 # A tree there would add to every clk_core latency, while the switch sits in
 # its own region within reach of the port.
@@ -226,6 +235,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 global_connect
 puts "cts: $split slow leaves split"
+
 
 # Give each k-clock one buffer ahead of the switch's own flops
 # The switch gates take the port net as it is, so clk_core gains no delay.
@@ -474,76 +484,99 @@ proc latest_gated_sink {sram_pins tried sram_gates} {
   return [list $best $best_gate]
 }
 
-estimate_parasitics -placement
-lassign [latest_core_sink $sram_pins] latest latest_pin
-set start_latest $latest
-set kept 0
-set tried [dict create]
-for {set step 0} {$step < $clock_gate_taps} {incr step} {
-  lassign [latest_gated_sink $sram_pins $tried $sram_gates] arrival gate
-  if {$gate eq "" || $arrival <= $clock_insertion_aim} {
-    break
-  }
-  dict set tried $gate 1
-  set sinks [gate_sinks $gate]
+proc tap_gates {round} {
+  global block clock_gate_taps sram_pins sram_gates clock_insertion_aim clock_gate_cell clock_gate_gain
+  estimate_parasitics -placement
+  lassign [latest_core_sink $sram_pins] latest latest_pin
+  set start_latest $latest
+  set kept 0
+  set tried [dict create]
+  for {set step 0} {$step < $clock_gate_taps} {incr step} {
+    lassign [latest_gated_sink $sram_pins $tried $sram_gates] arrival gate
+    if {$gate eq "" || $arrival <= $clock_insertion_aim} {
+      break
+    }
+    dict set tried $gate 1
+    set sinks [gate_sinks $gate]
 
-  # Try the gate at its drawn size first, where the tree builder made it smaller
-  set master [[$gate getMaster] getName]
-  if {$master ne $clock_gate_cell} {
-    $gate swapMaster [[ord::get_db] findMaster $clock_gate_cell]
-    estimate_parasitics -placement
-    lassign [latest_core_sink $sram_pins] now now_pin
-    set own [latest_of $sinks]
-    if {$own < $arrival - $clock_gate_gain && $now <= $latest + 0.001} {
-      puts [format "cts: %s back from %s to its drawn size, its sinks from %.3f to %.3f ns" [$gate getName] $master $arrival $own]
-      incr kept
-      set latest $now
+    # Try the gate at its drawn size first, where the tree builder made it smaller
+    set master [[$gate getMaster] getName]
+    if {$master ne $clock_gate_cell} {
+      $gate swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+      estimate_parasitics -placement
+      lassign [latest_core_sink $sram_pins] now now_pin
+      set own [latest_of $sinks]
+      if {$own < $arrival - $clock_gate_gain && $now <= $latest + 0.001} {
+        puts [format "cts: %s back from %s to its drawn size, its sinks from %.3f to %.3f ns" [$gate getName] $master $arrival $own]
+        incr kept
+        set latest $now
+        continue
+      }
+      $gate swapMaster [[ord::get_db] findMaster $master]
+    }
+
+    # Then a twin, up to three stages above the present tap: the first stage
+    # that brings the gate's sinks under the aim, else the one that gains most.
+    # On run 26 the first stage that gained was taken, and bank 1's read gate
+    # stopped one stage up with its sinks 0.05 ns earlier, still the latest
+    # clk_core sinks. Going further up than the aim needs brings the sinks in
+    # early, and the paths from them then take hold padding.
+    set present [[$gate findITerm CLK] getNet]
+    set made {}
+    set best -1
+    set best_own [expr {$arrival - $clock_gate_gain}]
+    for {set stage 0} {$stage < 3} {incr stage} {
+      set twin [gate_tap_up $gate]
+      if {$twin eq ""} {
+        break
+      }
+      lappend made $twin
+      estimate_parasitics -placement
+      lassign [latest_core_sink $sram_pins] trial trial_pin
+      set trial_own [latest_of $sinks]
+      if {$trial_own < $best_own && $trial <= $latest + 0.001} {
+        set best $stage
+        set best_own $trial_own
+        if {$trial_own <= $clock_insertion_aim} {
+          break
+        }
+      }
+    }
+    [$gate findITerm CLK] disconnect
+    if {$best < 0} {
+      [$gate findITerm CLK] connect $present
+      foreach twin [lreverse $made] {
+        drop_twin $twin
+      }
+      estimate_parasitics -placement
       continue
     }
-    $gate swapMaster [[ord::get_db] findMaster $master]
-  }
-
-  # Then a twin, up to three stages above the present tap
-  set present [[$gate findITerm CLK] getNet]
-  set made {}
-  set better 0
-  for {set stage 0} {$stage < 3} {incr stage} {
-    set twin [gate_tap_up $gate]
-    if {$twin eq ""} {
-      break
+    foreach iterm [[lindex $made $best] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$gate findITerm CLK] connect [$iterm getNet]
+      }
     }
-    lappend made $twin
-    estimate_parasitics -placement
-    lassign [latest_core_sink $sram_pins] now now_pin
-    set own [latest_of $sinks]
-    if {$own < $arrival - $clock_gate_gain && $now <= $latest + 0.001} {
-      set better 1
-      break
-    }
-  }
-  if {!$better} {
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $present
     foreach twin [lreverse $made] {
       drop_twin $twin
     }
+    set made [lrange $made 0 $best]
     estimate_parasitics -placement
-    continue
+    lassign [latest_core_sink $sram_pins] now now_pin
+    set own [latest_of $sinks]
+    set old [clock_driver $present]
+    if {$old ne "" && [string match clock_gate_tap_* [$old getName]]} {
+      drop_twin $old
+    }
+    puts [format "cts: %s tapped %d stages earlier, its sinks from %.3f to %.3f ns" [$gate getName] [llength $made] $arrival $own]
+    incr kept
+    set latest $now
   }
-  foreach twin [lrange $made 0 end-1] {
-    drop_twin $twin
-  }
-  set old [clock_driver $present]
-  if {$old ne "" && [string match clock_gate_tap_* [$old getName]]} {
-    drop_twin $old
-  }
-  puts [format "cts: %s tapped %d stages earlier, its sinks from %.3f to %.3f ns" [$gate getName] [llength $made] $arrival $own]
-  incr kept
-  set latest $now
+  estimate_parasitics -placement
+  lassign [latest_core_sink $sram_pins] latest latest_pin
+  puts [format "cts: round %d, %d logic gates tapped earlier or sized back of %d tried, the latest clk_core sink from %.3f to %.3f ns" $round $kept [dict size $tried] $start_latest $latest]
 }
-estimate_parasitics -placement
-lassign [latest_core_sink $sram_pins] latest latest_pin
-puts [format "cts: %d logic gates tapped earlier or sized back of %d tried, the latest clk_core sink from %.3f to %.3f ns" $kept [dict size $tried] $start_latest $latest]
+
+tap_gates 1
 
 # Split the tree nets that slow the latest clk_core sinks
 # Above the leaves the tree builder loads a buffer with up to 0.45 pF, and on
@@ -735,6 +768,13 @@ for {set step 0} {$step < $clock_split_steps && $latest > $clock_split_aim} {inc
 estimate_parasitics -placement
 lassign [latest_core_sink $sram_pins] latest latest_pin
 puts [format "cts: %d tree nets split of %d tried, the latest clk_core sink from %.3f to %.3f ns" $tree_splits [dict size $tried_nets] $start_latest $latest]
+
+# Try the gates again on the split tree
+# A split takes load off the nets above a gate's tap, so a gate that gained
+# nothing a stage further up before may gain there now: on run 26 bank 1's
+# read gate, one stage up after the first round, still held the latest sinks
+# at 3.589 ns after the splits, and one stage more brought them to 3.205 ns.
+tap_gates 2
 
 # Hold back each leaf whose every clk_core sink is reached well before the latest
 # The tree builder balances the gated leaves against the free ones coarsely,

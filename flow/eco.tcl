@@ -29,8 +29,9 @@ report_tns -min
 # from its driver to a twin beside the driver. Each change is placed, routed
 # and extracted in a trial, and kept only if the summed excess of the sinks
 # over the aim falls by the gain, the latest sink comes no later than it was
-# before the first change, the skew stays within the limit and no pin of the
-# nets it touches sees an edge slower than the stage allows. The summed excess
+# before the first change, the skew stays within the limit, or shrinks where
+# the tree came in over it, and no pin of the nets it touches sees an edge
+# slower than the stage allows. The summed excess
 # judges a change better than the latest sink alone, since the latest sinks
 # of both halves of the tree stand within a few ps of each other. Under this
 # stage's shift constraints every clk_core sink is timed through the switch's
@@ -331,8 +332,8 @@ for {set step 0} {$step < $clock_eco_steps && $latest > $clock_eco_latency} {inc
   set clock_sinks [clock_eco_sinks]
   lassign [clock_eco_span $clock_sinks] now now_earliest now_pin now_excess now_ranked
   set slew [clock_eco_slew $nets]
-  if {$now_excess < $excess - $clock_eco_gain && $now <= $start_latest && $now - $now_earliest <= $clock_eco_skew
-      && $slew <= $clock_eco_slew} {
+  if {$now_excess < $excess - $clock_eco_gain && $now <= $start_latest
+      && $now - $now_earliest <= max($clock_eco_skew, $latest - $earliest) && $slew <= $clock_eco_slew} {
     eco_trial_end 1
     puts [format "eco: %s %s kept, %d nets routed again, latency %.3f to %.3f ns at %s, excess %.3f to %.3f ns" \
       $kind $label $routed $now_earliest $now [get_full_name $now_pin] $excess $now_excess]

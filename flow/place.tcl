@@ -111,16 +111,17 @@ legalize_new $legal
 spare_top_up
 set locked [legalize_new $legal]
 
-# Move each spare flop that legalization left in a keep-out to a free site nearby
-# A flop set beside its neighbour can be pushed into a channel mouth, which the
-# legalizer fills first because the placer left it empty, so the flop goes to
-# the nearest empty run of sites outside every keep-out, with no further
-# legalization.
+# Move each spare cell that legalization left in a keep-out to a free site nearby
+# A flop set beside its neighbour, or a cell of a group, can be pushed into a
+# channel mouth, which the legalizer fills first because the placer left it
+# empty, so the cell goes to the nearest empty run of sites outside every
+# keep-out, with no further legalization. On run 26 a group's buf_4 was left
+# in a mouth.
 set keepouts [spare_keepouts $block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match spare_*_flop [$inst getName]]} {
+  if {![regexp {^spare_[0-9]+_} [$inst getName]]} {
     continue
   }
   lassign [spare_centre $inst $dbu] x y
@@ -178,7 +179,7 @@ foreach inst [$block getInsts] {
   $inst setLocation $rx $ry
   incr moved
 }
-puts "place: $moved spare flops moved out of the keep-outs"
+puts "place: $moved spare cells moved out of the keep-outs"
 check_placement
 puts "place: $locked cells held in place"
 puts "place: detailed placement took [expr {[clock seconds] - $start}] s"

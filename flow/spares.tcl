@@ -392,8 +392,10 @@ proc spare_create {} {
 }
 
 # Find the next element of a scan chain behind a net, through buffers and inverters
+# Repair may resize a lockup latch, so any drive of its cell counts.
 proc spare_chain_next {net} {
   global scan_lockup
+  regsub {_[0-9]+$} $scan_lockup {_[0-9]+} lockup_cells
   set nets [list $net]
   while {[llength $nets] > 0 && [llength $nets] < 1000} {
     set nets [lassign $nets net]
@@ -404,7 +406,7 @@ proc spare_chain_next {net} {
       set pin [[$iterm getMTerm] getName]
       set inst [$iterm getInst]
       set kind [[$inst getMaster] getName]
-      if {$pin eq "SCD" || ($pin eq "D" && $kind eq $scan_lockup)} {
+      if {$pin eq "SCD" || ($pin eq "D" && [regexp "^$lockup_cells\$" $kind])} {
         return $inst
       } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|bufinv)_\d+$} $kind]} {
         foreach out [$inst getITerms] {
@@ -737,7 +739,16 @@ proc spare_attach {leaves figures_name inst root} {
     while {[$block findInst clock_spare_leaf_$index] ne "NULL" || [$block findNet clock_spare_leaf_net_$index] ne "NULL"} {
       incr index
     }
-    set twin [odb::dbInst_create $block [[ord::get_db] findMaster $spare_twin_cell] clock_spare_leaf_$index]
+    # On the host and ring trees the twin copies its leaf driver's cell. There
+    # the leaves' inputs see slow edges, 0.63 ns at ss on the ring tree of run
+    # 26, and a clkbuf_4 twin came 0.07 ns after the clkbuf_16 leaf that it
+    # copied, its spares 47 ps after the tree's latest sink.
+    set twin_master $spare_twin_cell
+    set join [$block findInst u_clk.u_switch.u_join.u_cell]
+    if {$join eq "NULL" || $root ne [[[$join findITerm Y] getNet] getName]} {
+      set twin_master [[$nearest getMaster] getName]
+    }
+    set twin [odb::dbInst_create $block [[ord::get_db] findMaster $twin_master] clock_spare_leaf_$index]
     set twin_net [odb::dbNet_create $block clock_spare_leaf_net_$index]
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect [[$nearest findITerm A] getNet]
