@@ -387,6 +387,60 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 
+# Move each leaf driver that reaches one register over a slow edge beside it
+# The tree builder can leave a leaf whose other sinks went to other leaves:
+# on run 35 clkbuf_leaf_10__1239_ drove u_ring.u_node.frame_line[0] alone,
+# 975 um away, with a 200 ps edge at tt against the 150 ps that clock pins
+# allow. Beside its register the driver takes the long wire on its input,
+# where a buffer's pin allows 0.75 ns.
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  # Loads that drive nothing, such as antenna repair's dummy cells, do not count
+  set real {}
+  foreach iterm $loads {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" || [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend real $iterm
+        break
+      }
+    }
+  }
+  set loads $real
+  if {$driver eq "" || [llength $loads] != 1 || [$driver isDoNotTouch]
+      || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set load [lindex $loads 0]
+  set register [$load getInst]
+  if {[[$load getMTerm] getName] ne "CLK" || [$register findITerm Q] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins "[$register getName]/CLK"]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  puts [format "eco: leaf %s drives %s alone, clock edge %.3f ns" [$driver getName] [$register getName] $slew]
+  if {$slew <= $clock_leaf_slew} {
+    continue
+  }
+  lassign [$register getLocation] x y
+  $driver setLocation [expr {$x + [[$register getMaster] getWidth]}] $y
+  $driver setPlacementStatus PLACED
+  puts [format "eco: %s moved beside %s, whose clock edge was %.3f ns" [$driver getName] [$register getName] $slew]
+  incr moved_leaves
+}
+puts "eco: $moved_leaves leaf drivers moved beside their one register"
+
 # Repair slew, then pad the hold paths, with setup held in all modes by the slack left
 # The test ports are freed while slew is repaired, because repair passes over
 # the nets that they hold constant, and sign-off does not. Repair aims 20% under
