@@ -392,7 +392,9 @@ foreach inst [$block getInsts] {
 # on run 35 clkbuf_leaf_10__1239_ drove u_ring.u_node.frame_line[0] alone,
 # 975 um away, with a 200 ps edge at tt against the 150 ps that clock pins
 # allow. Beside its register the driver takes the long wire on its input,
-# where a buffer's pin allows 0.75 ns.
+# where a buffer's pin allows 0.75 ns. A dummy load of antenna repair on the
+# leaf moves too: on run 36 one left behind kept the leaf 1 mm long and the
+# edge at 197 ps.
 set moved_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -407,14 +409,21 @@ foreach net [$block getNets] {
       lappend loads $iterm
     }
   }
-  # Loads that drive nothing, such as antenna repair's dummy cells, do not count
+  # Loads that drive nothing, such as antenna repair's dummy cells, do not
+  # count, and they move with the driver
   set real {}
+  set dummies {}
   foreach iterm $loads {
+    set drives 0
     foreach output [[$iterm getInst] getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL" || [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend real $iterm
-        break
+        set drives 1
       }
+    }
+    if {$drives} {
+      lappend real $iterm
+    } else {
+      lappend dummies [$iterm getInst]
     }
   }
   set loads $real
@@ -434,8 +443,12 @@ foreach net [$block getNets] {
     continue
   }
   lassign [$register getLocation] x y
-  $driver setLocation [expr {$x + [[$register getMaster] getWidth]}] $y
-  $driver setPlacementStatus PLACED
+  set x [expr {$x + [[$register getMaster] getWidth]}]
+  foreach inst [concat [list $driver] $dummies] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
   puts [format "eco: %s moved beside %s, whose clock edge was %.3f ns" [$driver getName] [$register getName] $slew]
   incr moved_leaves
 }
