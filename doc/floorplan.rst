@@ -254,8 +254,11 @@ switch's six flops alone, and the switch's gates still take the port net.
 The tree is built with clkbuf_16 and clkinv_16 alone, a clkinv_16 at each
 root, a skew limit of 0.3 ns, a slew aim of 0.6 ns and at most 1,000 um
 between two cells of the tree, with the sinks grouped into clusters of at most
-40 within 120 um, each driven by a clkbuf_16. At ss a weaker buffer on a long
-clk_core wire took 0.7 ns a stage. The tree builder copies no gate, because a
+40 within 160 um, each driven by a clkbuf_16. At ss a weaker buffer on a long
+clk_core wire took 0.7 ns a stage. At 120 um, on the netlist of release 1.4.1,
+the builder made 1,050 clk_core buffers, 500 of them leaves of one to eight
+registers, and the routed utilization came to 49.0%; at 200 um the heavier
+leaves narrowed the high phase at the registers under 5.0 ns. The tree builder copies no gate, because a
 copy of a test multiplexer gives the ring or host tree a new root. Clock nets
 are routed on met3 and met4. clk_scan reaches the switch's scan leg and the
 two test multiplexers as a buffered signal net, and in shift mode it drives
@@ -296,9 +299,10 @@ load, so the stage corrects the tree in this order:
   driver one stage up, until its pin comes in. A twin drives the gate alone, so
   the gate sees a sharp edge and its wire loads no net of the tree.
 - The logic gates above the latest gated sinks are tried one at a time, latest
-  first, down to 3.3 ns: the gate takes the same twins, up to three stages,
-  and a change is kept only where the gate's own sinks come in by 20 ps and no
-  sink comes later than before.
+  first, down to 3.3 ns, at most 120 of them: the gate takes the same twins,
+  at the first of up to three stages that brings its sinks under 3.3 ns, else
+  at the stage that gains most, and a change is kept only where the gate's own
+  sinks come in by 20 ps and no sink comes later than before.
 - On the way up from the latest clk_core sinks, latest first, the tree net
   above the leaves with the slowest edge over 0.3 ns at ss on the placed wires
   gives the half of its loads farther from its driver to a twin of the
@@ -307,6 +311,8 @@ load, so the stage corrects the tree in this order:
   20 ps and no clk_core sink comes more than 10 ps after the latest before
   the first split; each net is tried once, while the latest sink is after
   3.3 ns. On the placed wires of the release 1.3 layout this kept six splits.
+- The logic gates are tried again as above, since a split takes load off the
+  nets above their taps.
 - In up to three rounds, a leaf driver whose sinks all come more than 0.4 ns
   before the latest sink of clk_core gets a clkbuf_2 ahead of it, because the
   tree builder balances the gated leaves against the free ones coarsely. An
@@ -332,8 +338,8 @@ latency is counted from the join's output. Before the stage, a step of its
 own (``flow/clock_join.tcl``) times the routed design in each functional mode
 at ss and writes the arrival at the join's output, counted from the k-clock
 port. The stage aims at 3.46 ns from the ports less the larger of the two,
-which on run 25 were 0.521 ns (fast) and 0.553 ns (slow), an aim of
-2.907 ns from the join. Releases 1.1 to 1.3 used a fixed 2.88 ns, set from
+which on run 37 were 0.580 ns (fast) and 0.607 ns (slow), an aim of
+2.853 ns from the join. Releases 1.1 to 1.3 used a fixed 2.88 ns, set from
 the 0.58 ns of run 21. The latest sink above the aim with a change left gets one change in a
 trial: the lowest clock gate on its way up whose driver is a clock buffer or
 inverter takes a twin of that driver beside it, or else the clock net with the
@@ -341,12 +347,21 @@ slowest edge on its way gives the half of its loads farther from its driver to
 a twin beside the driver. The change is legalized, its nets are routed again
 globally and in detail, the design is extracted, and the change is kept only
 where the summed excess of the sinks over the aim falls by 10 ps, the latest
-sink comes no later than before the first change and the skew from the join
-stays within 0.55 ns; otherwise the trial is taken back with its wiring. The
+sink comes no later than before the first change, the skew from the join
+stays within 0.55 ns or, where the tree came in over that, shrinks, and no
+pin of the touched nets sees an edge slower than 0.45 ns at ss, since a slow
+edge narrows the clock phases below it; otherwise the trial is taken back
+with its wiring. The
 latest sinks of the two halves of the tree stand within a few ps of each
 other, and a change in one half loads the net that feeds both, so the summed
 excess judges a change better than the latest sink alone. After a change is
-kept, the changes taken back are tried again. At most 24 changes are tried.
+kept, the changes taken back are tried again. At most 40 changes are tried.
+
+Before its repair the ECO stage also moves a leaf driver that reaches a single
+register over an edge slower than 0.18 ns at ss beside that register, with
+any dummy load of antenna repair on the leaf, so that the long wire hangs on
+the driver's input. On run 37 the tree builder had left one clk_ring leaf
+975 um from its only register, whose clock pin saw 200 ps at tt.
 
 .. list-table:: clk_core at ss_100C_1v60 on extracted wires, run 18 (``make check-clock``)
    :header-rows: 1
@@ -386,7 +401,7 @@ keeps the groups of a level near one size and puts every load behind the same
 number of buffers, so the arrival differs between the pins only by their
 wires. One buffer beside the inverter is the top.
 
-.. list-table:: Tree levels (run 25, layout DEF 2244f7ed07fb)
+.. list-table:: Tree levels (run 37, layout DEF edbeaaaadcf5)
    :header-rows: 1
 
    * - Level
@@ -398,33 +413,33 @@ wires. One buffer beside the inverter is the top.
    * - 1 (top)
      - buf_16
      - 1
-     - 4
-     - 1,117
-     - 0.416
+     - 3
+     - 483
+     - 0.346
    * - 2
      - buf_16
-     - 4
+     - 3
      - 1 to 2
-     - 864
-     - 0.612
+     - 696
+     - 0.274
    * - 3
      - buf_16
-     - 6
-     - 1 to 5
-     - 579
-     - 0.331
+     - 5
+     - 2 to 5
+     - 716
+     - 0.343
    * - 4
      - buf_16
-     - 17
+     - 19
      - 2 to 6
-     - 697
-     - 0.353
+     - 778
+     - 0.406
    * - 5 (leaves)
      - buf_8
      - 83
      - 1 to 20
-     - 247
-     - 0.491
+     - 245
+     - 0.414
 
 The reset pins see at most 0.314 ns. Releases 1.1 to 1.3 had four levels,
 with buf_12 above the leaves and a third level of up to six buffers within
@@ -549,9 +564,12 @@ kind that the status logic uses. The flow creates them by
 
 Run 21 has 121 groups (107 placed, 3 and 8 after the placement repairs and 2
 after the tree stage), with 100 spare flops on clk_core, 18 on clk_ring and 3
-on clk_host, and a worst distance of 180.2 um on the routed layout. A flop
-that legalization leaves in a halo or a channel mouth is moved to the nearest
-free run of sites outside every keep-out.
+on clk_host, and a worst distance of 180.2 um on the routed layout. Run 37
+has 117 groups and a worst distance of 187.1 um. A spare cell that
+legalization leaves in a halo or a channel mouth is moved to the nearest free
+run of sites outside every keep-out, and the spare ties and gates are held in
+place through the tree stage, whose repair once moved a tie 52 um into a
+channel mouth.
 
 The placement stage legalizes the design once, then takes one site for each
 point of a diagonal lattice of 180 um that has logic nearest it, at the
@@ -607,12 +625,16 @@ sink, or half the tree's spread where that is less (the host and ring trees
 spread over a few ps). Beside the driver a flop adds a pin and a few microns at
 the start of the leaf, so it comes before every sink of that leaf and barely
 slows its edge. Where no leaf within 240 um has room, the flop gets a new
-leaf: a clkbuf_4 on the input of the nearest leaf driver that comes early
-enough, beside that driver, which carries spare flops alone. The clkbuf_4
-loads the net above with a third of a clkbuf_16's input capacitance: on run
-22, with clkbuf_16 twins in its place, eight of them and three twins of the
-ECO stage's clock changes hung on one net and brought its edge to 0.759 ns
-at ss against the slew limit of 0.75 ns. On run 21 the reach
+leaf: a twin of the nearest leaf driver that comes early enough, on its
+input and beside it, which carries spare flops alone. On clk_core the twin is
+a clkbuf_4, which loads the net above with a third of a clkbuf_16's input
+capacitance: on run 22, with clkbuf_16 twins in its place, eight of them and
+three twins of the ECO stage's clock changes hung on one net and brought its
+edge to 0.759 ns at ss against the slew limit of 0.75 ns. On the host and
+ring trees the twin copies the leaf driver's own cell, because their leaves
+see slow input edges (0.63 ns at ss on the ring tree), where a clkbuf_4 came
+0.07 ns after the clkbuf_16 that it copied and its spares after the tree's
+latest sink. On run 21 the reach
 doubled up to 64 times, and 21 flops stood over 1,000 um from their groups;
 the tie cell of a group holds its flop's reset high, and over 1,870 um of wire
 two of those reset pins saw 0.90 and 1.01 ns edges at ss against the slew
