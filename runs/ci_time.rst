@@ -128,3 +128,23 @@ machine, CI passed its 15 steps in 439 s::
    PASS fft_timing_bad 4s
    ci: 439s in all
    15 passed, 0 failed
+
+The Gray crossing assertions
+----------------------------
+
+Commit 571206e adds ``make gray-check`` and ``make gray-check-bad`` to CI,
+which then counts 17 steps. On a clean clone of commit d1c7e9b, with an empty
+home folder, beside the whole sign-off run of run 37 on the same machine, CI
+passed its 17 steps in 830 s::
+
+   PASS early 102s
+   PASS function 364s
+   PASS gray_check 4s
+   PASS gray_check_bad 10s
+   PASS equiv 698s
+   ci: 830s in all
+   17 passed, 0 failed
+
+The equivalence proof set the total, 698 s against 93 s beside the release
+1.4 rebuild, with the sign-off run's own equivalence and extraction steps on
+the same cores.
