@@ -249,46 +249,44 @@ the logic fell by 0.47 mW, as the tree stage gave the setup slack over 0.3 ns
 back for area and power (cell area 470,501 um2 against 476,409 um2). With
 every SRAM clock stopped run 23 would take 126.751 mW.
 
-Run 25
+Run 37
 ------
 
-Run 25 is release 1.4's layout, with clk_kfast at 95 MHz. The sign-off command
-runs the workload at the fast mode's period, over a window of 1,265.8 us
-against 1,326.7 us at 90 MHz, so each SRAM clock pin of a busy port sees
-about 95/90 of its edges per second at 90 MHz, and the energy per cycle
-stays.
+Run 37 is release 1.4.1's layout, with clk_kfast at 95 MHz as on run 25,
+release 1.4's. The sign-off command runs the workload at the fast mode's
+period, over a window of 1,265.8 us.
 
-.. list-table:: Power split of run 25 against run 23, fast mode at tt_025C_1v80
+.. list-table:: Power split of run 37 against run 25, fast mode at tt_025C_1v80
    :header-rows: 1
 
    * - Part
-     - Run 23, 90 MHz (mW)
-     - Run 25, 95 MHz (mW)
+     - Run 25 (mW)
+     - Run 37 (mW)
    * - Fixed SRAM part, 10 x 8 mW
      - 80.000
      - 80.000
    * - SRAM clock pins, 20 gated pins
-     - 16.621
+     - 17.421
      - 17.421
    * - Rest of SRAM power
-     - 0.319
      - 0.321
+     - 0.317
    * - Clock network
-     - 14.719
      - 15.592
+     - 16.361
    * - Logic, sequential and combinational
-     - 31.714
      - 33.968 (17.911 and 16.057)
+     - 33.913 (17.721 and 16.192)
    * - Total (power_mw), goal at most 150
-     - 143.373
      - 147.302
+     - 148.011
 
-The shares of enabled cycles barely moved: each bank port is enabled in
+The shares of enabled cycles did not move: each bank port is enabled in
 38.32% (write) and 37.04% (read) of the window's cycles, the twiddle SRAM's
 read port in 71.53%, the reference SRAM's read port in 10.86%, and both table
 ports under 0.5%. The twenty gated pins take 17.421 mW, which equals the
 shares times the clock rate, against 50.870 mW ungated. With every SRAM clock
-stopped the layout would take 129.881 mW. The plan's upper bound before
-repair, run 23's clk_core parts scaled by 95/90, was 146.9 mW. The logic
-took 2.3 mW more than that scaling, because synthesis at 10.526 ns gave 760
-more cells.
+stopped the layout would take 130.590 mW. The clock network took 0.77 mW more
+than on run 25, with 883 tree buffers from the builder against 615 and about
+twice the hold padding, most of it on scan inputs, whose cells toggle in the
+functional modes too.

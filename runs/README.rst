@@ -13,7 +13,7 @@ estimates with the flow constraints (fast mode, scan enable free). Rows of
 routed layouts give each sign-off mode on wires extracted with the kit's
 rules (max at ss, min at ff) by ``make timing``. Overflow is what global
 routing left above the capacity that its layer adjustments allow, in tracks,
-and DRC is the router's count. Runs 11, 15, 16, 17, 18, 19, 20, 21, 23 and 25 went through the whole
+and DRC is the router's count. Runs 11, 15, 16, 17, 18, 19, 20, 21, 23, 25 and 37 went through the whole
 sign-off command; the slack of runs 8 and 10 through its timing checks alone.
 
 .. list-table::
@@ -227,6 +227,102 @@ sign-off command; the slack of runs 8 and 10 through its timing checks alone.
      - 3,011 tracks on 2,207 edges
      - 0
      - 3,279,132 um2 (50%)
+   * - 26, release 1.4's flow on the Gray commit count (`gray_commit.rst`_)
+     - eco, GDS; chain trace, insertion and ring spare checks failed
+     - +0.410 fast ss
+     - 0
+     - +0.096 shift ff
+     - 4,067 tracks on 3,123 edges
+     - 0
+     - 3,297,163 um2 (50%)
+   * - 27, lockup latches of any drive, ECO changes that shrink an over-limit skew (`gray_commit.rst`_)
+     - eco, GDS; insertion and ring spares failed
+     - +0.211 fast ss
+     - 0
+     - +0.103 shift ff
+     - 4,300 tracks on 3,360 edges
+     - 0
+     - 3,298,795 um2 (50%)
+   * - 28, every tap stage tried, 120 gates, spare twins copying their leaf driver (`gray_commit.rst`_)
+     - eco, GDS; insertion failed
+     - +0.447 fast ss
+     - 0
+     - +0.099 fast ff
+     - 4,137 tracks on 3,174 edges
+     - 0
+     - 3,305,172 um2 (50%)
+   * - 29, gates tapped again after the tree-net splits (`gray_commit.rst`_)
+     - eco, GDS; utilization 49.02% and a spare tie in a channel mouth
+     - +0.317 fast ss
+     - 0
+     - +0.106 fast ff
+     - 4,680 tracks on 3,687 edges
+     - 0
+     - 3,302,849 um2 (50%)
+   * - 30, small leaves sized down, spare ties and gates held (`gray_commit.rst`_)
+     - eco; insertion, setup and utilization failed
+     - -0.095 fast ss
+     - -0.196
+     - +0.061 fast ff
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 31, taps at the first stage under the aim, spare cells moved out of keep-outs at placement (`gray_commit.rst`_)
+     - eco, GDS; insertion, setup and utilization failed
+     - -0.158 fast ss
+     - -0.158
+     - +0.068 shift ff
+     - 5,247 tracks on 4,262 edges
+     - 0
+     - 3,310,596 um2 (50%)
+   * - 32, clusters of 200 um (`gray_commit.rst`_)
+     - eco, GDS; insertion and pulse width failed
+     - +0.198 fast ss
+     - 0
+     - +0.099 shift ff
+     - 4,490 tracks on 3,477 edges
+     - 0
+     - 3,289,831 um2 (50%)
+   * - 33, run 29's tap rule on run 31's placement (`gray_commit.rst`_)
+     - eco, GDS; insertion failed
+     - +0.328 fast ss
+     - 0
+     - +0.056 shift ff
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 34, clusters of 200 um, ECO edges of at most 0.45 ns in 40 trials (`gray_commit.rst`_)
+     - eco, GDS; insertion and pulse width failed
+     - +0.206 fast ss
+     - 0
+     - +0.104 shift ff
+     - 4,490 tracks on 3,477 edges
+     - 0
+     - 3,290,042 um2 (50%)
+   * - 35, clusters of 160 um, ECO edges of at most 0.45 ns in 40 trials (`gray_commit.rst`_)
+     - eco, GDS, sign-off stopped after it failed a clock pin's slew
+     - +0.143 fast ss
+     - 0
+     - +0.094 shift ff
+     - 4,884 tracks on 3,797 edges
+     - 0
+     - 3,297,997 um2 (50%)
+   * - 36, run 35 with a lone register's leaf driver moved beside it (`gray_commit.rst`_)
+     - eco, GDS; the sign-off command's clock checks failed one pin's slew
+     - +0.143 fast ss
+     - 0
+     - +0.106 shift ff
+     - 4,884 tracks on 3,797 edges
+     - 0
+     - 3,298,049 um2 (50%)
+   * - 37, run 36 with the leaf's dummy load moved too (`gray_commit.rst`_)
+     - eco, GDS, whole sign-off (SIGNOFF PASS)
+     - +0.143 fast ss
+     - 0
+     - +0.106 shift ff
+     - 4,884 tracks on 3,797 edges
+     - 0
+     - 3,298,037 um2 (50%)
 
 Run 11, at commit b064b91, was the first layout on which the whole sign-off
 command passed. Its slack figures are the sign-off command's, and
@@ -276,13 +372,15 @@ layouts. Release 1.1 passed from 996fdac in the same way, and release 1.0 from
 commit d7fb74f, whose RTL and flow are those of 8502834. The run records in
 runs/ give the logs.
 
-Release 1.4 is run 25 (`speed_grade.rst`_), the fast laser mode at 95 MHz.
+Release 1.4.1 is run 37 (`gray_commit.rst`_), the output buffer's commit
+count crossing as a two-bit Gray code. Release 1.4 is run 25 (`speed_grade.rst`_), the fast laser mode at 95 MHz.
 Release 1.3 is run 23 (`routed_clock_changes.rst`_, which also keeps
 release 1.3's README text), release 1.2 is run 19 (`loss_patch.rst`_ and
 `loss_eco.rst`_), release 1.1 is run 18 (`spare_cells.rst`_) and release 1.0
 is run 16 (`clock_gate_leaves.rst`_).
 
 .. _speed_grade.rst: speed_grade.rst
+.. _gray_commit.rst: gray_commit.rst
 
 Release 1.0
 -----------
