@@ -8,16 +8,17 @@ page tells you what the hand-off views are and what the top must provide.
 What the top receives
 ---------------------
 
-This page gives release 1.4, the layout of run 25, whose DEF has the SHA-256
-that starts 2244f7ed07fb. It closes the fast laser mode at 95 MHz and holds
-release 1.3's function (the register LOSS, ID 0xAB5D0101, and a clock gate
-on each SRAM clock pin), on a new layout with the same outline, pins, pin
-order, macro placement, regions, power grid and spare-cell plan. The ports,
-the registers, the supply straps, the keep-outs and the port budgets are
-those of release 1.3. The clock trees and the core reset tree are new, so the
+This page gives release 1.4.1, the layout of run 37, whose DEF has the
+SHA-256 that starts edbeaaaadcf5. It holds release 1.4's function at 95 MHz,
+with the output buffer's commit pointer crossing to clk_host as a two-bit
+Gray count of sweeps, on a new layout with the same outline, pins, pin order,
+macro placement, regions, power grid and spare-cell plan. The ports, the
+registers, the supply straps, the keep-outs and the port budgets are those of
+release 1.4. The clock trees and the core reset tree are new, so the
 latencies moved. Balance the top against the figures of this release. The
-figures on this page come from run 25 unless a figure names another run. Of
-the earlier releases, release 1.3 (run 23, DEF b932f1ac0087) ran the fast
+figures on this page come from run 37 unless a figure names another run. Of
+the earlier releases, release 1.4 (run 25, DEF 2244f7ed07fb) closed the fast
+laser mode at 95 MHz on release 1.3's function, release 1.3 (run 23, DEF b932f1ac0087) ran the fast
 mode at 90 MHz and added the SRAM clock gates to release 1.2 (run 19, DEF
 c36fdb07bc4a), which was release 1.1's layout changed in the metal layers
 alone, and release 1.1 (run 18) added spare cells and a buffer tree for the
@@ -52,9 +53,9 @@ its met5 pins and every SRAM at 8 mW, is 0.050% of the supply on VSS
 (0.896 mV), against the block's limit of 3%. That is the block's share alone.
 The drop of the chip's grid down to the straps adds to it, so hold the chip's
 share at the straps to the chip budget less 0.050%. The block's power on the
-sign-off workload is 147.3 mW in fast mode at tt_025C_1v80, of which 97.7 mW
-are the SRAMs' typical-only estimate. Release 1.3 took 143.4 mW at 90 MHz,
-and release 1.2, before the SRAM clock gates, 174.7 mW.
+sign-off workload is 148.0 mW in fast mode at tt_025C_1v80, of which 97.7 mW
+are the SRAMs' typical-only estimate. Release 1.4 took 147.3 mW, release 1.3
+143.4 mW at 90 MHz, and release 1.2, before the SRAM clock gates, 174.7 mW.
 
 Keep-outs, as the abstract gives them:
 
@@ -113,12 +114,12 @@ k-clock after clk_core's tree. The stream ports see clk_host after its tree,
 the ring ports clk_ring after its tree, and in shift mode every register sees
 clk_scan through the switch's test gate and clk_core's tree. The table gives
 the mean arrival of each clock at its registers, counted from the clock port,
-as the sign-off run of run 25 computed it with 5% derate. The rows for
+as the sign-off run of run 37 computed it with 5% derate. The rows for
 clk_kfast and clk_kslow are the switch's own flops; the k-clocks reach no
 other register. Balance the top's launch and capture clocks at each port
 against these figures.
 
-.. list-table:: Mean clock arrival at the registers, ns, layout 2244f7ed07fb
+.. list-table:: Mean clock arrival at the registers, ns, layout edbeaaaadcf5
    :header-rows: 1
 
    * - Mode
@@ -130,96 +131,96 @@ against these figures.
    * - fast
      - clk_kfast
      - clk_kfast port, the switch's own flops
-     - 0.437
-     - 0.245
-     - 0.164
+     - 0.458
+     - 0.253
+     - 0.169
    * - fast
      - clk_kslow
      - clk_kslow port, the switch's own flops
-     - 0.432
-     - 0.242
-     - 0.162
+     - 0.449
+     - 0.249
+     - 0.167
    * - fast
      - clk_core
      - clk_kfast port through the switch
-     - 3.162
-     - 1.769
-     - 1.187
+     - 3.093
+     - 1.741
+     - 1.173
    * - fast
      - clk_host
      - clk_host port
-     - 1.461
-     - 0.828
-     - 0.566
+     - 1.458
+     - 0.822
+     - 0.560
    * - fast
      - clk_ring
      - clk_ring port
-     - 1.998
-     - 1.115
-     - 0.754
+     - 2.973
+     - 1.664
+     - 1.131
    * - slow
      - clk_kfast
      - clk_kfast port, the switch's own flops
-     - 0.437
-     - 0.245
-     - 0.164
+     - 0.458
+     - 0.253
+     - 0.169
    * - slow
      - clk_kslow
      - clk_kslow port, the switch's own flops
-     - 0.432
-     - 0.242
-     - 0.162
+     - 0.449
+     - 0.249
+     - 0.167
    * - slow
      - clk_core
      - clk_kslow port through the switch
-     - 3.182
-     - 1.784
-     - 1.199
+     - 3.117
+     - 1.759
+     - 1.186
    * - slow
      - clk_host
      - clk_host port
-     - 1.461
-     - 0.828
-     - 0.566
+     - 1.458
+     - 0.822
+     - 0.560
    * - slow
      - clk_ring
      - clk_ring port
-     - 1.998
-     - 1.115
-     - 0.754
+     - 2.973
+     - 1.664
+     - 1.131
    * - shift
      - clk_kfast
      - clk_kfast port, the switch's own flops
-     - 0.437
-     - 0.245
-     - 0.164
+     - 0.458
+     - 0.253
+     - 0.169
    * - shift
      - clk_kslow
      - clk_kslow port, the switch's own flops
-     - 0.432
-     - 0.242
-     - 0.162
+     - 0.449
+     - 0.249
+     - 0.167
    * - shift
      - clk_core
      - clk_scan port through the switch's test gate
-     - 4.676
-     - 2.622
-     - 1.753
+     - 5.323
+     - 2.965
+     - 1.982
    * - shift
      - clk_scan
      - clk_scan port, the registers behind the scan ports
-     - 2.818
-     - 1.562
-     - 1.036
+     - 3.594
+     - 1.982
+     - 1.328
 
 The port budgets count from the mean arrival of the port's clock at the
 registers behind that port (section Port budgets). The table below gives that
 mean for each clock's port registers, the arrival of the register farthest
 from it and the spread, as the sign-off run's port_skew item computed them on
-run 25. Use the spread as the part of the block's clock that a top balanced to
+run 37. Use the spread as the part of the block's clock that a top balanced to
 the mean does not see.
 
-.. list-table:: Arrival at the port registers about their mean, ns, layout 2244f7ed07fb
+.. list-table:: Arrival at the port registers about their mean, ns, layout edbeaaaadcf5
    :header-rows: 1
 
    * - Mode
@@ -234,207 +235,206 @@ the mean does not see.
      - clk_core
      - ss_100C_1v60
      - 65
-     - 3.162
-     - 2.865
-     - 0.297
+     - 3.093
+     - 2.925
+     - 0.168
      - 0.50
    * - fast
      - clk_host
      - ss_100C_1v60
      - 78
-     - 1.461
-     - 1.473
-     - 0.011
+     - 1.458
+     - 1.464
+     - 0.005
      - 0.50
    * - fast
      - clk_ring
      - ss_100C_1v60
      - 18
-     - 1.998
-     - 1.929
-     - 0.069
+     - 2.973
+     - 3.217
+     - 0.244
      - 1.50
    * - fast
      - clk_core
      - tt_025C_1v80
      - 65
-     - 1.769
-     - 1.632
-     - 0.137
+     - 1.741
+     - 1.626
+     - 0.116
      - 0.50
    * - fast
      - clk_host
      - tt_025C_1v80
      - 78
-     - 0.828
-     - 0.834
-     - 0.006
-     - 0.50
-   * - fast
-     - clk_ring
-     - tt_025C_1v80
-     - 18
-     - 1.115
-     - 1.095
-     - 0.020
-     - 1.50
-   * - fast
-     - clk_core
-     - ff_n40C_1v95
-     - 65
-     - 1.187
-     - 1.113
-     - 0.075
-     - 0.50
-   * - fast
-     - clk_host
-     - ff_n40C_1v95
-     - 78
-     - 0.566
-     - 0.570
+     - 0.823
+     - 0.826
      - 0.004
      - 0.50
    * - fast
      - clk_ring
+     - tt_025C_1v80
+     - 18
+     - 1.664
+     - 1.820
+     - 0.156
+     - 1.50
+   * - fast
+     - clk_core
+     - ff_n40C_1v95
+     - 65
+     - 1.173
+     - 1.087
+     - 0.086
+     - 0.50
+   * - fast
+     - clk_host
+     - ff_n40C_1v95
+     - 78
+     - 0.560
+     - 0.563
+     - 0.003
+     - 0.50
+   * - fast
+     - clk_ring
      - ff_n40C_1v95
      - 18
-     - 0.754
-     - 0.747
-     - 0.006
+     - 1.131
+     - 1.232
+     - 0.101
      - 1.50
    * - slow
      - clk_core
      - ss_100C_1v60
      - 65
-     - 3.182
-     - 2.886
-     - 0.297
+     - 3.117
+     - 2.949
+     - 0.168
      - 0.50
    * - slow
      - clk_host
      - ss_100C_1v60
      - 78
-     - 1.461
-     - 1.473
-     - 0.011
+     - 1.458
+     - 1.464
+     - 0.005
      - 0.50
    * - slow
      - clk_ring
      - ss_100C_1v60
      - 18
-     - 1.998
-     - 1.929
-     - 0.069
+     - 2.973
+     - 3.217
+     - 0.244
      - 1.50
    * - slow
      - clk_core
      - tt_025C_1v80
      - 65
-     - 1.784
-     - 1.647
-     - 0.137
+     - 1.759
+     - 1.643
+     - 0.116
      - 0.50
    * - slow
      - clk_host
      - tt_025C_1v80
      - 78
-     - 0.828
-     - 0.834
-     - 0.006
-     - 0.50
-   * - slow
-     - clk_ring
-     - tt_025C_1v80
-     - 18
-     - 1.115
-     - 1.095
-     - 0.020
-     - 1.50
-   * - slow
-     - clk_core
-     - ff_n40C_1v95
-     - 65
-     - 1.199
-     - 1.124
-     - 0.075
-     - 0.50
-   * - slow
-     - clk_host
-     - ff_n40C_1v95
-     - 78
-     - 0.566
-     - 0.570
+     - 0.823
+     - 0.826
      - 0.004
      - 0.50
    * - slow
      - clk_ring
+     - tt_025C_1v80
+     - 18
+     - 1.664
+     - 1.820
+     - 0.156
+     - 1.50
+   * - slow
+     - clk_core
+     - ff_n40C_1v95
+     - 65
+     - 1.186
+     - 1.100
+     - 0.086
+     - 0.50
+   * - slow
+     - clk_host
+     - ff_n40C_1v95
+     - 78
+     - 0.560
+     - 0.563
+     - 0.003
+     - 0.50
+   * - slow
+     - clk_ring
      - ff_n40C_1v95
      - 18
-     - 0.754
-     - 0.747
-     - 0.006
+     - 1.131
+     - 1.232
+     - 0.101
      - 1.50
    * - shift
      - clk_core
      - ss_100C_1v60
      - 72
-     - 4.676
-     - 4.379
-     - 0.297
+     - 5.323
+     - 5.155
+     - 0.168
      - 1.20
    * - shift
      - clk_scan
      - ss_100C_1v60
      - 96
-     - 2.818
-     - 2.759
-     - 0.059
+     - 3.594
+     - 3.858
+     - 0.264
      - 1.20
    * - shift
      - clk_core
      - tt_025C_1v80
      - 72
-     - 2.622
-     - 2.485
-     - 0.137
+     - 2.965
+     - 2.849
+     - 0.116
      - 1.20
    * - shift
      - clk_scan
      - tt_025C_1v80
      - 96
-     - 1.562
-     - 1.541
-     - 0.021
+     - 1.982
+     - 2.149
+     - 0.167
      - 1.20
    * - shift
      - clk_core
      - ff_n40C_1v95
      - 72
-     - 1.753
-     - 1.678
-     - 0.075
+     - 1.982
+     - 1.896
+     - 0.086
      - 1.20
    * - shift
      - clk_scan
      - ff_n40C_1v95
      - 96
-     - 1.036
-     - 1.052
-     - 0.015
+     - 1.328
+     - 1.437
+     - 0.109
      - 1.20
 
 clk_core's insertion from the k-clock port to the latest register or SRAM
 clock pin, the project's clock check on the router's extraction at
-ss_100C_1v60, is 3.409 ns in fast mode and 3.448 ns in slow mode, with
-0.467 ns between the earliest and the latest sink (limits 3.5 and 0.6 ns).
-The twenty SRAM clock pins, each behind its own clock gate, come at 2.99 to
-3.41 ns in slow mode. The spare flops are sinks of the clk_core, clk_host and
+ss_100C_1v60, is 3.395 ns in fast mode and 3.436 ns in slow mode, with
+0.506 ns between the earliest and the latest sink (limits 3.5 and 0.6 ns).
+The twenty SRAM clock pins, each behind its own clock gate, come at 2.93 to
+3.26 ns in slow mode. The spare flops are sinks of the clk_core, clk_host and
 clk_ring trees. Each is clocked ahead of its tree's latest other sink, so no
 spare sets an insertion.
 
-Release 1.4's trees are new, and its mean arrivals differ from release 1.3's,
-most of all for clk_ring and in shift mode. Take every latency from the
-tables above.
+Release 1.4.1's trees are new, and its mean arrivals differ from release
+1.4's. Take every latency from the tables above.
 
 Resets
 ------
@@ -471,21 +471,21 @@ path, and leave hold to the synchronizers.
 The minimum length of rst_core_n covers its synchronization into the k-clocks,
 the switch's return to fast and the four-stage clk_core chain. The reset
 simulation of Netlist simulations checks the three minimum lengths on the
-routed netlist, and it passes on run 25. In the functional modes scan_mode and
+routed netlist, and it passes on run 37. In the functional modes scan_mode and
 scan_en must be held at 0. In shift mode scan_mode holds every register's reset
 inactive.
 
 Inside the block the synchronized core reset reaches its registers through a
-buffer tree of five levels, with 1, 4, 6, 17 and 83 buffers for 626 loads.
+buffer tree of five levels, with 1, 3, 5, 19 and 83 buffers for 627 loads.
 The leaves are buf_8 and every level above them is buf_16. Releases 1.1 to
 1.3 had four levels (1, 4, 18 and 84 buffers for 625 loads on run 23), and
 on release 1.0 the reset ran through a chain of buffers that timing repair had
 built. Nothing changes at the rst_core_n port. The latest arrival at a reset
-pin is 7.244 ns at ss_100C_1v60 in fast mode, against 7.770 ns on run 23 and
-11.120 ns on release 1.0. ``make reset-report`` gives these slacks on run 25
-in fast mode.
+pin is 7.706 ns at ss_100C_1v60 in fast mode, against 7.244 ns on run 25,
+7.770 ns on run 23 and 11.120 ns on release 1.0. ``make reset-report`` gives
+these slacks on run 37 in fast mode.
 
-.. list-table:: Core reset slack in fast mode, ns, run 25
+.. list-table:: Core reset slack in fast mode, ns, run 37
    :header-rows: 1
 
    * - Check
@@ -493,13 +493,13 @@ in fast mode.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - Recovery
-     - +6.116
-     - +7.982
-     - +8.763
+     - +6.051
+     - +7.953
+     - +8.744
    * - Removal
-     - +1.715
-     - +0.930
-     - +0.592
+     - +2.260
+     - +1.210
+     - +0.772
 
 Port budgets
 ------------
@@ -567,15 +567,15 @@ Clock-domain crossings). At the boundary:
 Spare cells
 -----------
 
-The layout holds 115 groups of spare cells, 1,725 cells in all, so that a late
+The layout holds 117 groups of spare cells, 1,755 cells in all, so that a late
 change in function can be made in the metal layers alone. None is in use.
 Each group holds 15 cells, among them one sdfrtp_1 flop, and the spare check
-measures at most 179.4 um from a logic cell to its nearest group. The group's
+measures at most 187.1 um from a logic cell to its nearest group. The group's
 tie cell ties every gate input low and the gate outputs are open. The flop's
-reset is tied inactive. Of the 115 flops, 105 are clocked by clk_core, 7 by
+reset is tied inactive. Of the 117 flops, 91 are clocked by clk_core, 23 by
 clk_ring and 3 by clk_host, each from its tree without a clock gate. On run 23
 each spare flop stood within 520 um of its group. Every spare flop is a member
-of a scan chain, so the eight chains hold 941 to 943 flops.
+of a scan chain, so the eight chains hold 940 to 941 flops.
 
 The spare list, abha_sdm_spares.csv, gives every spare cell with its cell,
 clock, group and place. Release 1.2's list also gave each spare's use
@@ -607,9 +607,10 @@ whole sign-off run on it. Run both targets from a clean checkout::
 ``build/signoff/full/report.json`` was made on this layout, then builds every
 view into ``build/handoff``, runs ``make handoff-check`` on them, lists them,
 and prints the comparison tables of this section. The views and the tables
-are not kept in the repository. On run 25 ``make handoff`` (8 threads, one
-job) took 10 minutes 39 seconds in the working folder, beside a whole
-sign-off run. In the fresh clone of release 1.3, plain ``make handoff`` (8
+are not kept in the repository. On run 37 ``make handoff`` (8 threads, one
+job) took 8 minutes 53 seconds in the working folder, beside a whole
+sign-off run in a fresh clone. On run 25 it took 10 minutes 39 seconds. In
+the fresh clone of release 1.3, plain ``make handoff`` (8
 threads, one job) took 9 minutes 12 seconds beside a CI run on the same
 machine, and in the fresh clone of release 1.1 it took 13 minutes beside a
 whole sign-off run.
@@ -788,20 +789,25 @@ The model follows the router's timer, while the read-back uses a plain timer,
 and the driving cell on a clock port drives the routed port wire in flat
 timing but a lumped pin capacitance in the model, which gives the model's
 clock pin a slower edge (0.209 against 0.205 ns at ss_100C_1v60 on run 15).
-On run 25 this puts the model's m_axis_tready setup requirement 5.9 ps below
-flat timing at ss_100C_1v60 (5.4 ps on release 1.2, within 5 ps on run 23).
+On run 37 this puts the model's m_axis_tready setup requirement 4.2 ps below
+flat timing at ss_100C_1v60 (5.9 ps on run 25, within 5 ps on run 23).
 
 The late clock to output of m_axis_* comes out later in the model than flat
-(6.9 ps on run 25), because between its table points the model lies above the
-router's own timing and the slower clock edge at the model's pin adds to
-this. The model errs on the safe side for setup at the top. The ring_out_*
-tables, which hold clock transitions of 0, 0.63 and 0.75 ns only, needed a
-bound of 14 ps on release 1.3, and on run 25 lie within 5 ps.
+(5.7 ps on run 37, 6.9 ps on run 25), because between its table points the
+model lies above the router's own timing and the slower clock edge at the
+model's pin adds to this. The model errs on the safe side for setup at the
+top. The ring_out_* tables, which hold clock transitions of 0, 0.63 and
+0.75 ns only, needed a bound of 14 ps on release 1.3 and lay within 5 ps on
+run 25. On run 37 the model gives ring_out_data[5], which a clkbuf_1 output
+buffer drives, a late arc 8.1 ps above flat timing and an early arc 5.9 ps
+below it at ss_100C_1v60. The cause was not traced. Both lie on the safe
+side for the top, since the model's data comes later for setup and earlier
+for hold than flat timing's.
 
 The slower clock edge at the model's pin also makes the early clock to output
-of m_axis_* at ss_100C_1v60 later than flat timing, by 5.6 ps on run 25
-(5.1 ps on run 16, within 5 ps on runs 18 to 23). Add the bound to the hold
-requirement at the register that receives the stream.
+of m_axis_* at ss_100C_1v60 later than flat timing, by 4.2 ps on run 37
+(5.6 ps on run 25). Add that to the hold requirement at the register that
+receives the stream.
 
 Comparison tables
 ~~~~~~~~~~~~~~~~~
@@ -818,14 +824,12 @@ sign-off report's. The model tables give, for each port group and corner, the
 worst figure of the model and of flat timing in ns, and the largest difference
 of any single port in the group, model less flat.
 
-The tables below are those of the release layout, run 25 (layout
-2244f7ed07fb), from ``make handoff`` after the whole sign-off run on that
-layout, with the list of model differences of commit 9c8e706. Every SDC gives
-the sign-off slack to within 0.05 ps, the check's printed resolution, apart
-from the slow mode's setup at ss_100C_1v60, which comes out 1.6 ps above the
-sign-off figure and so within the check's 5 ps.
+The tables below are those of the release layout, run 37 (layout
+edbeaaaadcf5), from ``make handoff`` after the whole sign-off run on that
+layout. Every SDC gives the sign-off slack to within 0.05 ps, the check's
+printed resolution.
 
-.. list-table:: Worst slack in ns from the hand-off SDCs against the sign-off run, layout 2244f7ed07fb
+.. list-table:: Worst slack in ns from the hand-off SDCs against the sign-off run, layout edbeaaaadcf5
    :header-rows: 1
 
    * - Mode
@@ -836,60 +840,60 @@ sign-off figure and so within the check's 5 ps.
      - Hold at sign-off
    * - Fast
      - ss_100C_1v60
-     - +0.2872
-     - +0.2872
-     - +0.2363
-     - +0.2363
+     - +0.3621
+     - +0.3621
+     - +0.3198
+     - +0.3198
    * - Fast
      - tt_025C_1v80
-     - +3.1829
-     - +3.1829
-     - +0.1254
-     - +0.1254
+     - +3.1338
+     - +3.1338
+     - +0.1650
+     - +0.1650
    * - Fast
      - ff_n40C_1v95
-     - +3.7386
-     - +3.7386
-     - +0.0780
-     - +0.0780
+     - +3.7268
+     - +3.7268
+     - +0.1005
+     - +0.1005
    * - Slow
      - ss_100C_1v60
-     - +3.0659
-     - +3.0643
-     - +0.2363
-     - +0.2363
+     - +3.4932
+     - +3.4932
+     - +0.3198
+     - +0.3198
    * - Slow
      - tt_025C_1v80
-     - +4.1994
-     - +4.1994
-     - +0.1254
-     - +0.1254
+     - +4.2292
+     - +4.2292
+     - +0.1650
+     - +0.1650
    * - Slow
      - ff_n40C_1v95
-     - +4.4762
-     - +4.4762
-     - +0.0780
-     - +0.0780
+     - +4.4918
+     - +4.4918
+     - +0.1005
+     - +0.1005
    * - Shift
      - ss_100C_1v60
-     - +3.4618
-     - +3.4618
-     - +0.4191
-     - +0.4191
+     - +3.4932
+     - +3.4932
+     - +0.4934
+     - +0.4934
    * - Shift
      - tt_025C_1v80
-     - +4.1994
-     - +4.1994
-     - +0.2131
-     - +0.2131
+     - +4.2292
+     - +4.2292
+     - +0.2264
+     - +0.2264
    * - Shift
      - ff_n40C_1v95
-     - +4.4762
-     - +4.4762
-     - +0.1104
-     - +0.1104
+     - +4.4918
+     - +4.4918
+     - +0.1148
+     - +0.1148
 
-.. list-table:: Fast mode, model / flat timing in ns with the largest difference of one port, layout 2244f7ed07fb
+.. list-table:: Fast mode, model / flat timing in ns with the largest difference of one port, layout edbeaaaadcf5
    :header-rows: 1
 
    * - Ports
@@ -899,56 +903,56 @@ sign-off figure and so within the check's 5 ps.
      - ff_n40C_1v95
    * - smp_*
      - Setup requirement
-     - -0.910 / -0.908, -2.9 ps
-     - -0.678 / -0.677, -1.1 ps
-     - -0.527 / -0.528, +0.8 ps
+     - -0.925 / -0.925, -1.5 ps
+     - -0.718 / -0.718, +0.6 ps
+     - -0.530 / -0.531, +1.2 ps
    * - smp_*
      - Hold requirement
-     - 1.823 / 1.835, -14.3 ps
-     - 1.097 / 1.106, -9.6 ps
-     - 0.747 / 0.752, -5.4 ps
+     - 1.926 / 1.943, -17.2 ps
+     - 1.137 / 1.148, -11.5 ps
+     - 0.804 / 0.809, -5.1 ps
    * - m_axis_tready
      - Setup requirement
-     - 2.110 / 2.115, -5.9 ps
-     - 1.013 / 1.016, -2.4 ps
-     - 0.611 / 0.612, -1.3 ps
+     - 1.615 / 1.619, -4.2 ps
+     - 0.778 / 0.778, -1.0 ps
+     - 0.430 / 0.430, -0.6 ps
    * - m_axis_tready
      - Hold requirement
-     - 0.207 / 0.203, +3.6 ps
-     - 0.187 / 0.186, +1.5 ps
-     - 0.159 / 0.158, +1.0 ps
+     - 0.207 / 0.205, +1.9 ps
+     - 0.187 / 0.186, +0.3 ps
+     - 0.162 / 0.161, +0.6 ps
    * - ring_in_*
      - Setup requirement
-     - 0.102 / 0.106, -5.0 ps
-     - -0.040 / -0.037, -2.5 ps
-     - -0.072 / -0.071, -1.1 ps
+     - 2.192 / 2.194, -3.7 ps
+     - 0.909 / 0.911, -2.3 ps
+     - 0.565 / 0.566, -1.5 ps
    * - ring_in_*
      - Hold requirement
-     - 0.705 / 0.703, +2.4 ps
-     - 0.436 / 0.435, +1.4 ps
-     - 0.329 / 0.328, +0.9 ps
+     - 1.267 / 1.264, +3.0 ps
+     - 0.816 / 0.815, +1.9 ps
+     - 0.577 / 0.576, +1.3 ps
    * - m_axis_*
      - Clock to output, late
-     - 3.451 / 3.446, +6.9 ps
-     - 1.854 / 1.852, +2.5 ps
-     - 1.214 / 1.212, +1.6 ps
+     - 3.935 / 3.932, +5.7 ps
+     - 2.079 / 2.078, +1.7 ps
+     - 1.336 / 1.335, +1.5 ps
    * - m_axis_*
      - Clock to output, early
-     - 2.665 / 2.662, +5.6 ps
-     - 1.444 / 1.442, +2.3 ps
-     - 0.963 / 0.961, +1.5 ps
+     - 2.332 / 2.328, +4.2 ps
+     - 1.269 / 1.268, +1.5 ps
+     - 0.848 / 0.847, +1.2 ps
    * - ring_out_*
      - Clock to output, late
-     - 4.441 / 4.438, +4.2 ps
-     - 2.425 / 2.423, +3.6 ps
-     - 1.592 / 1.592, +1.2 ps
+     - 5.341 / 5.337, +8.1 ps
+     - 2.918 / 2.916, +4.1 ps
+     - 1.930 / 1.929, +3.3 ps
    * - ring_out_*
      - Clock to output, early
-     - 3.991 / 3.990, +1.7 ps
-     - 2.182 / 2.181, +1.0 ps
-     - 1.444 / 1.445, -0.9 ps
+     - 4.838 / 4.841, -5.9 ps
+     - 2.650 / 2.650, -2.3 ps
+     - 1.769 / 1.769, -0.6 ps
 
-.. list-table:: Slow mode, model / flat timing in ns with the largest difference of one port, layout 2244f7ed07fb
+.. list-table:: Slow mode, model / flat timing in ns with the largest difference of one port, layout edbeaaaadcf5
    :header-rows: 1
 
    * - Ports
@@ -958,54 +962,54 @@ sign-off figure and so within the check's 5 ps.
      - ff_n40C_1v95
    * - smp_*
      - Setup requirement
-     - -0.941 / -0.927, -15.8 ps
-     - -0.699 / -0.691, -8.6 ps
-     - -0.543 / -0.539, -5.1 ps
+     - -0.962 / -0.946, -16.9 ps
+     - -0.743 / -0.734, -9.8 ps
+     - -0.547 / -0.543, -4.9 ps
    * - smp_*
      - Hold requirement
-     - 1.858 / 1.857, -1.4 ps
-     - 1.120 / 1.121, -2.1 ps
-     - 0.763 / 0.764, -1.2 ps
+     - 1.968 / 1.970, -1.8 ps
+     - 1.165 / 1.167, -2.2 ps
+     - 0.823 / 0.823, -0.7 ps
    * - m_axis_tready
      - Setup requirement
-     - 2.110 / 2.115, -5.9 ps
-     - 1.013 / 1.016, -2.4 ps
-     - 0.611 / 0.612, -1.3 ps
+     - 1.615 / 1.619, -4.2 ps
+     - 0.778 / 0.778, -1.0 ps
+     - 0.430 / 0.430, -0.6 ps
    * - m_axis_tready
      - Hold requirement
-     - 0.207 / 0.203, +3.6 ps
-     - 0.187 / 0.186, +1.5 ps
-     - 0.159 / 0.158, +1.0 ps
+     - 0.207 / 0.205, +1.9 ps
+     - 0.187 / 0.186, +0.3 ps
+     - 0.162 / 0.161, +0.6 ps
    * - ring_in_*
      - Setup requirement
-     - 0.102 / 0.106, -5.0 ps
-     - -0.040 / -0.037, -2.5 ps
-     - -0.072 / -0.071, -1.1 ps
+     - 2.192 / 2.194, -3.7 ps
+     - 0.909 / 0.911, -2.3 ps
+     - 0.565 / 0.566, -1.5 ps
    * - ring_in_*
      - Hold requirement
-     - 0.705 / 0.703, +2.4 ps
-     - 0.436 / 0.435, +1.4 ps
-     - 0.329 / 0.328, +0.9 ps
+     - 1.267 / 1.264, +3.0 ps
+     - 0.816 / 0.815, +1.9 ps
+     - 0.577 / 0.576, +1.3 ps
    * - m_axis_*
      - Clock to output, late
-     - 3.451 / 3.446, +6.9 ps
-     - 1.854 / 1.852, +2.5 ps
-     - 1.214 / 1.212, +1.6 ps
+     - 3.935 / 3.932, +5.7 ps
+     - 2.079 / 2.078, +1.7 ps
+     - 1.336 / 1.335, +1.5 ps
    * - m_axis_*
      - Clock to output, early
-     - 2.665 / 2.662, +5.6 ps
-     - 1.444 / 1.442, +2.3 ps
-     - 0.963 / 0.961, +1.5 ps
+     - 2.332 / 2.328, +4.2 ps
+     - 1.269 / 1.268, +1.5 ps
+     - 0.848 / 0.847, +1.2 ps
    * - ring_out_*
      - Clock to output, late
-     - 4.441 / 4.438, +4.2 ps
-     - 2.425 / 2.423, +3.6 ps
-     - 1.592 / 1.592, +1.2 ps
+     - 5.341 / 5.337, +8.1 ps
+     - 2.918 / 2.916, +4.1 ps
+     - 1.930 / 1.929, +3.3 ps
    * - ring_out_*
      - Clock to output, early
-     - 3.991 / 3.990, +1.7 ps
-     - 2.182 / 2.181, +1.0 ps
-     - 1.444 / 1.445, -0.9 ps
+     - 4.838 / 4.841, -5.9 ps
+     - 2.650 / 2.650, -2.3 ps
+     - 1.769 / 1.769, -0.6 ps
 
 Checking the pin order
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -337,8 +337,9 @@ Results
 ~~~~~~~
 
 Both speeds were first run on the routed netlist of run 23, the layout of
-release 1.3, written from its ``7_eco.odb``, and every run passed. On run 25,
-the layout of release 1.4 (DEF 2244f7ed07fb), seed 1 gave the same switch
+release 1.3, written from its ``7_eco.odb``, and every run passed. On run 37,
+the layout of release 1.4.1 (DEF edbeaaaadcf5), as on run 25, the layout of
+release 1.4, seed 1 gave the same switch
 figures at both speeds (3.96 and 3.92 clk_kslow cycles at 90 MHz, 3.70 and
 4.11 at 95 MHz, 96 of 96 words), the four reset runs passed, and the scan
 shift passed through all eight chains. The cells have no delay here, so the

@@ -553,9 +553,10 @@ gatesim passed on the synthesized and the final netlist. On run 23, release
 new layout, the whole sign-off command with ``--record`` gave the same
 figures, and gatesim passed its 24 items on both netlists again.
 
-On run 25 (the flow of commit 368a08d), with the testbench at 10.526 ns, the whole
-sign-off command gave 99.719% of lines and 99.623% of branches, mutants 29 of
-30 over all modules and 20 of 20 in control logic, and gatesim 24 of 24. The
+On run 37 (the flow of commit d1c7e9b, with the Gray crossing assertions in
+the RTL), with the testbench at 10.526 ns, the whole sign-off command gave
+99.719% of lines and 99.623% of branches, mutants 29 of 30 over all modules
+and 20 of 20 in control logic, and gatesim 24 of 24 on both netlists. The
 bench check passed its 19 items, and the sweep interval stayed at 8,192
 cycles.
 

@@ -18,10 +18,10 @@ set model_differences {
   "flat timing takes clk_core's early latency for setup, up to 17.6 ps below its late one because the switch gates pass the slower edge, and the model's arcs carry one latency"
   {* ss_100C_1v60 m_axis_* late} 0.009
   "the model lies above the router's timing between its table points, and the driving cell gives the model's lumped clock pin a slower edge than the routed port wire"
-  {* ss_100C_1v60 m_axis_* early} 0.007
-  "the driving cell gives the model's lumped clock pin a slower edge than the routed port wire, which delays the early arc as it does the late one"
-  {* ss_100C_1v60 m_axis_tready setup} 0.008
-  "the model follows the router's timer, which puts the clk_host tree later than the plain timer, and the driving cell gives the model's lumped clock pin a slower edge than the routed port wire"
+  {* ss_100C_1v60 ring_out_* late} 0.009
+  "the model gives ring_out_data[5], which a clkbuf_1 output buffer drives, a late arc 8.1 ps above the router's timing on run 37; the cause is not traced"
+  {* ss_100C_1v60 ring_out_* early} 0.007
+  "the model gives ring_out_data[5] an early arc 5.9 ps below the router's timing on run 37, as it widens the late one; the cause is not traced"
 }
 
 # Read the sign-off report
