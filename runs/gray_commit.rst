@@ -192,3 +192,16 @@ pins), the scan shift through all eight chains, and the reset and clock
 switch simulations at 90 and 95 MHz (3.70 and 4.11 clk_kslow cycles at 95
 MHz, 96 of 96 words). ``make reset-report`` gives recovery +6.051 ns at ss
 and removal +0.772 ns at ff in fast mode.
+
+In a fresh clone beside the specification's lock, which rebuilt run 37 with
+the same DEF, the whole sign-off command with ``--release`` at commit 3e34975
+gave:
+
+::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS abha_sdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make layout-checks`` then exited 0 in the clone too. The run took 57
+minutes with the clone's ``make signoff``.
